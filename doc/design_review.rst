@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had no
+part in it. They worked concrete cases through the plan and reported only
+faults they could show. Each row gives the failing case, its severity, the fix
+now in the specification and what covers it. A bench run is named by its
+``+test`` name, a model by its file under model/.
+
+First review
+------------
+
+=====  ================================================  ========  ==================================================  =========================================
+Id     Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  =========================================
+DR-1   A lookup joins a pending read of an index that    serious   The invalidate clears the entry's match bit; the    bench ``inval``; model messages.m
+       software has since updated and invalidated, and             entry serves only its existing waiters and
+       gets the old adjacency                                      installs nothing
+DR-2   Two read-modify-writes of one bank overlap, so a  serious   No fill or invalidate is placed on a bank within    bench ``inval``; model pipeline.m
+       stale row is written back over an invalidate, or            two edges of another one there
+       two fills of an empty set both take way 0
+DR-3   The walk frees an entry at the edge at which a    serious   An entry is freed only with no append at that       bench ``fill_race``; model pipeline.m
+       late miss appends to it; the waiter is never                edge; the install keeps the match bit until every
+       written and the ROB head stalls                             lookup that read the set before the tag write has
+                                                                   resolved
+DR-4   fib_ready, rw_valid or ARVALID stays high for an  serious   Ready and valid outputs are gated by the            bench ``core_reset``, ``mem_reset``,
+       edge after a synchronous reset asserts; an AHB              synchronized reset; AHB answers ERROR during the    ``hclk_reset``
+       address phase during reset cannot be refused                reset and its release cycles
+DR-5   A FIFO side keeps its pointer through the far     serious   Both FIFO sides stop, clear and resume together;    bench ``core_reset``, ``mem_reset``;
+       domain's reset; reads issued before a core reset            the memory side drains reads issued before a core   model messages.m
+       return under a reused entry number                          reset
+DR-6   The pulse gate opened by scan_en gives two or     serious   The pulse gate's test enable is tied low            controller simulation tests/occ
+       three capture pulses instead of one
+DR-7   A synchronizing mux on the shift and capture      serious   A plain mux on scan_en for shift and capture; the   controller simulation tests/occ
+       handover blocks the capture pulses                          synchronizing mux switches only with test_mode
+DR-8   Port budgets counted from the clock port miss     serious   Port delays count from the mean clock arrival at    sign-off timing and clocks; own skew
+       by the tree's insertion                                     the port registers                                  script (not yet run)
+DR-9   Flipping the victim bit on every fill evicts the  minor     The victim bit points at the way not filled         bench ``inval``
+       newest line
+DR-10  Data of an SLVERR or DECERR response reaches      minor     Delivered as zero and counted as uncorrectable      bench ``ecc``
+       the waiters
+DR-11  32 entries give 77.5 M/s, not 80                  minor     PMT_ENTRIES at least 34; 36 chosen                  bench ``miss_rate`` (figure
+                                                                                                                       miss_rate_mps)
+DR-12  Layout additions exceed what PMT_ENTRIES can      minor     PMT_ENTRIES set from the first placement            runs/ trial synthesis and placement
+       move
+DR-13  The outline wording contradicted its size, and    minor     Long edges north and south; tags below their banks  own floorplan check in CI
+       the tags do not fit beside the data row
+DR-14  Asynchronous-reset synchronizers cannot be scan   minor     Synchronizers are non-scan flops; the shared link   own scan check; interface notes
+       flops; withdrawing ARVALID needs a shared link              reset is stated for integration
+       reset
+=====  ================================================  ========  ==================================================  =========================================
+
+Second review
+-------------
+
+=====  ================================================  ========  ==================================================  =========================================
+Id     Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  =========================================
+R2-1   The far domain's reset clears a FIFO pointer      serious   The far reset is synchronized on both edges; a      bench ``core_reset``, ``mem_reset``;
+       asynchronously while the live side samples it,              side clears its pointer only after seeing the far   model messages.m
+       so a read goes out uncounted and its data is                side stopped
+       later taken as another entry's fill
+R2-2   A busy index whose read failed keeps joining      serious   A fill that will not be installed clears its        bench ``ecc``, ``fill_race``
+       new lookups to the failed entry, which is never             entry's match bit when the walk starts, and an
+       freed; every packet of the flow is dropped                  installed one four edges after the install
+R2-3   A controller whose test-side enable powers up at  serious   The test-side enable flops are cleared while        controller simulation tests/occ
+       1 never starts its PLL clock, since scan_clk is             test_mode is 0 and the domain's reset is low
+       idle
+R2-4   A core reset during an invalidate leaves the      serious   A core reset reports a pending invalidate done;     bench ``core_reset``
+       AHB bus waiting for ever                                    INVAL writes get ERROR while the core is in reset
+R2-5   An INVAL write waiting when hrst_n asserts is     serious   A data phase that is waiting when the reset         bench ``hclk_reset``
+       answered OKAY and lost                                      asserts ends with the ERROR response
+=====  ================================================  ========  ==================================================  =========================================

@@ -1,0 +1,257 @@
+Adjacency resolver interface
+============================
+
+The adjacency resolver has four clock inputs, three active-low resets, five
+interfaces and a test port. Every output is driven from a register or from a
+register gated with its domain's synchronized reset. This page gives what you
+see at the pins and in the registers, and the outcome wherever two requests
+meet on one index, set, bank or port.
+
+Clocks and resets
+-----------------
+
+=============  =====  ==========================================================
+Port           Dir    Use
+=============  =====  ==========================================================
+core_clk       in     PLL clock of the core domain, 889 ps, into controller A
+mem_clk        in     memory hub clock, 1.000 ns, into controller B
+hclk           in     AHB fabric clock, 4.000 ns, through the hclk test mux
+scan_clk       in     tester clock, 10.0 ns; shift in every domain, capture of
+                      the hclk domain
+core_rst_n     in     core domain reset, active low, asynchronous assertion
+mem_rst_n      in     memory domain reset and AXI ARESETn, shared with the hub
+hrst_n         in     register file reset, active low
+=============  =====  ==========================================================
+
+Each reset is asserted asynchronously and released through two flops of its
+own clock. A domain is *in reset* from the falling edge of its reset port until
+the second rising edge of its clock after the port rises. Hold each reset low
+for at least two cycles of its own clock while that clock runs.
+
+FIB input (west, core_clk)
+--------------------------
+
+===============  ===  =====  ====================================================
+Port             Dir  Width  Meaning
+===============  ===  =====  ====================================================
+fib_valid        in   1      descriptor valid
+fib_ready        out  1      the block takes the descriptor at this edge
+fib_handle       in   64     packet handle, returned unchanged
+fib_index        in   20     adjacency index, 0 to 1,048,575
+===============  ===  =====  ====================================================
+
+A descriptor is taken at every rising edge of core_clk with fib_valid and
+fib_ready both high. fib_ready is low while the core domain is in reset, during
+the tag sweep that follows (256 cycles), and whenever the block cannot accept.
+fib_ready does not depend on fib_valid in the same cycle.
+
+Rewrite output (east, core_clk)
+-------------------------------
+
+===============  ===  =====  ====================================================
+Port             Dir  Width  Meaning
+===============  ===  =====  ====================================================
+rw_valid         out  1      result valid
+rw_ready         in   1      the rewrite stage takes the result at this edge
+rw_handle        out  64     handle of the descriptor
+rw_adj           out  128    adjacency, layout below
+===============  ===  =====  ====================================================
+
+Results leave in exactly the order in which descriptors were taken. Once
+rw_valid is high, it and the data stay unchanged until the edge at which
+rw_ready is high. rw_valid falls as the core reset asserts, and results not yet
+taken are lost.
+
+The adjacency is 128 bits as read from memory. The block does not interpret it,
+except that an all-zero word is delivered for a read that failed (uncorrectable
+data or an error response). The rewrite stage reads bits 127:112 as the MTU, so
+an MTU of 0 marks a failed lookup.
+
+Hit latency is 8 cycles: a descriptor taken at edge 0 that hits the cache, with
+no older lookup outstanding and rw_ready high, is taken by the rewrite stage at
+edge 8. The block sustains one lookup per cycle while every lookup hits.
+
+AXI4 read master (south, mem_clk)
+---------------------------------
+
+================  ===  =====  ==================================================
+Port              Dir  Width  Meaning
+================  ===  =====  ==================================================
+axi_arvalid       out  1      read address valid
+axi_arready       in   1      read address ready
+axi_arid          out  6      pending-miss entry number
+axi_araddr        out  24     byte address, index x 16
+axi_arlen         out  8      always 0 (one beat)
+axi_arsize        out  3      always 4 (16 bytes)
+axi_arburst       out  2      always 1 (INCR)
+axi_rvalid        in   1      read data valid
+axi_rready        out  1      read data ready
+axi_rid           in   6      entry number of the read
+axi_rdata         in   128    adjacency
+axi_rresp         in   2      OKAY 0, EXOKAY 1 (taken as OKAY), SLVERR 2, DECERR 3
+axi_rlast         in   1      ignored, every read has one beat
+axi_ruser         in   9      SEC-DED check bits of axi_rdata
+================  ===  =====  ==================================================
+
+The adjacency table lies in a 16 MB window of the hub's address space, so the
+hub adds the table's base. Reads are issued with distinct ARIDs (one read in
+flight per pending-miss entry), and may return in any order. ARVALID, once
+high, stays high with the address unchanged until ARREADY, except that it falls
+as the memory reset asserts. mem_rst_n is ARESETn of the link, and the hub must
+take the same reset, so both ends abandon outstanding reads together.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The check bits form an extended Hamming (137,128) code. Number the code
+positions 1 to 136. Check bit c[i] (i = 0 to 7) sits at position 2^i, and data
+bits d[0] to d[127] fill the other positions in increasing order (d[0] at 3,
+d[1] at 5, d[2] at 6, d[3] at 7, d[4] at 9 and so on). c[i] is the XOR of every
+data bit whose position has bit i set. c[8] is the XOR of all 128 data bits and
+c[0] to c[7]. RUSER[8:0] = c[8:0].
+
+On receipt the syndrome s is the XOR of the received c[7:0] with those
+recomputed from the received data, and p is the XOR of all 137 received bits.
+
+====================  ==================================  =====================
+s, p                  Outcome                             Counter
+====================  ==================================  =====================
+s = 0, p = 0          data used as received               none
+p = 1                 the bit at position s is inverted   CORRECTED
+                      (s = 0: c[8] alone was wrong)
+s != 0, p = 0         uncorrectable, all-zero delivered   UNCORRECTABLE
+====================  ==================================  =====================
+
+A syndrome that points beyond position 136 with p = 1 is treated as
+uncorrectable. A response with RRESP of SLVERR or DECERR is delivered as all
+zero and counted as UNCORRECTABLE, whatever its check bits say. Neither is
+installed in the cache.
+
+AHB-Lite slave (north, hclk)
+----------------------------
+
+================  ===  =====  ==================================================
+Port              Dir  Width  Meaning
+================  ===  =====  ==================================================
+ahb_hsel          in   1      slave select
+ahb_haddr         in   12     byte address; bits 1:0 are ignored
+ahb_htrans        in   2      IDLE 0, BUSY 1, NONSEQ 2, SEQ 3
+ahb_hwrite        in   1      write
+ahb_hsize         in   3      only 32-bit transfers (2) are supported
+ahb_hwdata        in   32     write data, in the data phase
+ahb_hready        in   1      the previous transfer on the bus has ended
+ahb_hrdata        out  32     read data
+ahb_hreadyout     out  1      this slave ends its data phase
+ahb_hresp         out  1      OKAY 0, ERROR 1
+================  ===  =====  ==================================================
+
+A transfer is taken in its address phase when ahb_hsel, ahb_hready and
+ahb_htrans[1] are high. Transfers of another size are answered OKAY and do
+nothing, as are reads and writes of unmapped addresses (reads return 0). An
+ERROR response takes two cycles: ahb_hreadyout low with ahb_hresp high, then
+both high.
+
+Registers
+~~~~~~~~~
+
+===========  ======  ====  ======  ==================================================
+Name         Offset  Acc.  Reset   Fields
+===========  ======  ====  ======  ==================================================
+CTRL         0x00    RW    0x3     bit 0 CACHE_EN, bit 1 COUNT_EN
+INVAL        0x04    WO    0       bits 19:0 index to invalidate; reads 0
+STATUS       0x08    RO    --      bit 0 INVAL_BUSY, bit 1 CORE_READY,
+                                   bit 2 MEM_READY
+HIT_LO       0x10    RO    0       hit counter bits 31:0, takes a snapshot
+HIT_HI       0x14    RO    0       bits 47:32 of the last snapshot, bits 31:16 read 0
+MISS_LO      0x18    RO    0       lookups that started a memory read
+MISS_HI      0x1C    RO    0
+COAL_LO      0x20    RO    0       lookups that joined a pending read
+COAL_HI      0x24    RO    0
+CORR_LO      0x28    RO    0       reads whose data had a corrected single-bit error
+CORR_HI      0x2C    RO    0
+UNCORR_LO    0x30    RO    0       reads with a double-bit error or an error response
+UNCORR_HI    0x34    RO    0
+===========  ======  ====  ======  ==================================================
+
+CACHE_EN at 0 makes every lookup a miss and installs nothing; lookups already
+in the pipeline may still hit. COUNT_EN at 0 holds all five counters. The
+control bits reach the core within 4 core cycles of the write's data phase.
+
+Every lookup adds one to exactly one of HIT, MISS and COAL, when it resolves.
+A read of any _LO register copies all five 48-bit counters into the snapshot
+and returns the low word; ahb_hreadyout is low until the copy has been taken
+in the core domain (at most 12 hclk cycles). A read of an _HI register returns
+the snapshot and waits for nothing. The counters wrap at 2^48. While the core
+domain is in reset the counters read as zero after the reset ends, and a
+_LO read answers ERROR.
+
+A write of INVAL removes the index from the cache. If a read for that index is
+pending, its waiting lookups still get the data of that read, but no later
+lookup joins it and its data is not installed, so a lookup taken after the
+write has completed reads memory again. The write is posted: its data phase ends at once, unless an earlier
+invalidate is still running, in which case ahb_hreadyout stays low until that
+one has finished. STATUS.INVAL_BUSY is high from an INVAL write until the
+invalidate has taken effect in the core (its tag write and its check of the
+pending reads) and the core's acknowledgement has returned. A lookup taken at
+the FIB port after software has read INVAL_BUSY as 0 sees memory as it was
+when the INVAL write began.
+
+STATUS.CORE_READY is high when the core domain is out of reset and its tag
+sweep has ended. STATUS.MEM_READY is high when the memory domain is out of
+reset and the FIFOs have been flushed.
+
+Resets and the register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the register file is in reset, including its two release cycles, every
+transfer whose address phase falls then gets the two-cycle ERROR response, and
+a data phase that is waiting when the reset asserts ends with the ERROR
+response too. Writes done with ERROR have no effect. At all other times
+ahb_hreadyout is high except in the wait cycles named above.
+
+While the core domain is in reset, an INVAL write and a _LO read are answered
+with ERROR. An invalidate that is pending when the core reset asserts is
+reported done, because the tag sweep after the reset clears the whole cache.
+
+Test port
+---------
+
+=================  ===  =====  ==================================================
+Port               Dir  Width  Meaning
+=================  ===  =====  ==================================================
+test_mode          in   1      0 functional; 1 scan shift or capture
+scan_en            in   1      1 shift, 0 capture (with test_mode 1)
+test_core_pulses   in   1      capture pulses of core_clk: 0 one, 1 two
+test_mem_pulses    in   1      capture pulses of mem_clk: 0 one, 1 two
+scan_in            in   24     chain inputs
+scan_out           out  24     chain outputs, low in functional mode
+=================  ===  =====  ==================================================
+
+Hold test_mode and scan_en at 0 in the router. The scan protocol is given in the
+specification under the clock controllers.
+
+Where requests meet
+-------------------
+
+==============================================  ====================================================
+Case                                            Outcome
+==============================================  ====================================================
+Two lookups of one index, both missing          One memory read; both get its data, in entry order
+A lookup of an index whose read is pending      Joins the read (COAL), unless an INVAL of the index
+                                                has completed since the read started
+A lookup of an index being installed            Either joins the pending read or hits the new line;
+                                                the data is the same
+Two reads of one set returning together         Both lines are installed, one after the other; with
+                                                both ways full the older line is replaced
+Two indices of one set, set full                The way not filled most recently is replaced
+INVAL of an index that is being installed       The line is not valid once the INVAL has completed
+INVAL of an index not in the cache              No effect on the cache; a pending read is detached
+Lookup and INVAL of one index in one cycle      The order is free: the lookup may hit the old line
+INVAL while the core is in reset                ERROR response, no effect
+Register access while hclk domain is in reset   ERROR response, no effect
+A read returns SLVERR, DECERR or two bit errors Every lookup that joined it gets zero; not installed,
+                                                and the next lookup of the index reads again
+Core reset with reads outstanding               Lookups in flight are lost; responses of reads issued
+                                                before the reset are dropped
+Memory reset with reads outstanding             Each pending read is issued again after the reset
+==============================================  ====================================================

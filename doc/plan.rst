@@ -1,0 +1,550 @@
+Adjacency resolver specification
+================================
+
+The adjacency resolver takes one forwarding descriptor per core cycle from the
+FIB stage, finds the 128-bit adjacency of its 20-bit index, and hands the
+handle and adjacency to the rewrite stage in the order in which the
+descriptors arrived. Adjacencies live in a 1M-entry table in HBM. A 2,048-entry
+cache serves hits at one per cycle, and a pending-miss table (PMT) keeps at
+most one memory read in flight per distinct missing index. The block is one
+flat level, ``adj_resolver``, in ASAP7, one instance in each of the 24
+packet-processing slices of the router.
+
+The pins and registers are specified in *Adjacency resolver interface*. This
+page gives the function behind them, the clocking and test scheme, the
+floorplan, and the sizes and margins that follow.
+
+Units
+-----
+
+==================  ======  ============================================================
+Unit                Domain  Job
+==================  ======  ============================================================
+``ingress_seq``     core    input skid buffer, order numbers, the pipeline slot rules,
+                            PMT credit, insertion of fill and invalidate operations,
+                            tag sweep after reset
+``cache_bank`` x4   core    tag and data macros of one bank, tag compare, way select,
+                            128-bit way mux, row read-modify-write
+``pmt``             core    CAM on the index, match-to-allocate, context memory, issue
+                            arbiter, fill walk
+``rob``             core    handle and adjacency register files, valid bits, in-order
+                            head, output skid buffer
+``stat_counters``   core    hit, miss, coalesce, corrected and uncorrectable counters,
+                            snapshot
+``axi_rd_master``   mem     AR issue, R capture, SEC-DED check, read tracking and drain
+``secded_dec``      mem     (137,128) decoder
+``async_fifo`` x2   both    request FIFO (core to mem) and fill FIFO (mem to core)
+``ahb_regs``        hclk    AHB-Lite slave, CTRL, INVAL, STATUS, counter windows
+``occ`` x2          PLL     clock controllers A (core) and B (mem)
+wrappers                    ``sram_sp``, ``sram_2p``, ``clock_gate``, ``clock_mux``,
+                            ``sync_2ff``, ``reset_sync``
+==================  ======  ============================================================
+
+Memories, clock gates, clock muxes and synchronizers are instantiated only
+through the wrappers. The macros are:
+
+==========================  =====  ==================  ============  ======================
+Use                         Count  Macro               Size (um)     Place
+==========================  =====  ==================  ============  ======================
+data, 256 sets x 2 ways     4      fakeram7_256x256    33.25 x 84.0  north edge, turned
+tags                        4      fakeram7_256x32     8.36 x 42.0   below their data macro
+ROB handle, adj low, high   3      fakeregfile_128x64  8.36 x 33.6   east end
+context links               1      fakeregfile_128x64  8.36 x 33.6   beside the PMT
+==========================  =====  ==================  ============  ======================
+
+Every macro has only a typical timing view, so timing derates it by 10% and
+every figure that rests on it is an estimate. The fakeram macros read and write
+at the rising edge of ``clk``; ``rd_out`` is valid 218 ps after the edge and
+holds until the next access. A write replaces the whole row. The register file
+has separate read and write clocks (both ``core_clk`` here); a read and a write
+of one address at the same edge give undefined read data, so the design never
+does that.
+
+Index mapping and cache rows
+----------------------------
+
+bank = index[1:0], set = index[9:2], tag = index[19:10].
+
+A data row holds way 0 in bits 127:0 and way 1 in bits 255:128. A tag row
+holds ``{victim, valid1, tag1[9:0], valid0, tag0[9:0]}`` in bits 22:0; bits
+31:23 are written 0. A lookup hits when a valid way's tag equals the index's
+tag. Both ways never hold one tag valid at once.
+
+A fill takes, in this order, the way that already holds its tag valid, an
+invalid way (way 0 first), or the victim way. It then sets the victim bit to
+the way that it did not fill. An invalidate clears the valid bit of the way
+that holds the tag and leaves the victim bit alone. Hits write nothing.
+
+Pipeline
+--------
+
+Every lookup, fill install and invalidate is an *operation* that the
+sequencer places into one pipeline, at most one per cycle. Edges are counted
+from the FIB handshake (edge 0) for a lookup that is not held back.
+
+=====  =========  ==========  ===================================================
+Edge   Stage      Place       Work
+=====  =========  ==========  ===================================================
+0      entry      west edge   descriptor into the input register
+1      sequence   west        operation register S1: kind, index, order number,
+                              handle; one copy of the index per bank pair and
+                              one for the PMT
+2      array      banks       tag and data macros of the bank capture the set
+                              (S1 drives the macro pins); handle written to the
+                              ROB handle file at the order number
+3      compare    each bank   tag compare, way select, 128-bit way mux, result
+                              registered beside the bank (S3)
+4      resolve    centre      hit: data into the resolve register toward the ROB;
+                              miss: PMT match-to-allocate and context write;
+                              fill and invalidate: row write into the bank
+5      retire     east        adjacency written to the ROB at the order number,
+                              valid bit set
+6      head       east        head entry read from the three ROB files
+7      output     east edge   output register loaded, rw_valid high
+8      exit       east edge   rw handshake
+=====  =========  ==========  ===================================================
+
+Hit latency is therefore 8 cycles against a limit of 9. Nothing stalls after
+the sequence stage, so the latency is fixed. No stage can be added without
+removing one.
+
+For an operation placed in S1 at edge s: its bank is read at s+1, the compare
+result is registered at s+2, and a fill or invalidate writes its row at s+3.
+The resolve register of a lookup is loaded at s+3 and written to the ROB at s+4.
+
+Sequencer rules
+~~~~~~~~~~~~~~~
+
+The sequencer is the only arbiter. At each edge it places at most one
+operation, chosen in this order of priority: tag sweep (after reset), fill
+install, invalidate, lookup. It places a lookup (the oldest descriptor in the
+input skid buffer) only when all of these hold:
+
+* the core domain is out of reset and the tag sweep has ended;
+* the ROB has a free order number (fewer than 128 lookups between sequence
+  and exit);
+* the PMT has more free entries than lookups in S1, S2 and S3, so that every
+  lookup in flight can allocate an entry if it misses;
+* the fill walk is not asking for ROB write slots;
+* no read-modify-write on the same bank was placed two edges earlier (its row
+  write would meet the lookup's read).
+
+It places a fill install or an invalidate on bank b only when no other fill or
+invalidate was placed on bank b at either of the two edges before. A
+read-modify-write therefore reads its row after every earlier one on that bank
+has written it (DR-2). A lookup placed one edge after a read-modify-write on
+its bank reads the row before the write. That is allowed, because the PMT
+covers it (below).
+
+fib_ready is registered. It is high when the input skid buffer (two entries)
+will have a free entry after the current edge, counting the descriptor that
+may be taken and the one that may be sequenced, and it is gated by the core
+domain's synchronized reset.
+
+Pending-miss table
+------------------
+
+The PMT has ``PMT_ENTRIES`` entries (36 by default, see Sizes). Each entry
+holds a busy bit, a match bit, the index, an issued bit, and the head and tail
+order numbers of its list of waiting lookups. The context memory, addressed by
+order number, holds the link from each waiter to the next.
+
+Resolve
+~~~~~~~
+
+At edge s+3 the operation in S3 resolves against the PMT, comparing its index
+with every entry whose match bit is set. An allocation made at edge s+2 is
+compared too, which is the one-cycle loop.
+
+* A lookup that hit: written to the ROB at s+4, counted as HIT.
+* A lookup that missed and matches entry e: appended. The context memory gets
+  ``context[tail(e)] = order`` and tail(e) becomes the order, both at s+3.
+  Counted as COAL.
+* A lookup that missed and matches nothing: takes the free entry with the
+  lowest number, with busy and match set, issued clear, and head and tail equal
+  to its order. Counted as MISS. The credit rule guarantees a free entry.
+* An invalidate that matches entry e: clears match(e). The entry goes on with
+  the waiters it has and installs nothing (DR-1).
+
+At most one entry matches an index, because an entry is allocated only when
+none matches.
+
+Issue
+~~~~~
+
+Each cycle the issue arbiter picks the lowest-numbered entry that is busy and
+not issued, writes ``{entry, index}`` into the request FIFO if it has room, and
+sets issued. The memory side reads with ARID = entry and ARADDR = index x 16.
+
+Fill and walk
+~~~~~~~~~~~~~
+
+The fill engine takes one fill at a time from the fill FIFO, as
+``{entry, data, status}`` with status OK, CORRECTED, UNCORRECTABLE or ERROR. A
+fill for an entry that is not busy and issued is dropped. On taking fill e:
+
+* the data buffer is loaded with the data, or with zero if the status is
+  UNCORRECTABLE or ERROR; CORRECTED and UNCORRECTABLE counters count it
+  (ERROR counts as UNCORRECTABLE);
+* the fill is *installable* if its status is OK or CORRECTED, match(e) is set
+  and CACHE_EN is 1. If it is not installable, match(e) is cleared at once, so
+  that later lookups of the index allocate a new entry and read again;
+* if it is installable, the engine asks the sequencer for a fill install
+  operation. The operation writes the row at s+3 only if match(e) is still set
+  then (an invalidate may have cleared it), and clears match(e) at s+4. A
+  lookup that read the set before the row write resolves at s+4 at the latest,
+  so it still finds the entry and joins it rather than issuing a second read
+  (DR-3).
+
+The walk delivers the data buffer to each waiter from head to tail. A step for
+waiter *cur* writes the ROB adjacency at cur, at an edge at which the resolve
+register does not write the ROB, and at that same edge:
+
+* if cur is not tail(e), it reads ``context[cur]``, and cur takes the read
+  value at the next edge;
+* if cur is tail(e) and a lookup at resolve is appended to e at this edge, cur
+  takes the appended order number at the next edge (the append wins);
+* if cur is tail(e) and nothing is appended, entry e is freed (busy and match
+  cleared).
+
+A step therefore takes two cycles. While the walk has a waiter ready, the
+sequencer places no lookup, so the ROB port is free from four edges later at
+the latest. The fill engine takes the next fill only when the walk has ended
+and the install operation, if any, has cleared match(e).
+
+Invalidates, appends and the walk are bounded: an entry can be appended to only
+while match(e) is set, and match(e) is cleared at the start of the walk or four
+edges after the install operation was placed. A busy index whose read failed
+therefore gets a fresh read after the failure rather than joining the failed
+one indefinitely.
+
+ROB
+---
+
+The ROB allocates order numbers 0 to 127 in turn at the sequence stage. The
+handle file is written at s+1, the adjacency files (low and high halves) at
+s+4 or by the walk, and a valid bit is set with each adjacency write. The head
+logic reads the head entry from all three files when its valid bit is set and
+the output buffer will have room, clears the valid bit and advances the head.
+The data lands in a three-entry output buffer whose first entry drives the
+rw ports; the third entry covers the read in flight when rw_ready falls, so
+rw_ready has no combinational path to the register files.
+
+Memory side
+-----------
+
+``axi_rd_master`` takes a request from the request FIFO into the AR register,
+holds it until ARREADY, and counts reads outstanding. R beats are registered
+at the pins, checked by ``secded_dec`` in the next cycle, and written as
+``{entry, data, status}`` into the fill FIFO. axi_rready is high while the fill
+FIFO has room for every beat in the capture and check registers.
+
+After a core reset the memory side takes no new request until every read
+issued before the reset has returned and been dropped.
+
+FIFOs
+-----
+
+Both FIFOs are four entries deep, with flop storage, Gray-coded pointers and
+two-flop synchronizers. Each side *stops* (takes and gives nothing) when it
+sees either domain in reset: its own through its synchronized reset, the far
+one through a two-flop synchronizer of the far domain's synchronized reset,
+asserted and released on its own edge. A side clears its pointer only after it
+has seen the far side stopped, and resumes only after its cause has gone and it
+has seen the far side's pointer cleared. No live unit therefore samples a
+pointer while it changes for a reset.
+
+=========  ==========================================  ========================================
+Signal     Rises when                                  Falls when
+=========  ==========================================  ========================================
+stop       own or far domain seen in reset             cause gone and done
+done       stop, far side seen stopped, pointer        far side seen running again, or stop
+           cleared at this edge                        rises again
+=========  ==========================================  ========================================
+
+A side leaves stop when its cause has gone and it has seen the far side's done.
+It keeps done until it sees the far side leave stop, so that the far side
+cannot miss it.
+
+Resets of one domain
+--------------------
+
+========  ===========================================================================
+Domain    Effect of its reset alone
+========  ===========================================================================
+core      Lookups in flight and results not yet taken are dropped, the PMT is
+          emptied and both FIFOs are flushed. The memory side drains the reads
+          that it issued before and drops their data. After the reset the sequencer
+          clears every tag row (256 cycles, four banks at once) and then raises
+          fib_ready. A pending invalidate is reported done to the register file.
+mem       ARVALID and RREADY fall at once. Both FIFOs are flushed. Every PMT entry
+          whose read was issued and whose fill has not been taken is issued again
+          once the FIFOs run.
+hclk      The registers return to their reset values and the transfer on the bus
+          ends with ERROR. An invalidate already passed to the core completes there.
+========  ===========================================================================
+
+Each domain's reset is synchronized by ``reset_sync`` (asynchronous assertion,
+release after two edges). Registers take it synchronously, because no ASAP7
+scan flop has an asynchronous reset. Every ready and valid output is ANDed with
+the synchronized reset so that it falls as the reset asserts.
+
+Crossings
+---------
+
+=============================  ==========  =========================================
+Signal                         From, to    Scheme
+=============================  ==========  =========================================
+FIFO Gray pointers             both ways   two-flop synchronizer; data words qualified
+FIFO stop and done flags       both ways   two-flop synchronizer
+far domain's reset             both ways   two-flop synchronizer of the synchronized reset
+CTRL bits                      hclk, core  two-flop synchronizer, static between writes
+invalidate request and index   hclk, core  four-phase request and acknowledge; index
+                                           held while the request is high
+counter snapshot               both ways   four-phase request and acknowledge; snapshot
+                                           held while the acknowledge is high
+core and mem ready for STATUS  to hclk     two-flop synchronizer
+=============================  ==========  =========================================
+
+Clock controllers
+-----------------
+
+Each controller (``occ``) sits between its PLL clock and its domain's tree.
+
+* A glitch-free mux chooses between the PLL clock and the test clock. Its
+  select is test_mode alone, which changes only with both clocks' gates closed
+  on the test side (see the protocol). Each side has a two-flop enable chain
+  on its own clock, which waits for the other side's enable to fall, and a
+  clock gate. The test side's enable flops are cleared asynchronously while
+  test_mode is 0 and the domain's reset port is low, so a controller that
+  powers up with the test side enabled still starts its PLL clock.
+* On the test side a plain mux, selected by scan_en, chooses scan_clk (shift)
+  or the pulse gate (capture). The pulse gate is a clock gate on the PLL clock
+  whose test enable is tied low, so that only the pulse counter opens it
+  (DR-6).
+* The pulse counter runs on the PLL clock. It synchronizes scan_en through two
+  flops, and after scan_en has been seen high and then low it opens the gate
+  for exactly one PLL cycle (pulses input 0) or two (input 1), then closes it
+  until scan_en has been seen high and low again. It is held idle while
+  test_mode is 0.
+
+The hclk test mux selects scan_clk while test_mode is 1, and hclk otherwise.
+
+Test protocol
+~~~~~~~~~~~~~
+
+=======================================================  ==========================
+Rule                                                     Minimum
+=======================================================  ==========================
+scan_en changes only while scan_clk is low               --
+scan_en low before the first capture pulse is expected   16 PLL cycles (the pulses
+                                                         follow 3 to 5 cycles after
+                                                         the fall)
+scan_en high again after the last capture pulse          4 PLL cycles
+test_mode changes only while scan_clk is low and         20 PLL cycles with scan_en 1
+scan_en is 1 (shift), with scan_clk stopped              and scan_clk stopped
+scan_clk pulses after test_mode rises before the         4
+first shift clock is relied on
+=======================================================  ==========================
+
+Modes
+~~~~~
+
+=========  =========  =======  ===============================================
+Mode       test_mode  scan_en  Clocks at the registers
+=========  =========  =======  ===============================================
+func       0          0        core_clk, mem_clk, hclk
+shift      1          1        scan_clk everywhere; the controllers' own flops
+                               stay on their PLL clocks
+capture    1          0        one or two PLL pulses from each controller; the
+                               hclk domain on scan_clk
+=========  =========  =======  ===============================================
+
+In shift and capture the reset synchronizers are bypassed, so the reset ports
+drive the registers' resets directly; hold them high.
+
+Scan
+----
+
+Every functional flop becomes a scan flop (SDFH) after the floorplan, and is
+stitched by location after global placement into at most 24 chains of at most
+700 flops, each in one domain. The controllers' flops and every synchronizer flop
+(reset and data) are not scan flops; they are listed in the scan check. The scan ports stand in the RTL, with scan_out driven low, and the
+flow connects them.
+
+Floorplan
+---------
+
+The outline is 5:1 with its long edges north and south, between the memory hub
+(south) and the counters block (north). The four data macros are turned so
+that their 84 um side runs east to west, and they line the north edge in one
+row with their pins facing south. Each bank's tag macro stands in the logic
+band below its data macro, clear of the data pins. The three ROB register
+files stand at the east end beside the output pins, and the context register
+file beside the PMT in the centre.
+
+=================  =======  ============================================
+Interface          Edge     Pins
+=================  =======  ============================================
+FIB input          west     86
+rewrite output     east     194
+AXI read           south    193, centre
+AHB-Lite           north    86, between the second and third data macro
+clocks, resets     south    centre
+test               south    centre
+=================  =======  ============================================
+
+Controller A sits at the centre, so that its tree reaches both ends within
+350 ps. Controller B and the memory side sit at the south centre beside the
+AXI pins. Signals route on M2 to M7; M8 and M9 carry power only, with M1 and M2
+rails and straps on M5 and M6 between them.
+
+Sizes and margins
+-----------------
+
+The macros take 4 x 2793 + 4 x 351 + 4 x 281 = 13,700 um2. With about 7,000
+um2 of cells at 54% utilization the core is about 440 x 88 um, so the 84 um
+data macros must be turned.
+
+An entry is held for the memory's 400 ns round trip plus about 13 ns in the
+block, so ``PMT_ENTRIES`` entries sustain PMT_ENTRIES / 413 ns of distinct
+misses. 80 M/s needs 33.04, so at least 34 entries. The default is 36, which
+gives 87 M/s at a 400 ns round trip. The figure is measured by the bench's
+distinct-miss run (``miss_rate_mps``).
+
+Unit ports
+----------
+
+The units connect as below. Widths use ``E = $clog2(PMT_ENTRIES)`` rounded up to
+6 (ARID is 6 bits) and order numbers of 7 bits. Active-low synchronized resets
+are named ``*_rst_n_s``. Ports not listed here are internal to the core units
+and are named in their RTL.
+
+``occ`` (parameter none)
+
+=============  ===  =====================================================
+Port           Dir  Meaning
+=============  ===  =====================================================
+pll_clk        in   PLL clock (core_clk or mem_clk port)
+scan_clk       in   tester clock
+test_mode      in   mode select of the glitch-free mux
+scan_en        in   shift (1) or capture (0)
+pulses         in   capture pulse count: 0 one, 1 two
+rst_n          in   the domain's reset port, raw
+clk_out        out  the domain's clock, root of its tree
+=============  ===  =====================================================
+
+``async_fifo`` (parameters WIDTH, DEPTH = 4)
+
+=============  ===  =====================================================
+Port           Dir  Meaning
+=============  ===  =====================================================
+wr_clk         in   write side clock
+wr_rst_n_s     in   write domain's synchronized reset
+wr_valid       in   write request
+wr_ready       out  room, and the write side is not stopped
+wr_data        in   word
+rd_clk         in   read side clock
+rd_rst_n_s     in   read domain's synchronized reset
+rd_valid       out  word available, and the read side is not stopped
+rd_ready       in   word taken
+rd_data        out  word at the head
+wr_stop        out  write side stopped (for the units beside it)
+rd_stop        out  read side stopped
+rd_far_reset   out  read side sees the write domain in reset (synchronized)
+wr_far_reset   out  write side sees the read domain in reset (synchronized)
+=============  ===  =====================================================
+
+Request FIFO: WIDTH 26, word ``{entry[5:0], index[19:0]}``, write on core, read
+on mem. Fill FIFO: WIDTH 136, word ``{entry[5:0], status[1:0], data[127:0]}``,
+write on mem, read on core. Status codes: 0 OK, 1 CORRECTED, 2 UNCORRECTABLE,
+3 ERROR.
+
+``axi_rd_master``
+
+=================  ===  =================================================
+Port               Dir  Meaning
+=================  ===  =================================================
+clk, rst_n_s       in   mem clock and synchronized reset
+req_valid          in   request FIFO head valid
+req_ready          out  request taken
+req_data           in   {entry, index}
+req_far_reset      in   core domain seen in reset (start of a drain)
+fill_valid         out  fill FIFO write
+fill_ready         in   fill FIFO room
+fill_data          out  {entry, status, data}
+axi_*              --   the AXI ports of the block
+=================  ===  =================================================
+
+``secded_dec``: combinational, ``data_in[127:0]``, ``check_in[8:0]``,
+``data_out[127:0]``, ``corrected``, ``uncorrectable``.
+
+``ahb_regs``
+
+=================  ===  =================================================
+Port               Dir  Meaning
+=================  ===  =================================================
+hclk, hrst_n_s     in   hclk domain clock and synchronized reset
+ahb_*              --   the AHB-Lite ports of the block
+core_in_reset      in   core domain in reset, raw port synchronized to hclk
+                        (asynchronous assertion)
+core_ready         in   core out of reset and sweep done, unsynchronized
+mem_ready          in   mem out of reset and FIFOs running, unsynchronized
+cache_en           out  CTRL bit 0, hclk register
+count_en           out  CTRL bit 1, hclk register
+inval_req          out  four-phase request
+inval_index        out  20 bits, held while inval_req is high
+inval_ack          in   four-phase acknowledge, unsynchronized
+snap_req           out  four-phase request
+snap_ack           in   four-phase acknowledge, unsynchronized
+snap_data          in   5 x 48 bits, held while snap_ack is high
+=================  ===  =================================================
+
+``stat_counters`` takes the increments from the core units, ``count_en``
+(synchronized), and ``snap_req`` (synchronized), and returns ``snap_ack`` and
+``snap_data`` in the order HIT, MISS, COAL, CORR, UNCORR from bit 0.
+
+Wrappers. Every data synchronizer instance is named ``u_sync_*`` and every
+reset synchronizer ``u_rsync_*``, so that the scan and crossing scripts find
+them by name.
+
+============  ===========================================================
+Module        Ports
+============  ===========================================================
+sram_sp       parameters WORDS, BITS; clk, ce, we, addr, wdata, rdata
+sram_2p       parameters WORDS, BITS; clk, ren, raddr, rdata, wen, waddr,
+              wdata (write mask all ones)
+clock_gate    clk, enable, test_enable, gclk (ICGx1 cell)
+clock_mux     clk0, clk1, sel, clk_out (sel 1 gives clk1)
+sync_2ff      parameters WIDTH, RESET_VALUE; clk, rst_n_s (synchronous), d, q
+reset_sync    clk, rst_n (raw), test_mode, rst_n_s (bypassed in test_mode)
+============  ===========================================================
+
+Top-level instances
+-------------------
+
+=====================  ==============  =============================================
+Instance               Module          Note
+=====================  ==============  =============================================
+u_occ_core             occ             controller A; its output is the core root
+u_occ_mem              occ             controller B; its output is the mem root
+u_hclk_mux             clock_mux       hclk test mux
+u_rsync_core           reset_sync      on the core root
+u_rsync_mem            reset_sync      on the mem root
+u_rsync_h              reset_sync      on the hclk root
+u_rsync_core_h         reset_sync      core_rst_n into hclk, for the register file
+u_seq                  ingress_seq
+u_bank0 to u_bank3     cache_bank      macros u_bankN/u_tag/u_macro, u_bankN/u_data/u_macro
+u_pmt                  pmt             macro u_pmt/u_context/u_macro
+u_rob                  rob             macros u_rob/u_handle/u_macro, u_rob/u_adj_lo/u_macro,
+                                       u_rob/u_adj_hi/u_macro
+u_stats                stat_counters
+u_req_fifo             async_fifo      core to mem
+u_fill_fifo            async_fifo      mem to core
+u_axi                  axi_rd_master   with u_axi/u_ecc (secded_dec)
+u_regs                 ahb_regs
+=====================  ==============  =============================================
+
+Inside ``occ`` the output cell is ``u_out_mux/u_cell`` (a ``clock_mux``), and the
+pulse gate is ``u_pulse_gate/u_cell``. Inside every wrapper the kit cell or
+macro is ``u_cell`` or ``u_macro``.
