@@ -1,0 +1,9 @@
+// Behavioural model of INVx2_ASAP7_75t_R
+module INVx2_ASAP7_75t_R (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = ~A;
+
+endmodule
