@@ -1,0 +1,15 @@
+# Router for the layout flow
+
+export OPENROAD_EXE = /usr/local/bin/laypnr
+
+# Tools that the flow calls by name
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy openroad yosys verilator klayout; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present"
+
+# Equivalence targets run from the synthesis make file
+eq-synth eq-layout:
+	$(MAKE) --no-print-directory -f tools/synth.mk -f tools/eqcheck.mk $@
