@@ -1,0 +1,135 @@
+# Adjacency resolver
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+PYTHON    ?= python3
+
+NETLIST ?= build/synth/adj_resolver.v
+SDC     ?= constraints/func.sdc
+WORK    ?= build/flow
+
+include tools/flow.mk
+
+RESULTS := $(abspath $(WORK))/results/asap7/adj_resolver/base
+REPORTS := $(abspath $(WORK))/reports/asap7/adj_resolver/base
+STAMPS  := $(abspath $(WORK))/stamps
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC))
+
+.PHONY: all synth floorplan floorplan-check place placed-def place-report place-checks picture check-floorplan check-floorplan-bad check-scan check-scan-bad clean-flow FORCE
+all: place
+
+# Synthesis
+synth:
+	$(MAKE) -f tools/synth.mk
+
+$(NETLIST):
+	$(MAKE) -f tools/synth.mk
+
+# Stage inputs
+# A stage reruns only when the content of its files or the value of its
+# settings changes. Each stamp holds a hash of both and is rewritten only
+# when the hash differs, so its date moves with the content alone.
+FLOORPLAN_SETTINGS = OPENROAD_EXE ASAP7_USE_VT CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS \
+  DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL MACRO_PLACE_HALO \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAPCELL_TCL PDN_TCL LAYER_PARASITICS_FILE
+FLOORPLAN_FILES = $(NETLIST) $(SDC) tools/flow.mk flow/floorplan.tcl flow/pins.tcl flow/taps.tcl \
+  flow/pdn.tcl flow/setrc.tcl flow/scan_swap.tcl
+
+PLACE_SETTINGS = OPENROAD_EXE PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+  POST_GLOBAL_PLACE_TCL DONT_USE_CELLS
+PLACE_FILES = tools/flow.mk flow/scan_stitch.tcl
+
+define update-stamp
+	@mkdir -p $(STAMPS)
+	@{ $(ORFS) $(addprefix print-,$(2)); cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+$(STAMPS)/floorplan.sha: FORCE | $(NETLIST)
+	$(call update-stamp,$(FLOORPLAN_FILES),$(FLOORPLAN_SETTINGS))
+
+$(STAMPS)/place.sha: FORCE
+	$(call update-stamp,$(PLACE_FILES),$(PLACE_SETTINGS))
+
+# Floorplan
+# The netlist goes in as the flow's synthesis result, so the flow's own
+# synthesis never runs.
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Prove the macro pins and the grid at the floorplan.
+floorplan-check: $(REPORTS)/floorplan_check.rpt
+
+$(REPORTS)/floorplan_check.rpt: $(RESULTS)/2_floorplan.odb flow/floorplan_check.tcl
+	mkdir -p $(REPORTS)
+	FLOORPLAN_DB=$< CHECK_DIR=$(REPORTS) $(OPENROAD_EXE) -exit -no_init flow/floorplan_check.tcl \
+	  2>&1 | tee $(REPORTS)/floorplan_check.log
+	cp $(REPORTS)/floorplan_check.log $@
+
+# Placement, through detailed placement
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(ORFS) do-place
+
+# Placed layout as DEF, for the early sign-off and the other tools
+placed-def: $(WORK)/placed.def
+
+$(WORK)/placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl
+	DB_FILE=$< DEF_FILE=$@ VERILOG_FILE=$(WORK)/placed.v $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl
+
+# Timing and congestion after placement
+place-report: $(REPORTS)/place_timing.rpt
+
+$(REPORTS)/place_timing.rpt: $(RESULTS)/3_place.odb $(SDC) flow/place_report.tcl
+	mkdir -p $(REPORTS)
+	$(ORFS) DB_FILE=$< REPORT_DIR=$(REPORTS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl 2>&1 | tee $(REPORTS)/place_timing.log
+	cp $(REPORTS)/place_timing.log $@
+
+# Layout picture and floorplan check
+picture: $(WORK)/layout.png
+
+$(WORK)/layout.png: $(WORK)/placed.def scripts/layout_picture.py scripts/check_floorplan.py
+	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd png=$@ -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef
+
+check-floorplan: $(WORK)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# The check must reject a floorplan that misses its targets, by its own
+# verdict rather than by a crash.
+check-floorplan-bad:
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef | tee $(WORK)/floorplan_bad.log
+	grep -q "^Floorplan check failed" $(WORK)/floorplan_bad.log
+
+clean-flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)
+
+FORCE:
+
+# Placement checks: illegal macros, supplies, unmatched and missing constraints
+place-checks: $(RESULTS)/3_place.odb flow/place_checks.tcl
+	mkdir -p $(REPORTS)
+	$(ORFS) DB_FILE=$< run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl 2>&1 | tee $(REPORTS)/place_checks.log
+
+# Scan chains of the placed layout, and the check's bad case
+check-scan: $(WORK)/placed.def
+	$(PYTHON) scripts/check_scan.py $< $(RESULTS)/scan_chains.tsv
+
+check-scan-bad:
+	! $(PYTHON) scripts/check_scan.py tests/cases/scan_mixed_domains.def tests/cases/scan_mixed_domains.tsv

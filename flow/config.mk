@@ -1,0 +1,63 @@
+# Adjacency resolver layout settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+# Design
+export DESIGN_NAME         = adj_resolver
+export DESIGN_NICKNAME     = adj_resolver
+export PLATFORM            = asap7
+export PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/adj_resolver.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# The flow unsets SDC_FILE after synthesis, so the hooks read this one.
+export FLOW_SDC_FILE        = $(SDC_FILE)
+
+# Libraries
+export ASAP7_USE_VT  = RVT LVT
+export CORNER        = WC
+export CORNERS       = slow fast
+
+MACRO_KINDS = fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach kind,$(MACRO_KINDS),$(PLATFORM_DIR)/lef/$(kind).lef)
+export ADDITIONAL_LIBS = $(foreach kind,$(MACRO_KINDS),$(PLATFORM_DIR)/lib/NLDM/$(kind).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The macros come with LEF and Liberty only.
+export GDS_ALLOW_EMPTY = fake.*
+
+# M8 and M9 need resistances for the grid analysis.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setrc.tcl
+
+# Floorplan
+# The core holds the first synthesized netlist's standard cells and the
+# 13,700 um2 of macros at 54%. Synthesis reports 16,776 um2, of which the
+# macros' Liberty areas are 13,484 um2, so the cells take 3,292 um2 and the
+# core 31,467 um2. The die is exactly 5:1 with a margin of 1.08 um (four
+# rows) round the core, so the die height h solves
+# (5h - 2.16)(h - 2.16) = 31,467. The core is then rounded down to 290 rows
+# and 7,410 sites (400.14 x 78.30 um, 54.2%), and the die is the core plus
+# the margin. scripts/outline.py does this sum from the cell area.
+export DIE_AREA  = 0 0 402.300 80.460
+export CORE_AREA = 1.08 1.08 401.220 79.380
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export TAPCELL_TCL          = $(FLOW_DIR)/taps.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl

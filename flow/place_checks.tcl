@@ -1,0 +1,87 @@
+# Checks of the placed layout
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DB_FILE)
+set block [ord::get_db_block]
+
+# Read the constraints, counting every name that matches nothing
+set unmatched 0
+sta::redirect_string_begin
+read_sdc $::env(FLOW_SDC_FILE)
+set sdc_log [sta::redirect_string_end]
+puts $sdc_log
+foreach line [split $sdc_log "\n"] {
+  if { [regexp {not found|No match|matches nothing} $line] } {
+    incr unmatched
+  }
+}
+puts "Constraints that match nothing: $unmatched"
+
+# Find cells and macros that are not placed legally
+set illegal 0
+foreach inst [$block getInsts] {
+  if { ![$inst isPlaced] } {
+    puts "Not placed: [$inst getName]"
+    incr illegal
+  }
+}
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    puts "Macro outside the core: [$inst getName]"
+    incr illegal
+  }
+}
+if { [catch {check_placement -verbose} message] } {
+  puts $message
+  incr illegal
+}
+puts "Illegal instances: $illegal"
+
+# Find supply pins that are not on their net
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set type [$mterm getSigType]
+    if { $type != "POWER" && $type != "GROUND" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != $type } {
+      puts "Unconnected supply pin: [$inst getName]/[$mterm getName]"
+      incr unconnected
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if { [catch {check_power_grid -net $net} message] } {
+    puts $message
+    incr unconnected
+  }
+}
+puts "Unconnected supply pins or nets: $unconnected"
+
+# Find endpoints that no constraint reaches
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+set setup_report [sta::redirect_string_end]
+puts $setup_report
+set unconstrained 0
+foreach line [split $setup_report "\n"] {
+  if { [regexp {^Warning: There (is|are) (\d+)} $line -> verb count] } {
+    incr unconstrained $count
+  }
+}
+puts "Unconstrained endpoints, unclocked registers and loops: $unconstrained"
+
+if { $unmatched + $illegal + $unconnected + $unconstrained > 0 } {
+  utl::error FLW 931 "Placement checks failed."
+}
+puts "Placement checks passed."

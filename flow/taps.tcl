@@ -1,0 +1,11 @@
+# Tap and end cells
+
+# Drop row pieces narrower than 14 um beside the macros, which would
+# otherwise be left without taps.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
