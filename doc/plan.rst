@@ -121,11 +121,13 @@ install, invalidate, lookup. It places a lookup (the oldest descriptor in the
 input skid buffer) only when all of these hold:
 
 * the core domain is out of reset and the tag sweep has ended;
-* the ROB has a free order number (fewer than 128 lookups between sequence
-  and exit);
+* the ROB has a free order number. The free flag is registered in the ROB and
+  again in the sequencer on its way across the block, so at most 125 lookups
+  are between sequence and exit and three numbers are held back;
 * the PMT has more free entries than lookups in S1, S2 and S3, so that every
   lookup in flight can allocate an entry if it misses;
-* the fill walk is not asking for ROB write slots;
+* the fill walk is not asking for a ROB write slot (it asks only in the cycle
+  in which it has a waiter to write, not in its link cycle);
 * no read-modify-write on the same bank was placed two edges earlier (its row
   write would meet the lookup's read).
 
@@ -144,7 +146,7 @@ domain's synchronized reset.
 Pending-miss table
 ------------------
 
-The PMT has ``PMT_ENTRIES`` entries (36 by default, see Sizes). Each entry
+The PMT has ``PMT_ENTRIES`` entries (48, see Sizes). Each entry
 holds a busy bit, a match bit, the index, an issued bit, and the head and tail
 order numbers of its list of waiting lookups. The context memory, addressed by
 order number, holds the link from each waiter to the next.
@@ -190,8 +192,11 @@ fill for an entry that is not busy and issued is dropped. On taking fill e:
   and CACHE_EN is 1. If it is not installable, match(e) is cleared at once, so
   that later lookups of the index allocate a new entry and read again;
 * if it is installable, the engine asks the sequencer for a fill install
-  operation. The operation writes the row at s+3 only if match(e) is still set
-  then (an invalidate may have cleared it), and clears match(e) at s+4. A
+  operation and sets the entry's install flag. The operation writes the row at
+  s+3 only if the install flag is still set then, and clears match(e) and the
+  flag at s+4. An invalidate of e clears the flag with match(e), so a cleared
+  entry installs nothing, and the s+4 clear acts only while the flag is set, so
+  it cannot touch an entry that was freed and reallocated. A
   lookup that read the set before the row write resolves at s+4 at the latest,
   so it still finds the entry and joins it rather than issuing a second read
   (DR-3).
@@ -204,8 +209,11 @@ register does not write the ROB, and at that same edge:
   value at the next edge;
 * if cur is tail(e) and a lookup at resolve is appended to e at this edge, cur
   takes the appended order number at the next edge (the append wins);
-* if cur is tail(e) and nothing is appended, entry e is freed (busy and match
-  cleared).
+* if cur is tail(e), nothing is appended and match(e) is clear, entry e is
+  freed. If match(e) is still set (the install operation has not passed s+4),
+  the walk waits at the tail, takes an append if one comes, and frees the
+  entry once match(e) has cleared. Freeing earlier would lose the install or
+  let a reallocated entry install the wrong line.
 
 A step therefore takes two cycles. While the walk has a waiter ready, the
 sequencer places no lookup, so the ROB port is free from four edges later at
@@ -236,8 +244,11 @@ Memory side
 ``axi_rd_master`` takes a request from the request FIFO into the AR register,
 holds it until ARREADY, and counts reads outstanding. R beats are registered
 at the pins, checked by ``secded_dec`` in the next cycle, and written as
-``{entry, data, status}`` into the fill FIFO. axi_rready is high while the fill
-FIFO has room for every beat in the capture and check registers.
+``{entry, data, status}`` into the fill FIFO. axi_rready is a register, high only
+while the capture and check registers are empty and the fill FIFO has room, so
+the memory side takes at most one beat every four cycles. That is far above the
+one read per 12.5 ns that 80 M/s needs. Data of an uncorrectable beat or an
+error response is zeroed here.
 
 After a core reset the memory side takes no new request until every read
 issued before the reset has returned and been dropped.
@@ -264,7 +275,14 @@ done       stop, far side seen stopped, pointer        far side seen running aga
 
 A side leaves stop when its cause has gone and it has seen the far side's done.
 It keeps done until it sees the far side leave stop, so that the far side
-cannot miss it.
+cannot miss it. A side also stops when it sees the far side stopped while its
+own done is low. That covers a far reset shorter than two cycles of this side's
+clock, which its synchronizer may not catch.
+
+A side whose reset returns within about four cycles of its release can still
+find the far side stopped with a done from the previous flush. Resets of that
+spacing are outside the reset rule above (hold at least two cycles, and keep at
+least eight cycles of the slower clock between resets of one domain).
 
 Resets of one domain
 --------------------
@@ -345,7 +363,13 @@ test_mode changes only while scan_clk is low and         20 PLL cycles with scan
 scan_en is 1 (shift), with scan_clk stopped              and scan_clk stopped
 scan_clk pulses after test_mode rises before the         4
 first shift clock is relied on
+scan_clk pulses with scan_en 1 after test_mode falls,    2 (or a reset of the
+before the PLL clock is relied on                        domain instead)
 =======================================================  ==========================
+
+The test side of the glitch-free mux lets go only on an edge of its own clock
+or through the domain's reset, so leaving test mode needs the two scan_clk
+pulses or the reset named in the last row.
 
 Modes
 ~~~~~
@@ -408,9 +432,16 @@ data macros must be turned.
 
 An entry is held for the memory's 400 ns round trip plus about 13 ns in the
 block, so ``PMT_ENTRIES`` entries sustain PMT_ENTRIES / 413 ns of distinct
-misses. 80 M/s needs 33.04, so at least 34 entries. The default is 36, which
-gives 87 M/s at a 400 ns round trip. The figure is measured by the bench's
-distinct-miss run (``miss_rate_mps``).
+misses. 80 M/s needs 33.04, so at least 34 entries.
+
+The first synthesis gave 22,570 cells with 36 entries and 25,005 with 48
+(about 200 cells an entry), and the layout adds taps, the clock trees, hold
+buffers and repair. Even 48 entries leave the block well below the planned
+48,000 instances, so ``PMT_ENTRIES`` is 48, the nearest to the planned size
+that the accepted range allows. It gives 116 M/s at a 400 ns round trip. The
+figure is measured by the bench's distinct-miss run (``miss_rate_mps``). The
+standard cells take about 3,400 um2 after synthesis instead of the 7,000 um2
+first estimated; the outline follows from the real figure (see Floorplan).
 
 Unit ports
 ----------
