@@ -449,8 +449,19 @@ module adj_resolver #(
     .axi_ruser     (axi_ruser)
   );
 
-  // Memory side ready for STATUS, synchronized in the register file
-  assign mem_ready = mem_rst_n_s && !req_rd_stop && !fill_wr_stop;
+  reg mem_ready_q;
+
+  // Register the memory side's ready flag in its own domain, so that one
+  // flop feeds the register file's synchronizer
+  always @(posedge mem_root) begin
+    if (!mem_rst_n_s) begin
+      mem_ready_q <= 1'b0;
+    end else begin
+      mem_ready_q <= !req_rd_stop && !fill_wr_stop;
+    end
+  end
+
+  assign mem_ready = mem_ready_q;
 
   // Register file
   ahb_regs u_regs (

@@ -20,7 +20,22 @@ module reset_sync (
     end
   end
 
-  // Give the scan flops the port itself in test mode
-  assign rst_n_s = test_mode ? rst_n : stage2_q;
+  wire test_mode_n;
+
+  // Give the scan flops the port itself in test mode. Fixed cells keep
+  // synthesis from adding a consensus term, which would let the raw port
+  // reach the registers in functional mode.
+  INVx2_ASAP7_75t_R u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (rst_n),
+    .A2 (test_mode),
+    .B1 (stage2_q),
+    .B2 (test_mode_n),
+    .Y  (rst_n_s)
+  );
 
 endmodule
