@@ -122,7 +122,7 @@ clean-flow:
 
 FORCE:
 
-# Placement checks: illegal macros, supplies, unmatched and missing constraints
+# Placement checks: illegal cells and macros, unconnected supplies
 place-checks: $(RESULTS)/3_place.odb flow/place_checks.tcl
 	mkdir -p $(REPORTS)
 	$(ORFS) DB_FILE=$< run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl 2>&1 | tee $(REPORTS)/place_checks.log

@@ -1,22 +1,12 @@
 # Checks of the placed layout
 
+# The early sign-off run holds the constraints; this script holds the macros
+# and supplies, which that run does not judge before routing.
+
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(DB_FILE)
 set block [ord::get_db_block]
-
-# Read the constraints, counting every name that matches nothing
-set unmatched 0
-sta::redirect_string_begin
-read_sdc $::env(FLOW_SDC_FILE)
-set sdc_log [sta::redirect_string_end]
-puts $sdc_log
-foreach line [split $sdc_log "\n"] {
-  if { [regexp {not found|No match|matches nothing} $line] } {
-    incr unmatched
-  }
-}
-puts "Constraints that match nothing: $unmatched"
 
 # Find cells and macros that are not placed legally
 set illegal 0
@@ -68,20 +58,7 @@ foreach net {VDD VSS} {
 }
 puts "Unconnected supply pins or nets: $unconnected"
 
-# Find endpoints that no constraint reaches
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
-set setup_report [sta::redirect_string_end]
-puts $setup_report
-set unconstrained 0
-foreach line [split $setup_report "\n"] {
-  if { [regexp {^Warning: There (is|are) (\d+)} $line -> verb count] } {
-    incr unconstrained $count
-  }
-}
-puts "Unconstrained endpoints, unclocked registers and loops: $unconstrained"
-
-if { $unmatched + $illegal + $unconnected + $unconstrained > 0 } {
+if { $illegal + $unconnected > 0 } {
   utl::error FLW 931 "Placement checks failed."
 }
 puts "Placement checks passed."

@@ -204,6 +204,7 @@ set chains [lsort -integer -index 1 $chains]
 
 # Wire each chain from scan_in through SI and QN to scan_out
 set scan_en_net [[$scan_block findBTerm scan_en] getNet]
+set test_mode_net [[$scan_block findBTerm test_mode] getNet]
 set record {}
 set leaf_groups {}
 foreach chain $chains port $ports {
@@ -237,10 +238,12 @@ foreach chain $chains port $ports {
         scan_remove_cone $cone_net
         odb::dbNet_destroy $cone_net
     }
+    # Hold scan_out low in functional mode, as the interface promises
     lassign [scan_center [lindex $order end]] x y
-    set buffer [scan_new_inst BUFx2_ASAP7_75t_R "scan_out_buffer_$index" $x $y]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
+    set gate [scan_new_inst AND2x2_ASAP7_75t_R "scan_out_gate_$index" $x $y]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm Y] connect $out_net
 
     for {set start 0} {$start < [llength $order]} {incr start $scan_leaf_fanout} {
         lappend leaf_groups [lrange $order $start [expr {$start + $scan_leaf_fanout - 1}]]

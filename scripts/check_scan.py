@@ -13,6 +13,7 @@ EXCLUDED = (("u_occ_", "controller"), ("u_rsync_", "reset synchronizer"), ("u_sy
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+AND_GATE = re.compile(r"^AND2")
 CLOCK_GATE = re.compile(r"^ICG")
 FLOP = re.compile(r"^(DFF|SDF)")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -165,6 +166,15 @@ def trace_chain(netlist, index):
     order = []
     seen = set()
     driver, _ = source(netlist, f"scan_out[{index}]")
+
+    # Pass the gate that holds scan_out low in functional mode
+    if driver is None or driver[0] == "PIN" or not AND_GATE.match(netlist.masters.get(driver[0], "")):
+        return order, f"scan_out[{index}] is not gated by test_mode"
+    gate = driver[0]
+    enable, _ = source(netlist, netlist.pins[gate].get("B"))
+    if enable != ("PIN", "test_mode"):
+        return order, f"scan_out[{index}] gate {gate} is not enabled by test_mode"
+    driver, _ = source(netlist, netlist.pins[gate].get("A"))
     while True:
         if driver is None:
             return order[::-1], "chain is broken: a net has no driver"
