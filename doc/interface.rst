@@ -233,25 +233,25 @@ specification under the clock controllers.
 Where requests meet
 -------------------
 
-==============================================  ====================================================
-Case                                            Outcome
-==============================================  ====================================================
-Two lookups of one index, both missing          One memory read; both get its data, in entry order
-A lookup of an index whose read is pending      Joins the read (COAL), unless an INVAL of the index
-                                                has completed since the read started
-A lookup of an index being installed            Either joins the pending read or hits the new line;
-                                                the data is the same
-Two reads of one set returning together         Both lines are installed, one after the other; with
-                                                both ways full the older line is replaced
-Two indices of one set, set full                The way not filled most recently is replaced
-INVAL of an index that is being installed       The line is not valid once the INVAL has completed
-INVAL of an index not in the cache              No effect on the cache; a pending read is detached
-Lookup and INVAL of one index in one cycle      The order is free: the lookup may hit the old line
-INVAL while the core is in reset                ERROR response, no effect
-Register access while hclk domain is in reset   ERROR response, no effect
-A read returns SLVERR, DECERR or two bit errors Every lookup that joined it gets zero; not installed,
-                                                and the next lookup of the index reads again
-Core reset with reads outstanding               Lookups in flight are lost; responses of reads issued
-                                                before the reset are dropped
-Memory reset with reads outstanding             Each pending read is issued again after the reset
-==============================================  ====================================================
+===============================================  ============================================================
+Case                                             Outcome
+===============================================  ============================================================
+Two lookups of one index, both missing           One memory read; both get its data, in entry order
+A lookup of an index whose read is pending       Joins the read (COAL), unless an INVAL of the index has
+                                                 completed since the read started
+A lookup of an index being installed             Either joins the pending read or hits the new line; the data
+                                                 is the same
+Two reads of one set returning together          Both lines are installed, one after the other; with both
+                                                 ways full the older line is replaced
+Two indices of one set, set full                 The way not filled most recently is replaced
+INVAL of an index that is being installed        The line is not valid once INVAL_BUSY has fallen
+INVAL of an index not in the cache               No effect on the cache; a pending read is detached
+Lookup and INVAL of one index in one cycle       The order is free: the lookup may hit the old line
+INVAL while the core is in reset                 ERROR response, no effect
+Register access while hclk domain is in reset    ERROR response, no effect
+A read returns SLVERR, DECERR or two bit errors  Every lookup that joined it gets zero; not installed, and
+                                                 the next lookup of the index reads again
+Core reset with reads outstanding                Lookups in flight are lost; responses of reads issued before
+                                                 the reset are dropped
+Memory reset with reads outstanding              Each pending read is issued again after the reset
+===============================================  ============================================================

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, at 889 ps. WNS and TNS are
+setup at SS for the functional clocks after placement, with ideal clocks and
+estimated wires. Hold, overflow after detailed routing and DRC need a routed
+layout and are not known yet. The record named in the last column gives the
+reports and the decision.
+
+===  ==========  =========  =========  =========  ==========  ====  ========  ===  =====  ===========  ====================
+Run  Netlist     Stage      WNS core   WNS mem    TNS (ps)    Hold  Overflow  DRC  Util.  Area (um2)   Record
+===  ==========  =========  =========  =========  ==========  ====  ========  ===  =====  ===========  ====================
+1    36 entries  placement  +37.5      +167.7     0           --    54        --   56.4%  --           first_floorplan.rst
+2    48 entries  placement  +17.8      +97.6      -100,115    --    77        --   58.0%  18,051       trial_placement.rst
+3    48 entries  placement  +22.6      +144.3     0           --    76        --   57.6%  17,288       trial_placement.rst
+===  ==========  =========  =========  =========  ==========  ====  ========  ===  =====  ===========  ====================
+
+Overflow is that of a trial global route after placement (overflowed tracks).
+Area is that of the placed cells and macros. The TNS of run 2 is all on
+scan_clk, from the scan outputs (see the record).
+
+Run 1 placed the 36-entry netlist on the first floorplan and found that the
+turned macros have no pin access. Run 2 is the 48-entry netlist. Run 3 adds
+the reset bypass and memory ready fixes and the test_mode gate on scan_out.
