@@ -30,6 +30,7 @@ module async_fifo #(
   reg  [PTR_BITS-1:0] wr_gray_q;
   reg                 wr_stop_q;
   reg                 wr_done_q;
+  reg                 wr_cleared_q;
   wire [PTR_BITS-1:0] wr_bin_next;
   wire [PTR_BITS-1:0] rd_gray_seen;
   wire [PTR_BITS-1:0] rd_bin_seen;
@@ -46,6 +47,7 @@ module async_fifo #(
   reg  [PTR_BITS-1:0] rd_gray_q;
   reg                 rd_stop_q;
   reg                 rd_done_q;
+  reg                 rd_cleared_q;
   wire [PTR_BITS-1:0] rd_bin_next;
   wire [PTR_BITS-1:0] wr_gray_seen;
   wire                wr_rst_n_seen;
@@ -130,7 +132,9 @@ module async_fifo #(
   assign wr_push = wr_valid && wr_ready;
   assign wr_bin_next = wr_bin_q + {{ADDR_BITS{1'b0}}, 1'b1};
 
-  // Stop on either reset, clear after the read side has stopped too.
+  // Stop on either reset, clear after the read side has stopped too. Done
+  // rises one edge after the first clear, so that the cleared pointer is
+  // in the far side's synchronizer no later than the done flag.
   // Stop and done work during the own reset, which is only a cause, so that
   // the flush can finish while the reset is still asserted. A far side seen
   // stopped outside a flush is a cause as well, because a far reset shorter
@@ -148,11 +152,13 @@ module async_fifo #(
 
     if (wr_cause && !wr_stop_q) begin
       wr_done_q <= 1'b0;
-    end else if (wr_clear) begin
+    end else if (wr_clear && wr_cleared_q) begin
       wr_done_q <= 1'b1;
     end else if (!rd_stop_seen) begin
       wr_done_q <= 1'b0;
     end
+
+    wr_cleared_q <= wr_clear;
 
     if (wr_clear) begin
       wr_bin_q <= {PTR_BITS{1'b0}};
@@ -188,11 +194,13 @@ module async_fifo #(
 
     if (rd_cause && !rd_stop_q) begin
       rd_done_q <= 1'b0;
-    end else if (rd_clear) begin
+    end else if (rd_clear && rd_cleared_q) begin
       rd_done_q <= 1'b1;
     end else if (!wr_stop_seen) begin
       rd_done_q <= 1'b0;
     end
+
+    rd_cleared_q <= rd_clear;
 
     if (rd_clear) begin
       rd_bin_q <= {PTR_BITS{1'b0}};
