@@ -219,14 +219,19 @@ module rob (
   // Count lookups between sequence and exit
   // The count sees a lookup one edge after it is placed, and the sequencer
   // sees order_free two edges late, so the limit leaves room for the three
-  // lookups that may be placed in between.
-  wire [7:0] in_flight_next = in_flight_q + {7'd0, op_lookup} - {7'd0, pop};
+  // lookups that may be placed in between. A result taken at the port is
+  // counted one edge late, which keeps rw_ready off the adder and only
+  // holds a number back for one cycle.
+  reg        pop_q;
+  wire [7:0] in_flight_next = in_flight_q + {7'd0, op_lookup} - {7'd0, pop_q};
 
   always @(posedge clk) begin
     if (!rst_n_s) begin
+      pop_q <= 1'b0;
       in_flight_q <= 8'd0;
       order_free <= 1'b0;
     end else begin
+      pop_q <= pop;
       in_flight_q <= in_flight_next;
       order_free <= in_flight_next <= 8'd125;
     end
