@@ -108,13 +108,13 @@ $(WORK)/layout.png: $(WORK)/placed.def scripts/layout_picture.py scripts/check_f
 
 check-floorplan: $(WORK)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --pending signoff/pending
 
 # The check must reject a floorplan that misses its targets, by its own
 # verdict rather than by a crash.
 check-floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef | tee $(WORK)/floorplan_bad.log
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --pending signoff/pending | tee $(WORK)/floorplan_bad.log
 	grep -q "^Floorplan check failed" $(WORK)/floorplan_bad.log
 
 clean-flow:
@@ -133,3 +133,8 @@ check-scan: $(WORK)/placed.def
 
 check-scan-bad:
 	! $(PYTHON) scripts/check_scan.py tests/cases/scan_mixed_domains.def tests/cases/scan_mixed_domains.tsv
+
+# Protocol models, run outside CI
+.PHONY: model
+model:
+	bash model/run_models.sh
