@@ -43,14 +43,15 @@ wrappers                    ``sram_sp``, ``sram_2p``, ``clock_gate``, ``clock_mu
 Memories, clock gates, clock muxes and synchronizers are instantiated only
 through the wrappers. The macros are:
 
-==========================  =====  ==================  ============  ======================
+==========================  =====  ==================  ============  ==========================
 Use                         Count  Macro               Size (um)     Place
-==========================  =====  ==================  ============  ======================
-data, 256 sets x 2 ways     4      fakeram7_256x256    33.25 x 84.0  north edge, turned
-tags                        4      fakeram7_256x32     8.36 x 42.0   below their data macro
+==========================  =====  ==================  ============  ==========================
+data, 256 sets x 2 ways     4      fakeram7_256x256    33.25 x 84.0  north edge, upright
+tags                        4      fakeram7_256x32     8.36 x 42.0   between the data macros
+                                                                     of a bank pair
 ROB handle, adj low, high   3      fakeregfile_128x64  8.36 x 33.6   east end
 context links               1      fakeregfile_128x64  8.36 x 33.6   beside the PMT
-==========================  =====  ==================  ============  ======================
+==========================  =====  ==================  ============  ==========================
 
 Every macro has only a typical timing view, so timing derates it by 10% and
 every figure that rests on it is an estimate. The fakeram macros read and write
@@ -269,8 +270,8 @@ pointer while it changes for a reset.
 Signal     Rises when                                  Falls when
 =========  ==========================================  ========================================
 stop       own or far domain seen in reset             cause gone and done
-done       stop, far side seen stopped, pointer        far side seen running again, or stop
-           cleared at this edge                        rises again
+done       stop, far side seen stopped, and the        far side seen running again, or stop
+           pointer cleared at the edge before          rises again
 =========  ==========================================  ========================================
 
 A side leaves stop when its cause has gone and it has seen the far side's done.
@@ -279,10 +280,16 @@ cannot miss it. A side also stops when it sees the far side stopped while its
 own done is low. That covers a far reset shorter than two cycles of this side's
 clock, which its synchronizer may not catch.
 
-A side whose reset returns within about four cycles of its release can still
-find the far side stopped with a done from the previous flush. Resets of that
-spacing are outside the reset rule above (hold at least two cycles, and keep at
-least eight cycles of the slower clock between resets of one domain).
+Done rises one edge after the first clear, so that the cleared pointer reaches
+the far side's synchronizer no later than the done flag. Raising both at one
+edge let the far side resume on its old view of the pointer and read a flushed
+word again (found by the message model).
+
+A reset that asserts again while either FIFO is still in its flush can let a
+side clear its pointer on a stale view of the far side's stop while the far
+side runs. A reset of the core or memory domain must therefore not assert
+again until STATUS shows CORE_READY and MEM_READY high. The models assume this
+rule, and the bench keeps to it.
 
 Resets of one domain
 --------------------
@@ -400,12 +407,33 @@ Floorplan
 ---------
 
 The outline is 5:1 with its long edges north and south, between the memory hub
-(south) and the counters block (north). The four data macros are turned so
-that their 84 um side runs east to west, and they line the north edge in one
-row with their pins facing south. Each bank's tag macro stands in the logic
-band below its data macro, clear of the data pins. The three ROB register
-files stand at the east end beside the output pins, and the context register
-file beside the PMT in the centre.
+(south) and the counters block (north). The macros stand upright, because the
+pins of every kit macro are 0.024 um squares on M4 at the macro's west edge,
+with the macro's own M4 supply stripe 0.024 um behind each one. Only an M4 wire
+that runs along M4's preferred (east-west) direction can enter such a pin
+without breaking the end-of-line rules, so a macro turned by 90 degrees has no
+access point at all (see *First floorplan* and *Macro pin access* in runs/).
+
+The core is therefore the lowest whole number of rows that holds an upright
+84 um data macro, 312 rows or 84.24 um, and the die is 5:1 round it with a
+1.08 um margin:
+
+========  ===================  ==========
+Outline   Width x height (um)  Area (um2)
+========  ===================  ==========
+die       432.00 x 86.40       37,325
+core      429.84 x 84.24       36,210
+========  ===================  ==========
+
+The four data macros line the north edge in two bank pairs, west and east of
+the centre. In each pair the two data macros face one another across their
+pin channels (the western one mirrored), and the two tag macros stand back to
+back between the channels, flush with the north edge, each facing its own
+bank. The centre holds the PMT with the context register file beside the
+third data macro, and the AHB pins enter from the north between the second and
+third data macro. The three ROB register files stand in two columns at the
+east end beside the output pins. A 20 um band at the west edge takes the input
+skid buffer beside the FIB pins.
 
 =================  =======  ============================================
 Interface          Edge     Pins
@@ -418,17 +446,24 @@ clocks, resets     south    centre
 test               south    centre
 =================  =======  ============================================
 
+The upright data macros span the whole height of the core, so signals that
+cross a bank pair do so on M6 above the macros, with no buffer there.
 Controller A sits at the centre, so that its tree reaches both ends within
 350 ps. Controller B and the memory side sit at the south centre beside the
 AXI pins. Signals route on M2 to M7; M8 and M9 carry power only, with M1 and M2
-rails and straps on M5 and M6 between them.
+rails and straps on M5 and M6 between them. The macros' M4 supply stripes run
+east to west and are joined from the M5 straps.
 
 Sizes and margins
 -----------------
 
-The macros take 4 x 2793 + 4 x 351 + 4 x 281 = 13,700 um2. With about 7,000
-um2 of cells at 54% utilization the core is about 440 x 88 um, so the 84 um
-data macros must be turned.
+The macros take 4 x 2793 + 4 x 351 + 4 x 281 = 13,700 um2. The first estimate
+of 7,000 um2 of cells at 54% gave a core of about 440 x 88 um and turned data
+macros. Synthesis gives about 3,600 um2 of cells, and the macros must stand
+upright, so the core is set by the data macro's height instead. Cells and
+macros fill 47.7% of it at the floorplan, short of the 54% start that the
+requirements name; no 5:1 outline that holds an upright data macro reaches
+54% with this cell area, and no logic is added to reach it.
 
 An entry is held for the memory's 400 ns round trip plus about 13 ns in the
 block, so ``PMT_ENTRIES`` entries sustain PMT_ENTRIES / 413 ns of distinct

@@ -32,16 +32,14 @@ export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setrc.tcl
 
 # Floorplan
-# The core holds the first synthesized netlist's standard cells and the
-# 13,700 um2 of macros at 54%. Synthesis reports 16,776 um2, of which the
-# macros' Liberty areas are 13,484 um2, so the cells take 3,292 um2 and the
-# core 31,467 um2. The die is exactly 5:1 with a margin of 1.08 um (four
-# rows) round the core, so the die height h solves
-# (5h - 2.16)(h - 2.16) = 31,467. The core is then rounded down to 290 rows
-# and 7,410 sites (400.14 x 78.30 um, 54.2%), and the die is the core plus
-# the margin. scripts/outline.py does this sum from the cell area.
-export DIE_AREA  = 0 0 402.300 80.460
-export CORE_AREA = 1.08 1.08 401.220 79.380
+# The data macros stand upright, since their M4 pins can be reached only
+# along M4, so the core is the lowest whole number of rows that holds their
+# 84 um: 312 rows (84.24 um). The die is exactly 5:1 with a margin of
+# 1.08 um (four rows) round the core, 432.00 x 86.40 um, and the core is
+# 7,960 sites wide (429.84 um). Cells and macros then fill about 48% of it;
+# no 5:1 outline that holds an upright data macro reaches 54%.
+export DIE_AREA  = 0 0 432.000 86.400
+export CORE_AREA = 1.08 1.08 430.920 85.320
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

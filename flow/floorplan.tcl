@@ -14,9 +14,9 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # Spacing, in um
-set macro_gap   2.16
-set ahb_gap     21.6
-set tag_channel 16.2
+set macro_gap    2.16
+set west_band   20.0
+set pin_channel 20.0
 set rob_channel 16.2
 
 proc find_macros_of { master_name } {
@@ -108,37 +108,6 @@ proc macro_box { inst } {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
-# Data macros along the north edge
-# R90 lays the 84 um side east-west with the pins on the south edge. The
-# AHB pins enter through the gap between banks 1 and 2.
-set data_macros [find_macros_of fakeram7_256x256]
-set data_height [[[lindex $data_macros 0] getMaster] getWidth]
-set data_width  [[[lindex $data_macros 0] getMaster] getHeight]
-set data_height [expr {double($data_height) / $dbu}]
-set data_width  [expr {double($data_width) / $dbu}]
-set data_y [expr {$core_top - $data_height}]
-
-set x $core_left
-foreach inst $data_macros {
-  set bank [bank_of $inst]
-  place_on_grid $inst $x $data_y R90 0 -1 0
-  set data_box($bank) [macro_box $inst]
-  set x [expr {[lindex $data_box($bank) 2] + ($bank == 1 ? $ahb_gap : $macro_gap)}]
-}
-
-# Tag macros under their data macros
-# Turned with the pins north, toward the compare logic in the channel
-# below the data macro's read port (its east half).
-foreach inst [find_macros_of fakeram7_256x32] {
-  set bank [bank_of $inst]
-  set tag_width  [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set tag_height [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-  lassign $data_box($bank) data_left data_bottom data_right
-  set x [expr {$data_right - $tag_width}]
-  set y [expr {$data_bottom - $tag_channel - $tag_height}]
-  place_on_grid $inst $x $y R270
-}
-
 # Register files
 set rob_files {}
 set context_files {}
@@ -152,12 +121,61 @@ foreach inst [find_macros_of fakeregfile_128x64] {
   }
 }
 
+set data_macros [find_macros_of fakeram7_256x256]
+set data_master [[lindex $data_macros 0] getMaster]
+set data_width  [expr {double([$data_master getWidth]) / $dbu}]
+set data_height [expr {double([$data_master getHeight]) / $dbu}]
+set tag_macros [find_macros_of fakeram7_256x32]
+set tag_master [[lindex $tag_macros 0] getMaster]
+set tag_width  [expr {double([$tag_master getWidth]) / $dbu}]
+set tag_height [expr {double([$tag_master getHeight]) / $dbu}]
+set file_width  [expr {double([[[lindex $rob_files 0] getMaster] getWidth]) / $dbu}]
+set file_height [expr {double([[[lindex $rob_files 0] getMaster] getHeight]) / $dbu}]
+if { $core_top - $core_bottom < $data_height } {
+  utl::error FLW 904 "The core is lower than an upright data macro ($data_height um)."
+}
+
+# Bank pairs
+# The macros stand upright, so that their M4 pins meet M4 tracks. In each
+# pair the even bank is mirrored (MY) and the odd one is not (R0), so both
+# face one channel with their pins. The two tag macros stand back to back
+# in that channel, flush with the north edge, each facing its own bank.
+# Their read ports then sit at mid-height, level with the data read ports
+# in the south half.
+set pair_width [expr {2 * $data_width + 2 * $pin_channel + 2 * $tag_width + $macro_gap}]
+set rob_width  [expr {2 * $file_width + $rob_channel}]
+set centre_width [expr {($core_width - $west_band - 2 * $pair_width - $rob_width) * 0.85}]
+set pair_left(0) [expr {$core_left + $west_band}]
+set pair_left(1) [expr {$pair_left(0) + $pair_width + $centre_width}]
+set data_y [expr {$core_top - $data_height}]
+set tag_y  [expr {$core_top - $tag_height}]
+
+foreach inst $data_macros {
+  set bank [bank_of $inst]
+  set left $pair_left([expr {$bank / 2}])
+  if { $bank % 2 == 0 } {
+    place_on_grid $inst $left $data_y MY 1 -1 0
+  } else {
+    place_on_grid $inst [expr {$left + $pair_width - $data_width}] $data_y R0 -1 -1 0
+  }
+  set data_box($bank) [macro_box $inst]
+}
+
+foreach inst $tag_macros {
+  set bank [bank_of $inst]
+  set left $pair_left([expr {$bank / 2}])
+  if { $bank % 2 == 0 } {
+    place_on_grid $inst [expr {$left + $data_width + $pin_channel}] $tag_y R0 -1 -1 0
+  } else {
+    set x [expr {$left + $pair_width - $data_width - $pin_channel - $tag_width}]
+    place_on_grid $inst $x $tag_y MY 1 -1 0
+  }
+}
+
 # ROB files at the east end
 # Upright, with their pins facing west, in columns from the east edge. A
 # column takes as many files as its height holds, the first flush with the
 # north edge and the next flush with the south edge.
-set file_width  [expr {double([[[lindex $rob_files 0] getMaster] getWidth]) / $dbu}]
-set file_height [expr {double([[[lindex $rob_files 0] getMaster] getHeight]) / $dbu}]
 set halo [lindex $::env(MACRO_PLACE_HALO) 1]
 set per_column [expr {int(($core_top - $core_bottom + 2 * $halo) / ($file_height + 2 * $halo))}]
 set per_column [expr {min($per_column, 2)}]
@@ -177,19 +195,24 @@ foreach inst [lsort -decreasing -command compare_inst_names $rob_files] {
 }
 
 # Context file in the centre
-# It stands below the tag macros where the band leaves room, else in the
-# gap between the tags of banks 1 and 2.
-set tag_boxes [lsort -real -index 0 [lmap inst [find_macros_of fakeram7_256x32] { macro_box $inst }]]
-set tag_bottom [tcl::mathfunc::min {*}[lmap box $tag_boxes { lindex $box 1 }]]
+# Against the back of data macro 2, facing west into the PMT, at mid-height.
 foreach inst $context_files {
-  if { $tag_bottom - $core_bottom >= $file_height + 4 * $halo } {
-    set x [expr {$core_left + $core_width / 2 - $file_width / 2}]
-    set y [expr {$core_bottom + ($tag_bottom - $core_bottom - $file_height) / 2}]
-  } else {
-    set x [expr {([lindex $tag_boxes 1 2] + [lindex $tag_boxes 2 0] - $file_width) / 2}]
-    set y [expr {$core_bottom + ([lindex $data_box(0) 1] - $core_bottom - $file_height) / 2}]
-  }
+  set x [expr {[lindex $data_box(2) 0] - 2 * $macro_gap - $file_width}]
+  set y [expr {$core_bottom + ($core_top - $core_bottom - $file_height) / 2}]
   place_on_grid $inst $x $y R0
+}
+
+# Move the register file pins off the M5 tracks
+# Their obstruction stops 0.1 um short of the pin edge, so the router
+# otherwise drops a via into every pin on the one M5 track above the pin
+# column, and those wires short. Half an M5 pitch leaves only the M4
+# entry from the west, as the RAMs have.
+lassign [track_grid M5 x] origin_x pitch_x
+foreach inst [concat $rob_files $context_files] {
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $pitch_x / 2}] $y
+  $inst setPlacementStatus FIRM
 }
 
 # Check that the macros stay in the core and apart

@@ -29,13 +29,6 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Turned macros
-# Their M4 supply stripes run north to south, parallel to the M5 straps,
-# so they are joined from the M6 straps by stacked vias.
-define_pdn_grid -name turned_macros -voltage_domains CORE -macro \
-  -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid turned_macros -layers {M4 M6}
-
 # Upright macros
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default

@@ -162,19 +162,26 @@ def read_chains(path):
 
 
 def trace_chain(netlist, index):
-    """Walk back from scan_out[index] to scan_in[index]; returns flops in shift order and a fault."""
-    order = []
-    seen = set()
+    """Walk back from scan_out[index] to scan_in[index]; returns flops in shift order and the faults."""
     driver, _ = source(netlist, f"scan_out[{index}]")
 
     # Pass the gate that holds scan_out low in functional mode
-    if driver is None or driver[0] == "PIN" or not AND_GATE.match(netlist.masters.get(driver[0], "")):
-        return order, f"scan_out[{index}] is not gated by test_mode"
-    gate = driver[0]
-    enable, _ = source(netlist, netlist.pins[gate].get("B"))
-    if enable != ("PIN", "test_mode"):
-        return order, f"scan_out[{index}] gate {gate} is not enabled by test_mode"
-    driver, _ = source(netlist, netlist.pins[gate].get("A"))
+    gate_fault = None
+    if driver is not None and driver[0] != "PIN" and AND_GATE.match(netlist.masters.get(driver[0], "")):
+        gate = driver[0]
+        enable, _ = source(netlist, netlist.pins[gate].get("B"))
+        if enable != ("PIN", "test_mode"):
+            gate_fault = f"scan_out[{index}] gate {gate} is not enabled by test_mode"
+        driver, _ = source(netlist, netlist.pins[gate].get("A"))
+    else:
+        gate_fault = f"scan_out[{index}] is not gated by test_mode"
+    order, fault = walk_chain(netlist, index, driver)
+    return order, gate_fault, fault
+
+
+def walk_chain(netlist, index, driver):
+    order = []
+    seen = set()
     while True:
         if driver is None:
             return order[::-1], "chain is broken: a net has no driver"
@@ -213,9 +220,10 @@ def main():
     chained = {}
     per_domain = defaultdict(lambda: [0, 0])
     for index in sorted(listed):
-        order, fault = trace_chain(netlist, index)
-        if fault:
-            faults.append(f"chain {index}: {fault}")
+        order, gate_fault, fault = trace_chain(netlist, index)
+        for problem in (gate_fault, fault):
+            if problem:
+                faults.append(f"chain {index}: {problem}")
         if order != listed[index]:
             faults.append(f"chain {index}: the layout holds {len(order)} flops in another order than the "
                           f"{len(listed[index])} listed")
