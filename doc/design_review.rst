@@ -43,8 +43,9 @@ DR-11  32 entries give 77.5 M/s, not 80                  minor     PMT_ENTRIES a
                                                                                                                        miss_rate_mps)
 DR-12  Layout additions exceed what PMT_ENTRIES can      minor     PMT_ENTRIES set from the first placement            runs/ trial synthesis and placement
        move
-DR-13  The outline wording contradicted its size, and    minor     Long edges north and south; tags below their banks  own floorplan check in CI
-       the tags do not fit beside the data row
+DR-13  The outline wording contradicted its size, and    minor     Long edges north and south; with the upright        own floorplan check in CI
+       the tags do not fit beside the data row                     macros the tags stand between the data macros of
+                                                                   each bank pair
 DR-14  Asynchronous-reset synchronizers cannot be scan   minor     Synchronizers are non-scan flops; the shared link   own scan check; interface notes
        flops; withdrawing ARVALID needs a shared link              reset is stated for integration
        reset
@@ -71,3 +72,29 @@ R2-4   A core reset during an invalidate leaves the      serious   A core reset 
 R2-5   An INVAL write waiting when hrst_n asserts is     serious   A data phase that is waiting when the reset         bench ``hclk_reset``
        answered OKAY and lost                                      asserts ends with the ERROR response
 =====  ================================================  ========  ==================================================  =========================================
+
+Review of the floorplan change
+------------------------------
+
+The first floorplan showed that the turned macros have no pin access, so the
+macros now stand upright in a core just tall enough for them. That change was
+reviewed in the same way.
+
+=====  ================================================  ========  ==================================================  =========================================
+Id     Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  =========================================
+F-1    The plan did not say what the port delays count   serious   The specification states that port budgets count    early sign-off (sdc) in CI; whole
+       from; counted from the clock port, a 350 ps tree            from the mean clock arrival at the port registers,  sign-off's clocks check (not yet run)
+       leaves the rewrite outputs about 45 ps short,               with minimum delays of 0 at both corners, and
+       and a 355 ps minimum input delay misses hold                derives the time left inside
+F-2    The cell area was given as both 3,400 and 3,600   minor     One figure (3,570 um2) with its formula, and the    floorplan check in CI
+       um2, and 47.7% is the figure before scan and                placed utilization (50.2%) with the check's range
+       taps
+F-3    An 84.24 um core leaves 0.24 um under each data   minor     No keep-out north or south of the data macros, no   floorplan check in CI; placement checks
+       macro; a stock halo on all sides would make the             row under them, 2 um east and west
+       macros illegal
+=====  ================================================  ========  ==================================================  =========================================
+
+The reviewer could not compute the IR drop of the upright grid from the plan,
+which gives no strap pitch; the grid is in the power grid script, and the drop
+has not been run yet.

@@ -459,11 +459,36 @@ Sizes and margins
 
 The macros take 4 x 2793 + 4 x 351 + 4 x 281 = 13,700 um2. The first estimate
 of 7,000 um2 of cells at 54% gave a core of about 440 x 88 um and turned data
-macros. Synthesis gives about 3,600 um2 of cells, and the macros must stand
-upright, so the core is set by the data macro's height instead. Cells and
-macros fill 47.7% of it at the floorplan, short of the 54% start that the
-requirements name; no 5:1 outline that holds an upright data macro reaches
-54% with this cell area, and no logic is added to reach it.
+macros. Synthesis gives 3,570 um2 of cells, and the macros must stand
+upright, so the core is set by the data macro's height instead. Utilization is
+(13,700 + 3,570) / 36,210 = 47.7% at the floorplan, short of the 54% start that
+the requirements name. Reaching 54% with this cell area needs a core of 32,000
+um2, which at 5:1 is 80 um high, below the 84 um macro, so no 5:1 outline that
+holds an upright data macro reaches it, and no logic is added to reach it.
+After the scan swap, taps and placement repair the placed design fills 50.2%.
+The floorplan check holds the placed utilization between 54% and 70% and
+reports the shortfall as a listed miss.
+
+Every macro has a 2 um keep-out on its east and west sides, and no row runs
+under or within 2 um of a macro. The data macros stand flush with the north
+edge of the core, so the 0.24 um strip below each one holds no row.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+tree's insertion is not charged to them, as the neighbours balance their
+trees to the same insertion:
+
+==================  ======  ===========  =========  ====================================
+Interface           Clock   Max (ps)     Min (ps)   Time left inside at SS (ps)
+==================  ======  ===========  =========  ====================================
+FIB input           core    355          0          889 - 355 - 27 = 507
+rewrite output      core    355          0          507, from the register's clock pin
+AXI read            mem     500          0          1000 - 500 - 30 = 470
+AHB-Lite            hclk    2,000        0          4000 - 2000 - 120 = 1,880
+==================  ======  ===========  =========  ====================================
+
+The same figures hold at FF. A minimum of 0 leaves the hold check to the
+register's own clock arrival, which the clocks check holds within 5% of the
+period or 30 ps of the mean at every corner.
 
 An entry is held for the memory's 400 ns round trip plus about 13 ns in the
 block, so ``PMT_ENTRIES`` entries sustain PMT_ENTRIES / 413 ns of distinct

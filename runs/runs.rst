@@ -13,6 +13,9 @@ Run  Netlist     Stage      WNS core   WNS mem    TNS (ps)    Hold  Overflow  DR
 1    36 entries  placement  +37.5      +167.7     0           --    54        --   56.4%  --           first_floorplan.rst
 2    48 entries  placement  +17.8      +97.6      -100,115    --    77        --   58.0%  18,051       trial_placement.rst
 3    48 entries  placement  +22.6      +144.3     0           --    76        --   57.6%  17,288       trial_placement.rst
+S    48 entries  routing    +16.8      +0.8       0           -14.5 10        0    51.0%  --           macro_pin_access.rst
+4    48 entries  placement  -200.3     +168.9     -482.7      --    1         --   50.2%  --           upright_placement.rst
+5    48 entries  placement  +36.2      +142.4     0           --    6         --   50.2%  18,168       upright_placement.rst
 ===  ==========  =========  =========  =========  ==========  ====  ========  ===  =====  ===========  ====================
 
 Overflow is that of a trial global route after placement (overflowed tracks).
@@ -22,3 +25,8 @@ scan_clk, from the scan outputs (see the record).
 Run 1 placed the 36-entry netlist on the first floorplan and found that the
 turned macros have no pin access. Run 2 is the 48-entry netlist. Run 3 adds
 the reset bypass and memory ready fixes and the test_mode gate on scan_out.
+Run S is the study of upright macros, taken through the tree and detailed
+routing with the router's own check (WNS after routing from extracted
+parasitics, hold at FF with no hold margin). Runs 4 and 5 are the upright
+floorplan in the committed flow, before and after the ROB's port fix. Runs 1
+to 5 stop at placement, with ideal clocks.
