@@ -138,3 +138,44 @@ check-scan-bad:
 .PHONY: model
 model:
 	bash model/run_models.sh
+
+# Netlist simulations: scan shift, reset X-propagation and the clock controllers
+SIM_NETLIST ?= $(WORK)/placed.v
+SIM_CHAINS  ?= $(RESULTS)/scan_chains.tsv
+SIM_BUILD   ?= build/netsim
+
+.PHONY: scan-sim scan-sim-bad xprop xprop-bad occ-netlist occ-netlist-bad
+scan-sim:
+	$(PYTHON) tests/scan/scan_sim.py $(SIM_NETLIST) $(SIM_CHAINS) --build $(SIM_BUILD)/scan
+
+# Each bad case must fail by the check's verdict rather than by a crash.
+scan-sim-bad:
+	mkdir -p $(SIM_BUILD)
+	! $(PYTHON) tests/scan/scan_sim.py tests/cases/scan_short_chain.v tests/cases/scan_short_chain.tsv \
+	  --build $(SIM_BUILD)/scan_bad | tee $(SIM_BUILD)/scan_bad.log
+	grep -q "^scan_sim: FAIL chain 1: .* arrives 3 shifts" $(SIM_BUILD)/scan_bad.log
+
+xprop:
+	XPROP_BUILD=$(SIM_BUILD)/xprop tests/xprop/run.sh $(SIM_NETLIST)
+
+xprop-bad:
+	mkdir -p $(SIM_BUILD)
+	! XPROP_BUILD=$(SIM_BUILD)/xprop_bad tests/xprop/run.sh tests/cases/xprop_unreset.v | tee $(SIM_BUILD)/xprop_bad.log
+	grep -q "after reset: fib_ready is x" $(SIM_BUILD)/xprop_bad.log
+
+occ-netlist:
+	$(PYTHON) tests/occ/occ_netlist.py $(SIM_NETLIST) --build $(SIM_BUILD)/occ
+
+# The bad cases put back the faults of the reviews: a pulse gate enabled by
+# scan_en, and test-side flops that the reset does not clear.
+occ-netlist-bad:
+	mkdir -p $(SIM_BUILD)/occ_bad
+	test -f $(SIM_NETLIST)
+	sed -f tests/cases/occ_pulse_gate_open.sed $(SIM_NETLIST) > $(SIM_BUILD)/occ_bad/gate_open.v
+	sed -f tests/cases/occ_test_side_no_clear.sed $(SIM_NETLIST) > $(SIM_BUILD)/occ_bad/no_clear.v
+	! $(PYTHON) tests/occ/occ_netlist.py $(SIM_BUILD)/occ_bad/gate_open.v --build $(SIM_BUILD)/occ_bad/gate_open \
+	  | tee $(SIM_BUILD)/occ_bad/gate_open.log
+	grep -q "ERROR capture: 2 pulses, expected 1" $(SIM_BUILD)/occ_bad/gate_open.log
+	! $(PYTHON) tests/occ/occ_netlist.py $(SIM_BUILD)/occ_bad/no_clear.v --build $(SIM_BUILD)/occ_bad/no_clear \
+	  | tee $(SIM_BUILD)/occ_bad/no_clear.log
+	grep -q "ERROR power-up in reset: 0 clk_out pulses" $(SIM_BUILD)/occ_bad/no_clear.log
