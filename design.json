@@ -24,7 +24,7 @@
     {"port": "core_clk", "period_ns": 0.889, "target_ns": 0.889},
     {"port": "mem_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

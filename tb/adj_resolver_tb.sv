@@ -345,6 +345,7 @@ module adj_resolver_tb;
     logic [127:0] data;
     logic [8:0] check;
     logic [1:0] resp;
+    int core_epoch;
   } hub_read_t;
 
   hub_read_t hub_reads[$];
@@ -365,6 +366,10 @@ module adj_resolver_tb;
   bit mem_reset_seen = 0;
   longint mem_cycle = 0;
   longint first_ar_cycle = -1;
+  int flip_at[int];
+  int hub_core_epoch = 0;
+  bit hub_paused = 0;
+  int rready_gap_min = -1;
 
   function automatic int reads_of(logic [19:0] index);
     return ar_count.exists(int'(index)) ? ar_count[int'(index)] : 0;
@@ -407,6 +412,13 @@ module adj_resolver_tb;
     foreach (hub_reads[k])
       if (hub_reads[k].id == read.id)
         fail($sformatf("ARID %0d reused while outstanding", read.id));
+    foreach (hub_reads[k])
+      if (hub_reads[k].core_epoch != hub_core_epoch) begin
+        fail($sformatf("read of index %h issued while the read of index %h from before the core reset is outstanding",
+                       read.index, hub_reads[k].index));
+        break;
+      end
+    read.core_epoch = hub_core_epoch;
     read.version = model.version_of(read.index);
     if (fault_plan.exists(int'(read.index))) begin
       read.fault = fault_plan[int'(read.index)];
@@ -426,8 +438,10 @@ module adj_resolver_tb;
     read.check = check_bits(read.data);
     read.resp = 2'b00;
     case (read.fault)
-      FAULT_DATA_BIT: flip_position(read.data, read.check, data_position());
-      FAULT_CHECK_BIT: flip_position(read.data, read.check, 1 << random_below(8));
+      FAULT_DATA_BIT: flip_position(read.data, read.check, flip_at.exists(int'(read.index)) ?
+                                    flip_at[int'(read.index)] : data_position());
+      FAULT_CHECK_BIT: flip_position(read.data, read.check, flip_at.exists(int'(read.index)) ?
+                                     flip_at[int'(read.index)] : 1 << random_below(8));
       FAULT_PARITY_BIT: flip_position(read.data, read.check, 0);
       FAULT_DOUBLE: begin
         first = random_below(137);
@@ -512,10 +526,18 @@ module adj_resolver_tb;
     logic [23:0] ar_address;
     logic [32:0] settled;
     bit settled_valid;
+    longint take_cycle;
     ar_waiting = 0;
     settled_valid = 0;
+    take_cycle = -1;
     forever begin
       @(mem_sample);
+      // Measure the edges from a beat to axi_rready high again
+      if (checks_on && take_cycle >= 0 && axi_rready === 1'b1) begin
+        if (rready_gap_min < 0 || mem_cycle - take_cycle < rready_gap_min)
+          rready_gap_min = int'(mem_cycle - take_cycle);
+        take_cycle = -1;
+      end
       if (checks_on && settled_valid && mem_rst_n && !mem_reset_seen &&
           {axi_arvalid, axi_arid, axi_araddr, axi_rready, axi_arlen[0]} !== settled)
         fail("memory outputs changed between clock edges");
@@ -547,8 +569,12 @@ module adj_resolver_tb;
         if (first_ar_cycle < 0)
           first_ar_cycle = mem_cycle;
       end
-      if (r_take)
+      if (r_take) begin
         hub_complete();
+        take_cycle = mem_cycle;
+      end
+      if (!mem_rst_n)
+        take_cycle = -1;
 
       #(DRIVE_DELAY);
       settled = {axi_arvalid, axi_arid, axi_araddr, axi_rready, axi_arlen[0]};
@@ -556,10 +582,11 @@ module adj_resolver_tb;
       if (!mem_rst_n) begin
         axi_rvalid = 0;
         presenting = -1;
-      end else if (r_take || !axi_rvalid) begin
+      end else if (!hub_paused && (r_take || !axi_rvalid)) begin
         hub_present();
       end
-      axi_arready = !arready_hold_low && chance(arready_percent);
+      if (!hub_paused)
+        axi_arready = !arready_hold_low && chance(arready_percent);
     end
   end
 
@@ -661,10 +688,9 @@ module adj_resolver_tb;
     end
   end
 
-  // Starts at an hclk drive point and ends at the drive point after the data phase
-  task automatic ahb_access(input logic [11:0] address, input bit write, input logic [31:0] wdata,
-                            input logic [2:0] size, input logic [1:0] trans, input bit select,
-                            output logic [31:0] rdata, output bit error, output int waits);
+  // Hand a transfer to the bus agent at an hclk drive point
+  task automatic ahb_start(input logic [11:0] address, input bit write, input logic [31:0] wdata,
+                           input logic [2:0] size, input logic [1:0] trans, input bit select);
     bus_address = address;
     bus_write = write;
     bus_wdata = wdata;
@@ -673,10 +699,21 @@ module adj_resolver_tb;
     bus_select = select;
     bus_done = 0;
     bus_request = 1;
+  endtask
+
+  // Ends at the drive point after the data phase
+  task automatic ahb_finish(output logic [31:0] rdata, output bit error, output int waits);
     wait (bus_done);
     rdata = bus_rdata;
     error = bus_error;
     waits = bus_waits;
+  endtask
+
+  task automatic ahb_access(input logic [11:0] address, input bit write, input logic [31:0] wdata,
+                            input logic [2:0] size, input logic [1:0] trans, input bit select,
+                            output logic [31:0] rdata, output bit error, output int waits);
+    ahb_start(address, write, wdata, size, trans, select);
+    ahb_finish(rdata, error, waits);
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -806,6 +843,7 @@ module adj_resolver_tb;
     @(posedge core_clk);
     #(core_period * 0.4);
     core_rst_n = 1;
+    hub_core_epoch++;
     cycles = 0;
     forever begin
       @(core_sample);
@@ -1031,6 +1069,9 @@ module adj_resolver_tb;
     logic [19:0] index;
     logic [19:0] other;
     logic [19:0] served[$];
+    logic [19:0] fillers[$];
+    logic [19:0] odd[$];
+    logic [19:0] even[$];
     longint hits;
     longint misses;
     longint coalesced;
@@ -1078,6 +1119,47 @@ module adj_resolver_tb;
     misses++;
     coalesced += 29;
     served.push_back(index);
+    expect_counters("coalesce", hits, misses, coalesced);
+
+    $display("coalesce: neighbouring indices pending in every PMT entry");
+    for (int half = 0; half < 2; half++) begin
+      fillers.delete();
+      odd.delete();
+      even.delete();
+      // Fillers hold the low entries in the second half, so that the odd indices take the high ones
+      if (half == 1)
+        for (int k = 0; k < 24; k++) begin
+          fillers.push_back(fresh_index());
+          round_trip_of[int'(fillers[k])] = 300.0;
+          void'(lookup(fillers[k]));
+        end
+      for (int k = 0; k < 24; k++) begin
+        do
+          index = fresh_index();
+        while (index[0] != 1'b0);
+        even.push_back(index);
+        odd.push_back(fresh_index());
+        round_trip_of[int'(odd[k])] = 1500.0;
+        void'(lookup(odd[k]));
+      end
+      foreach (odd[k])
+        wait_reads(odd[k], 1, 2000);
+      foreach (fillers[k])
+        while (returns_of(fillers[k]) == 0)
+          @(mem_sample);
+      foreach (even[k])
+        void'(lookup(even[k]));
+      wait_idle("neighbours", 8000);
+      foreach (even[k]) begin
+        if (reads_of(even[k]) != 1 || reads_of(odd[k]) != 1)
+          fail($sformatf("reads %0d and %0d of indices %h and %h, expected one each",
+                         reads_of(even[k]), reads_of(odd[k]), even[k], odd[k]));
+        round_trip_of.delete(int'(odd[k]));
+      end
+      foreach (fillers[k])
+        round_trip_of.delete(int'(fillers[k]));
+      misses += 48 + fillers.size();
+    end
     expect_counters("coalesce", hits, misses, coalesced);
 
     $display("coalesce: the served indices now hit");
@@ -1243,6 +1325,37 @@ module adj_resolver_tb;
         fail($sformatf("%s: index %h wrong after the retry", kinds[k].name(), index));
     end
     check_counters("ecc directed");
+
+    $display("ecc: a single-bit error at each of the 137 code positions");
+    pool.delete();
+    handles.delete();
+    for (int position = 0; position <= 136; position++) begin
+      index = fresh_index();
+      pool.push_back(index);
+      flip_at[int'(index)] = position;
+      if (position == 0)
+        fault_plan[int'(index)] = FAULT_PARITY_BIT;
+      else if ((position & (position - 1)) == 0)
+        fault_plan[int'(index)] = FAULT_CHECK_BIT;
+      else
+        fault_plan[int'(index)] = FAULT_DATA_BIT;
+      handles.push_back(lookup(index));
+    end
+    wait_idle("ecc positions", 20000);
+    foreach (pool[k]) begin
+      if (!model.got_version(handles[k], pool[k], 0))
+        fail($sformatf("error at code position %0d not corrected: index %h got %h", k, pool[k],
+                       model.delivered[handles[k]]));
+      void'(lookup(pool[k]));
+    end
+    wait_idle("ecc positions installed", 20000);
+    foreach (pool[k]) begin
+      flip_at.delete(int'(pool[k]));
+      if (reads_of(pool[k]) != 1)
+        fail($sformatf("corrected read with an error at code position %0d not installed", k));
+    end
+    check_counters("ecc positions");
+    pool.delete();
 
     index = fresh_index();
     $display("ecc: busy index %h, first read SLVERR after 300 ns", index);
@@ -1617,6 +1730,69 @@ module adj_resolver_tb;
     wait_idle("after core reset traffic", 20000);
     rw_ready_percent = 100;
     check_counters("core_reset");
+
+    core_reset_reuse(6);
+    core_reset_reuse(3);
+    capture_sweep();
+  endtask
+
+  // Reads outstanding across a short core reset, whose entry numbers the
+  // misses after the sweep take again while the old responses are still due
+  task automatic core_reset_reuse(input int outstanding);
+    logic [19:0] old[$];
+    logic [19:0] fresh[$];
+    logic [63:0] handles[$];
+    logic [63:0] first_after;
+    longint reads_before;
+    longint returns_before;
+    int cycles;
+
+    $display("core_reset: %0d reads outstanding at a short core reset, their entries reused after it",
+             outstanding);
+    set_round_trip(30, 90);
+    reads_before = ar_total;
+    for (int k = 0; k < outstanding; k++) begin
+      old.push_back(fresh_index());
+      round_trip_of[int'(old[k])] = 1200.0;
+      void'(lookup(old[k]));
+    end
+    while (ar_total < reads_before + outstanding)
+      @(mem_sample);
+    wait_core_cycles(10);
+    core_reset_assert();
+    returns_before = r_total;
+
+    // Change the table behind the old reads, so that an old response given to a new lookup shows
+    foreach (old[k]) begin
+      round_trip_of.delete(int'(old[k]));
+      model.memory_update(old[k]);
+      model.memory_settle(old[k]);
+    end
+    for (int k = 0; k < 2 * outstanding; k++) begin
+      fresh.push_back(fresh_index());
+      handles.push_back(lookup(fresh[k]));
+    end
+    foreach (old[k])
+      handles.push_back(lookup(old[k]));
+    wait_core_cycles(4);
+    core_reset_release(cycles, first_after);
+    if (r_total != returns_before)
+      fail("core_reset setup: an old read returned before the sweep ended");
+    wait_idle("entries reused", 20000);
+    foreach (fresh[k])
+      if (!model.got_version(handles[k], fresh[k], 0))
+        fail($sformatf("index %h missed after the core reset got %h", fresh[k],
+                       model.delivered[handles[k]]));
+    foreach (old[k]) begin
+      if (!model.got_version(handles[2 * outstanding + k], old[k], 1))
+        fail($sformatf("index %h read again after the core reset got %h", old[k],
+                       model.delivered[handles[2 * outstanding + k]]));
+      if (reads_of(old[k]) != 2)
+        fail($sformatf("index %h: %0d reads, expected one before and one after the core reset",
+                       old[k], reads_of(old[k])));
+    end
+    reg_expect(REG_STATUS, 32'h6);
+    check_counters("entries reused");
   endtask
 
   task automatic test_mem_reset();
@@ -1767,21 +1943,19 @@ module adj_resolver_tb;
     ahb_access(REG_INVAL, 1, {12'h000, first}, 3'd2, 2'b10, 1, rdata, error, waits);
     if (error)
       fail("first INVAL write answered ERROR");
+    // The bus agent runs the transfer while this process drives the reset
     waited = 0;
-    fork
-      ahb_access(REG_INVAL, 1, {12'h000, second}, 3'd2, 2'b10, 1, rdata, error_b, waits);
-      begin
-        for (int k = 0; k < 8 && !waited; k++) begin
-          @(posedge hclk);
-          waited = ahb_waiting;
-        end
-        #(HCLK_PERIOD * 0.3);
-        hrst_n = 0;
-        repeat (4) @(posedge hclk);
-        #(HCLK_PERIOD * 0.3);
-        hrst_n = 1;
-      end
-    join
+    ahb_start(REG_INVAL, 1, {12'h000, second}, 3'd2, 2'b10, 1);
+    for (int k = 0; k < 8 && !waited; k++) begin
+      @(posedge hclk);
+      waited = ahb_waiting;
+    end
+    #(HCLK_PERIOD * 0.3);
+    hrst_n = 0;
+    repeat (4) @(posedge hclk);
+    #(HCLK_PERIOD * 0.3);
+    hrst_n = 1;
+    ahb_finish(rdata, error_b, waits);
     if (!waited)
       fail("second INVAL did not wait behind the first");
     if (!error_b)
@@ -1884,6 +2058,388 @@ module adj_resolver_tb;
     check_counters("regs");
   endtask
 
+  // Test modes
+
+  localparam real SCAN_PERIOD = 10.0;
+  localparam real MODE_SETTLE_NS = 25.0;
+  localparam real CAPTURE_LOW_NS = 20.0;
+  localparam real CAPTURE_HIGH_NS = 10.0;
+  localparam int CAPTURE_TAIL = 11;
+
+  task automatic scan_pulse();
+    scan_clk = 1;
+    #(SCAN_PERIOD / 2);
+    scan_clk = 0;
+    #(SCAN_PERIOD / 2);
+  endtask
+
+  // Drop scan_en for the capture pulses, then raise it again with scan_clk stopped
+  task automatic capture();
+    scan_en = 0;
+    #(CAPTURE_LOW_NS);
+    scan_en = 1;
+    #(CAPTURE_HIGH_NS);
+  endtask
+
+  // The agents follow the PLL clocks, so the test drives the ports itself
+  task automatic agents_off();
+    wait_idle("before test mode", 20000);
+    rw_hold_low = 1;
+    hub_paused = 1;
+    arready_hold_low = 1;
+    wait_core_cycles(4);
+    checks_on = 0;
+    axi_arready = 0;
+    axi_rvalid = 0;
+  endtask
+
+  task automatic agents_on();
+    rw_hold_low = 0;
+    hub_paused = 0;
+    arready_hold_low = 0;
+    checks_on = 1;
+  endtask
+
+  task automatic enter_test_mode();
+    scan_en = 1;
+    #(MODE_SETTLE_NS);
+    test_mode = 1;
+    #(MODE_SETTLE_NS);
+    repeat (4) scan_pulse();
+  endtask
+
+  // Core reset with the synchronizer bypassed, three shift clocks long
+  task automatic bypassed_core_reset();
+    core_rst_n = 0;
+    model.core_reset();
+    #(0.01);
+    if (fib_ready !== 1'b0 || rw_valid !== 1'b0)
+      fail("test mode: fib_ready or rw_valid does not fall as core_rst_n asserts");
+    repeat (3) scan_pulse();
+    core_rst_n = 1;
+    hub_core_epoch++;
+  endtask
+
+  task automatic count_captures(input bit two, input int sweep_edges);
+    int count;
+    int expected;
+    test_core_pulses = two;
+    bypassed_core_reset();
+    repeat (sweep_edges - CAPTURE_TAIL) scan_pulse();
+    if (fib_ready !== 1'b0)
+      fail("test mode: fib_ready high before the sweep ended");
+    count = 0;
+    while (fib_ready !== 1'b1 && count < 4 * CAPTURE_TAIL) begin
+      capture();
+      count++;
+    end
+    expected = two ? (CAPTURE_TAIL + 1) / 2 : CAPTURE_TAIL;
+    $display("test_mode: %0d captures with test_core_pulses %0d ended the last %0d sweep edges",
+             count, two, CAPTURE_TAIL);
+    if (count != expected)
+      fail($sformatf("test mode: %0d captures with test_core_pulses %0d, expected %0d", count, two,
+                     expected));
+  endtask
+
+  // One lookup served in capture mode, with the test as the FIB, rewrite stage and hub
+  task automatic capture_lookup(input bit two, output logic [19:0] index);
+    logic [63:0] handle;
+    logic [127:0] data;
+    int count;
+    int expected;
+
+    test_core_pulses = 0;
+    test_mem_pulses = two;
+    index = fresh_index();
+    handle = {8'h7E, 8'(test_number), 47'h0, two};
+    data = adjacency(index, model.version_of(index));
+    $display("test_mode: lookup of %h in capture mode, test_mem_pulses %0d", index, two);
+    if (fib_ready !== 1'b1)
+      fail("test mode: fib_ready low before the capture lookup");
+    fib_index = index;
+    fib_handle = handle;
+    fib_valid = 1;
+    capture();
+    fib_valid = 0;
+
+    // Read address
+    count = 0;
+    while (axi_arvalid !== 1'b1 && count < 40) begin
+      capture();
+      count++;
+    end
+    if (axi_arvalid !== 1'b1 || axi_araddr !== {index, 4'h0})
+      fail($sformatf("test mode: read address %b %h, expected index %h", axi_arvalid, axi_araddr,
+                     index));
+    axi_arready = 1;
+    capture();
+    axi_arready = 0;
+    if (axi_arvalid !== 1'b0)
+      fail("test mode: read address not taken");
+
+    // Data beat, then axi_rready again after the memory side's own cadence
+    if (axi_rready !== 1'b1)
+      fail("test mode: axi_rready low before the beat");
+    axi_rid = axi_arid;
+    axi_rdata = data;
+    axi_ruser = check_bits(data);
+    axi_rresp = 2'b00;
+    axi_rlast = 1;
+    axi_rvalid = 1;
+    capture();
+    axi_rvalid = 0;
+    if (axi_rready !== 1'b0)
+      fail("test mode: beat not taken");
+    count = 0;
+    while (axi_rready !== 1'b1 && count < 20) begin
+      capture();
+      count++;
+    end
+    expected = two ? rready_gap_min / 2 : rready_gap_min;
+    $display("test_mode: axi_rready high again %0d captures after the beat", count);
+    if (count != expected)
+      fail($sformatf("test mode: axi_rready high %0d captures after the beat with test_mem_pulses %0d, expected %0d (%0d edges in functional mode)",
+                     count, two, expected, rready_gap_min));
+
+    // Result, taken by one more capture
+    count = 0;
+    while (rw_valid !== 1'b1 && count < 100) begin
+      capture();
+      count++;
+    end
+    if (rw_valid !== 1'b1 || rw_handle !== handle || rw_adj !== data)
+      fail($sformatf("test mode: result %b %h %h, expected handle %h adjacency %h", rw_valid,
+                     rw_handle, rw_adj, handle, data));
+    rw_hold_low = 0;
+    wait_core_cycles(2);
+    capture();
+    rw_hold_low = 1;
+    wait_core_cycles(2);
+    if (rw_valid !== 1'b0)
+      fail("test mode: result not taken");
+    model.lookups_counted++;
+    model.reads_counted++;
+    model.cache_fill(index);
+  endtask
+
+  // Capture pulses counted over the tag sweep. Only capture clocks run the
+  // block here while a reset is released, because a shift clock moves the scan
+  // chains of a netlist instead of its logic.
+  task automatic capture_sweep();
+    logic [63:0] first_after;
+    logic [31:0] status;
+    int functional_edges;
+    int sweep_edges;
+    int count;
+    int expected;
+    int waits;
+    int polls;
+
+    $display("core_reset: capture pulses counted over the tag sweep");
+    core_reset_assert();
+    wait_core_cycles(4);
+    void'(lookup(fresh_index()));
+    core_reset_release(functional_edges, first_after);
+    sweep_edges = functional_edges - 2;
+
+    // Enter test mode with every domain in reset, and reset again on capture clocks
+    agents_off();
+    core_rst_n = 0;
+    mem_rst_n = 0;
+    hrst_n = 0;
+    model.core_reset();
+    hub_abandon();
+    #(MODE_SETTLE_NS);
+    enter_test_mode();
+    test_core_pulses = 0;
+    test_mem_pulses = 0;
+    scan_en = 0;
+    #(CAPTURE_LOW_NS);
+    repeat (2) scan_pulse();
+    scan_en = 1;
+    #(CAPTURE_HIGH_NS);
+    capture();
+    mem_rst_n = 1;
+    hrst_n = 1;
+
+    for (int two = 0; two < 2; two++) begin
+      test_core_pulses = two;
+      test_mem_pulses = two;
+      core_rst_n = 0;
+      repeat (2) capture();
+      core_rst_n = 1;
+      hub_core_epoch++;
+      count = 0;
+      while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
+        capture();
+        count++;
+      end
+      expected = two ? (sweep_edges + 1) / 2 : sweep_edges;
+      $display("core_reset: fib_ready after %0d captures with test_core_pulses %0d", count, two);
+      if (count != expected)
+        fail($sformatf("fib_ready after %0d captures with test_core_pulses %0d, expected %0d (%0d core edges)",
+                       count, two, expected, sweep_edges));
+    end
+
+    // Leave test mode through a reset of every domain
+    #(MODE_SETTLE_NS);
+    test_mode = 0;
+    #(MODE_SETTLE_NS);
+    core_rst_n = 0;
+    mem_rst_n = 0;
+    hrst_n = 0;
+    model.core_reset();
+    scan_en = 0;
+    test_core_pulses = 0;
+    test_mem_pulses = 0;
+    #(RESET_HOLD_NS / 2);
+    agents_on();
+    @(posedge hclk);
+    #(HCLK_PERIOD * 0.3);
+    hrst_n = 1;
+    mem_rst_n = 1;
+    core_rst_n = 1;
+    hub_core_epoch++;
+    count = 0;
+    while (fib_ready !== 1'b1 && count < 4 * SWEEP_CYCLES) begin
+      @(core_sample);
+      count++;
+    end
+    if (fib_ready !== 1'b1)
+      fail("fib_ready does not rise after leaving test mode");
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status, waits);
+      polls++;
+    end while (status[2:1] !== 2'b11 && polls < 50);
+    if (status !== 32'h6)
+      fail($sformatf("STATUS %h after leaving test mode", status));
+    for (int k = 0; k < 40; k++)
+      void'(lookup(fresh_index()));
+    wait_idle("after test mode", 10000);
+    check_counters("core_reset after test mode");
+  endtask
+
+  task automatic test_test_mode();
+    logic [19:0] indices[$];
+    logic [19:0] captured[$];
+    logic [19:0] index;
+    logic [63:0] first_after;
+    logic [31:0] status;
+    int functional_edges;
+    int sweep_edges;
+    int count;
+    int waits;
+    int polls;
+
+    $display("test_mode: functional traffic and sweep");
+    set_round_trip(30, 90);
+    for (int k = 0; k < 32; k++)
+      indices.push_back(fresh_index());
+    warm_up(indices, "warm-up");
+    core_reset_assert();
+    wait_core_cycles(4);
+    void'(lookup(fresh_index()));
+    core_reset_release(functional_edges, first_after);
+    wait_idle("after the functional reset", 5000);
+    // The bypass takes away the synchronizer's two release edges
+    sweep_edges = functional_edges - 2;
+    $display("test_mode: fib_ready %0d core edges after the release, axi_rready %0d memory edges after a beat",
+             functional_edges, rready_gap_min);
+    if (functional_edges < SWEEP_CYCLES + 2)
+      fail($sformatf("fib_ready rose %0d core edges after the release", functional_edges));
+    if (rready_gap_min < 1)
+      fail("no axi_rready cadence measured");
+
+    $display("test_mode: shift, one core edge per scan_clk pulse");
+    agents_off();
+    enter_test_mode();
+    bypassed_core_reset();
+    count = 0;
+    while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
+      scan_pulse();
+      count++;
+    end
+    $display("test_mode: fib_ready after %0d shift pulses", count);
+    if (count != sweep_edges)
+      fail($sformatf("test mode: fib_ready after %0d shift pulses, expected %0d", count,
+                     sweep_edges));
+    if (scan_out !== '0)
+      fail($sformatf("scan_out %h", scan_out));
+
+    $display("test_mode: capture, one and two core pulses");
+    count_captures(0, sweep_edges);
+    count_captures(1, sweep_edges);
+
+    $display("test_mode: lookups in capture mode");
+    for (int two = 0; two < 2; two++) begin
+      capture_lookup(two, index);
+      captured.push_back(index);
+    end
+
+    $display("test_mode: leave with two scan_clk pulses");
+    #(MODE_SETTLE_NS);
+    test_mode = 0;
+    #(MODE_SETTLE_NS);
+    repeat (2) scan_pulse();
+    scan_en = 0;
+    test_core_pulses = 0;
+    test_mem_pulses = 0;
+    wait_core_cycles(8);
+    agents_on();
+    for (int k = 0; k < 16; k++)
+      void'(lookup(chance(50) ? indices[random_below(indices.size())] : fresh_index()));
+    foreach (captured[k])
+      check_alone(captured[k], 1, "line installed in capture mode");
+    wait_idle("after test mode", 10000);
+    reg_expect(REG_STATUS, 32'h6);
+    check_counters("test_mode");
+
+    $display("test_mode: leave with a reset of the core and memory domains");
+    agents_off();
+    enter_test_mode();
+    test_core_pulses = 1;
+    test_mem_pulses = 1;
+    repeat (3) capture();
+    #(MODE_SETTLE_NS);
+    test_mode = 0;
+    #(MODE_SETTLE_NS);
+    core_rst_n = 0;
+    mem_rst_n = 0;
+    model.core_reset();
+    hub_abandon();
+    scan_en = 0;
+    test_core_pulses = 0;
+    test_mem_pulses = 0;
+    #(RESET_HOLD_NS / 2);
+    agents_on();
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    mem_rst_n = 1;
+    core_rst_n = 1;
+    hub_core_epoch++;
+    count = 0;
+    while (fib_ready !== 1'b1 && count < 4 * SWEEP_CYCLES) begin
+      @(core_sample);
+      count++;
+    end
+    // The memory domain leaves its reset at the same edge, which may cost the core one cycle
+    if (count < functional_edges || count > functional_edges + 2)
+      fail($sformatf("fib_ready %0d core edges after the reset that left test mode, expected %0d",
+                     count, functional_edges));
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status, waits);
+      polls++;
+    end while (status[2:1] !== 2'b11 && polls < 50);
+    if (status !== 32'h6)
+      fail($sformatf("STATUS %h after leaving test mode", status));
+    for (int k = 0; k < 32; k++)
+      void'(lookup(chance(50) ? indices[random_below(indices.size())] : fresh_index()));
+    wait_idle("after the reset", 10000);
+    check_counters("test_mode");
+  endtask
+
   // Each test runs in a process of its own, which keeps the generated code small
   bit test_done = 0;
 
@@ -1953,6 +2509,12 @@ module adj_resolver_tb;
     test_done = 1;
   end
 
+  initial begin : run_test_mode
+    wait (test_number == 13);
+    test_test_mode();
+    test_done = 1;
+  end
+
   initial begin : run_regs
     wait (test_number == 12);
     test_regs();
@@ -1995,6 +2557,7 @@ module adj_resolver_tb;
       "mem_reset": test_number = 10;
       "hclk_reset": test_number = 11;
       "regs": test_number = 12;
+      "test_mode": test_number = 13;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait (test_number == 0 || test_done);
