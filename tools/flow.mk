@@ -13,3 +13,6 @@ tools-present:
 # Equivalence targets run from the synthesis make file
 eq-synth eq-layout:
 	$(MAKE) --no-print-directory -f tools/synth.mk -f tools/eqcheck.mk $@
+
+# The router's tree builder trades skew for slack unless it is bounded.
+export CTS_TREE_LIMITS = -max_skew 50
