@@ -23,6 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC))
 
 .PHONY: all synth floorplan floorplan-check place placed-def place-report place-checks picture check-floorplan check-floorplan-bad check-scan check-scan-bad clean-flow FORCE
+.PHONY: cts route final clock-report clock-report-bad signoff signoff-timing
 all: place
 
 # Synthesis
@@ -47,6 +48,17 @@ PLACE_SETTINGS = OPENROAD_EXE PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DR
   POST_GLOBAL_PLACE_TCL DONT_USE_CELLS
 PLACE_FILES = tools/flow.mk flow/scan_stitch.tcl
 
+CTS_SETTINGS = OPENROAD_EXE PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS \
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FLOW_SDC_FILE
+CTS_FILES = $(SDC) tools/flow.mk flow/clock_tree.tcl flow/post_cts.tcl
+
+ROUTE_SETTINGS = OPENROAD_EXE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+  GLOBAL_ROUTE_ARGS DETAILED_ROUTE_ARGS HOLD_SLACK_MARGIN FILL_CELLS
+ROUTE_FILES = tools/flow.mk
+
+FINAL_SETTINGS = OPENROAD_EXE USE_FILL GDS_FILES GDS_ALLOW_EMPTY
+FINAL_FILES = tools/flow.mk
+
 define update-stamp
 	@mkdir -p $(STAMPS)
 	@{ $(ORFS) $(addprefix print-,$(2)); cat $(1); } | sha256sum > $@.new
@@ -58,6 +70,15 @@ $(STAMPS)/floorplan.sha: FORCE | $(NETLIST)
 
 $(STAMPS)/place.sha: FORCE
 	$(call update-stamp,$(PLACE_FILES),$(PLACE_SETTINGS))
+
+$(STAMPS)/cts.sha: FORCE
+	$(call update-stamp,$(CTS_FILES),$(CTS_SETTINGS))
+
+$(STAMPS)/route.sha: FORCE
+	$(call update-stamp,$(ROUTE_FILES),$(ROUTE_SETTINGS))
+
+$(STAMPS)/final.sha: FORCE
+	$(call update-stamp,$(FINAL_FILES),$(FINAL_SETTINGS))
 
 # Floorplan
 # The netlist goes in as the flow's synthesis result, so the flow's own
@@ -90,6 +111,78 @@ placed-def: $(WORK)/placed.def
 
 $(WORK)/placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl
 	DB_FILE=$< DEF_FILE=$@ VERILOG_FILE=$(WORK)/placed.v $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl
+
+# Clock trees, with timing repaired at both corners
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+# Global and detailed routing, then filler cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS) do-route
+
+# Final layout: the GDS with the macros left empty, the DEF and the netlist
+# that sign-off reads
+final: $(WORK)/adj_resolver.gds $(WORK)/adj_resolver.def $(WORK)/adj_resolver.v
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+$(WORK)/adj_resolver.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+$(WORK)/adj_resolver.def $(WORK)/adj_resolver.v &: $(RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.def $(WORK)/adj_resolver.def
+	cp $(RESULTS)/6_final.v $(WORK)/adj_resolver.v
+
+# Insertion delay and skew of each tree at SS and FF, from extracted wires
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_SKEW_LIMIT      ?= 80
+
+clock-report: $(REPORTS)/clock_report.rpt
+
+$(REPORTS)/clock_report.rpt: $(WORK)/adj_resolver.def scripts/clock_report.tcl $(SDC)
+	mkdir -p $(REPORTS)
+	{ status=0; \
+	  for corner in slow fast; do \
+	    $(ORFS) DB_FILE=$(RESULTS)/6_final.odb REPORT_DIR=$(REPORTS) CORNERS=$$corner \
+	      CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	      run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl || status=1; \
+	  done; \
+	  exit $$status; } 2>&1 | tee $(REPORTS)/clock_report.log
+	cp $(REPORTS)/clock_report.log $@
+
+# The report must fail on a tree that misses a limit: here a skew limit of 1 ps.
+clock-report-bad: $(WORK)/adj_resolver.def
+	mkdir -p $(REPORTS)
+	! $(ORFS) DB_FILE=$(RESULTS)/6_final.odb REPORT_DIR=$(REPORTS) CORNERS=slow \
+	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=1 \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report_bad.log
+	grep -q "^Clock report failed" $(REPORTS)/clock_report_bad.log
+
+# Sign-off of the final layout, about half an hour in the background
+signoff: $(WORK)/adj_resolver.gds $(WORK)/adj_resolver.def
+	signoff run signoff/adj_resolver.toml -j $(NUM_CORES) --out build/signoff/full
+	$(MAKE) own-checks
+
+# The project's own checks on the final layout, for the targets that sign-off
+# does not measure
+.PHONY: own-checks
+own-checks: $(WORK)/adj_resolver.def
+	$(MAKE) clock-report
+	$(PYTHON) scripts/check_scan.py $(WORK)/adj_resolver.def $(RESULTS)/scan_chains.tsv
+	$(PYTHON) scripts/check_floorplan.py --def $(WORK)/adj_resolver.def --config flow/config.mk \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --pending signoff/pending
+	$(MAKE) scan-sim xprop occ-netlist SIM_NETLIST=$(WORK)/adj_resolver.v SIM_BUILD=build/netsim/final
+	$(PYTHON) scripts/check_targets.py --def $(WORK)/adj_resolver.def --report build/signoff/full/report.json
+
+# Slack and electrical checks alone, a few minutes, between layouts
+signoff-timing: $(WORK)/adj_resolver.def
+	signoff run signoff/adj_resolver.toml -j $(NUM_CORES) --only slack,electrical --out build/signoff/timing
 
 # Timing and congestion after placement
 place-report: $(REPORTS)/place_timing.rpt

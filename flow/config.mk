@@ -59,3 +59,17 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# Leaves of LVT buffers keep the insertion short. The trunk rule is given
+# in the hook, after repair, so repair never meets a rule it can't size for.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -root_buf BUFx24_ASAP7_75t_L -buf_list {$(CTS_BUF_LIST)} $(CTS_TREE_LIMITS)
+
+# The fakeram inputs ask about 50 ps of hold, which the repair meets on top
+# of this margin.
+export HOLD_SLACK_MARGIN = 15

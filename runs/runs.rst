@@ -2,25 +2,28 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at 889 ps. WNS and TNS are
-setup at SS for the functional clocks after placement, with ideal clocks and
-estimated wires. Hold, overflow after detailed routing and DRC need a routed
-layout and are not known yet. The record named in the last column gives the
-reports and the decision.
+setup at SS for the functional clocks, after placement with ideal clocks and
+estimated wires, and after routing with the trees and extracted wires. Hold is
+the worst at FF and DRC the router's count, both of a routed layout. The
+record named in the last column gives the reports and the decision.
 
-===  ==========  =========  =========  =========  ==========  ====  ========  ===  =====  ===========  ====================
-Run  Netlist     Stage      WNS core   WNS mem    TNS (ps)    Hold  Overflow  DRC  Util.  Area (um2)   Record
-===  ==========  =========  =========  =========  ==========  ====  ========  ===  =====  ===========  ====================
-1    36 entries  placement  +37.5      +167.7     0           --    54        --   56.4%  --           first_floorplan.rst
-2    48 entries  placement  +17.8      +97.6      -100,115    --    77        --   58.0%  18,051       trial_placement.rst
-3    48 entries  placement  +22.6      +144.3     0           --    76        --   57.6%  17,288       trial_placement.rst
-S    48 entries  routing    +16.8      +0.8       0           -14.5 10        0    51.0%  --           macro_pin_access.rst
-4    48 entries  placement  -200.3     +168.9     -482.7      --    1         --   50.2%  --           upright_placement.rst
-5    48 entries  placement  +36.2      +142.4     0           --    6         --   50.2%  18,168       upright_placement.rst
-===  ==========  =========  =========  =========  ==========  ====  ========  ===  =====  ===========  ====================
+===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
+Run  Netlist     Stage      WNS core   WNS mem    TNS (ps)    Hold   Overflow  DRC  Util.  Area (um2)   Record
+===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
+1    36 entries  placement  +37.5      +167.7     0           --     54        --   56.4%  --           first_floorplan.rst
+2    48 entries  placement  +17.8      +97.6      -100,115    --     77        --   58.0%  18,051       trial_placement.rst
+3    48 entries  placement  +22.6      +144.3     0           --     76        --   57.6%  17,288       trial_placement.rst
+S    48 entries  routing    +16.8      +0.8       0           -14.5  10        0    51.0%  --           macro_pin_access.rst
+4    48 entries  placement  -200.3     +168.9     -482.7      --     1         --   50.2%  --           upright_placement.rst
+5    48 entries  placement  +36.2      +142.4     0           --     6         --   50.2%  18,168       upright_placement.rst
+6    48 entries  routing    +67.6      +131.9     0           +12.2  4         0    50.7%  18,369       first_route.rst
+7    48 entries  routing    +64.8      +42.6      0           +11.9  3         0    50.7%  18,369       first_route.rst
+===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
 
-Overflow is that of a trial global route after placement (overflowed tracks).
-Area is that of the placed cells and macros. The TNS of run 2 is all on
-scan_clk, from the scan outputs (see the record).
+Overflow is that of a trial global route after placement, or of the global
+route of a routed run (overflowed tracks). Area is that of the placed cells
+and macros. The TNS of run 2 is all on scan_clk, from the scan outputs (see
+the record).
 
 Run 1 placed the 36-entry netlist on the first floorplan and found that the
 turned macros have no pin access. Run 2 is the 48-entry netlist. Run 3 adds
@@ -29,4 +32,7 @@ Run S is the study of upright macros, taken through the tree and detailed
 routing with the router's own check (WNS after routing from extracted
 parasitics, hold at FF with no hold margin). Runs 4 and 5 are the upright
 floorplan in the committed flow, before and after the ROB's port fix. Runs 1
-to 5 stop at placement, with ideal clocks.
+to 5 stop at placement, with ideal clocks. Run 6 takes run 5 through the
+clock trees, routing and the GDS in the committed flow, and through the first
+whole sign-off. Run 7 balances the memory and hclk trees to the core tree for
+scan shift.

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/adj_resolver.v"
-def = "build/flow/placed.def"
+def = "build/flow/adj_resolver.def"
 gds = "build/flow/adj_resolver.gds"
 
 # Modes
@@ -113,3 +113,9 @@ scheme = "synchroniser"
 from = ["u_occ_core.pll_enable_q", "u_occ_mem.pll_enable_q"]
 modes = ["shift"]
 reason = "each controller's PLL-side enable into the two-flop enable chain of its test side, which runs on scan_clk in shift"
+
+# Test modes
+[[extra_bench]]
+top = "adj_resolver_tb"
+files = ["tb/cells/AO22x2_ASAP7_75t_R.v", "tb/cells/ICGx1_ASAP7_75t_R.v", "tb/cells/INVx2_ASAP7_75t_R.v", "tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_256x32.v", "tb/macros/fakeregfile_128x64.v", "tb/adj_ref_model.sv", "tb/adj_resolver_tb.sv"]
+plusargs = ["+test=test_mode"]
