@@ -163,7 +163,9 @@ def read_chains(path):
 
 def trace_chain(netlist, index):
     """Walk back from scan_out[index] to scan_in[index]; returns flops in shift order and the faults."""
-    driver, _ = source(netlist, f"scan_out[{index}]")
+    # Timing repair may put inverter pairs on the chain; the shift simulation
+    # checks the polarity that results.
+    driver, _ = source(netlist, f"scan_out[{index}]", through_inverters=True)
 
     # Pass the gate that holds scan_out low in functional mode
     gate_fault = None
@@ -172,7 +174,7 @@ def trace_chain(netlist, index):
         enable, _ = source(netlist, netlist.pins[gate].get("B"))
         if enable != ("PIN", "test_mode"):
             gate_fault = f"scan_out[{index}] gate {gate} is not enabled by test_mode"
-        driver, _ = source(netlist, netlist.pins[gate].get("A"))
+        driver, _ = source(netlist, netlist.pins[gate].get("A"), through_inverters=True)
     else:
         gate_fault = f"scan_out[{index}] is not gated by test_mode"
     order, fault = walk_chain(netlist, index, driver)
@@ -196,7 +198,7 @@ def walk_chain(netlist, index, driver):
             return order[::-1], f"chain loops at {inst}"
         seen.add(inst)
         order.append(inst)
-        driver, _ = source(netlist, netlist.pins[inst].get("SI"))
+        driver, _ = source(netlist, netlist.pins[inst].get("SI"), through_inverters=True)
 
 
 def main():
