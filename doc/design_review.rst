@@ -13,7 +13,7 @@ First review
 =====  ================================================  ========  ==================================================  =========================================
 Id     Failing case                                      Severity  Fix                                                 Covered by
 =====  ================================================  ========  ==================================================  =========================================
-DR-1   A lookup joins a pending read of an index that    serious   The invalidate clears the entry's match bit; the    bench ``inval``; model messages.m
+DR-1   A lookup joins a pending read of an index that    serious   The invalidate clears the entry's match bit; the    bench ``inval`` passes; model messages.m
        software has since updated and invalidated, and             entry serves only its existing waiters and
        gets the old adjacency                                      installs nothing
 DR-2   Two read-modify-writes of one bank overlap, so a  serious   No fill or invalidate is placed on a bank within    bench ``inval``; model pipeline.m
@@ -29,12 +29,14 @@ DR-4   fib_ready, rw_valid or ARVALID stays high for an  serious   Ready and val
 DR-5   A FIFO side keeps its pointer through the far     serious   Both FIFO sides stop, clear and resume together;    bench ``core_reset``, ``mem_reset``;
        domain's reset; reads issued before a core reset            the memory side drains reads issued before a core   model messages.m
        return under a reused entry number                          reset
-DR-6   The pulse gate opened by scan_en gives two or     serious   The pulse gate's test enable is tied low            controller simulation tests/occ
-       three capture pulses instead of one
-DR-7   A synchronizing mux on the shift and capture      serious   A plain mux on scan_en for shift and capture; the   controller simulation tests/occ
-       handover blocks the capture pulses                          synchronizing mux switches only with test_mode
-DR-8   Port budgets counted from the clock port miss     serious   Port delays count from the mean clock arrival at    sign-off timing and clocks; own skew
-       by the tree's insertion                                     the port registers                                  script (not yet run)
+DR-6   The pulse gate opened by scan_en gives two or     serious   The pulse gate's test enable is tied low            controller simulation on RTL and on the
+       three capture pulses instead of one                                                                             placed netlist passes; fails on the
+                                                                                                                       review's fault put back
+DR-7   A synchronizing mux on the shift and capture      serious   A plain mux on scan_en for shift and capture; the   controller simulation on RTL and on the
+       handover blocks the capture pulses                          synchronizing mux switches only with test_mode      placed netlist passes
+DR-8   Port budgets counted from the clock port miss     serious   Port delays count from the mean clock arrival at    sign-off clocks (port skew 16.6 ps, run
+       by the tree's insertion                                     the port registers                                  6) and func slack pass; own clock report
+                                                                                                                       (insertion at most 238 ps, run 7)
 DR-9   Flipping the victim bit on every fill evicts the  minor     The victim bit points at the way not filled         bench ``inval``
        newest line
 DR-10  Data of an SLVERR or DECERR response reaches      minor     Delivered as zero and counted as uncorrectable      bench ``ecc``
@@ -46,8 +48,8 @@ DR-12  Layout additions exceed what PMT_ENTRIES can      minor     PMT_ENTRIES s
 DR-13  The outline wording contradicted its size, and    minor     Long edges north and south; with the upright        own floorplan check in CI
        the tags do not fit beside the data row                     macros the tags stand between the data macros of
                                                                    each bank pair
-DR-14  Asynchronous-reset synchronizers cannot be scan   minor     Synchronizers are non-scan flops; the shared link   own scan check; interface notes
-       flops; withdrawing ARVALID needs a shared link              reset is stated for integration
+DR-14  Asynchronous-reset synchronizers cannot be scan   minor     Synchronizers are non-scan flops; the shared link   own scan check lists the 72 synchronizer
+       flops; withdrawing ARVALID needs a shared link              reset is stated for integration                     flops off the chains; interface (AXI)
        reset
 =====  ================================================  ========  ==================================================  =========================================
 
@@ -64,9 +66,9 @@ R2-1   The far domain's reset clears a FIFO pointer      serious   The far reset
 R2-2   A busy index whose read failed keeps joining      serious   A fill that will not be installed clears its        bench ``ecc``, ``fill_race``
        new lookups to the failed entry, which is never             entry's match bit when the walk starts, and an
        freed; every packet of the flow is dropped                  installed one four edges after the install
-R2-3   A controller whose test-side enable powers up at  serious   The test-side enable flops are cleared while        controller simulation tests/occ
-       1 never starts its PLL clock, since scan_clk is             test_mode is 0 and the domain's reset is low
-       idle
+R2-3   A controller whose test-side enable powers up at  serious   The test-side enable flops are cleared while        controller simulation on RTL and netlist,
+       1 never starts its PLL clock, since scan_clk is             test_mode is 0 and the domain's reset is low        from a power-up at 1 with scan_clk
+       idle                                                                                                            stopped; fails with the clear removed
 R2-4   A core reset during an invalidate leaves the      serious   A core reset reports a pending invalidate done;     bench ``core_reset``
        AHB bus waiting for ever                                    INVAL writes get ERROR while the core is in reset
 R2-5   An INVAL write waiting when hrst_n asserts is     serious   A data phase that is waiting when the reset         bench ``hclk_reset``
@@ -87,7 +89,7 @@ F-1    The plan did not say what the port delays count   serious   The specifica
        from; counted from the clock port, a 350 ps tree            from the mean clock arrival at the port registers,  sign-off's clocks check (not yet run)
        leaves the rewrite outputs about 45 ps short,               with minimum delays of 0 at both corners, and
        and a 355 ps minimum input delay misses hold                derives the time left inside
-F-2    The cell area was given as both 3,400 and 3,600   minor     One figure (3,570 um2) with its formula, and the    floorplan check in CI
+F-2    The cell area was given as both 3,400 and 3,600   minor     One figure (3,631 um2) with its formula, and the    floorplan check in CI
        um2, and 47.7% is the figure before scan and                placed utilization (50.2%) with the check's range
        taps
 F-3    An 84.24 um core leaves 0.24 um under each data   minor     No keep-out north or south of the data macros, no   floorplan check in CI; placement checks

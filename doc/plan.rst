@@ -459,10 +459,11 @@ Sizes and margins
 
 The macros take 4 x 2793 + 4 x 351 + 4 x 281 = 13,700 um2. The first estimate
 of 7,000 um2 of cells at 54% gave a core of about 440 x 88 um and turned data
-macros. Synthesis gives 3,570 um2 of cells, and the macros must stand
+macros. Synthesis of the frozen RTL gives 3,631 um2 of cells (17,115 um2 less
+the macros' 13,484 um2 of Liberty area), and the macros must stand
 upright, so the core is set by the data macro's height instead. Utilization is
-(13,700 + 3,570) / 36,210 = 47.7% at the floorplan, short of the 54% start that
-the requirements name. Reaching 54% with this cell area needs a core of 32,000
+(13,700 + 3,631) / 36,210 = 47.9% at the floorplan, short of the 54% start that
+the requirements name. Reaching 54% with this cell area needs a core of 32,100
 um2, which at 5:1 is 80 um high, below the 84 um macro, so no 5:1 outline that
 holds an upright data macro reaches it, and no logic is added to reach it.
 After the scan swap, taps and placement repair the placed design fills 50.2%.
