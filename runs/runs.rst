@@ -36,3 +36,8 @@ to 5 stop at placement, with ideal clocks. Run 6 takes run 5 through the
 clock trees, routing and the GDS in the committed flow, and through the first
 whole sign-off. Run 7 balances the memory and hclk trees to the core tree for
 scan shift.
+
+The whole sign-off ran on run 6 (``first_route.rst``) and on run 7
+(``signoff_run7.rst``); ``runs/signoff.csv`` holds the figures that run 7
+recorded, renewed for the timing checks after the shift constraints held the
+resets high.

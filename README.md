@@ -19,12 +19,13 @@ blue, pins in red. Drawn by `scripts/layout_picture.py` (`make picture`);
 the image is generated and committed with that script.*
 
 **Status: not signed off.** The layout is routed to GDS at 889 ps (run 7)
-and meets setup and hold in functional mode at SS and FF. The first whole
-sign-off (run 6) fails on timing in scan shift and capture, static IR drop
-and the mutant count, which stand in `signoff/pending` with their figures.
-The RTL is frozen at commit b623480 (`runs/rtl_freeze.rst`). The figures
-below are those of the runs named, made from the commits that added their
-records under `runs/`.
+and meets setup and hold in functional mode at SS and FF. The whole sign-off
+of run 7 passes 25 checks, DRC, LVS, equivalence and gate simulation among
+them, and stays open on timing in scan shift and capture, static IR drop and
+the mutant count, which stand in `signoff/pending` with their figures
+(`runs/signoff_run7.rst`). The RTL is frozen at commit b623480
+(`runs/rtl_freeze.rst`). The figures below are those of the runs named, made
+from the commits that added their records under `runs/`.
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ records under `runs/`.
 |---|---|---|---|
 | Setup, func, SS / FF, routed | 0 ps | +64.8 / +253.8 ps | run 7, `runs/first_route.rst` |
 | Hold, func, SS / FF, routed | 0 ps | +41.0 / +11.9 ps | run 7 |
-| Setup and hold in shift and capture | 0 ps | shift -3.55 ns (reset to outputs, a constraint clash) and -10.6 ps hold at FF; capture -18 ps setup at SS | run 6 sign-off, run 7 slack |
+| Setup and hold in shift and capture | 0 ps | shift hold -10.6 ps at FF (10 synchronizer inputs); capture setup -25 ps at SS (19 paths from hrst_n) | run 7 sign-off |
 | Hit latency | 9 cycles | 8 | bench `workload` (`bench_hit_latency_cycles`) |
 | Hit throughput | 1 lookup per cycle | 2,000 lookups in 2,000 cycles | bench `workload` |
 | Distinct-miss rate at 400 ns | 80 M/s | 114 M/s | bench `miss_rate`, `scripts/check_targets.py` |
@@ -42,12 +43,12 @@ records under `runs/`.
 | Scan chains | 24, at most 700 flops, one domain each | 24 chains of 146 to 250 flops, one domain each; shift simulation passes | `make check-scan scan-sim` |
 | Starting utilization | 54% | 47.9% at the floorplan, 50.7% routed (miss, listed) | `runs/rtl_freeze.rst` |
 | Outline | 5:1 | die 432.00 x 86.40 um, core 429.84 x 84.24 um | `flow/config.mk` |
-| Static IR drop | 3% per rail | 8.73% VDD, 9.76% VSS (miss, listed; an estimate, since the macros have typical views only) | run 6 sign-off |
+| Static IR drop | 3% per rail | 8.73% VDD, 9.76% VSS (miss, listed; an estimate, since the macros have typical views only) | run 7 sign-off |
 | Controller pulses, glitch-free handover | exact count | passes on RTL and on the placed netlist | `tests/occ`, `make occ-netlist` |
-| DRC, LVS, routing | clean | pass (router's check 0 markers) | run 6 sign-off |
+| DRC, LVS, routing | clean | pass (router's check 0 markers) | run 7 sign-off |
 | Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 80% (24 of 30, listed), 85% control | sign-off mutants |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off | run 6 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: 25 checks pass, slack, ir and mutants open | run 7 |
 
 Figures that rest on the macros' timing, power or IR (the macros have only a
 typical view) are estimates.
@@ -62,15 +63,15 @@ scan chains and designed clock trees; equivalence of the synthesized and
 placed netlists with the RTL; the netlist simulations of scan shift, reset
 in four states and the clock controllers.
 
-Open, each in `signoff/pending`: timing in scan shift and capture (the reset
-ports reach the ready and valid outputs through the bypassed synchronizers,
-against a 4 ns output delay, and a few hold paths into synchronizers at FF);
+Open, each in `signoff/pending`: timing in scan shift and capture (hold on
+ten FIFO pointer paths into synchronizers at FF in shift, and 19 paths from
+hrst_n into the register file in capture, which the flow's repair in
+functional mode does not see);
 static IR drop at the east end, where the ROB files sit beyond the last M9
 straps; six mutants that only a test outside the test protocol or counters
 beyond 2^32 would reach; the starting utilization, which no 5:1 outline that
-holds an upright data macro can reach (`runs/macro_pin_access.rst`); the
-sign-off record (`runs/signoff.csv`). No timing view, LEF or hand-off
-package is built yet.
+holds an upright data macro can reach (`runs/macro_pin_access.rst`). No
+timing view, LEF or hand-off package is built yet, and there is no ECO stage.
 
 ## Using it
 
