@@ -120,7 +120,7 @@ var
   mem_reset_used: boolean;
 
 
--- FIFO helpers
+-- FIFO functions
 
 function core_side(f: Fifo): Side;
 begin
@@ -214,7 +214,7 @@ begin
 end;
 
 
--- core helpers
+-- core functions
 
 function pmt_free(): boolean;
 begin

@@ -109,7 +109,7 @@ var
   st: State;
 
 
--- helpers
+-- functions
 
 procedure clear_op(var op: Op);
 begin

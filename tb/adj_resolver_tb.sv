@@ -878,7 +878,7 @@ module adj_resolver_tb;
     mem_rst_n = 1;
   endtask
 
-  // Helpers
+  // Common tasks
 
   int fresh_count = 0;
 
