@@ -67,8 +67,9 @@ Open, each in `signoff/pending`: timing in scan shift and capture (hold on
 ten FIFO pointer paths into synchronizers at FF in shift, and 19 paths from
 hrst_n into the register file in capture, which the flow's repair in
 functional mode does not see);
-static IR drop at the east end, where the ROB files sit beyond the last M9
-straps; six mutants that only a test outside the test protocol or counters
+static IR drop at the ROB files on the east edge (a denser M9 mesh alone
+reached 6.6% and 7.2% in a trial, `runs/ir_trial.rst`, so the register files
+need a denser connection into their M4 stripes); six mutants that only a test outside the test protocol or counters
 beyond 2^32 would reach; the starting utilization, which no 5:1 outline that
 holds an upright data macro can reach (`runs/macro_pin_access.rst`). No
 timing view, LEF or hand-off package is built yet, and there is no ECO stage.
