@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesized cells: twice the planned 48,000 instances
-cells = 96000
+# Ceiling on synthesized cells: twice the planned size, corrected at the
+# trial synthesis to the 25,430 cells of 48 pending-miss entries
+cells = 51000
 
 [limits]
 ir_drop_pct = 3.0
@@ -95,3 +96,8 @@ min = 2000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: die 432.000 x 86.400 um, 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 37325
