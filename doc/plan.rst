@@ -122,9 +122,14 @@ install, invalidate, lookup. It places a lookup (the oldest descriptor in the
 input skid buffer) only when all of these hold:
 
 * the core domain is out of reset and the tag sweep has ended;
-* the ROB has a free order number. The free flag is registered in the ROB and
-  again in the sequencer on its way across the block, so at most 125 lookups
-  are between sequence and exit and three numbers are held back;
+* the ROB has a free order number. The ROB counts the lookups between
+  sequence and exit and sends the number of free order numbers, held at 3
+  (``order_room``, two bits), registered in the ROB and again in the
+  sequencer on its way across the block. The count has not yet seen the
+  lookups placed at the last two edges (those in S1 and S2), so the
+  sequencer places a lookup only while ``order_room`` exceeds them. Exactly
+  128 lookups can be between sequence and exit, and the check adds no stage
+  to the hit pipeline;
 * the PMT has more free entries than lookups in S1, S2 and S3, so that every
   lookup in flight can allocate an entry if it misses;
 * the fill walk is not asking for a ROB write slot (it asks only in the cycle

@@ -115,7 +115,7 @@ module adj_resolver #(
   wire         walk_wen;
   wire [6:0]   walk_order;
   wire         resolve_busy;
-  wire         order_free;
+  wire [1:0]   order_room;
 
   wire         inc_hit;
   wire         inc_miss;
@@ -220,7 +220,7 @@ module adj_resolver #(
     .core_ready     (core_ready),
     .cache_en       (cache_en),
     .count_en       (count_en),
-    .order_free     (order_free),
+    .order_room     (order_room),
     .pmt_free_count (pmt_free_count),
     .walk_req       (walk_req),
     .install_req    (install_req),
@@ -358,7 +358,7 @@ module adj_resolver #(
     .walk_order   (walk_order),
     .walk_data    (fill_buffer),
     .resolve_busy (resolve_busy),
-    .order_free   (order_free),
+    .order_room   (order_room),
     .rw_valid     (rw_valid),
     .rw_ready     (rw_ready),
     .rw_handle    (rw_handle),

@@ -22,7 +22,7 @@ module ingress_seq (
   output wire        count_en,
 
   // Credits and requests
-  input  wire        order_free,
+  input  wire [1:0]  order_room,
   input  wire [6:0]  pmt_free_count,
   input  wire        walk_req,
   input  wire        install_req,
@@ -53,7 +53,7 @@ module ingress_seq (
   reg         sweep_active_q;
   reg  [7:0]  sweep_set_q;
   reg  [6:0]  next_order_q;
-  reg         order_free_q;
+  reg  [1:0]  order_room_q;
 
   reg         s1_rmw_q;
   reg  [1:0]  s1_bank_q;
@@ -106,6 +106,10 @@ module ingress_seq (
   wire [1:0] lookups_in_flight = {1'b0, op_lookup} + {1'b0, s2_lookup_q} + {1'b0, s3_lookup_q};
   wire       pmt_credit = pmt_free_count > {5'd0, lookups_in_flight};
 
+  // Count the lookups placed in the two edges that order_room has not seen
+  wire [1:0] lookups_unseen = {1'b0, op_lookup} + {1'b0, s2_lookup_q};
+  wire       order_credit   = order_room_q > lookups_unseen;
+
   // Check the read-modify-write spacing on each candidate bank
   wire [1:0] lookup_bank = skid0_index_q[1:0];
   wire [1:0] fill_bank   = install_index[1:0];
@@ -123,7 +127,7 @@ module ingress_seq (
 
   wire fill_ok   = !sweep_active_q && install_req && fill_bank_free;
   wire inval_ok  = !sweep_active_q && inval_pending && inval_bank_free;
-  wire lookup_ok = !sweep_active_q && skid0_valid_q && order_free_q && pmt_credit && !walk_req && lookup_bank_free;
+  wire lookup_ok = !sweep_active_q && skid0_valid_q && order_credit && pmt_credit && !walk_req && lookup_bank_free;
 
   wire place_sweep  = sweep_active_q;
   wire place_fill   = fill_ok;
@@ -194,14 +198,14 @@ module ingress_seq (
   end
 
   // Allocate order numbers in turn
-  // order_free comes from the far end of the block, so it is registered once
-  // more here. The ROB leaves room for the allocations that it has not seen.
+  // order_room comes from the far end of the block, so it is registered once
+  // more here; order_credit takes off the allocations that it has not seen.
   always @(posedge clk) begin
     if (!rst_n_s) begin
       next_order_q <= 7'd0;
-      order_free_q <= 1'b0;
+      order_room_q <= 2'd0;
     end else begin
-      order_free_q <= order_free;
+      order_room_q <= order_room;
       if (place_lookup) begin
         next_order_q <= next_order_q + 7'd1;
       end

@@ -22,7 +22,7 @@ module rob (
   output wire         resolve_busy,
 
   // Sequencer
-  output reg          order_free,
+  output reg  [1:0]   order_room,
 
   // Rewrite output
   output wire         rw_valid,
@@ -218,22 +218,25 @@ module rob (
 
   // Count lookups between sequence and exit
   // The count sees a lookup one edge after it is placed, and the sequencer
-  // sees order_free two edges late, so the limit leaves room for the three
-  // lookups that may be placed in between. A result taken at the port is
-  // counted one edge late, which keeps rw_ready off the adder and only
-  // holds a number back for one cycle.
+  // sees order_room two edges late. order_room is therefore the number of
+  // free order numbers, held at 3 above 3, and the sequencer takes off the
+  // lookups that it placed in the two edges that order_room has not seen, so
+  // that exactly 128 lookups can be in flight. A result taken at the port is
+  // counted one edge late, which keeps rw_ready off the adder and only holds
+  // a number back for one cycle.
   reg        pop_q;
   wire [7:0] in_flight_next = in_flight_q + {7'd0, op_lookup} - {7'd0, pop_q};
+  wire [7:0] room_next      = 8'd128 - in_flight_next;
 
   always @(posedge clk) begin
     if (!rst_n_s) begin
       pop_q <= 1'b0;
       in_flight_q <= 8'd0;
-      order_free <= 1'b0;
+      order_room <= 2'd0;
     end else begin
       pop_q <= pop;
       in_flight_q <= in_flight_next;
-      order_free <= in_flight_next <= 8'd125;
+      order_room <= (room_next >= 8'd3) ? 2'd3 : room_next[1:0];
     end
   end
 
