@@ -13,6 +13,8 @@ set_case_analysis 1 [get_pins u_occ_core.u_out_mux.u_sel_inv/A]
 set_case_analysis 1 [get_pins u_occ_mem.u_out_mux.u_cell/A2]
 # Hold the inverted copy of controller B's handover select with it.
 set_case_analysis 1 [get_pins u_occ_mem.u_out_mux.u_sel_inv/A]
+# Hold the resets high, as the test protocol does in capture. The synchronizers are bypassed in test mode, so a reset port would otherwise reach every register of its domain directly, and a capture never moves it.
+set_case_analysis 1 [get_ports {core_rst_n mem_rst_n hrst_n}]
 
 # core_clk
 create_clock -name core_clk -period 889 [get_ports core_clk]
@@ -117,10 +119,6 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks mem_clk_occ] -to [get_
 set_false_path -hold -from [get_clocks mem_clk_occ] -to [get_clocks scan_clk_hmux]
 
 # Asynchronous inputs
-# Bound the raw resets, which bypass their synchronizers in test mode and reach every register's reset. The tester holds them high.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n mem_rst_n hrst_n}]
-# Cut hold on the raw resets, which are static during a test.
-set_false_path -hold -from [get_ports {core_rst_n mem_rst_n hrst_n}]
 # Bound the capture pulse counts into the controllers' counters, which run on the PLL clocks. The tester sets them before a capture.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {test_core_pulses test_mem_pulses}]
 # Cut hold on the capture pulse counts, which are static while the counters run.
