@@ -50,11 +50,13 @@ PLACE_FILES = tools/flow.mk flow/scan_stitch.tcl
 
 CTS_SETTINGS = OPENROAD_EXE PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FLOW_SDC_FILE
-CTS_FILES = $(SDC) tools/flow.mk flow/clock_tree.tcl flow/post_cts.tcl
+CTS_FILES = $(SDC) tools/flow.mk flow/clock_tree.tcl flow/post_cts.tcl flow/modes.tcl scripts/timing_modes.py \
+  constraints/shift.sdc constraints/capture.sdc
 
 ROUTE_SETTINGS = OPENROAD_EXE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   GLOBAL_ROUTE_ARGS DETAILED_ROUTE_ARGS HOLD_SLACK_MARGIN FILL_CELLS
-ROUTE_FILES = tools/flow.mk
+ROUTE_FILES = tools/flow.mk flow/modes.tcl scripts/timing_modes.py constraints/func.sdc constraints/shift.sdc \
+  constraints/capture.sdc
 
 FINAL_SETTINGS = OPENROAD_EXE USE_FILL GDS_FILES GDS_ALLOW_EMPTY
 FINAL_FILES = tools/flow.mk
@@ -116,13 +118,43 @@ $(WORK)/placed.def: $(RESULTS)/3_place.odb flow/write_def.tcl
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
-	$(ORFS) do-cts
+	$(ORFS) do-4_1_cts
+	$(MAKE) --no-print-directory modes-stage
+
+# Timing in every mode
+# The tree stage repairs functional mode. This stage times func, shift and
+# capture at SS, TT and FF, one corner a session, repairs hold and setup in
+# the test modes where they miss, and stops if a repair makes any mode worse.
+MODES_WORK  = $(abspath $(WORK))/modes
+MODES_JOBS := 3
+
+.PHONY: modes-stage
+modes-stage:
+	mkdir -p $(MODES_WORK)
+	ORFS_CMD='$(ORFS) NUM_CORES=2' $(PYTHON) scripts/timing_modes.py $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb \
+	  --work $(MODES_WORK) --hold-margin $$($(ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^HOLD_SLACK_MARGIN: //p') \
+	  --jobs $(MODES_JOBS) 2>&1 | tee $(MODES_WORK)/modes.log
 
 # Global and detailed routing, then filler cells
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(MAKE) --no-print-directory eco-stage
+
+# ECO on the routed layout
+# The routed layout is extracted and timed in every mode at every corner.
+# A miss is repaired in its mode and corner, the layout routed again, and all
+# modes timed again; the stage stops if a repair makes any mode worse.
+ECO_WORK = $(abspath $(WORK))/eco
+
+.PHONY: eco-stage
+eco-stage:
+	mkdir -p $(ECO_WORK)
+	ORFS_CMD='$(ORFS) NUM_CORES=2' $(PYTHON) scripts/timing_modes.py --routed \
+	  $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb --work $(ECO_WORK) \
+	  --hold-margin $$($(ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^HOLD_SLACK_MARGIN: //p') \
+	  --jobs $(MODES_JOBS) 2>&1 | tee $(ECO_WORK)/eco.log
 
 # Final layout: the GDS with the macros left empty, the DEF and the netlist
 # that sign-off reads

@@ -24,6 +24,8 @@ export ADDITIONAL_LEFS = $(foreach kind,$(MACRO_KINDS),$(PLATFORM_DIR)/lef/$(kin
 export ADDITIONAL_LIBS = $(foreach kind,$(MACRO_KINDS),$(PLATFORM_DIR)/lib/NLDM/$(kind).lib)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner is timed only by the mode stage after the tree.
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The macros come with LEF and Liberty only.
 export GDS_ALLOW_EMPTY = fake.*

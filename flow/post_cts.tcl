@@ -175,46 +175,56 @@ foreach {clock pin} $::clock_roots {
 # Balance the trees for scan shift
 # In shift every domain runs on scan_clk, and the paths between domains are
 # timed for hold. The memory and hclk trees are shorter than the core tree,
-# so their roots are delayed until each tree reaches its registers within
-# about a buffer of the core tree on average. The hclk tree also makes up
-# for the controller's clock gate and mux, which its own test mux lacks.
-proc tree_mean_arrival { root_pin leaves } {
+# so their roots are delayed until each tree reaches its registers within a
+# few ps of the core tree on average at FF, where hold binds. The delay
+# buffers are LVT like the trees, so that the balance also holds at SS. The
+# hclk tree also makes up for the controller's clock gate and mux, which its
+# own test mux lacks.
+proc tree_mean_arrival { root_pin leaves property } {
   set arrivals {}
   foreach net $leaves {
     foreach iterm [$net getITerms] {
       if { ![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
         lappend arrivals [get_property \
-          [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+          [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $property]
       }
     }
   }
-  set root_arrival [get_property [get_pins $root_pin] arrival_max_rise]
+  set root_arrival [get_property [get_pins $root_pin] $property]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $root_arrival}]
 }
 
+# Take the late arrival as SS and the early one as FF.
 estimate_parasitics -placement
-set controller_delay [expr {[get_property [get_pins [dict get $::clock_roots core_clk]] arrival_max_rise] -
-  [get_property [get_pins u_occ_core.u_pll_gate.u_cell/CLK] arrival_max_rise]}]
-set core_mean [tree_mean_arrival [dict get $::clock_roots core_clk] $leaf_nets(core_clk)]
-foreach {clock offset} [list mem_clk 0 hclk $controller_delay] {
+set core_root [dict get $::clock_roots core_clk]
+foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+  set controller_delay($corner) [expr {[get_property [get_pins $core_root] $property] -
+    [get_property [get_pins u_occ_core.u_pll_gate.u_cell/CLK] $property]}]
+  set core_mean($corner) [tree_mean_arrival $core_root $leaf_nets(core_clk) $property]
+}
+foreach clock {mem_clk hclk} {
   set root_pin [dict get $::clock_roots $clock]
   set source [[tree_driver $root_net($clock)] getInst]
   lassign [box_center [$source getBBox]] x y
   set added 0
-  while { $added < 16 } {
-    set short [expr {$core_mean + $offset - [tree_mean_arrival $root_pin $leaf_nets($clock)]}]
-    if { $short < 20 } {
+  while { 1 } {
+    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+      set offset [expr {$clock == "hclk" ? $controller_delay($corner) : 0.0}]
+      set target($corner) [expr {$core_mean($corner) + $offset}]
+      set short($corner) [expr {$target($corner) - [tree_mean_arrival $root_pin $leaf_nets($clock) $property]}]
+    }
+    if { $short(fast) < 5 || $added >= 24 } {
       break
     }
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_pins $root_pin]] \
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_pins $root_pin]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clkdelay -net_name clkdelay_net]
     set_dont_touch $buffer
     incr added
     estimate_parasitics -placement
   }
-  puts [format "post_cts: %s delayed by %d buffers, %.1f ps short of the core tree's %.1f ps" \
-    $clock $added $short [expr {$core_mean + $offset}]]
+  puts [format "post_cts: %s delayed by %d buffers, %.1f ps short of the core tree's %.1f ps at FF, %.1f ps of %.1f ps at SS" \
+    $clock $added $short(fast) $target(fast) $short(slow) $target(slow)]
 }
 
 # Buffer the ports that meet logic

@@ -1,0 +1,138 @@
+# Timing of one mode at one corner
+
+# Run with one corner loaded (CORNERS=slow, typ or fast), since with several
+# the controllers' generated clocks take the slow latency at every corner.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DB_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+
+set mode $::env(MODE)
+set corner $::env(CORNERS)
+set action $::env(MODE_ACTION)
+if { [llength $corner] != 1 } {
+  utl::error FLW 960 "Give exactly one corner, not '$corner'."
+}
+
+# Estimate the wires
+# A routed layout is extracted, a placed one estimated from placement.
+set routed $::env(MODE_ROUTED)
+if { $routed } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(MODE_OUT)].spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+proc endpoint_slacks { kind } {
+  set ends [find_timing_paths -path_delay $kind -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0.0]
+  return [lmap end $ends { get_property $end slack }]
+}
+
+# Report worst slack and failing endpoints
+proc report_mode { mode corner file } {
+  set line [list $mode $corner]
+  foreach kind {max min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 1] {
+      set slack [get_property $path slack]
+      if { $worst == "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+    if { $worst == "" } {
+      utl::error FLW 962 "No $kind path in $mode at $corner."
+    }
+    set slacks [endpoint_slacks $kind]
+    set total [expr {[llength $slacks] ? [tcl::mathop::+ {*}$slacks] : 0.0}]
+    lappend line [format %.1f $worst] [format %.1f $total] [llength $slacks]
+  }
+  set channel [open $file a]
+  puts $channel [join $line "\t"]
+  close $channel
+  puts "modes: [join $line { }]"
+}
+
+# Cell names, masters and places, to find what a repair changed
+proc cell_snapshot { block } {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+# Repair one kind of miss in this mode
+# A placed layout is repaired and legalized. A routed one is repaired on its
+# extracted wires as an ECO: fillers out, repair, legalize, then the signal
+# wires are stripped and routed again with the flow's settings, which at this
+# size takes about a minute, and the fillers go back.
+proc repair_mode { kind routed } {
+  set block [ord::get_db_block]
+  if { $routed } {
+    remove_fillers
+  }
+  set before [cell_snapshot $block]
+  if { $kind == "hold" } {
+    repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  } else {
+    repair_timing -setup -setup_margin 0 -verbose
+  }
+  detailed_placement
+  check_placement -verbose
+  set after [cell_snapshot $block]
+  set changed 0
+  dict for {name cell} $after {
+    if { ![dict exists $before $name] || [dict get $before $name] != $cell } {
+      incr changed
+    }
+  }
+  puts "modes: repair changed $changed cells"
+  if { !$routed || $changed == 0 } {
+    return
+  }
+
+  # Route the signal nets again
+  set stripped 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  puts "modes: $stripped nets to route again"
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+switch $action {
+  report {
+    report_mode $mode $corner $::env(MODE_OUT)
+  }
+  repair_hold -
+  repair_setup {
+    set kind [string range $action 7 end]
+    set path_delay [expr {$kind == "hold" ? "min" : "max"}]
+    puts "modes: repair $kind in $mode at $corner"
+    report_checks -path_delay $path_delay -group_path_count 5 -format end
+    repair_mode $kind $routed
+    write_db $::env(MODE_OUT)
+  }
+  default {
+    utl::error FLW 961 "Unknown action '$action'."
+  }
+}
