@@ -177,13 +177,18 @@ CLOCK_SKEW_LIMIT      ?= 80
 
 clock-report: $(REPORTS)/clock_report.rpt
 
-$(REPORTS)/clock_report.rpt: $(WORK)/adj_resolver.def scripts/clock_report.tcl $(SDC)
+# Each mode's constraints reach the same trees from their own clock port.
+$(REPORTS)/clock_report.rpt: $(WORK)/adj_resolver.def scripts/clock_report.tcl constraints/func.sdc \
+  constraints/shift.sdc constraints/capture.sdc
 	mkdir -p $(REPORTS)
 	{ status=0; \
-	  for corner in slow fast; do \
-	    $(ORFS) DB_FILE=$(RESULTS)/6_final.odb REPORT_DIR=$(REPORTS) CORNERS=$$corner \
-	      CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-	      run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl || status=1; \
+	  for mode in func shift capture; do \
+	    for corner in slow fast; do \
+	      $(ORFS) DB_FILE=$(RESULTS)/6_final.odb REPORT_DIR=$(REPORTS) CORNERS=$$corner \
+	        FLOW_SDC_FILE=$(CURDIR)/constraints/$$mode.sdc \
+	        CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	        run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl || status=1; \
+	    done; \
 	  done; \
 	  exit $$status; } 2>&1 | tee $(REPORTS)/clock_report.log
 	cp $(REPORTS)/clock_report.log $@

@@ -57,10 +57,11 @@ proc tree_sinks { root_net } {
 }
 
 set failures {}
-puts [format "%-10s %-6s %6s %9s %9s %9s %9s %9s" clock corner sinks "min (ps)" "max (ps)" "skew" \
+puts "Clock trees in [file rootname [file tail $::env(FLOW_SDC_FILE)]] mode at $corner"
+puts [format "%-10s %-6s %6s %9s %9s %9s %9s %9s" tree corner sinks "min (ps)" "max (ps)" "skew" \
   "west max" "east max"]
-foreach {clock root} {core_clk_occ u_occ_core.u_out_mux.u_cell/Y mem_clk_occ u_occ_mem.u_out_mux.u_cell/Y
-                      hclk_hmux u_hclk_mux.u_cell/Y} {
+foreach {clock root} {core u_occ_core.u_out_mux.u_cell/Y mem u_occ_mem.u_out_mux.u_cell/Y
+                      hclk u_hclk_mux.u_cell/Y} {
   set root_pin [get_pins $root]
   set root_arrival [get_property $root_pin arrival_max_rise]
   set root_net [$block findNet [get_full_name [get_nets -of_objects $root_pin]]]
