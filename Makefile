@@ -18,6 +18,9 @@ RESULTS := $(abspath $(WORK))/results/asap7/adj_resolver/base
 REPORTS := $(abspath $(WORK))/reports/asap7/adj_resolver/base
 STAMPS  := $(abspath $(WORK))/stamps
 
+# Hand-off views
+include flow/handoff.mk
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC))

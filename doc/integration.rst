@@ -1,0 +1,270 @@
+Adjacency resolver integration
+==============================
+
+The adjacency resolver is a hard block of 432.000 x 86.400 um with its origin
+at the lower left corner. It is placed between the memory hub to the south and
+the counters block to the north, with the FIB stage to the west and the rewrite
+stage to the east. Its signals are routed on M1 to M7 and its supply grid runs
+up to M9, so nothing of the chip may be routed over it.
+
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+database and ends with the block's own hand-off check. Nothing there is
+committed.
+
+===============================  ==============================================================
+File                             Contents
+===============================  ==============================================================
+gds/adj_resolver.gds             the signed-off layout, with the 12 macros as empty cells
+lef/adj_resolver.lef             abstract: outline, signal pins, supply pins on M8 and M9,
+                                 obstructions over the whole outline on M1 to M7
+lib/adj_resolver_MODE_C.lib      timing model of mode MODE (func, shift, capture) at corner
+                                 C (ss, ff, tt)
+sdc/adj_resolver_MODE_C.sdc      constraints of the block alone in mode MODE, with the port
+                                 budgets resolved to numbers at corner C
+spef/adj_resolver_C.spef         parasitics extracted from the routed database
+verilog/adj_resolver.v           netlist without fill, decap and tap cells, for timing and
+                                 simulation
+verilog/adj_resolver_phys.v      netlist with every cell and the supply connections, for LVS
+scan/adj_resolver_chains.tsv     the scan chains in shift order
+manifest.sha256                  checksums of the views above
+===============================  ==============================================================
+
+The corners are SS (0.63 V, 100 C), FF and TT of the kit's standard cells.
+The macros have a typical timing view only, which every corner uses with a
+10% derate, so every figure that passes through a macro is an estimate.
+
+Layout and abstract
+-------------------
+
+The GDS holds the 12 macro instances as references to empty cells, because
+the kit has no layout for them. Merge their layouts before you run DRC or
+LVS on the chip:
+
+==================  =====  ======================================================
+Cell                Count  Instances in the netlist and DEF
+==================  =====  ======================================================
+fakeram7_256x256    4      ``u_bankN.u_data.g_256x256.u_macro`` (N = 0 to 3)
+fakeram7_256x32     4      ``u_bankN.u_tag.g_256x32.u_macro`` (N = 0 to 3)
+fakeregfile_128x64  4      ``u_pmt.u_context.g_128x64.u_macro``, and
+                           ``u_rob.U.g_128x64.u_macro`` (U = u_handle, u_adj_lo,
+                           u_adj_hi)
+==================  =====  ======================================================
+
+The abstract blocks M1 to M7 over the whole outline. The signal pins lie
+inside that obstruction on the die edge, as in the kit's own macros, and are
+reached from outside. Each pin is 0.024 um wide and 0.084 um deep, on M4 at the
+west and east edges and on M5 at the north and south edges. The hand-off check
+compares every pin of the abstract with the routed DEF by name, direction,
+layer, edge and position.
+
+Pin map
+~~~~~~~
+
+The column *At* gives the position along the edge: y for the west and east
+edges, x for the north and south edges.
+
+.. include:: pin_map.inc
+
+Regenerate the table with ``make handoff-pin-map HANDOFF_RUN_NAME="run N"``.
+
+Power
+-----
+
+VDD and VSS are pins of the abstract on M9 and M8. Both layers carry nothing
+but the supply.
+
+======  =====  ==============================================  =========================
+Pin     Layer  Straps                                          Extent (um)
+======  =====  ==============================================  =========================
+VDD     M9     10, 1.6 um wide, at x = 9.48 + 43.2 k           y = 1.071 to 85.329
+VSS     M9     10, 1.6 um wide, at x = 6.28 + 43.2 k           y = 1.071 to 85.329
+VDD     M8     4, 1.6 um wide, at y = 6.48 + 21.6 k            x = 3.704 to 414.648
+VSS     M8     4, 1.6 um wide, at y = 3.28 + 21.6 k            x = 2.808 to 413.752
+======  =====  ==============================================  =========================
+
+The positions give the lower edge of each strap, for k = 0 upward. M9 is the
+top routing layer of the kit, so the chip feeds the block from above, through
+V9 from its pad layer. The block's static IR figure assumes a source along every
+M9 strap, so feed all 20 straps, and feed them along their length rather than
+at one point, because M9 is thin. No strap lies east of x = 414.6 um on M8
+or east of x = 399.9 um on M9, so the east end, where the ROB register files
+stand, draws its current through the M7 and lower grid.
+
+The block takes 3% of the supply on each rail (21 mV of 0.7 V), measured from
+its M9 pins to the cells. Drops in a hierarchy add, so the chip's grid, bumps
+and package must hold the drop up to the M9 pins within the rest of the chip's
+budget. The last sign-off (run 7) read 8.73% on VDD and 9.76% on VSS at the ROB
+handle file, with ideal sources on the M9 pins, which is above the block's 3%
+and is listed as open. That figure is an estimate, since the macros' power is
+an assumed 6, 2 and 3 mW for the 256x256, 256x32 and 128x64 views.
+
+Clocks
+------
+
+Each clock enters on the south edge. core_clk and mem_clk pass through their
+clock controllers (see *Clock controllers*) and hclk through the hclk test
+mux, and each tree starts at the output of that cell. In test mode scan_clk
+enters all three. The figures
+below come from the clock report (``make clock-report``) on the routed layout
+of 20 December, with the wires extracted and one corner loaded at a time.
+Insertion counts from the root, and skew is the spread over every sink of the
+tree, macros included. The port figure is the arrival at the root from the
+clock port, with no driver on the port, as in the hand-off SDCs.
+
+========  ================================  =====  ==========  ==============  =====  ========  ==============  =====
+Clock     Root                              Sinks  Port, SS    Insertion, SS   Skew   Port, FF  Insertion, FF   Skew
+========  ================================  =====  ==========  ==============  =====  ========  ==============  =====
+core_clk  ``u_occ_core.u_out_mux.u_cell``   4795   137 to 160  188.5 to 231.8  43.2   78 to 91  113.5 to 148.5  35.0
+mem_clk   ``u_occ_mem.u_out_mux.u_cell``    911    136 to 157  214.8 to 221.0  6.2    77 to 89  124.5 to 129.1  4.7
+hclk      ``u_hclk_mux.u_cell``             158    46 to 52    257.9 to 262.2  4.3    26 to 29  149.5 to 153.6  4.1
+========  ================================  =====  ==========  ==============  =====  ========  ==============  =====
+
+All figures are in ps, and the port columns give the early and late arrival.
+The timing models carry the latency from each clock pin to its latest sink as
+``max_clock_tree_path`` (core_clk 373 ps at SS and 228 ps at FF in the
+functional model), which a clock tree tool can balance against.
+
+Timing models and constraints
+-----------------------------
+
+Each model was written in a session with one corner loaded, from the resolved
+constraints of its mode, because with several corners loaded the fast model
+takes the slow clock-to-output and hides hold at the top. The constraints have
+no driving cell on the clock ports, so that no driver is counted into the arcs.
+
+Load one model for each mode and corner, as you would a standard cell. Apply
+the chip's 5% early and late derates to the block's instance as to any cell.
+The clock-to-output arcs of the model are nominal, so the derate gives them
+their variation, while the setup and hold tables already hold the block's own
+derates, which a cell-delay derate does not touch. The check confirms that a
+top holding only the model, with the global derates set, times the FIB and
+rewrite ports within 5 ps of the routed block timed flat with the same
+constraints.
+
+Port budgets count from the mean clock arrival at the port registers, as
+*Port budgets* in the specification defines. The committed constraints find
+that arrival with a procedure of the sign-off command, so the hand-off SDCs replace
+it with numbers. Each SDC names a reference register and gives its early and
+late arrival in a comment above the port delays. The delays count from the
+clock's edge at its port, so they differ between corners:
+
+===============  ==========  ==================  ===================  ==================  ===================
+Interface        Budget      Input, SS           Output, SS           Input, FF           Output, FF
+===============  ==========  ==================  ===================  ==================  ===================
+FIB, rewrite     355 / 0     714.3 / 305.5       49.5 / -359.3        567.3 / 182.0       173.0 / -212.3
+AXI read         500 / 0     875.9 / 322.3       177.7 / -375.9       715.6 / 186.9       313.1 / -215.6
+AHB-Lite         2000 / 0    2313.3 / 270.4      1729.6 / -313.3      2181.7 / 158.3      1841.7 / -181.7
+===============  ==========  ==================  ===================  ==================  ===================
+
+Each entry gives the maximum and minimum delay in ps, in the functional SDC of
+the routed layout of 20 December. An input times exactly as under the committed
+constraints. An output loses the common-path credit that the committed
+constraints give between the launching register and the reference register,
+so its slack in the hand-off SDC reads up to 49 ps worse at SS and 28 ps worse
+at FF. The exception reasons of the committed constraints stand in the SDCs as
+comments.
+
+The models differ from flat timing in three ways that you must allow for:
+
+* The model holds each input's wire inside the block as a lumped pin
+  capacitance. Your driver then sees the whole wire at once and reads slower
+  than into the real wire, so setup at the FIB inputs reads up to 13 ps worse
+  and hold up to 12 ps better than flat timing (fib_handle[39], at SS with the
+  BUFx4 driver of the budgets). Keep 15 ps of hold margin at the FIB inputs, or
+  time those paths flat with the netlist and SPEF.
+* The setup tables leave out the delay of the input's own wire, up to 4 ps on
+  the longest FIB port nets.
+* The model leaves out the exceptions that end on a pin or a port (``-to``),
+  so the paths that they cover keep the stricter default checks. In capture
+  these are the scan outputs, whose hold the committed constraints cut and
+  whose setup they bound at 889 ps.
+
+A model has no timing arc at the constant outputs and unread inputs listed
+below, nor at test_mode and scan_en, which case analysis holds. In func it has
+none at scan_clk, which reaches no register, nor at the scan outputs, which
+test_mode holds low. In shift and capture it has none at the three resets,
+which the constraints hold high, nor at hclk, which the test mux leaves
+unused. The check holds every model to exactly this list.
+
+Resets
+------
+
+Each domain has its own reset port, which asserts asynchronously and is
+released through two flops of the domain's clock. You can reset any one domain
+alone, in mid-traffic, and the other two keep running.
+
+* mem_rst_n is also ARESETn of the AXI link. Drive the hub's reset of that
+  link from the same signal, so that both ends abandon outstanding reads
+  together.
+* Do not assert core_rst_n or mem_rst_n again until STATUS shows CORE_READY
+  and MEM_READY high, because the FIFOs between the two domains are still
+  flushing until then.
+* Hold each reset low for at least two cycles of its own clock while that
+  clock runs.
+* In scan shift and capture the reset synchronizers are bypassed, so hold
+  every reset port high throughout a test.
+
+Test protocol
+-------------
+
+The block has 24 scan chains, each in one clock domain, with scan_in[n] and
+scan_out[n] on the south edge. scan_out is held low while test_mode is 0.
+
+======  ======  ===========  ===================
+Domain  Chains  Length       Flops
+======  ======  ===========  ===================
+core    19      249 to 250   4,745
+mem     4       221 to 222   885
+hclk    1       146          146
+======  ======  ===========  ===================
+
+Every scan flop (SDFHx1) has an inverting output, so a chain of odd length
+delivers its data inverted. The chain file gives each chain's domain, ports
+and flops in shift order, from scan_in (position 0) to scan_out. The
+controllers' own flops and every synchronizer flop are not on a chain.
+
+==========  =========  =======  ====================================================
+Mode        test_mode  scan_en  Clocks at the registers
+==========  =========  =======  ====================================================
+func        0          0        core_clk, mem_clk, hclk
+shift       1          1        scan_clk everywhere
+capture     1          0        one or two pulses of core_clk and of mem_clk from the
+                                controllers; the hclk domain on scan_clk
+==========  =========  =======  ====================================================
+
+test_core_pulses and test_mem_pulses set the capture pulses of each
+controller: 0 gives one pulse and 1 gives two. Set them during shift and hold
+them while the controllers count. Keep core_clk and mem_clk running
+throughout a test, because every capture pulse is cut from them.
+
+=======================================================  ============================================
+Rule                                                     Minimum
+=======================================================  ============================================
+scan_en changes only while scan_clk is low               --
+scan_en low before the first capture pulse is expected   16 PLL cycles (the pulses follow 3 to 5
+                                                         cycles after the fall)
+scan_en high again after the last capture pulse          4 PLL cycles
+test_mode changes only while scan_clk is low and         20 PLL cycles with scan_en 1 and scan_clk
+scan_en is 1, with scan_clk stopped                      stopped
+scan_clk pulses after test_mode rises, before the        4
+first shift clock is relied on
+scan_clk pulses with scan_en 1 after test_mode falls,    2 (or a reset of the domain instead)
+before the PLL clock is relied on
+=======================================================  ============================================
+
+In the router, tie test_mode and scan_en low.
+
+Constant and unread ports
+-------------------------
+
+=====================================  ===========  ==================================================
+Ports                                  Kind         Reason
+=====================================  ===========  ==================================================
+axi_araddr[3:0], axi_arlen,            constant     every read is one 16-byte INCR beat at index x 16
+axi_arsize, axi_arburst                output
+axi_rresp[0]                           unread       EXOKAY counts as OKAY
+axi_rlast                              unread       every read has one beat
+ahb_haddr[1:0]                         unread       the register file ignores address bits 1:0
+ahb_htrans[0]                          unread       transfers are told apart by HTRANS[1] alone
+ahb_hwdata[31:20]                      unread       no register field lies above bit 19
+=====================================  ===========  ==================================================
