@@ -58,12 +58,6 @@ modes = ["func"]
 reason = "each reset port asserts asynchronously and is released through the two-flop reset synchronizer of every domain that takes it"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "mem_rst_n", "hrst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the reset synchronizers are bypassed so that the ports reach the registers directly, and the tester holds them high"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_rsync_core.stage2_q", "u_rsync_mem.stage2_q"]
 reason = "each FIFO side sees the far domain's synchronized reset through a two-flop synchronizer"
@@ -113,9 +107,3 @@ scheme = "synchroniser"
 from = ["u_occ_core.pll_enable_q", "u_occ_mem.pll_enable_q"]
 modes = ["shift"]
 reason = "each controller's PLL-side enable into the two-flop enable chain of its test side, which runs on scan_clk in shift"
-
-# Test modes
-[[extra_bench]]
-top = "adj_resolver_tb"
-files = ["tb/cells/AO22x2_ASAP7_75t_R.v", "tb/cells/ICGx1_ASAP7_75t_R.v", "tb/cells/INVx2_ASAP7_75t_R.v", "tb/macros/fakeram7_256x256.v", "tb/macros/fakeram7_256x32.v", "tb/macros/fakeregfile_128x64.v", "tb/adj_ref_model.sv", "tb/adj_resolver_tb.sv"]
-plusargs = ["+test=test_mode"]
