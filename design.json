@@ -51,7 +51,7 @@
       "+test=workload",
       "+test=coalesce",
       "+test=miss_rate",
-      "+test=backpressure",
+      "+test=backpressure,rob_full",
       "+test=pmt_full",
       "+test=ecc",
       "+test=inval",
@@ -59,7 +59,7 @@
       "+test=core_reset",
       "+test=mem_reset",
       "+test=hclk_reset",
-      "+test=regs"
+      "+test=regs,test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -97,6 +97,37 @@ F-3    An 84.24 um core leaves 0.24 um under each data   minor     No keep-out n
        macros illegal
 =====  ================================================  ========  ==================================================  =========================================
 
-The reviewer could not compute the IR drop of the upright grid from the plan,
-which gives no strap pitch; the grid is in the power grid script, and the drop
-has not been run yet.
+The IR drop of the upright grid could not be computed from the plan, which
+gave no strap pitch at the time; see the review of the first routed layout.
+
+Review of the first routed layout
+---------------------------------
+
+The specification, RTL, constraints, grid script and sign-off record of run 7
+were read again once the first whole sign-off had run.
+
+=====  ================================================  ========  ==================================================  =========================================
+Id     Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  =========================================
+RV-1   128 lookups wait behind one slow miss; the 126th  serious   The ROB sends the number of free order numbers,     bench ``rob_full``; equivalence of both
+       is held at the input, because the free flag left            held at 3, and the sequencer takes off the lookups  netlists
+       room for the three placements that the sequencer            in S1 and S2, which the count has not seen; no
+       may make before it sees the flag                            stage is added
+RV-2   The ROB register files draw their current         serious   M8 and M9 straps placed from both ends of the       sign-off ``ir``
+       through one or two M5 straps, and the last M9               outline, and a grid over each macro class dense
+       strap stands about 30 um short of them: 8.73% on            enough for its current
+       VDD and 9.76% on VSS at the ROB handle file
+RV-3   In capture the raw resets were bounded by the     serious   The capture constraints hold the resets high by     sign-off ``slack`` in capture
+       core period, while the test protocol holds them             case analysis, as the test protocol states. The
+       high; 19 paths from hrst_n into the register                buffers came from the flow's fanout repair of the
+       file's snapshot registers missed by 25 ps                   synchronized hclk reset, which synthesis merged
+                                                                   into the snapshot load enable: three BUFx3 in
+                                                                   series, each driving about 20 registers, which
+                                                                   costs nothing against the 4 ns of hclk in func
+RV-4   The test-mode bench runs were an extra bench,     serious   The test-mode run is one of the design's own bench  sign-off ``mutants`` at the release
+       which does not count for mutants at a release,              runs, and each survivor has a test
+       and 24 of 30 mutants were caught against 26
+RV-5   The mode constraints source the sign-off          minor     The hand-off writes each mode's constraints with    hand-off check (each SDC read in a plain
+       command's helper for the port delays, so a chip             the port delays resolved to numbers and the         timing session)
+       integrator can't read them                                  exception reasons kept
+=====  ================================================  ========  ==================================================  =========================================

@@ -254,4 +254,29 @@ A read returns SLVERR, DECERR or two bit errors  Every lookup that joined it get
 Core reset with reads outstanding                Lookups in flight are lost; responses of reads issued before
                                                  the reset are dropped
 Memory reset with reads outstanding              Each pending read is issued again after the reset
+Memory reset while read data waits in the block  Data that the core takes by the third core_clk edge after
+                                                 mem_rst_n falls is delivered; later data is dropped and its
+                                                 read is issued again. The core takes waiting data one edge
+                                                 before the last result of the fill ahead can leave, and the
+                                                 result of a lone waiter can leave four edges after the take
+===============================================  ============================================================
+
+Outside the protocols
+---------------------
+
+The reset and test protocols exclude the cases below. The block still behaves
+in them as the table gives.
+
+===============================================  ============================================================
+Case                                             Outcome
+===============================================  ============================================================
+A reset port low for less than two cycles of     The domain is in reset until the second rising edge of its
+its clock, even for less than one                clock after the port rises, with the full effect of a reset
+core_rst_n low for one capture pulse, with the   The core domain is reset in full: lookups in flight are lost
+synchronizers bypassed                           without a memory read, and the tag sweep runs
+scan_en high again before the capture pulses     A pulse whose PLL edge comes while scan_en is high does not
+                                                 reach its domain
+test_mode low for less than one PLL cycle in     No domain is clocked, and both pulse counters are cleared,
+shift, with scan_clk and hclk low                so a capture that starts before they have seen scan_en high
+                                                 again gives no pulse
 ===============================================  ============================================================

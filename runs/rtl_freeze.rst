@@ -11,6 +11,25 @@ constraints and from repair in functional mode alone, the IR drop from the
 grid, and the mutant survivors from what the bench can reach within the test
 protocol.
 
+Changes after the freeze
+------------------------
+
+=======  ====================================================================
+Commit   Change and reason
+=======  ====================================================================
+7f8eb67  ROB capacity. The requirements hold up to 128 lookups in flight, but
+         the ROB raised its free flag only while at most 125 were between
+         sequence and exit, because the sequencer sees the flag two edges
+         late. The ROB now sends the number of free order numbers, held at
+         3 (``order_room``), and the sequencer takes off the lookups in S1
+         and S2, which the count has not seen, so that exactly 128 can be in
+         flight. No stage is added and the hit latency stays 8 cycles. The
+         bench run ``rob_full`` holds 128 lookups behind one miss and shows
+         the 129th waiting until one exits. Synthesis gives 24,668 cells
+         (5,866 registers); equivalence of the synthesized netlist with the
+         RTL and of the routed netlist with the synthesized one passes.
+=======  ====================================================================
+
 Outline
 -------
 

@@ -233,6 +233,7 @@ module adj_resolver_tb;
   longint rw_takes = 0;
   longint fib_blocked_cycles = 0;
   int inflight_peak = 0;
+  longint exit_cycle[logic [63:0]];
 
   function automatic logic [63:0] lookup(logic [19:0] index);
     descriptor_t descriptor;
@@ -293,6 +294,7 @@ module adj_resolver_tb;
       // Retire before taking, so that an exit at the same edge counts as no older lookup
       if (rw_take) begin
         rw_takes++;
+        exit_cycle[out_handle] = core_cycle;
         message = model.lookup_done(out_handle, out_adj, core_cycle, latency);
         if (message != "")
           fail(message);
@@ -1250,6 +1252,136 @@ module adj_resolver_tb;
     check_counters("backpressure");
   endtask
 
+  // Feed descriptors with the given idle cycles between them, each waiting
+  // for its take; returns how many were taken before one waited too long
+  task automatic feed_spaced(input logic [19:0] indices[$], input int idle, output int taken);
+    longint takes_before;
+    int waited;
+    taken = 0;
+    foreach (indices[k]) begin
+      takes_before = fib_takes;
+      void'(lookup(indices[k]));
+      waited = 0;
+      while (fib_takes == takes_before && waited < 50) begin
+        @(core_sample);
+        waited++;
+      end
+      if (fib_takes == takes_before)
+        break;
+      taken++;
+      wait_core_cycles(idle);
+    end
+  endtask
+
+  task automatic test_rob_full();
+    localparam int HOLD_CYCLES = 400;
+    localparam int EXIT_TAKE_LIMIT = 12;
+    int spacing[5] = '{-1, 0, 1, 2, 5};
+    logic [19:0] warm[$];
+    logic [19:0] behind[$];
+    logic [19:0] slow;
+    logic [19:0] quick;
+    longint takes_start;
+    longint takes_held;
+    longint exits_before;
+    int taken;
+    int cycles;
+
+    for (int k = 0; k < 64; k++)
+      warm.push_back(row_index(k * 9 + 2, 100));
+    set_round_trip(30, 90);
+    warm_up(warm, "warm-up");
+
+    foreach (spacing[p]) begin
+      // Queue a held miss, then hits, joins of the held read and quick misses
+      slow = fresh_index();
+      quick = fresh_index();
+      hold_index[int'(slow)] = 1;
+      behind.delete();
+      behind.push_back(slow);
+      for (int k = 1; k < ROB_ORDERS + INPUT_SLOTS; k++) begin
+        case (random_below(8))
+          0: behind.push_back(slow);
+          1: behind.push_back(quick);
+          2: behind.push_back(fresh_index());
+          default: behind.push_back(warm[random_below(warm.size())]);
+        endcase
+      end
+      if (spacing[p] < 0)
+        $display("rob_full: %0d descriptors back to back behind a held miss", behind.size());
+      else
+        $display("rob_full: %0d descriptors behind a held miss, %0d idle cycles after each take",
+                 behind.size(), spacing[p]);
+      rw_hold_low = 1;
+      takes_start = fib_takes;
+      exits_before = rw_takes;
+      if (spacing[p] < 0) begin
+        foreach (behind[k])
+          void'(lookup(behind[k]));
+        wait_core_cycles(4 * behind.size());
+        taken = int'(fib_takes - takes_start);
+      end else begin
+        feed_spaced(behind, spacing[p], taken);
+      end
+
+      // Expect 128 placed and two in the skid buffer, and the next held while none exits
+      $display("rob_full: %0d taken, %0d lookups outstanding", taken, model.inflight.size());
+      if (taken != ROB_ORDERS + INPUT_SLOTS || model.inflight.size() != ROB_ORDERS + INPUT_SLOTS)
+        fail($sformatf("%0d descriptors taken behind a held miss, expected %0d (%0d placed and %0d in the skid buffer)",
+                       taken, ROB_ORDERS + INPUT_SLOTS, ROB_ORDERS, INPUT_SLOTS));
+      fib_queue.delete();
+      void'(lookup(warm[0]));
+      takes_held = fib_takes;
+      for (int k = 0; k < HOLD_CYCLES; k++) begin
+        @(core_sample);
+        if (fib_ready !== 1'b0 || rw_valid !== 1'b0) begin
+          fail($sformatf("fib_ready %b rw_valid %b with %0d lookups behind a held miss",
+                         fib_ready, rw_valid, ROB_ORDERS));
+          break;
+        end
+      end
+      mem_release(slow);
+      cycles = 0;
+      while (rw_valid !== 1'b1 && cycles < 2000) begin
+        @(core_sample);
+        cycles++;
+      end
+      wait_core_cycles(50);
+      if (fib_takes != takes_held || rw_takes != exits_before)
+        fail($sformatf("%0d descriptors taken and %0d results taken with rw_ready low",
+                       fib_takes - takes_held, rw_takes - exits_before));
+
+      // Let one result leave at a time, which must let exactly one more lookup in
+      for (int round = 1; round <= 3; round++) begin
+        if (round > 1) begin
+          void'(lookup(warm[round]));
+          wait_core_cycles(4 * EXIT_TAKE_LIMIT);
+        end
+        if (fib_takes != takes_held + round - 1 || fib_ready !== 1'b0)
+          fail($sformatf("before exit %0d: %0d descriptors taken, fib_ready %b", round,
+                         fib_takes - takes_held, fib_ready));
+        @(core_sample);
+        rw_hold_low = 0;
+        @(core_sample);
+        rw_hold_low = 1;
+        cycles = 0;
+        while (fib_takes == takes_held + round - 1 && cycles < 4 * EXIT_TAKE_LIMIT) begin
+          @(core_sample);
+          cycles++;
+        end
+        wait_core_cycles(4 * EXIT_TAKE_LIMIT);
+        $display("rob_full: exit %0d, next descriptor taken %0d cycles later", round, cycles);
+        if (rw_takes != exits_before + round || fib_takes != takes_held + round ||
+            cycles > EXIT_TAKE_LIMIT)
+          fail($sformatf("after exit %0d: %0d results and %0d descriptors taken, the last %0d cycles after the exit",
+                         round, rw_takes - exits_before, fib_takes - takes_held, cycles));
+      end
+      rw_hold_low = 0;
+      wait_idle("rob_full", 20000);
+    end
+    check_counters("rob_full");
+  endtask
+
   task automatic test_pmt_full();
     logic [19:0] warm[$];
     longint blocked_before;
@@ -1731,9 +1863,76 @@ module adj_resolver_tb;
     rw_ready_percent = 100;
     check_counters("core_reset");
 
+    core_reset_pulse(warm);
     core_reset_reuse(6);
     core_reset_reuse(3);
     capture_sweep();
+  endtask
+
+  // A core_rst_n pulse shorter than a cycle in a stream of hits, behind reads
+  // that are still outstanding. The pulse is placed so that the memory side
+  // sees the core in reset at one edge of its own.
+  task automatic core_reset_pulse(input logic [19:0] warm[$]);
+    logic [19:0] old[$];
+    logic [63:0] handles[$];
+    longint reads_before;
+    int cycles;
+
+    $display("core_reset: core_rst_n low for 300 ps in a stream of hits, four reads outstanding");
+    set_round_trip(30, 90);
+    reads_before = ar_total;
+    for (int k = 0; k < 4; k++) begin
+      old.push_back(fresh_index());
+      round_trip_of[int'(old[k])] = 1200.0;
+      void'(lookup(old[k]));
+    end
+    while (ar_total < reads_before + 4)
+      @(mem_sample);
+    for (int k = 0; k < 100; k++)
+      void'(lookup(warm[16 + random_below(warm.size() - 16)]));
+    wait_core_cycles(30);
+    wait_aligned_edges(0);
+    #(core_edge_at + 0.5 - $realtime);
+    if (fib_valid !== 1'b1 || fib_ready !== 1'b1)
+      fail("core_reset setup: the hit stream is not running");
+    core_rst_n = 0;
+    core_reset_seen = 1;
+    model.core_reset();
+    #(0.01);
+    if (fib_ready !== 1'b0 || rw_valid !== 1'b0)
+      fail("fib_ready and rw_valid do not fall with a short core_rst_n pulse");
+    #(0.29);
+    core_rst_n = 1;
+    hub_core_epoch++;
+    fib_queue.delete();
+
+    // Change the table behind the old reads, so that their data shows if it is delivered
+    foreach (old[k]) begin
+      round_trip_of.delete(int'(old[k]));
+      model.memory_update(old[k]);
+      model.memory_settle(old[k]);
+      handles.push_back(lookup(old[k]));
+      void'(lookup(fresh_index()));
+    end
+    cycles = 0;
+    while (fib_ready !== 1'b1 && cycles < 4 * SWEEP_CYCLES) begin
+      @(core_sample);
+      cycles++;
+    end
+    $display("core_reset: fib_ready rose %0d cycles after the pulse", cycles);
+    if (cycles < SWEEP_CYCLES || cycles > SWEEP_CYCLES + 40)
+      fail($sformatf("fib_ready rose %0d cycles after a short core reset, expected the %0d-cycle sweep",
+                     cycles, SWEEP_CYCLES));
+    wait_idle("after the short core reset", 20000);
+    foreach (old[k])
+      if (!model.got_version(handles[k], old[k], 1) || reads_of(old[k]) != 2)
+        fail($sformatf("index %h after a short core reset: %0d reads, got %h", old[k],
+                       reads_of(old[k]), model.delivered[handles[k]]));
+    reg_expect(REG_STATUS, 32'h6);
+    check_counters("short core reset");
+    for (int k = 0; k < 16; k++)
+      check_alone(warm[k], 0, "swept by the short core reset");
+    check_counters("short core reset");
   endtask
 
   // Reads outstanding across a short core reset, whose entry numbers the
@@ -1863,6 +2062,122 @@ module adj_resolver_tb;
     if (counter_value[1] != misses)
       fail($sformatf("MISS %0d, expected %0d", counter_value[1], misses));
     rw_ready_percent = 100;
+    mem_reset_fill_stop();
+  endtask
+
+  // Fill data waits at the head of the fill FIFO while the walk of the fill
+  // ahead of it ends, and mem_rst_n asserts a few core cycles before that end
+  task automatic mem_reset_fill_stop();
+    localparam int WAITERS = 12;
+    localparam int TRIALS = 16;
+    logic [19:0] first;
+    logic [19:0] second;
+    logic [63:0] handles[$];
+    logic [63:0] last;
+    logic [63:0] waiting;
+    logic [31:0] status;
+    realtime released;
+    realtime offset;
+    realtime target;
+    realtime to_edge;
+    longint reset_edge;
+    longint take_edge;
+    int lag;
+    int waits;
+    int polls;
+    int first_cycle_trials;
+    int left;
+    bit flushed;
+    string outcome;
+
+    $display("mem_reset: fill data waiting behind a walk as mem_rst_n asserts");
+    set_round_trip(30, 90);
+    first_cycle_trials = 0;
+    offset = 0;
+    for (int trial = 0; trial <= TRIALS; trial++) begin
+      first = fresh_index();
+      second = fresh_index();
+      hold_index[int'(first)] = 1;
+      hold_index[int'(second)] = 1;
+      handles.delete();
+      repeat (WAITERS) handles.push_back(lookup(first));
+      waiting = lookup(second);
+      last = handles[WAITERS - 1];
+      wait_reads(first, 1, 2000);
+      wait_reads(second, 1, 2000);
+      wait_core_cycles(20);
+      released = $realtime;
+      mem_release(first);
+      repeat (3) @(posedge mem_clk);
+      mem_release(second);
+
+      if (trial == 0) begin
+        // Calibrate without a reset. The engine takes the next fill one edge
+        // before the last waiter of the walk ahead leaves, and a lone waiter
+        // leaves four edges after its fill is taken.
+        wait_idle("fill stop calibration", 5000);
+        take_edge = exit_cycle[last] - 1;
+        $display("mem_reset: without a reset the waiting fill's waiter leaves %0d edges after the walk ahead",
+                 exit_cycle[waiting] - exit_cycle[last]);
+        if (exit_cycle[waiting] != take_edge + 4)
+          fail($sformatf("fill stop calibration: the waiting fill's waiter left %0d edges after the walk ahead, expected 3",
+                         exit_cycle[waiting] - exit_cycle[last]));
+        offset = core_edge_at + (take_edge - core_cycle) * core_period - released;
+      end else begin
+        // Assert mem_rst_n 1.6 to 4.6 core cycles ahead of the take, away from core edges
+        target = released + offset - core_period * (1.6 + 0.2 * (trial - 1));
+        to_edge = target - core_edge_at - core_period * $floor((target - core_edge_at) / core_period);
+        if (to_edge < 0.05 || to_edge > core_period - 0.05)
+          target += 0.1;
+        if (target > $realtime)
+          #(target - $realtime);
+        mem_rst_n = 0;
+        mem_reset_seen = 1;
+        hub_abandon();
+        reset_edge = core_cycle + 1;
+        #(20);
+        mem_reset_release();
+        polls = 0;
+        do begin
+          reg_read(REG_STATUS, status, waits);
+          polls++;
+        end while (status[2] !== 1'b1 && polls < 50);
+        if (status[2] !== 1'b1)
+          fail("MEM_READY does not rise after the memory reset");
+        wait_idle("fill stop", 5000);
+
+        // Check that data the core can take by the third core edge after the
+        // assertion is delivered, and that later data is flushed
+        take_edge = exit_cycle[last] - 1;
+        lag = int'(take_edge - reset_edge) + 1;
+        left = int'(exit_cycle[waiting] - reset_edge) + 1;
+        flushed = reads_of(second) == 2;
+        outcome = flushed ? "flushed and read again" : "delivered";
+        $display("mem_reset: waiting fill can be taken at core edge %0d of the reset, %s, its waiter left at edge %0d",
+                 lag, outcome, left);
+        if (lag == 4)
+          first_cycle_trials++;
+        if (lag <= 3 && (flushed || left != lag + 4))
+          fail($sformatf("fill ready at core edge %0d of the memory reset: %s, its waiter left at edge %0d",
+                         lag, outcome, left));
+        if (lag >= 4 && !flushed)
+          fail($sformatf("fill ready at core edge %0d of the memory reset was delivered, its waiter left at edge %0d",
+                         lag, left));
+        if (reads_of(second) < 1 || reads_of(second) > 2 || reads_of(first) != 1)
+          fail($sformatf("%0d and %0d reads of the fills around the memory reset", reads_of(first),
+                         reads_of(second)));
+      end
+      foreach (handles[k])
+        if (!model.got_version(handles[k], first, 0))
+          fail($sformatf("waiter %0d of the walk ahead got %h", k, model.delivered[handles[k]]));
+      if (!model.got_version(waiting, second, 0))
+        fail($sformatf("waiter of the waiting fill got %h", model.delivered[waiting]));
+    end
+    $display("mem_reset: %0d trials with the waiting fill ready in the first cycle of the stop",
+             first_cycle_trials);
+    if (first_cycle_trials == 0)
+      fail("the memory reset never met the first cycle of the fill FIFO stop");
+    check_counters("fill stop");
   endtask
 
   task automatic test_hclk_reset();
@@ -2064,7 +2379,6 @@ module adj_resolver_tb;
   localparam real MODE_SETTLE_NS = 25.0;
   localparam real CAPTURE_LOW_NS = 20.0;
   localparam real CAPTURE_HIGH_NS = 10.0;
-  localparam int CAPTURE_TAIL = 11;
 
   task automatic scan_pulse();
     scan_clk = 1;
@@ -2108,37 +2422,188 @@ module adj_resolver_tb;
     repeat (4) scan_pulse();
   endtask
 
-  // Core reset with the synchronizer bypassed, three shift clocks long
-  task automatic bypassed_core_reset();
+  // Wait for a mem_clk edge that follows a core_clk edge by at most 111 ps,
+  // and if asked with hclk low for the next 350 ps
+  realtime core_edge_at = 0;
+
+  always @(posedge core_clk)
+    core_edge_at = $realtime;
+
+  task automatic wait_aligned_edges(input bit hclk_low);
+    forever begin
+      @(posedge mem_clk);
+      #(0.001);
+      if ($realtime - core_edge_at < 0.112 &&
+          (!hclk_low || $realtime - HCLK_PERIOD * $floor($realtime / HCLK_PERIOD) < 1.6))
+        break;
+    end
+  endtask
+
+  // Raise scan_en again after both pulse counters have seen it low, but
+  // before either pulse comes, so that the test muxes hold the pulses back
+  task automatic blocked_capture();
+    wait_aligned_edges(0);
+    #(0.1);
+    scan_en = 0;
+    #(3.1);
+    scan_en = 1;
+    #(CAPTURE_HIGH_NS);
+  endtask
+
+  // Drop test_mode for 300 ps between PLL edges and start a capture at once,
+  // which the cleared pulse counters must not answer
+  task automatic test_mode_dip();
+    wait_aligned_edges(1);
+    #(0.05);
+    test_mode = 0;
+    #(0.3);
+    test_mode = 1;
+    #(0.05);
+    capture();
+  endtask
+
+  // Enter test mode with every domain in reset, and reset them again on capture clocks
+  task automatic enter_test_mode_in_reset();
+    agents_off();
+    core_rst_n = 0;
+    mem_rst_n = 0;
+    hrst_n = 0;
+    model.core_reset();
+    hub_abandon();
+    #(MODE_SETTLE_NS);
+    enter_test_mode();
+    test_core_pulses = 0;
+    test_mem_pulses = 0;
+    scan_en = 0;
+    #(CAPTURE_LOW_NS);
+    repeat (2) scan_pulse();
+    scan_en = 1;
+    #(CAPTURE_HIGH_NS);
+    capture();
+    mem_rst_n = 1;
+    hrst_n = 1;
+  endtask
+
+  // Leave test mode through a reset of every domain, optionally after two scan_clk pulses
+  task automatic leave_test_mode(input bit pulses, input int functional_edges);
+    logic [31:0] status;
+    int count;
+    int waits;
+    int polls;
+    #(MODE_SETTLE_NS);
+    test_mode = 0;
+    #(MODE_SETTLE_NS);
+    if (pulses)
+      repeat (2) scan_pulse();
+    core_rst_n = 0;
+    mem_rst_n = 0;
+    hrst_n = 0;
+    model.core_reset();
+    hub_abandon();
+    scan_en = 0;
+    test_core_pulses = 0;
+    test_mem_pulses = 0;
+    #(RESET_HOLD_NS / 2);
+    agents_on();
+    @(posedge hclk);
+    #(HCLK_PERIOD * 0.3);
+    hrst_n = 1;
+    mem_rst_n = 1;
+    core_rst_n = 1;
+    hub_core_epoch++;
+    count = 0;
+    while (fib_ready !== 1'b1 && count < 4 * SWEEP_CYCLES) begin
+      @(core_sample);
+      count++;
+    end
+    // The memory domain leaves its reset at the same time, which may cost the core one cycle
+    if (count < functional_edges - 1 || count > functional_edges + 2)
+      fail($sformatf("fib_ready %0d core edges after the reset that left test mode, expected %0d",
+                     count, functional_edges));
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status, waits);
+      polls++;
+    end while (status[2:1] !== 2'b11 && polls < 50);
+    if (status !== 32'h6)
+      fail($sformatf("STATUS %h after leaving test mode", status));
+  endtask
+
+  // Place two lookups with capture pulses, then reset the core domain for one pulse
+  task automatic one_edge_reset(input int sweep_edges);
+    int count;
+    test_core_pulses = 0;
+    test_mem_pulses = 0;
+    if (fib_ready !== 1'b1)
+      fail("test mode: fib_ready low before the one-edge reset");
+    fib_index = fresh_index();
+    fib_handle = {8'h7E, 8'(test_number), 48'h1};
+    fib_valid = 1;
+    capture();
+    fib_index = fresh_index();
+    fib_handle = {8'h7E, 8'(test_number), 48'h2};
+    capture();
+    fib_valid = 0;
+    capture();
     core_rst_n = 0;
     model.core_reset();
     #(0.01);
     if (fib_ready !== 1'b0 || rw_valid !== 1'b0)
       fail("test mode: fib_ready or rw_valid does not fall as core_rst_n asserts");
-    repeat (3) scan_pulse();
+    capture();
     core_rst_n = 1;
     hub_core_epoch++;
+    count = 0;
+    while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
+      capture();
+      count++;
+      if (axi_arvalid !== 1'b0 || rw_valid !== 1'b0) begin
+        fail($sformatf("test mode: axi_arvalid %b rw_valid %b %0d captures after a one-edge core reset",
+                       axi_arvalid, rw_valid, count));
+        break;
+      end
+    end
+    $display("test_mode: fib_ready %0d captures after a one-edge core reset", count);
+    if (count != sweep_edges)
+      fail($sformatf("test mode: fib_ready %0d captures after a one-edge core reset, expected %0d",
+                     count, sweep_edges));
+    repeat (20) capture();
+    if (axi_arvalid !== 1'b0 || rw_valid !== 1'b0)
+      fail("test mode: a read or a result after a one-edge core reset");
   endtask
 
-  task automatic count_captures(input bit two, input int sweep_edges);
+  // Look up an installed index in capture mode, which must hit without a read
+  task automatic capture_hit(input logic [19:0] index);
+    logic [63:0] handle;
+    logic [127:0] data;
     int count;
-    int expected;
-    test_core_pulses = two;
-    bypassed_core_reset();
-    repeat (sweep_edges - CAPTURE_TAIL) scan_pulse();
-    if (fib_ready !== 1'b0)
-      fail("test mode: fib_ready high before the sweep ended");
+
+    test_core_pulses = 0;
+    test_mem_pulses = 0;
+    handle = {8'h7E, 8'(test_number), 48'h3};
+    data = adjacency(index, model.version_of(index));
+    $display("test_mode: lookup of %h in capture mode, installed there", index);
+    fib_index = index;
+    fib_handle = handle;
+    fib_valid = 1;
+    capture();
+    fib_valid = 0;
     count = 0;
-    while (fib_ready !== 1'b1 && count < 4 * CAPTURE_TAIL) begin
+    while (rw_valid !== 1'b1 && count < 40 && axi_arvalid !== 1'b1) begin
       capture();
       count++;
     end
-    expected = two ? (CAPTURE_TAIL + 1) / 2 : CAPTURE_TAIL;
-    $display("test_mode: %0d captures with test_core_pulses %0d ended the last %0d sweep edges",
-             count, two, CAPTURE_TAIL);
-    if (count != expected)
-      fail($sformatf("test mode: %0d captures with test_core_pulses %0d, expected %0d", count, two,
-                     expected));
+    if (rw_valid !== 1'b1 || rw_handle !== handle || rw_adj !== data || axi_arvalid !== 1'b0)
+      fail($sformatf("test mode: result %b %h %h and axi_arvalid %b, expected a hit with adjacency %h",
+                     rw_valid, rw_handle, rw_adj, axi_arvalid, data));
+    rw_hold_low = 0;
+    wait_core_cycles(2);
+    capture();
+    rw_hold_low = 1;
+    wait_core_cycles(2);
+    if (rw_valid !== 1'b0)
+      fail("test mode: result not taken");
+    model.lookups_counted++;
   endtask
 
   // One lookup served in capture mode, with the test as the FIB, rewrite stage and hub
@@ -2190,6 +2655,7 @@ module adj_resolver_tb;
     axi_rvalid = 0;
     if (axi_rready !== 1'b0)
       fail("test mode: beat not taken");
+    blocked_capture();
     count = 0;
     while (axi_rready !== 1'b1 && count < 20) begin
       capture();
@@ -2227,13 +2693,10 @@ module adj_resolver_tb;
   // chains of a netlist instead of its logic.
   task automatic capture_sweep();
     logic [63:0] first_after;
-    logic [31:0] status;
     int functional_edges;
     int sweep_edges;
     int count;
     int expected;
-    int waits;
-    int polls;
 
     $display("core_reset: capture pulses counted over the tag sweep");
     core_reset_assert();
@@ -2242,25 +2705,7 @@ module adj_resolver_tb;
     core_reset_release(functional_edges, first_after);
     sweep_edges = functional_edges - 2;
 
-    // Enter test mode with every domain in reset, and reset again on capture clocks
-    agents_off();
-    core_rst_n = 0;
-    mem_rst_n = 0;
-    hrst_n = 0;
-    model.core_reset();
-    hub_abandon();
-    #(MODE_SETTLE_NS);
-    enter_test_mode();
-    test_core_pulses = 0;
-    test_mem_pulses = 0;
-    scan_en = 0;
-    #(CAPTURE_LOW_NS);
-    repeat (2) scan_pulse();
-    scan_en = 1;
-    #(CAPTURE_HIGH_NS);
-    capture();
-    mem_rst_n = 1;
-    hrst_n = 1;
+    enter_test_mode_in_reset();
 
     for (int two = 0; two < 2; two++) begin
       test_core_pulses = two;
@@ -2281,39 +2726,7 @@ module adj_resolver_tb;
                        count, two, expected, sweep_edges));
     end
 
-    // Leave test mode through a reset of every domain
-    #(MODE_SETTLE_NS);
-    test_mode = 0;
-    #(MODE_SETTLE_NS);
-    core_rst_n = 0;
-    mem_rst_n = 0;
-    hrst_n = 0;
-    model.core_reset();
-    scan_en = 0;
-    test_core_pulses = 0;
-    test_mem_pulses = 0;
-    #(RESET_HOLD_NS / 2);
-    agents_on();
-    @(posedge hclk);
-    #(HCLK_PERIOD * 0.3);
-    hrst_n = 1;
-    mem_rst_n = 1;
-    core_rst_n = 1;
-    hub_core_epoch++;
-    count = 0;
-    while (fib_ready !== 1'b1 && count < 4 * SWEEP_CYCLES) begin
-      @(core_sample);
-      count++;
-    end
-    if (fib_ready !== 1'b1)
-      fail("fib_ready does not rise after leaving test mode");
-    polls = 0;
-    do begin
-      reg_read(REG_STATUS, status, waits);
-      polls++;
-    end while (status[2:1] !== 2'b11 && polls < 50);
-    if (status !== 32'h6)
-      fail($sformatf("STATUS %h after leaving test mode", status));
+    leave_test_mode(0, functional_edges);
     for (int k = 0; k < 40; k++)
       void'(lookup(fresh_index()));
     wait_idle("after test mode", 10000);
@@ -2325,12 +2738,9 @@ module adj_resolver_tb;
     logic [19:0] captured[$];
     logic [19:0] index;
     logic [63:0] first_after;
-    logic [31:0] status;
     int functional_edges;
     int sweep_edges;
     int count;
-    int waits;
-    int polls;
 
     $display("test_mode: functional traffic and sweep");
     set_round_trip(30, 90);
@@ -2351,89 +2761,52 @@ module adj_resolver_tb;
     if (rready_gap_min < 1)
       fail("no axi_rready cadence measured");
 
-    $display("test_mode: shift, one core edge per scan_clk pulse");
-    agents_off();
-    enter_test_mode();
-    bypassed_core_reset();
+    // Run the block on capture clocks alone until it leaves test mode through
+    // a reset, because shift clocks move the scan chains of a netlist instead
+    $display("test_mode: sweep on capture pulses, one held back by scan_en and one after a test_mode dip");
+    enter_test_mode_in_reset();
+    test_core_pulses = 0;
+    core_rst_n = 0;
+    repeat (2) capture();
+    core_rst_n = 1;
+    hub_core_epoch++;
     count = 0;
     while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
-      scan_pulse();
+      if (count == 100)
+        blocked_capture();
+      if (count == 200)
+        test_mode_dip();
+      capture();
       count++;
     end
-    $display("test_mode: fib_ready after %0d shift pulses", count);
+    $display("test_mode: fib_ready after %0d captures", count);
     if (count != sweep_edges)
-      fail($sformatf("test mode: fib_ready after %0d shift pulses, expected %0d", count,
-                     sweep_edges));
-    if (scan_out !== '0)
-      fail($sformatf("scan_out %h", scan_out));
+      fail($sformatf("test mode: fib_ready after %0d captures, expected %0d", count, sweep_edges));
 
-    $display("test_mode: capture, one and two core pulses");
-    count_captures(0, sweep_edges);
-    count_captures(1, sweep_edges);
+    $display("test_mode: two lookups placed, then a core reset of one capture pulse");
+    one_edge_reset(sweep_edges);
 
     $display("test_mode: lookups in capture mode");
     for (int two = 0; two < 2; two++) begin
       capture_lookup(two, index);
       captured.push_back(index);
     end
+    capture_hit(captured[0]);
 
-    $display("test_mode: leave with two scan_clk pulses");
-    #(MODE_SETTLE_NS);
-    test_mode = 0;
-    #(MODE_SETTLE_NS);
-    repeat (2) scan_pulse();
-    scan_en = 0;
-    test_core_pulses = 0;
-    test_mem_pulses = 0;
-    wait_core_cycles(8);
-    agents_on();
+    $display("test_mode: leave with two scan_clk pulses and a reset");
+    leave_test_mode(1, functional_edges);
     for (int k = 0; k < 16; k++)
       void'(lookup(chance(50) ? indices[random_below(indices.size())] : fresh_index()));
-    foreach (captured[k])
-      check_alone(captured[k], 1, "line installed in capture mode");
     wait_idle("after test mode", 10000);
-    reg_expect(REG_STATUS, 32'h6);
     check_counters("test_mode");
 
-    $display("test_mode: leave with a reset of the core and memory domains");
+    $display("test_mode: leave with a reset alone");
     agents_off();
     enter_test_mode();
     test_core_pulses = 1;
     test_mem_pulses = 1;
     repeat (3) capture();
-    #(MODE_SETTLE_NS);
-    test_mode = 0;
-    #(MODE_SETTLE_NS);
-    core_rst_n = 0;
-    mem_rst_n = 0;
-    model.core_reset();
-    hub_abandon();
-    scan_en = 0;
-    test_core_pulses = 0;
-    test_mem_pulses = 0;
-    #(RESET_HOLD_NS / 2);
-    agents_on();
-    @(posedge core_clk);
-    #(core_period * 0.4);
-    mem_rst_n = 1;
-    core_rst_n = 1;
-    hub_core_epoch++;
-    count = 0;
-    while (fib_ready !== 1'b1 && count < 4 * SWEEP_CYCLES) begin
-      @(core_sample);
-      count++;
-    end
-    // The memory domain leaves its reset at the same edge, which may cost the core one cycle
-    if (count < functional_edges || count > functional_edges + 2)
-      fail($sformatf("fib_ready %0d core edges after the reset that left test mode, expected %0d",
-                     count, functional_edges));
-    polls = 0;
-    do begin
-      reg_read(REG_STATUS, status, waits);
-      polls++;
-    end while (status[2:1] !== 2'b11 && polls < 50);
-    if (status !== 32'h6)
-      fail($sformatf("STATUS %h after leaving test mode", status));
+    leave_test_mode(0, functional_edges);
     for (int k = 0; k < 32; k++)
       void'(lookup(chance(50) ? indices[random_below(indices.size())] : fresh_index()));
     wait_idle("after the reset", 10000);
@@ -2521,19 +2894,33 @@ module adj_resolver_tb;
     test_done = 1;
   end
 
+  initial begin : run_rob_full
+    wait (test_number == 14);
+    test_rob_full();
+    test_done = 1;
+  end
+
   // Run
 
+  // Each test of a run gets its own time limit
   real watchdog_ns = 120000.0;
+  realtime deadline = 120000.0;
 
   initial begin : watchdog
-    #1;
-    #(watchdog_ns);
-    $display("[%t] watchdog: test %s did not finish", $realtime, test_name);
-    $display("BENCH FAIL");
-    $finish;
+    forever begin
+      #(1000.0);
+      if ($realtime > deadline) begin
+        $display("[%t] watchdog: test %s did not finish", $realtime, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
   end
 
   initial begin : main
+    string names[$];
+    int start;
+    int number;
     int seed;
     $timeformat(-9, 3, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
@@ -2544,23 +2931,45 @@ module adj_resolver_tb;
     $display("test %s, core_clk %0.3f ns", test_name, core_period);
 
     bring_up();
-    case (test_name)
-      "workload": test_number = 1;
-      "coalesce": test_number = 2;
-      "miss_rate": test_number = 3;
-      "backpressure": test_number = 4;
-      "pmt_full": test_number = 5;
-      "ecc": test_number = 6;
-      "inval": test_number = 7;
-      "fill_race": test_number = 8;
-      "core_reset": test_number = 9;
-      "mem_reset": test_number = 10;
-      "hclk_reset": test_number = 11;
-      "regs": test_number = 12;
-      "test_mode": test_number = 13;
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait (test_number == 0 || test_done);
+
+    // Run the tests of a comma-separated list in turn
+    names.delete();
+    start = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+    foreach (names[n]) begin
+      if (errors > 0)
+        break;
+      $display("test %s", names[n]);
+      case (names[n])
+        "workload": number = 1;
+        "coalesce": number = 2;
+        "miss_rate": number = 3;
+        "backpressure": number = 4;
+        "pmt_full": number = 5;
+        "ecc": number = 6;
+        "inval": number = 7;
+        "fill_race": number = 8;
+        "core_reset": number = 9;
+        "mem_reset": number = 10;
+        "hclk_reset": number = 11;
+        "regs": number = 12;
+        "test_mode": number = 13;
+        "rob_full": number = 14;
+        default: number = 0;
+      endcase
+      if (number == 0) begin
+        fail($sformatf("unknown test %s", names[n]));
+        break;
+      end
+      test_done = 0;
+      deadline = $realtime + watchdog_ns;
+      test_number = number;
+      wait (test_done);
+    end
 
     wait_idle("end of test", 20000);
     if (model.inflight.size() != 0)

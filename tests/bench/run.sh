@@ -24,22 +24,6 @@ if [ ${#runs[@]} -eq 0 ]; then
   exit 1
 fi
 
-# Add the runs of the extra benches, which must share the bench's top and files
-config=${BENCH_CONFIG:-signoff/adj_resolver.toml}
-extra_list=$(python3 -c '
-import json, sys, tomllib
-bench = json.load(open("design.json"))["bench"]
-config = tomllib.load(open(sys.argv[1], "rb"))
-for entry in config.get("extra_bench", []):
-    if entry["top"] != bench["top"] or entry["files"] != bench["files"]:
-        sys.exit("extra bench %s differs from the bench" % entry["top"])
-    for p in entry["plusargs"]:
-        print(p)' "$config") || { echo "cannot read the extra benches from $config"; exit 1; }
-if [ -n "$extra_list" ]; then
-  mapfile -t extra <<< "$extra_list"
-  runs+=("${extra[@]}")
-fi
-
 # Build once
 echo "building the bench in $build/obj"
 rm -rf "$build/obj"
@@ -69,8 +53,8 @@ for args in "${runs[@]}"; do
     failed=$((failed + 1))
     verdict=FAIL
   fi
-  printf '%-22s %-5s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$last"
-  grep '^FIGURE' "$log" | sed 's/^/                       /'
+  printf '%-28s %-5s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$last"
+  grep '^FIGURE' "$log" | sed 's/^/                             /'
 done
 total=$(echo "$(date +%s.%N) - $start_all" | bc)
 printf 'all runs took %.1f s\n' "$total"
