@@ -25,6 +25,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC))
 
+
+.PHONY: routed-picture
 .PHONY: all synth floorplan floorplan-check place placed-def place-report place-checks picture check-floorplan check-floorplan-bad check-scan check-scan-bad clean-flow FORCE
 .PHONY: cts route final clock-report clock-report-bad signoff signoff-timing
 all: place
@@ -238,6 +240,13 @@ picture: $(WORK)/layout.png
 
 $(WORK)/layout.png: $(WORK)/placed.def scripts/layout_picture.py scripts/check_floorplan.py
 	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd png=$@ -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef
+
+# Picture of the routed layout
+routed-picture: $(WORK)/layout_routed.png
+
+$(WORK)/layout_routed.png: $(WORK)/adj_resolver.gds scripts/routed_picture.py
+	klayout -zz -r scripts/routed_picture.py -rd gds=$< -rd def=$(WORK)/adj_resolver.def \
+	  -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef -rd png=$@
 
 check-floorplan: $(WORK)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk \
