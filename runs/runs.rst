@@ -18,6 +18,8 @@ S    48 entries  routing    +16.8      +0.8       0           -14.5  10        0
 5    48 entries  placement  +36.2      +142.4     0           --     6         --   50.2%  18,168       upright_placement.rst
 6    48 entries  routing    +67.6      +131.9     0           +12.2  4         0    50.7%  18,369       first_route.rst
 7    48 entries  routing    +64.8      +42.6      0           +11.9  3         0    50.7%  18,369       first_route.rst
+8    128 in ROB  routing    --         --         0           -11.0  --        0    --     --           test_mode_timing.rst
+9    128 in ROB  routing    +85.7      +79.9      0           +4.9   26        0    51%    18,393       test_mode_timing.rst
 ===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
 
 Overflow is that of a trial global route after placement, or of the global
@@ -35,7 +37,12 @@ floorplan in the committed flow, before and after the ROB's port fix. Runs 1
 to 5 stop at placement, with ideal clocks. Run 6 takes run 5 through the
 clock trees, routing and the GDS in the committed flow, and through the first
 whole sign-off. Run 7 balances the memory and hclk trees to the core tree for
-scan shift.
+scan shift. Run 8 is the ROB that holds 128 lookups, with the resets held high
+in capture; its sign-off slack was +89.4 ps at SS over all clocks, and hold
+missed by 11.0 ps in shift at FF. Run 9 balances the trees at FF and adds the
+stage that times and repairs every mode; from run 9 on, Hold is the worst of
+every mode at FF (shift, at a scan input; func is +14.5 ps), from the timing
+sign-off.
 
 The whole sign-off ran on run 6 (``first_route.rst``) and on run 7
 (``signoff_run7.rst``); ``runs/signoff.csv`` holds the figures that run 7
