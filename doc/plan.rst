@@ -456,8 +456,110 @@ cross a bank pair do so on M6 above the macros, with no buffer there.
 Controller A sits at the centre, so that its tree reaches both ends within
 350 ps. Controller B and the memory side sit at the south centre beside the
 AXI pins. Signals route on M2 to M7; M8 and M9 carry power only, with M1 and M2
-rails and straps on M5 and M6 between them. The macros' M4 supply stripes run
-east to west and are joined from the M5 straps.
+rails and straps on M5 to M7 between them. The macros' M4 supply stripes run
+east to west and are joined from the M5 straps of their own grids.
+
+Power grid
+~~~~~~~~~~
+
+The grid runs from the M1 and M2 rails to a mesh on M8 and M9, which carry
+nothing but power. M5 to M7 carry signals too, so they hold power only where
+the current needs it: a sparse core grid for the cells, and a grid of its own
+over each macro class that stacks M5, M6 and M7 straps over the macro's M4
+supply stripes and lands them on the M8 mesh. Above M2 every strap is a VDD
+and VSS pair.
+
+=====  ==========  ==========  ==================================================
+Layer  Width (um)  Pitch (um)  Where
+=====  ==========  ==========  ==================================================
+M1/M2  0.018       0.54        rails on every row
+M5     0.12        5.4         core
+M5     0.12        2.7         over every macro (3 pairs on an 8.36 um macro)
+M6     0.288       10.32       9 pairs, the outer ones 0.5 um inside the core
+M6     0.288       5.4         over the register files and tag macros
+M7     0.544       21.6        core
+M7     0.544       4.18        over the register files and tag macros (2 pairs)
+M7     0.544       10.8        over the data macros
+M8     1.6         9.78        9 pairs, the outer ones 0.6 um inside the core
+M9     1.6         10.596      41 pairs, the outer ones 0.6 um inside the core
+=====  ==========  ==========  ==================================================
+
+The core M6, M8 and M9 pitches follow from the core size, so that the first
+and last pair stand just inside its two ends and both ends are fed. The east
+M9 pair lies over the ROB handle and adjacency files, and the outer M6 pairs
+over the top and bottom rows. Signals cross the data macros on M6, so these
+keep the sparse core M6. The macro grids keep a 1 um halo, because a 2 um
+halo cut the core M5 straps off the rails of the row beside a register file.
+The vias keep the cut pitches that passed DRC: 0.078 um on V6 and 0.114 um on
+V8.
+
+The static drop is judged at the typical corner, 0.70 V, so the 3% limit is
+21 mV on each rail. The currents follow from the sign-off's power figures, in
+which each macro carries its Liberty power plus the specification's macro
+power:
+
+=================  =====  ==========  ============  ==================
+Load               Count  Power (mW)  Current (mA)  Area (um)
+=================  =====  ==========  ============  ==================
+data macro         4      9.17        13.1          33.25 x 84.0
+tag macro          4      5.16        7.4           8.36 x 42.0
+register file      4      9.19        13.1          8.36 x 33.6
+cells              --     13.4        19.2          whole core
+=================  =====  ==========  ============  ==================
+
+The check takes 0.38 to 0.49 ohm a square on M4 to M9 and 6.3 to 17.2 ohm a
+cut on the vias, so a wide upper strap is no better than a lower one square for
+square. What sets the drop is the distance that the current runs sideways on
+the 0.12 to 0.544 um straps of M5 to M7, and the number of cuts that it
+crosses. A register file draws the most current from the least area, so it
+sets the grid. The earlier grid reached the east register files through one
+M5 strap each, fed from an M7 strap 9 um to the west over six M6 straps of
+0.288 um: about 12 ohm a strap, 2 ohm together, or 26 mV at 13.1 mA in that
+one stage. A denser M8 and M9 mesh can't shorten that run; M7 straps over the
+macro do. With the grid above, a register file is budgeted as follows:
+
+===========  ================================================  =========
+Stage        Path                                              Drop (mV)
+===========  ================================================  =========
+V4           45 stripes x 3 straps x 2 cuts                    0.6
+M5           3 straps, fed from M6 every 5.4 um                1.8
+V5           21 crossings x 2 cuts                             3.7
+M6           at most 1.3 um to an M7 strap                     1.0
+V6           14 crossings x 28 cuts                            0.3
+M7           2 straps, fed from M8 every 9.78 um               1.7
+M8           at most 4.5 um to an M9 strap                     2.2
+total                                                          11.3
+===========  ================================================  =========
+
+A tag macro draws 7.4 mA through the same stack, and a data macro spreads
+13.1 mA over four times the area through 12 M5 and 3 M7 pairs. The cells'
+19 mA spreads over the whole core, so the sparse core straps serve them, as
+long as an M6 pair lies over the top and bottom rows, where some of the
+macros' clock buffers stand.
+
+The static drop check feeds each rail over all of its M9 straps as ideal
+sources, so the drop along M9 and in the bumps above it is not in these
+figures, and the figures rest on the macros' typical views, so they are
+estimates. The measured drop is in the run record *IR grid*.
+
+Clock trees
+~~~~~~~~~~~
+
+Each tree starts at its controller's output, or at the hclk test mux, and is
+built of LVT buffers, with the macros' clock pins hung on the register tree
+beside them. In shift all three trees run on scan_clk, so the paths between
+domains have a hold check there. The memory and hclk roots are delayed by LVT
+buffers until each tree reaches its registers, on average, within 5 ps of the
+core tree at FF, where hold binds; the hclk tree also makes up for the
+controller's gate and mux, which its own mux lacks. RVT delay buffers
+balanced at SS had left those trees about 40 ps early at FF.
+
+The tree stage repairs functional mode. A stage after it times func, shift
+and capture at SS, TT and FF, one corner a session, repairs hold in shift and
+capture and setup in capture where they miss, and stops if a repair makes any
+mode worse. The routed layout goes through the same stage as an ECO, in which
+functional mode is repaired as well and the signal nets are routed again after
+a repair.
 
 Sizes and margins
 -----------------
