@@ -166,7 +166,10 @@ def main():
     unknown = sorted({c["master"] for c in components if c["master"] not in sizes})
     if unknown:
         fail(f"no LEF size for {', '.join(unknown[:5])}")
-    placed = [c for c in components if c["x"] is not None and c["master"] in sizes]
+    # Leave out the filler and decap cells of a finished layout, which fill
+    # the free rows and are no part of the design's area.
+    placed = [c for c in components if c["x"] is not None and c["master"] in sizes
+              and not c["master"].startswith(("FILLER", "DECAP"))]
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed)
     utilization = used / core_area
     if utilization > UTILIZATION_CEILING:
