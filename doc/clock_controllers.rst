@@ -132,5 +132,6 @@ A (``u_occ_core``)      889 ps       PASS       1, 2
 B (``u_occ_mem``)       1,000 ps     PASS       1, 2
 ======================  ===========  =========  =========================================
 
-The table gives the run on the routed netlist of 20 December
-(``build/flow/adj_resolver.v``, ``make occ-netlist SIM_NETLIST=build/flow/adj_resolver.v``).
+The table gives the release run, on its routed netlist
+(``make own-checks``, which runs ``make occ-netlist`` with
+``SIM_NETLIST=build/flow/adj_resolver.v``).

@@ -76,27 +76,28 @@ but the supply.
 ======  =====  ==============================================  =========================
 Pin     Layer  Straps                                          Extent (um)
 ======  =====  ==============================================  =========================
-VDD     M9     10, 1.6 um wide, at x = 9.48 + 43.2 k           y = 1.071 to 85.329
-VSS     M9     10, 1.6 um wide, at x = 6.28 + 43.2 k           y = 1.071 to 85.329
-VDD     M8     4, 1.6 um wide, at y = 6.48 + 21.6 k            x = 3.704 to 414.648
-VSS     M8     4, 1.6 um wide, at y = 3.28 + 21.6 k            x = 2.808 to 413.752
+VDD     M9     41, 1.6 um wide, at x = 4.08 + 10.596 k         y = 1.071 to 85.329
+VSS     M9     41, 1.6 um wide, at x = 0.88 + 10.596 k         y = 0.88 to 85.329
+VDD     M8     9, 1.6 um wide, at y = 4.08 + 9.78 k            x = 3.704 to 429.52
+VSS     M8     9, 1.6 um wide, at y = 0.88 + 9.78 k            x = 0.88 to 427.624
 ======  =====  ==============================================  =========================
 
-The positions give the lower edge of each strap, for k = 0 upward. M9 is the
-top routing layer of the kit, so the chip feeds the block from above, through
-V9 from its pad layer. The block's static IR figure assumes a source along every
-M9 strap, so feed all 20 straps, and feed them along their length rather than
-at one point, because M9 is thin. No strap lies east of x = 414.6 um on M8
-or east of x = 399.9 um on M9, so the east end, where the ROB register files
-stand, draws its current through the M7 and lower grid.
+The positions give the lower or left edge of each strap, for k = 0 upward.
+The straps run from end to end of the block, so both ends are fed, and the
+last M9 pair lies over the ROB register files at the east end. M9 is the top
+routing layer of the kit, so the chip feeds the block from above, through V9
+from its pad layer. The block's static IR figure assumes a source along every
+M9 strap, so feed all 82 straps, and feed them along their length rather than
+at one point, because M9 is thin.
 
-The block takes 3% of the supply on each rail (21 mV of 0.7 V), measured from
-its M9 pins to the cells. Drops in a hierarchy add, so the chip's grid, bumps
-and package must hold the drop up to the M9 pins within the rest of the chip's
-budget. The last sign-off (run 7) read 8.73% on VDD and 9.76% on VSS at the ROB
-handle file, with ideal sources on the M9 pins, which is above the block's 3%
-and is listed as open. That figure is an estimate, since the macros' power is
-an assumed 6, 2 and 3 mW for the 256x256, 256x32 and 128x64 views.
+The block takes 3% of the supply on each rail (21 mV of 0.7 V at the typical
+corner of the static drop check), measured from its M9 pins to the cells.
+Drops in a hierarchy add, so the chip's grid, bumps and package must hold the
+drop up to the M9 pins within the rest of the chip's budget. The release
+sign-off read 1.37% on VDD and 1.45% on VSS (9.6 and 10.1 mV), at a clock
+buffer on the top row, with ideal sources on the M9 pins. That figure is an
+estimate, since the macros' power is their typical Liberty power plus an
+assumed 6, 2 and 3 mW for the 256x256, 256x32 and 128x64 views.
 
 Clocks
 ------
@@ -104,25 +105,26 @@ Clocks
 Each clock enters on the south edge. core_clk and mem_clk pass through their
 clock controllers (see *Clock controllers*) and hclk through the hclk test
 mux, and each tree starts at the output of that cell. In test mode scan_clk
-enters all three. The figures
-below come from the clock report (``make clock-report``) on the routed layout
-of 20 December, with the wires extracted and one corner loaded at a time.
-Insertion counts from the root, and skew is the spread over every sink of the
-tree, macros included. The port figure is the arrival at the root from the
-clock port, with no driver on the port, as in the hand-off SDCs.
+enters all three. The figures below come from the clock report
+(``make clock-report``) of the release run, with the wires extracted and one
+corner loaded at a time. Insertion counts from the root, and skew is the
+spread over every sink of the tree, macros included. The trees below the
+roots are the same in every mode, and the report gives the same figures in
+func, shift and capture to within 0.2 ps.
 
-========  ================================  =====  ==========  ==============  =====  ========  ==============  =====
-Clock     Root                              Sinks  Port, SS    Insertion, SS   Skew   Port, FF  Insertion, FF   Skew
-========  ================================  =====  ==========  ==============  =====  ========  ==============  =====
-core_clk  ``u_occ_core.u_out_mux.u_cell``   4795   137 to 160  188.5 to 231.8  43.2   78 to 91  113.5 to 148.5  35.0
-mem_clk   ``u_occ_mem.u_out_mux.u_cell``    911    136 to 157  214.8 to 221.0  6.2    77 to 89  124.5 to 129.1  4.7
-hclk      ``u_hclk_mux.u_cell``             158    46 to 52    257.9 to 262.2  4.3    26 to 29  149.5 to 153.6  4.1
-========  ================================  =====  ==========  ==============  =====  ========  ==============  =====
+========  ================================  =====  ==============  =====  ==============  =====
+Clock     Root                              Sinks  Insertion, SS   Skew   Insertion, FF   Skew
+========  ================================  =====  ==============  =====  ==============  =====
+core_clk  ``u_occ_core.u_out_mux.u_cell``   4795   187.3 to 231.2  43.9   113.6 to 151.1  37.5
+mem_clk   ``u_occ_mem.u_out_mux.u_cell``    911    217.4 to 224.0  6.6    125.4 to 131.6  6.2
+hclk      ``u_hclk_mux.u_cell``             158    263.9 to 265.6  1.6    153.5 to 155.8  2.3
+========  ================================  =====  ==============  =====  ==============  =====
 
-All figures are in ps, and the port columns give the early and late arrival.
-The timing models carry the latency from each clock pin to its latest sink as
-``max_clock_tree_path`` (core_clk 373 ps at SS and 228 ps at FF in the
-functional model), which a clock tree tool can balance against.
+All figures are in ps (func mode). The memory and hclk roots are delayed so
+that, at FF, their trees reach their registers within 5 ps of the core tree
+on average, which scan shift needs. The timing models carry the latency from
+each clock pin to its sinks as ``max_clock_tree_path``, which a clock tree
+tool can balance against.
 
 Timing models and constraints
 -----------------------------
@@ -151,16 +153,16 @@ clock's edge at its port, so they differ between corners:
 ===============  ==========  ==================  ===================  ==================  ===================
 Interface        Budget      Input, SS           Output, SS           Input, FF           Output, FF
 ===============  ==========  ==================  ===================  ==================  ===================
-FIB, rewrite     355 / 0     714.3 / 305.5       49.5 / -359.3        567.3 / 182.0       173.0 / -212.3
-AXI read         500 / 0     875.9 / 322.3       177.7 / -375.9       715.6 / 186.9       313.1 / -215.6
-AHB-Lite         2000 / 0    2313.3 / 270.4      1729.6 / -313.3      2181.7 / 158.3      1841.7 / -181.7
+FIB, rewrite     355 / 0     720.2 / 310.6       44.4 / -365.2        570.8 / 185.1       169.9 / -215.8
+AXI read         500 / 0     875.2 / 320.9       179.1 / -375.2       715.7 / 186.2       313.8 / -215.7
+AHB-Lite         2000 / 0    2316.5 / 273.3      1726.7 / -316.5      2183.9 / 160.2      1839.8 / -183.9
 ===============  ==========  ==================  ===================  ==================  ===================
 
 Each entry gives the maximum and minimum delay in ps, in the functional SDC of
-the routed layout of 20 December. An input times exactly as under the committed
+the release run. An input times exactly as under the committed
 constraints. An output loses the common-path credit that the committed
 constraints give between the launching register and the reference register,
-so its slack in the hand-off SDC reads up to 49 ps worse at SS and 28 ps worse
+so its slack in the hand-off SDC reads up to 49 ps worse at SS and 31 ps worse
 at FF. The exception reasons of the committed constraints stand in the SDCs as
 comments.
 
@@ -169,8 +171,9 @@ The models differ from flat timing in three ways that you must allow for:
 * The model holds each input's wire inside the block as a lumped pin
   capacitance. Your driver then sees the whole wire at once and reads slower
   than into the real wire, so setup at the FIB inputs reads up to 13 ps worse
-  and hold up to 12 ps better than flat timing (fib_handle[39], at SS with the
-  BUFx4 driver of the budgets). Keep 15 ps of hold margin at the FIB inputs, or
+  than flat timing (fib_handle[63], at SS with the BUFx4 driver of the
+  budgets, in the release run's hand-off check), and hold better by about as
+  much (12 ps in the check's first trial, on an earlier layout). Keep 15 ps of hold margin at the FIB inputs, or
   time those paths flat with the netlist and SPEF.
 * The setup tables leave out the delay of the input's own wire, up to 4 ps on
   the longest FIB port nets.
@@ -252,7 +255,7 @@ scan_clk pulses with scan_en 1 after test_mode falls,    2 (or a reset of the do
 before the PLL clock is relied on
 =======================================================  ============================================
 
-In the router, tie test_mode and scan_en low.
+Outside a test, hold test_mode and scan_en low.
 
 Constant and unread ports
 -------------------------
