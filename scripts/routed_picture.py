@@ -39,7 +39,7 @@ for name, number, color in metals:
     properties.source = f"{number}/0@1"
     properties.fill_color = color
     properties.frame_color = color
-    properties.dither_pattern = 0 if name in ("M8", "M9") else 1
+    properties.dither_pattern = 1 if name in ("M8", "M9") else 0
     properties.name = name
     view.insert_layer(view.end_layers(), properties)
 properties = pya.LayerPropertiesNode()
