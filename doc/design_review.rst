@@ -128,6 +128,6 @@ RV-4   The test-mode bench runs were an extra bench,     serious   The test-mode
        which does not count for mutants at a release,              runs, and each survivor has a test
        and 24 of 30 mutants were caught against 26
 RV-5   The mode constraints source the sign-off          minor     The hand-off writes each mode's constraints with    hand-off check (each SDC read in a plain
-       command's helper for the port delays, so a chip             the port delays resolved to numbers and the         timing session)
-       integrator can't read them                                  exception reasons kept
+       command's procedures for the port delays, so a              the port delays resolved to numbers and the         timing session)
+       chip integrator can't read them                             exception reasons kept
 =====  ================================================  ========  ==================================================  =========================================

@@ -20,6 +20,8 @@ S    48 entries  routing    +16.8      +0.8       0           -14.5  10        0
 7    48 entries  routing    +64.8      +42.6      0           +11.9  3         0    50.7%  18,369       first_route.rst
 8    128 in ROB  routing    --         --         0           -11.0  --        0    --     --           test_mode_timing.rst
 9    128 in ROB  routing    +85.7      +79.9      0           +4.9   26        0    51%    18,393       test_mode_timing.rst
+10   128 in ROB  routing    +72.1      +69.6      0           +8.3   16        0    50.8%  18,393       ir_grid.rst
+11   128 in ROB  routing    +72.1      +69.6      0           +8.3   16        0    50.8%  18,393       release.rst
 ===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
 
 Overflow is that of a trial global route after placement, or of the global
@@ -42,9 +44,11 @@ in capture; its sign-off slack was +89.4 ps at SS over all clocks, and hold
 missed by 11.0 ps in shift at FF. Run 9 balances the trees at FF and adds the
 stage that times and repairs every mode; from run 9 on, Hold is the worst of
 every mode at FF (shift, at a scan input; func is +14.5 ps), from the timing
-sign-off.
+sign-off. Run 10 takes the power grid of *IR grid* into the flow; run 11 is
+the same flow from a clean checkout, the release run, and gives the same
+layout (the same DEF). For runs 10 and 11 the WNS marked * is the worst
+functional setup slack of all clocks at SS, from the sign-off.
 
-The whole sign-off ran on run 6 (``first_route.rst``) and on run 7
-(``signoff_run7.rst``); ``runs/signoff.csv`` holds the figures that run 7
-recorded, renewed for the timing checks after the shift constraints held the
-resets high.
+The whole sign-off ran on run 6 (``first_route.rst``), on run 7
+(``signoff_run7.rst``) and on run 11 (``release.rst``); ``runs/signoff.csv``
+holds the figures that the whole sign-off of run 11 recorded.
