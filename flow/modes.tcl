@@ -4,6 +4,7 @@
 # the controllers' generated clocks take the slow latency at every corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/eco_route.tcl
 read_db $::env(DB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
@@ -71,52 +72,53 @@ proc cell_snapshot { block } {
 
 # Repair one kind of miss in this mode
 # A placed layout is repaired and legalized. A routed one is repaired on its
-# extracted wires as an ECO: fillers out, repair, legalize, then the signal
-# wires are stripped and routed again with the flow's settings, which at this
-# size takes about a minute, and the fillers go back.
+# extracted wires as an ECO: fillers out, repair, and legalize with every
+# cell that the repair left alone locked. Only the nets whose pins changed or
+# moved are then routed again, and the fillers go back.
 proc repair_mode { kind routed } {
   set block [ord::get_db_block]
   if { $routed } {
-    remove_fillers
+    set before [eco_begin $block]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
   }
-  set before [cell_snapshot $block]
+  set before_cells [cell_snapshot $block]
   if { $kind == "hold" } {
     repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   } else {
     repair_timing -setup -setup_margin 0 -verbose
   }
-  detailed_placement
+  if { $routed } {
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+           && [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  } else {
+    detailed_placement
+  }
   check_placement -verbose
   set after [cell_snapshot $block]
   set changed 0
   dict for {name cell} $after {
-    if { ![dict exists $before $name] || [dict get $before $name] != $cell } {
+    if { ![dict exists $before_cells $name] || [dict get $before_cells $name] != $cell } {
       incr changed
     }
   }
   puts "modes: repair changed $changed cells"
-  if { !$routed || $changed == 0 } {
-    return
+  if { $routed } {
+    eco_finish $block $before $::env(REPORTS_DIR)/modes_eco_${kind}_$::env(MODE)_$::env(CORNERS)
   }
-
-  # Route the signal nets again
-  set stripped 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-      incr stripped
-    }
-  }
-  puts "modes: $stripped nets to route again"
-  pin_access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
 }
 
 switch $action {
