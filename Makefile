@@ -21,6 +21,9 @@ STAMPS  := $(abspath $(WORK))/stamps
 # Hand-off views
 include flow/handoff.mk
 
+# Functional ECO of release 1.1
+include flow/eco.mk
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC))
@@ -55,12 +58,12 @@ PLACE_FILES = tools/flow.mk flow/scan_stitch.tcl
 
 CTS_SETTINGS = OPENROAD_EXE PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FLOW_SDC_FILE
-CTS_FILES = $(SDC) tools/flow.mk flow/clock_tree.tcl flow/post_cts.tcl flow/modes.tcl scripts/timing_modes.py \
+CTS_FILES = $(SDC) tools/flow.mk flow/clock_tree.tcl flow/post_cts.tcl flow/modes.tcl flow/eco_route.tcl scripts/timing_modes.py \
   constraints/shift.sdc constraints/capture.sdc
 
 ROUTE_SETTINGS = OPENROAD_EXE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   GLOBAL_ROUTE_ARGS DETAILED_ROUTE_ARGS HOLD_SLACK_MARGIN FILL_CELLS
-ROUTE_FILES = tools/flow.mk flow/modes.tcl scripts/timing_modes.py constraints/func.sdc constraints/shift.sdc \
+ROUTE_FILES = tools/flow.mk flow/modes.tcl flow/eco_route.tcl scripts/timing_modes.py constraints/func.sdc constraints/shift.sdc \
   constraints/capture.sdc
 
 FINAL_SETTINGS = OPENROAD_EXE USE_FILL GDS_FILES GDS_ALLOW_EMPTY
@@ -147,19 +150,20 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
 	$(MAKE) --no-print-directory eco-stage
 
-# ECO on the routed layout
+# Timing ECO on the routed layout
 # The routed layout is extracted and timed in every mode at every corner.
-# A miss is repaired in its mode and corner, the layout routed again, and all
-# modes timed again; the stage stops if a repair makes any mode worse.
-ECO_WORK = $(abspath $(WORK))/eco
+# A miss is repaired in its mode and corner, only the nets that the repair
+# touched are routed again, and all modes are timed again; the stage stops if
+# a repair makes any mode worse.
+ROUTED_MODES_WORK = $(abspath $(WORK))/eco
 
 .PHONY: eco-stage
 eco-stage:
-	mkdir -p $(ECO_WORK)
+	mkdir -p $(ROUTED_MODES_WORK)
 	ORFS_CMD='$(ORFS) NUM_CORES=2' $(PYTHON) scripts/timing_modes.py --routed \
-	  $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb --work $(ECO_WORK) \
+	  $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb --work $(ROUTED_MODES_WORK) \
 	  --hold-margin $$($(ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^HOLD_SLACK_MARGIN: //p') \
-	  --jobs $(MODES_JOBS) 2>&1 | tee $(ECO_WORK)/eco.log
+	  --jobs $(MODES_JOBS) 2>&1 | tee $(ROUTED_MODES_WORK)/eco.log
 
 # Final layout: the GDS with the macros left empty, the DEF and the netlist
 # that sign-off reads
@@ -183,20 +187,24 @@ CLOCK_SKEW_LIMIT      ?= 80
 clock-report: $(REPORTS)/clock_report.rpt
 
 # Each mode's constraints reach the same trees from their own clock port.
-$(REPORTS)/clock_report.rpt: $(WORK)/adj_resolver.def scripts/clock_report.tcl constraints/func.sdc \
-  constraints/shift.sdc constraints/capture.sdc
-	mkdir -p $(REPORTS)
+define clock-report-run
+	mkdir -p $(2)
 	{ status=0; \
 	  for mode in func shift capture; do \
 	    for corner in slow fast; do \
-	      $(ORFS) DB_FILE=$(RESULTS)/6_final.odb REPORT_DIR=$(REPORTS) CORNERS=$$corner \
+	      $(ORFS) DB_FILE=$(1) REPORT_DIR=$(2) CORNERS=$$corner \
 	        FLOW_SDC_FILE=$(CURDIR)/constraints/$$mode.sdc \
 	        CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	        run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl || status=1; \
 	    done; \
 	  done; \
-	  exit $$status; } 2>&1 | tee $(REPORTS)/clock_report.log
-	cp $(REPORTS)/clock_report.log $@
+	  exit $$status; } 2>&1 | tee $(2)/clock_report.log
+	cp $(2)/clock_report.log $(2)/clock_report.rpt
+endef
+
+$(REPORTS)/clock_report.rpt: $(WORK)/adj_resolver.def scripts/clock_report.tcl constraints/func.sdc \
+  constraints/shift.sdc constraints/capture.sdc
+	$(call clock-report-run,$(RESULTS)/6_final.odb,$(REPORTS))
 
 # The report must fail on a tree that misses a limit: here a skew limit of 1 ps.
 clock-report-bad: $(WORK)/adj_resolver.def
@@ -213,14 +221,24 @@ signoff: $(WORK)/adj_resolver.gds $(WORK)/adj_resolver.def
 
 # The project's own checks on the final layout, for the targets that sign-off
 # does not measure
-.PHONY: own-checks
+LAYOUT_WORK    ?= $(WORK)
+LAYOUT_RESULTS ?= $(RESULTS)
+LAYOUT_REPORTS ?= $(REPORTS)
+LAYOUT_SIGNOFF ?= build/signoff/full
+
+.PHONY: own-checks own-checks-on
 own-checks: $(WORK)/adj_resolver.def
-	$(MAKE) clock-report
-	$(PYTHON) scripts/check_scan.py $(WORK)/adj_resolver.def $(RESULTS)/scan_chains.tsv
-	$(PYTHON) scripts/check_floorplan.py --def $(WORK)/adj_resolver.def --config flow/config.mk \
+	$(MAKE) own-checks-on SIM_BUILD=build/netsim/final
+
+# The same checks on any finished layout, named by the LAYOUT_ variables
+own-checks-on:
+	$(call clock-report-run,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_REPORTS))
+	$(PYTHON) scripts/check_scan.py $(LAYOUT_WORK)/adj_resolver.def $(LAYOUT_RESULTS)/scan_chains.tsv
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_WORK)/adj_resolver.def --config flow/config.mk \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --pending signoff/pending
-	$(MAKE) scan-sim xprop occ-netlist SIM_NETLIST=$(WORK)/adj_resolver.v SIM_BUILD=build/netsim/final
-	$(PYTHON) scripts/check_targets.py --def $(WORK)/adj_resolver.def --report build/signoff/full/report.json
+	$(MAKE) scan-sim xprop occ-netlist SIM_NETLIST=$(LAYOUT_WORK)/adj_resolver.v \
+	  SIM_CHAINS=$(LAYOUT_RESULTS)/scan_chains.tsv SIM_BUILD=$(SIM_BUILD)
+	$(PYTHON) scripts/check_targets.py --def $(LAYOUT_WORK)/adj_resolver.def --report $(LAYOUT_SIGNOFF)/report.json
 
 # Slack and electrical checks alone, a few minutes, between layouts
 signoff-timing: $(WORK)/adj_resolver.def
