@@ -1,0 +1,124 @@
+Last-failure index ECO
+======================
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the
+released routed layout. A lookup whose memory read fails leaves the block with
+an all-zero adjacency and UNCORR counts the failed read, but nothing tells
+software which index failed, so a bad HBM row cannot be retired. The new
+read-only register LAST_ERR gives the index of the most recent failed read.
+No port changes, and the outline, pins, macros, power grid and clock tree roots
+stay as released.
+
+The register
+------------
+
+===========  ======  ====  ======  ==================================================
+Name         Offset  Acc.  Reset   Fields
+===========  ======  ====  ======  ==================================================
+LAST_ERR     0x38    RO    0       bit 31 VALID, bits 19:0 INDEX, other bits read 0
+===========  ======  ====  ======  ==================================================
+
+The core domain keeps the live value. It takes the 20-bit index of a read that
+is delivered as all zero (uncorrectable data, SLVERR or DECERR) at the core
+edge at which UNCORR counts that read, and sets VALID. It does so whether or
+not COUNT_EN is set. A later failure overwrites the index.
+
+LAST_ERR travels with the counter snapshot. A read of any _LO register copies
+the live value together with the five counters, and a read of LAST_ERR returns
+that copy at once, as an _HI register does. Until the first _LO read after a
+failure, LAST_ERR therefore still shows the older copy.
+
+A failure and a snapshot taken at the same core edge do not mix. The snapshot
+copies the counters and the live value as they stood before that edge, so it
+holds neither the count nor the index of that failure, and the next snapshot
+holds both. While COUNT_EN stays 1, the LAST_ERR of a snapshot is therefore the
+index of the last failure counted in the UNCORR of the same snapshot.
+
+The core reset clears the live value. The copy in the register file is cleared
+while the register file sees the core domain in reset, so a LAST_ERR read from
+the first cycle after the core reset ends returns 0, as the counters do. hrst_n
+clears the copy as well; the next _LO read copies the live value again. Before
+release 1.1 the offset 0x38 was unmapped and read 0.
+
+The RTL change
+--------------
+
+The change is the patch rtl.patch, which the make file applies to a copy of
+the frozen RTL. The frozen RTL in rtl/ stays as released, so that make still
+rebuilds the 1.0 layout.
+
+==========================  ======  =====  ==========================================
+Register                    Domain  Flops  Use
+==========================  ======  =====  ==========================================
+u_stats.err_valid_q         core    1      a failed read was taken one edge ago
+u_stats.err_index_q         core    20     its index, staged beside the increments
+u_stats.last_err_q          core    21     live VALID and INDEX
+u_stats.snap_last_err       core    21     snapshot copy, held with snap_data
+u_regs.last_err_copy_q      hclk    21     register-file copy, read at 0x38
+==========================  ======  =====  ==========================================
+
+The pending-miss table already registers the index of the fill it takes
+(install_index) at the edge at which it raises inc_uncorr. The counters
+register their increments once more (inc_q) before they count, so the index is
+staged for one edge (err_index_q) and lands in last_err_q at the counting edge.
+The snapshot copy is taken at the same edge as snap_data and is held while
+snap_ack is high. The register file takes its copy at snap_done, with the
+counters' high words, so the new crossing is qualified by the same
+synchronized acknowledge as snap_data. The read multiplexer gets one more
+address (word 14), so only the cone of hrdata_q changes among the existing
+registers.
+
+Trial synthesis of the patched RTL gives 24,933 cells against 24,656 for
+release 1.0 (+277), with 84 new flops: 63 in the core domain and 21 in the hclk
+domain.
+
+The ECO on the routed layout
+----------------------------
+
+The ECO starts from the released routed database, which make rebuilds from
+the frozen RTL and scripts. It runs as one scripted stage, in this order:
+
+1. Synthesize the patched RTL with the release's synthesis script.
+2. Find the changed registers: those that the release lacks, and those whose
+   fan-in reaches other registers, ports or macros than in the release's
+   synthesized netlist. Registers keep their names between the two netlists;
+   gates and nets do not.
+3. Copy each changed register's fan-in cone from the new netlist into the
+   database, up to registers, ports and macro pins, and connect the cone to
+   the existing nets of those leaves. The old cones of the changed registers
+   are swept where nothing else reads them.
+4. Create the new flops as scan flops (SDFH, like every functional flop of the
+   release), and place every new cell in free rows beside the cells it
+   connects to, with every unchanged cell locked.
+5. Stitch the new flops into a chain of their own domain: the 63 core flops
+   into the core chain that passes nearest, the 21 hclk flops into the hclk
+   chain. The chain file is updated, and no chain passes 700 flops or mixes
+   domains.
+6. Connect each new flop to the nearest leaf net of its domain's clock tree,
+   and its scan enable to the nearest scan-enable net.
+7. Strip and route again only the nets whose pins changed or moved, with
+   incremental global routing and detailed routing, then fill.
+8. Time and repair every mode (func, shift, capture) at SS, TT and FF on
+   extracted wires, with the routed repair of the release, which routes only
+   the nets that it touched.
+9. Stream the GDS and write the DEF and netlists for sign-off.
+
+Budget of the change
+--------------------
+
+The goals of the ECO's sign-off are set from the size of the change before it
+is run.
+
+=======================  =====  ===========================================
+Figure                   Goal   Derivation
+=======================  =====  ===========================================
+cells added              1,200  84 flops, the copied cones (about 700
+                                gates at most, chiefly the read multiplexer),
+                                and repair buffers
+cells removed            800    the old cones of hrdata_q and their buffers
+cells resized            200    repair of the paths that the new loads slow
+cells moved              0      every unchanged cell is locked
+nets rerouted            2,500  the nets of every added and removed cell, the
+                                clock leaves and scan-enable nets they join,
+                                and neighbours that the router moves
+=======================  =====  ===========================================
