@@ -87,6 +87,8 @@ proc repair_mode { kind routed } {
   set before_cells [cell_snapshot $block]
   if { $kind == "hold" } {
     repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  } elseif { $kind == "design" } {
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
   } else {
     repair_timing -setup -setup_margin 0 -verbose
   }
@@ -125,12 +127,17 @@ switch $action {
   report {
     report_mode $mode $corner $::env(MODE_OUT)
   }
+  repair_design -
   repair_hold -
   repair_setup {
     set kind [string range $action 7 end]
     set path_delay [expr {$kind == "hold" ? "min" : "max"}]
     puts "modes: repair $kind in $mode at $corner"
-    report_checks -path_delay $path_delay -group_path_count 5 -format end
+    if { $kind == "design" } {
+      report_check_types -max_slew -max_capacitance -violators
+    } else {
+      report_checks -path_delay $path_delay -group_path_count 5 -format end
+    }
     repair_mode $kind $routed
     write_db $::env(MODE_OUT)
   }

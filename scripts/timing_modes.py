@@ -117,6 +117,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--routed", action="store_true",
                         help="the layout is routed: extract it, repair every mode as an ECO, and repair only misses")
+    parser.add_argument("--repair-design", action="store_true",
+                        help="repair slew and capacitance first, at the slow corner on extracted wires")
     args = parser.parse_args()
 
     orfs = os.environ.get("ORFS_CMD")
@@ -130,8 +132,28 @@ def main():
     figures = report_all(orfs, current, args.work, "modes_0", args.jobs, args.routed)
     print_table("before repair", figures)
 
-    # Repair each test mode where it misses, then time all modes again
+    # Repair slew and capacitance of new cells and nets first
     step = 0
+    if args.repair_design:
+        step += 1
+        repaired = os.path.join(args.work, f"modes_{step}.odb")
+        print("timing_modes: repairing slew and capacitance in func at slow")
+        log = session(orfs, current, "func", "slow", "repair_design", repaired, f"modes_{step}_repair_design",
+                      args.routed)
+        for line in log.splitlines():
+            if "RSZ-00" in line or "DRT-0199" in line or line.startswith("modes:") or line.startswith("max "):
+                print("  " + line)
+        after = report_all(orfs, repaired, args.work, f"modes_{step}", args.jobs, args.routed)
+        print_table(f"after repair {step} (slew and capacitance)", after)
+        regressions = worse(figures, after)
+        if regressions:
+            for regression in regressions:
+                print(f"timing_modes: worse after repair {step}: {regression}")
+            raise SystemExit("timing_modes: FAIL, a repair made another mode worse")
+        current = repaired
+        figures = after
+
+    # Repair each test mode where it misses, then time all modes again
     repairs = FUNC_REPAIRS + TEST_REPAIRS if args.routed else TEST_REPAIRS
     for mode, corner, kind in repairs:
         slack = figures[(mode, corner)][kind][0]
