@@ -34,10 +34,15 @@ holds neither the count nor the index of that failure, and the next snapshot
 holds both. While COUNT_EN stays 1, the LAST_ERR of a snapshot is therefore the
 index of the last failure counted in the UNCORR of the same snapshot.
 
-The core reset clears the live value. The copy in the register file is cleared
-while the register file sees the core domain in reset, so a LAST_ERR read from
-the first cycle after the core reset ends returns 0, as the counters do. hrst_n
-clears the copy as well; the next _LO read copies the live value again. Before
+The core reset clears the live value. The register file registers once that
+the core domain is in reset and then clears its copy, so LAST_ERR may still
+return the old copy in the first hclk cycle of a core reset, reads 0 from then
+on, and reads 0 from the first access after the core reset ends. The _HI
+registers keep the last snapshot through a core reset; LAST_ERR does not,
+because a failure recorded before the reset names a read whose lookups were
+lost. hrst_n clears the copy as well, and the next _LO read copies the live
+value again. A memory reset alone leaves LAST_ERR as it is: a read dropped by
+the drain is issued again, and it is recorded only if that read fails. Before
 release 1.1 the offset 0x38 was unmapped and read 0.
 
 The RTL change
@@ -54,6 +59,7 @@ u_stats.err_valid_q         core    1      a failed read was taken one edge ago
 u_stats.err_index_q         core    20     its index, staged beside the increments
 u_stats.last_err_q          core    21     live VALID and INDEX
 u_stats.snap_last_err       core    21     snapshot copy, held with snap_data
+u_regs.core_reset_q         hclk    1      core domain seen in reset, registered once
 u_regs.last_err_copy_q      hclk    21     register-file copy, read at 0x38
 ==========================  ======  =====  ==========================================
 
@@ -68,8 +74,12 @@ synchronized acknowledge as snap_data. The read multiplexer gets one more
 address (word 14), so only the cone of hrdata_q changes among the existing
 registers.
 
+core_in_reset asserts asynchronously to hclk, so it clears the 21 bits of the
+copy only through core_reset_q, which keeps the bits from clearing at
+different edges.
+
 Trial synthesis of the patched RTL gives 24,933 cells against 24,656 for
-release 1.0 (+277), with 84 new flops: 63 in the core domain and 21 in the hclk
+release 1.0 (+277), with 85 new flops: 63 in the core domain and 22 in the hclk
 domain.
 
 The ECO on the routed layout
@@ -79,29 +89,43 @@ The ECO starts from the released routed database, which make rebuilds from
 the frozen RTL and scripts. It runs as one scripted stage, in this order:
 
 1. Synthesize the patched RTL with the release's synthesis script.
-2. Find the changed registers: those that the release lacks, and those whose
-   fan-in reaches other registers, ports or macros than in the release's
-   synthesized netlist. Registers keep their names between the two netlists;
-   gates and nets do not.
-3. Copy each changed register's fan-in cone from the new netlist into the
-   database, up to registers, ports and macro pins, and connect the cone to
-   the existing nets of those leaves. The old cones of the changed registers
-   are swept where nothing else reads them.
-4. Create the new flops as scan flops (SDFH, like every functional flop of the
-   release), and place every new cell in free rows beside the cells it
-   connects to, with every unchanged cell locked.
-5. Stitch the new flops into a chain of their own domain: the 63 core flops
-   into the core chain that passes nearest, the 21 hclk flops into the hclk
-   chain. The chain file is updated, and no chain passes 700 flops or mixes
-   domains.
-6. Connect each new flop to the nearest leaf net of its domain's clock tree,
-   and its scan enable to the nearest scan-enable net.
-7. Strip and route again only the nets whose pins changed or moved, with
-   incremental global routing and detailed routing, then fill.
-8. Time and repair every mode (func, shift, capture) at SS, TT and FF on
-   extracted wires, with the routed repair of the release, which routes only
-   the nets that it touched.
-9. Stream the GDS and write the DEF and netlists for sign-off.
+2. Find the changed registers: those that the release lacks, those that read
+   one of them, and those whose next state differs from the release's on
+   random values of their fan-in (4,096 patterns). Registers keep their names
+   between the two netlists; gates and nets do not, and synthesis may keep or
+   drop a redundant input, so the gate-level fan-in alone tells nothing.
+3. Remove the filler cells and open incremental global routing, so that the
+   rows are free and the router follows every edit.
+4. Copy each changed register's fan-in cone from the new netlist into the
+   database. A cone ends at registers, macro pins, ports and the cells that
+   the RTL places by name (reset bypasses, clock muxes, clock gates), and is
+   joined to the nets that those drive in the layout; a port is read behind
+   its input buffer, so its load stays as released. The old cones of the
+   changed registers are swept where nothing else reads them.
+5. Create the new flops as scan flops (SDFH, like every functional flop of the
+   release), and place every new cell in the free rows beside the cells it
+   connects to. Every released cell has its placement LOCKED meanwhile; none
+   is made dont_touch.
+6. Connect each new flop to the clock net of the nearest released flop that
+   shares its clock in the patched netlist, which is a leaf of the same tree
+   behind the same gate, and its scan enable to that flop's scan-enable net.
+7. Stitch the new flops into chains of their own domain. The release has 24
+   chains: 19 core chains of 249 or 250 flops, 4 memory chains of 221 or 222
+   and one hclk chain of 146. The 63 core flops go in as three runs of 21 into
+   the three core chains that pass nearest (271 flops each), and the 22 hclk
+   flops into the hclk chain (168). The chain file is written again.
+8. Strip and route again only the nets whose pins changed or moved, with
+   incremental global routing and detailed routing, repair antennas on the
+   new wires, then fill.
+9. Time and repair every mode (func, shift, capture) at SS, TT and FF on
+   extracted wires, with the routed repair of the release. A repaired cell
+   may move; every other cell stays locked, and only the nets that the repair
+   touched are routed again.
+10. Stream the GDS and write the DEF and netlists for sign-off.
+
+The change adds no constraint. The new crossing from u_stats.snap_last_err to
+u_regs.last_err_copy_q falls under the bound that the constraints already set
+on every path from core_clk to hclk in each mode.
 
 Budget of the change
 --------------------
@@ -112,7 +136,7 @@ is run.
 =======================  =====  ===========================================
 Figure                   Goal   Derivation
 =======================  =====  ===========================================
-cells added              1,200  84 flops, the copied cones (about 700
+cells added              1,200  85 flops, the copied cones (about 700
                                 gates at most, chiefly the read multiplexer),
                                 and repair buffers
 cells removed            800    the old cones of hrdata_q and their buffers

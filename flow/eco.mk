@@ -59,12 +59,12 @@ $(ECO_RESULTS)/5_3_eco_patch.odb: $(ECO)/cones.tcl $(RESULTS)/6_final.odb flow/e
 	  2>&1 | tee $(ECO_REPORTS)/eco_patch.log
 	mv $@.new $@
 
-# Timing of every mode at every corner on extracted wires, with the routed
-# repair of the flow
+# Slew and capacitance, then timing of every mode at every corner, on
+# extracted wires, with the routed repair of the flow
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_3_eco_patch.odb flow/modes.tcl scripts/timing_modes.py \
   constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 	mkdir -p $(ECO_WORK)/modes
-	ORFS_CMD='$(ECO_ORFS) NUM_CORES=2' $(PYTHON) scripts/timing_modes.py --routed $< $@.new \
+	ORFS_CMD='$(ECO_ORFS) NUM_CORES=2' $(PYTHON) scripts/timing_modes.py --routed --repair-design $< $@.new \
 	  --work $(abspath $(ECO_WORK))/modes \
 	  --hold-margin $$($(ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^HOLD_SLACK_MARGIN: //p') \
 	  --jobs $(MODES_JOBS) 2>&1 | tee $(ECO_WORK)/modes/modes.log
@@ -85,7 +85,7 @@ $(ECO_FINAL) &: $(ECO_RESULTS)/6_final.gds
 # and this target fails if the layout no longer matches it.
 eco-frozen: $(ECO_FINAL)
 	$(PYTHON) scripts/eco_frozen.py $(ECO_REPORTS)/eco_patch_cells.txt $(wildcard $(ECO_REPORTS)/modes_eco_*_cells.txt) \
-	  --out $(ECO)/adj_resolver_eco.frozen.toml
+	  --start $(WORK)/adj_resolver.def --out $(ECO)/adj_resolver_eco.frozen.toml
 	diff signoff/adj_resolver_eco.frozen.toml $(ECO)/adj_resolver_eco.frozen.toml
 
 # Sign-off of the ECO layout, then its own checks

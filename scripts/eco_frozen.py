@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write the [frozen] table of the ECO's sign-off from the cells that the ECO
-removed or resized, as its stages listed them."""
+"""Write the [frozen] table of the ECO's sign-off from the released cells that
+the ECO removed or resized, as its stages listed them."""
 
 import argparse
 import sys
@@ -9,8 +9,23 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cell_lists", nargs="+", help="cell lists written by the ECO stages")
+    parser.add_argument("--start", required=True, help="DEF of the released layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # Names of the released cells
+    released = set()
+    with open(args.start) as handle:
+        in_components = False
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("- "):
+                released.add(line.split()[1].replace("\\", ""))
+    if not released:
+        raise SystemExit(f"eco_frozen: no cells in {args.start}")
 
     changed = {}
     for path in args.cell_lists:
@@ -20,10 +35,12 @@ def main():
                 if len(fields) != 2 or fields[0] not in ("added", "removed", "resized", "moved"):
                     raise SystemExit(f"eco_frozen: unreadable line in {path}: {line!r}")
                 kind, name = fields[0], fields[1].replace("\\", "")
-                if kind in ("removed", "resized", "moved"):
+                if kind in ("removed", "resized", "moved") and name in released:
                     changed.setdefault(kind, set()).add(name)
-    if changed.get("moved"):
-        raise SystemExit(f"eco_frozen: the ECO moved released cells: {sorted(changed['moved'])[:5]}")
+    # A resized cell may move to a free site; no other released cell may
+    moved = changed.get("moved", set()) - changed.get("resized", set())
+    if moved:
+        raise SystemExit(f"eco_frozen: the ECO moved released cells: {sorted(moved)[:5]}")
 
     names = sorted(changed.get("removed", set()) | changed.get("resized", set()))
     with open(args.out, "w") as handle:
@@ -37,7 +54,7 @@ def main():
         handle.write("]\n")
         handle.write(f'reason = "{len(changed.get("removed", ()))} cells of the old read multiplexer of hrdata_q, '
                      f'swept once the copied cones took over their loads, and {len(changed.get("resized", ()))} '
-                     'cells resized by the timing repair"\n')
+                     'released cells resized by the repairs"\n')
     print(f"eco_frozen: {len(names)} cells excepted; {args.out}")
     return 0
 
