@@ -131,3 +131,78 @@ RV-5   The mode constraints source the sign-off          minor     The hand-off 
        command's procedures for the port delays, so a              the port delays resolved to numbers and the         timing session)
        chip integrator can't read them                             exception reasons kept
 =====  ================================================  ========  ==================================================  =========================================
+Review of release 1.0
+---------------------
+
+The flow scripts, run records and bench of release 1.0 were read again before
+the first ECO.
+
+=====  ================================================  ========  ==================================================  =========================================
+Id     Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  =========================================
+RV-6   The routed repair of the mode stage stripped and  serious   The routed repair locks every cell that it did not  release 1.0 rebuilt: its DEF is byte for
+       routed again every signal net, a second routing             change, and routes again only the nets whose pins   byte the released one; the ECO's
+       run in place of an ECO, so the wiring of every              changed or moved, through the procedure that the    ``frozen`` sign-off
+       signed-off net could move                                   functional ECO uses
+RV-7   The release record repeated the sign-off excerpt  minor     Both records show what the runs printed             runs/release.rst, runs/runs.rst
+       under the own checks and showed no output of the
+       own checks; the runs table spoke of WNS figures
+       marked with a star and marked none
+RV-8   The bench pulsed core_rst_n alone, although the   serious   Short pulses on mem_rst_n and hrst_n in mid-        bench ``mem_reset``, ``hclk_reset``
+       reset rules cover every domain                              traffic, each with an access in the first cycle
+                                                                   after the reset ends
+RV-9   The bench met the mutant bar on the default draw  serious   Tests of each domain's reset at several points of   sign-off ``mutants`` with three draws
+       only; a second draw caught 24 of 30 (80%), with             the stop, drain and done sequence with traffic in   (runs/bench_capacity_mutants.rst)
+       survivors in the reset and stop handshakes                  both FIFOs, back-to-back same-index misses on
+                                                                   every PMT entry, and an install racing a fill
+=====  ================================================  ========  ==================================================  =========================================
+
+Review of the last-failure index ECO
+------------------------------------
+
+The ECO's plan and RTL patch were reviewed against the requirements by a reader
+who had no part in them, before the layout was changed. The register logic was
+simulated alone at eleven offsets of a failure around the snapshot edge, with
+and without a carry that delays the snapshot.
+
+=====  ================================================  ========  ==================================================  =========================================
+Id     Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  =========================================
+E-1    The released layout is filled, so the new cells  serious   Fillers are removed before the cells are placed     ECO run: check_placement legal, 0 cells
+       find no free row, and a repair after the fill               and before each routed repair, and put back after   moved; sign-off ``placement``, ``drc``
+       has no site                                                 routing
+E-2    "Locked" cells could not be resized by the        minor     Released cells are held by placement status only    sign-off ``frozen`` and goals
+       repair if the lock meant dont_touch                         (LOCKED); a resized cell may move, and is listed
+E-3    core_in_reset asserts asynchronously to hclk and  serious   The copy is cleared from one flop that registers    bench ``last_err``; sign-off
+       cleared the 21 copy bits through paths of                   core_in_reset, so every bit clears at one edge      ``crossings``
+       different delay; a read could return VALID with
+       a mixed index
+E-4    The plan said LAST_ERR behaves as an _HI          minor     The interface states that the _HI registers keep    bench ``last_err``
+       register and also reads 0 after a core reset,               the snapshot through a core reset and LAST_ERR
+       while the _HI registers keep their snapshot                 does not
+E-5    A cone copied through the reset bypass cells      serious   Cones end at every cell that the RTL places by      ECO run (no bypass cell copied); sign-off
+       would give the new flops a second, unsynchronized           name, and read ports behind their input buffers     ``crossings``, hand-off check of port
+       reset, and the read decode would load the raw                                                                   loads
+       AHB port nets
+E-6    The new 21-bit crossing might be left untimed     minor     None needed: the constraints bound every core to    sign-off ``slack``, ``constrained``,
+                                                                   hclk path in each mode by clock                     ``exceptions``
+E-7    New flops hung on the nearest leaf may overload   minor     Each flop takes the leaf of its nearest released    own clock report (skew and insertion per
+       a leaf or land behind a clock gate                          flop of the same clock net in the patched netlist,  clock and mode)
+                                                                   so gating is kept; skew is measured
+E-8    Incremental global routing must be open before    minor     It is opened before the first edit; antennas are    ECO run (the kit has no antenna rules,
+       the edits; new long wires may break the antenna             repaired after routing                              so sign-off ``antenna`` is N/A)
+       rule
+E-9    No bench or model change; a release test that     serious   Bench patch with the run ``last_err`` and the       bench ``last_err``, ``regs``; sign-off
+       reads 0x38 as unmapped would fail                           model's register                                    ``mutants`` on the patched design
+E-10   The plan's chain counts were wrong, and 63 flops  minor     Counts taken from the chain file; the core flops    own scan check and scan shift simulation
+       in one chain lengthen the longest chain by 25%              go in as three runs of 21
+E-11   The plan did not say what a memory reset does to  minor     It has no effect; a dropped read is issued again    bench ``last_err``
+       LAST_ERR                                                    and recorded only if it fails
+=====  ================================================  ========  ==================================================  =========================================
+
+One case is left open. A core reset that asserts within the setup window of
+the hclk edge at which a snapshot completes can load a mixed copy, which the
+next edge clears. A LAST_ERR read samples it only if its address phase ends at
+that next edge, which needs the _LO read that took the snapshot to end with
+OKAY although the core was entering reset. In the same window release 1.0 can
+return a _LO word taken from a counter being reset. No test covers it.

@@ -171,6 +171,9 @@ CORR_LO      0x28    RO    0       reads whose data had a corrected single-bit e
 CORR_HI      0x2C    RO    0
 UNCORR_LO    0x30    RO    0       reads with a double-bit error or an error response
 UNCORR_HI    0x34    RO    0
+LAST_ERR     0x38    RO    0       bit 31 VALID, bits 19:0 INDEX of the last failed
+                                   read in the last snapshot; other bits read 0
+                                   (release 1.1 on; reads 0 before)
 ===========  ======  ====  ======  ==================================================
 
 CACHE_EN at 0 makes every lookup a miss and installs nothing; lookups already
@@ -184,6 +187,25 @@ in the core domain (at most 12 hclk cycles). A read of an _HI register returns
 the snapshot and waits for nothing. The counters wrap at 2^48. While the core
 domain is in reset the counters read as zero after the reset ends, and a
 _LO read answers ERROR.
+
+From release 1.1 on, the core domain also keeps the index of the most recent
+read that was delivered as all zero (uncorrectable data, SLVERR or DECERR). It
+takes the index at the core edge at which UNCORR counts the read, and sets
+VALID, whether or not COUNT_EN is set. A _LO read copies it together with the
+counters, and LAST_ERR returns that copy at once, as an _HI register does. A
+failure counted at the very edge at which the snapshot is taken is in neither
+the copied UNCORR nor the copied LAST_ERR, and the next snapshot holds both.
+While COUNT_EN stays 1, the LAST_ERR of a snapshot therefore names the last
+failure counted in the UNCORR of the same snapshot.
+
+A core reset clears the live index, and LAST_ERR reads 0 from the second hclk
+cycle of the core reset on, through the first access after the core reset
+ends, until a _LO read takes a new snapshot. Unlike the _HI registers, which
+keep the last snapshot through a core reset, LAST_ERR does not keep a failure
+whose lookups the reset has lost. hrst_n clears the copy, and the next _LO
+read copies the live index again. A memory reset alone does not change
+LAST_ERR: a read that the drain drops is issued again and recorded only if it
+fails.
 
 A write of INVAL removes the index from the cache. If a read for that index is
 pending, its waiting lookups still get the data of that read, but no later
@@ -251,6 +273,9 @@ INVAL while the core is in reset                 ERROR response, no effect
 Register access while hclk domain is in reset    ERROR response, no effect
 A read returns SLVERR, DECERR or two bit errors  Every lookup that joined it gets zero; not installed, and
                                                  the next lookup of the index reads again
+A failed read and a snapshot at one core edge    From release 1.1: the snapshot holds neither the failure's
+                                                 count nor its index; the next snapshot holds both
+Two failed reads before a snapshot               From release 1.1: LAST_ERR names the later one
 Core reset with reads outstanding                Lookups in flight are lost; responses of reads issued before
                                                  the reset are dropped
 Memory reset with reads outstanding              Each pending read is issued again after the reset
