@@ -124,32 +124,40 @@ From ``build/signoff/full`` of that run::
 Own checks
 ----------
 
-OWN_From ``build/signoff/full`` of that run::
+``make own-checks`` ran twice on this layout. The first run (13:57) failed
+only in the floorplan check, which counted filler and decap cells into the
+routed utilization (91.7%); the clock report of that run::
 
-    PASS  slack        57 of 57 items passed
-          setup/func/SS      0.069602 ns, axi_rvalid to u_axi.capture_data_q
-          hold/func/FF       0.013846 ns
-          setup/shift/SS     0.23645 ns
-          hold/shift/FF      0.00828 ns, u_req_fifo.wr_gray_q[0] into its synchronizer
-          setup/capture/SS   0.069602 ns
-          hold/capture/FF    0.013847 ns
-    PASS  ir           drop/VDD: 1.3677 % (at most 3), 9.57 mV at clkbuf_macro5343 (289.602, 85.05)
-                       drop/VSS: 1.4401 % (at most 3), 10.1 mV at clkbuf_macro5343 (289.602, 85.32)
-          note: static, with ideal supplies: VDD over its 41 pin shapes on M9; VSS over its 41 pin shapes on M9
-    PASS  drc          deck: ran 258 rules
-          note: the deck ran on 80 of the die's 396 windows; --seed draws others
-    PASS  lvs          0 shorts; 0 of 620 ports lack their label on their pin
-          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-    PASS  routing      0 of 32183 signal nets open; 0 violations; 0 shorts; 0 nets above M7
-    PASS  rtl          7 of 7 items passed
-          note: not a full proof: 130 of 19677 compare points rest on 20000 random cycles
-    PASS  coverage     lines 99.145 % (696 of 702), branches 98.73 % (311 of 315)
-    PASS  mutants      all 93.333 % (28 of 30), control 90 % (18 of 20)
-    PASS  gatesim      24 of 24 items passed
-    PASS  clocks       port_skew/func/SS/core_clk_occ 0.013777 ns (at most 0.04445)
-    PASS  goals        bench_hit_latency_cycles 8 (at most 9); die_area_um2 37325 (at most 37325)
-    figures: synth_cells=24656 cell_area_um2=4554.2 wire_length_um=3.8164e+05 power_mw=107.33
-    SIGNOFF PASS adj_resolver: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    Clock trees in func mode at slow
+    tree       corner  sinks  min (ps)  max (ps)      skew  west max  east max
+    core       slow     4795     187.3     231.2      43.9     209.8     231.2
+    mem        slow      911     217.4     224.0       6.6         -         -
+    hclk       slow      158     263.9     265.6       1.6         -         -
+    Clock report passed at slow: insertion at most 350 ps, skew at most 80 ps
+    Clock trees in func mode at fast
+    core       fast     4795     113.6     151.1      37.5     133.1     151.1
+    mem        fast      911     125.4     131.6       6.2         -         -
+    hclk       fast      158     153.5     155.8       2.3         -         -
+    Clock report passed at fast: insertion at most 350 ps, skew at most 80 ps
+
+It passed in shift and capture at both corners too. After the floorplan check
+left those cells out (3a9e78e), the second run (14:51) printed::
+
+    check_scan: domain core  19 chains,  4745 flops
+    check_scan: domain hclk   1 chains,   146 flops
+    check_scan: domain mem    4 chains,   885 flops
+    check_scan: PASS, 5776 flops in 24 chains
+    Floorplan check passed, with 1 listed misses
+    scan_sim: PASS, 24 chains, 5776 flops (64 s)
+    xprop: PASS (1 s)
+    occ_netlist: u_occ_core: passed (19 s)
+    occ_netlist: u_occ_mem: passed (26 s)
+    occ_netlist: PASS
+    check_targets: ok   SLVT 0 of 106036 instances, 0.0% (at most 25.0%)
+    check_targets: ok   distinct-miss rate 114 M/s at a 400 ns round trip (at least 80)
+    check_targets: PASS
+
+The listed miss is the utilization row of ``signoff/pending``.
 
 Not signed off
 --------------

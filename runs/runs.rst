@@ -46,8 +46,9 @@ stage that times and repairs every mode; from run 9 on, Hold is the worst of
 every mode at FF (shift, at a scan input; func is +14.5 ps), from the timing
 sign-off. Run 10 takes the power grid of *IR grid* into the flow; run 11 is
 the same flow from a clean checkout, the release run, and gives the same
-layout (the same DEF). For runs 10 and 11 the WNS marked * is the worst
-functional setup slack of all clocks at SS, from the sign-off.
+layout (the same DEF). For runs 10 and 11 both WNS columns are the
+functional setup slack of each clock at SS from the sign-off, and the lower
+one is the sign-off's setup figure.
 
 The whole sign-off ran on run 6 (``first_route.rst``), on run 7
 (``signoff_run7.rst``) and on run 11 (``release.rst``); ``runs/signoff.csv``
