@@ -50,16 +50,16 @@
     "plusargs": [
       "+test=workload",
       "+test=coalesce",
-      "+test=miss_rate",
-      "+test=backpressure,rob_full",
-      "+test=pmt_full",
-      "+test=ecc",
+      "+test=backpressure,rob_full,pmt_full",
+      "+test=ecc,miss_rate",
       "+test=inval",
       "+test=fill_race",
       "+test=core_reset",
       "+test=mem_reset",
       "+test=hclk_reset",
-      "+test=regs,test_mode"
+      "+test=regs,test_mode",
+      "+test=hclk_inval",
+      "+test=mem_reset_pairs"
     ]
   },
   "spec": "doc/plan.rst",

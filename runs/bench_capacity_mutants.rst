@@ -72,3 +72,204 @@ stopping held high (every flush still ends cleared), and the bank's own
 CACHE_EN gate on a fill's row write, which only CACHE_EN falling within the
 few cycles of an install could show. Only core_rst_n is tested with a short
 pulse, although the rule covers every reset port.
+
+Resets of every domain
+----------------------
+
+The bench now gives short pulses on all three reset ports in mid-traffic, and
+places resets at each point of the stop, drain and done exchange that an
+earlier reset started. Both clock agents check that fib_ready, rw_valid,
+axi_arvalid and axi_rready stay low until the second rising edge of their
+clock after the port rises, so a pulse that falls between two sample points
+is still judged. The hub judges a read by the core epoch of the lookups: a
+read accepted before any lookup of a new epoch is old work, such as an
+address held by axi_arready across a core reset. Each new check was seen to
+fail, on the mutants named below, on the released RTL, or (for the in-reset
+checks) on RTL copies with axi_rready and fib_ready not gated by the reset.
+
+==========================  =================================================================
+Run                         Added
+==========================  =================================================================
+coalesce                    Two back-to-back misses of one index with the new read in each
+                            PMT entry from 0 to 46, and a later lookup that joins it. A
+                            lookup of a pending index just before and just after a new miss
+                            in entries 1 to 46, which must not join the new entry. Entry 47,
+                            taken with every other entry busy, joined once an entry frees.
+                            Each tested read must carry its entry number as ARID.
+inval                       INVAL of an index whose fill is taken and installed meanwhile,
+                            the fill released in 500 ps steps (24 trials). The line is not
+                            valid once INVAL_BUSY has fallen.
+fill_race                   One more lookup 0 to 15 cycles after the fill of an index with
+                            one or two waiters. It is served, and the index is read once.
+core_reset                  A second 300 ps core reset 0 to 160 core edges after the first,
+                            with four read addresses held back, four fills behind a walk of
+                            24 waiters and four reads outstanding. Pairs of 300 ps resets,
+                            core then core, memory then core and core then memory, 5.0 to
+                            7.5 ns apart in 250 ps steps.
+mem_reset                   Single mem_rst_n pulses of 400 ps between edges, 600 ps across
+                            an edge, 1.6 ns across two and 100 ps ending 50 ps before an
+                            edge, with both FIFOs loaded and misses waiting for reads, and
+                            axi_arready high or held low for three edges after the first
+                            address. Twelve pulses with the fill engine idle just after four
+                            to six fills. Each abandoned read is issued once more, and no
+                            other index is read twice unless its data waited in the block.
+hclk_reset                  hrst_n low for 1 ns between edges, 2 ns across one edge, 5 ns
+                            and 7 ns across one or two, with a CTRL transfer at the first,
+                            second or third hclk edge after the rise. The first two answer
+                            ERROR with no effect, the third OKAY, and CTRL is back at 3. A
+                            HIT_LO read waiting for its copy ends with ERROR.
+hclk_inval (new)            An INVAL write, then hrst_n 0.6 to 6.6 ns after its data phase,
+                            for 1 ns and for 20 ns.
+mem_reset_pairs (new)       A second mem_rst_n pulse 0 to 24 memory edges after the first,
+                            400 ps and 100 ps wide in turn, then 100 ps pulses 5.5 to 7.0 ns
+                            apart in 100 ps steps, both FIFOs loaded.
+==========================  =================================================================
+
+pmt_full now shares the run of backpressure and rob_full, and miss_rate
+shares the run of ecc, with its counter check taken relative to the counters
+at its start. The design still has 12 runs.
+
+Failures of the released RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two runs fail on the released RTL. They are kept as they are, as listed
+misses.
+
+``hclk_inval``: an INVAL write whose data phase ends less than one hclk
+cycle before hrst_n falls is lost. The register file clears its pending
+invalidate at the first hclk edge of the reset, before the request has
+reached the core. STATUS.INVAL_BUSY then reads 0, yet the line stays valid
+and the next lookup returns the old adjacency. This breaks the rule of
+*Adjacency resolver interface*, "Registers", that a lookup taken after
+software has read INVAL_BUSY as 0 sees memory as it was when the INVAL write
+began, while "Resets and the register file" voids only writes done with
+ERROR. The length of the reset does not matter:
+
+::
+
+    hclk_inval: hrst_n low for 1.0 ns from 0.6 ns after the INVAL data phase
+    BENCH ERROR handle a50f000000000002 index 80000: adjacency 4080000acd8800000601fa504ec559d2 is none of versions 1 to 1
+    BENCH ERROR hrst_n fell 0.6 ns after the INVAL data phase: index 80000    hit, expected a miss
+
+==========================  =============================  =============================
+hrst_n falls after the      1 ns reset                     20 ns reset
+INVAL data phase
+==========================  =============================  =============================
+0.6, 1.6, 2.6, 3.6 ns       line still valid, old data     line still valid, old data
+4.6, 6.6 ns                 invalidated                    invalidated
+==========================  =============================  =============================
+
+``mem_reset_pairs``: two short mem_rst_n pulses a few nanoseconds apart make
+the block issue a read with an ARID whose read is still outstanding. In the
+run this happens for 100 ps pulses whose second starts 6.5, 6.6 and 6.8 ns
+after the first rises (3 of 16 trials). The edge-aligned sweep and 300 ps
+pulses passed at the phases the bench met, and no pair that includes a core
+reset failed. The memory side of the request FIFO was still stopped, with its
+done flag set, when the second reset came, so the flag was not cleared. The
+core side took it as the answer to the new flush, resumed and wrote a
+request. The memory side in turn saw the core side's done flag of the first
+flush, resumed and issued that request, and then both sides stopped and
+flushed again, so the PMT issued the entry a second time:
+
+::
+
+    mem_reset_pairs: second pulse 6.5 ns after the first rises
+    BENCH ERROR ARID 1 reused while outstanding
+    BENCH ERROR ARID 1 issued again while its read of index 80326 is outstanding
+
+This breaks *Adjacency resolver interface*, "AXI4 read master", where reads
+are issued with distinct ARIDs, one read in flight per pending-miss entry,
+and the row "Memory reset with reads outstanding" of "Where requests meet".
+"Outside the protocols" gives a reset pulse shorter than two cycles the
+full effect of a reset.
+
+Run time
+~~~~~~~~
+
+=======================  ====  ==============  ===========================
+Bench                    Runs  Simulated time  Wall time, 12 runs in turn
+=======================  ====  ==============  ===========================
+before this revision     12    150 us          22.7 s, 23.3 s
+this revision            12    202 us          26.2 s
+=======================  ====  ==============  ===========================
+
+The three timings ran back to back on an idle machine, and the section on
+test mode above gives 18.9 s for the earlier bench. core_reset is the longest
+run, at about 4.5 s.
+
+Mutants
+~~~~~~~
+
+The mutant check can't run while a run fails without a mutant, so the three
+draws ran on a copy of the project whose design.json leaves out
+``hclk_inval`` and ``mem_reset_pairs``. Everything else, the bench included,
+was the same. Each draw is ``signoff run signoff/adj_resolver.toml --only
+mutants -j 4`` with its own ``--out``.
+
+========  ====================  ====================  ======================
+Draw      All modules           Control logic         Survivors
+========  ====================  ====================  ======================
+default   28 of 30 (93%)        18 of 20 (90%)        8, 12; control 93, 106
+seed 7    28 of 30 (93%)        19 of 20 (95%)        3, 22; control 105
+seed 11   24 of 30 (80%)        20 of 20 (100%)       5, 8, 9, 12, 16, 21
+========  ====================  ====================  ======================
+
+Before this revision seed 7 caught 24 of 30, and seed 11 22 of 30. The new
+tests caught, among others, the last-allocation bit of one PMT entry (seed 7,
+0), install_live held (seed 7, 24), the fill FIFO's core side without its
+far-stop cause (seed 7, 5), the request FIFO's stop synchronizer (seed 7,
+13), the walk not following a join at the tail (seed 11, 27) and the fill
+FIFO's done flag held (seed 11, 31). Seed 11 stays below the 85% bar. Its
+survivors, like all others listed here, change nothing that the interface
+lets a port show:
+
+* Default 8, 12, 93 and 106 are the survivors of the release (see
+  *Mutants* above).
+* Seed 7, 3 (the drain start taken as a level): the memory side stays in its
+  drain for the whole core reset, and for two cycles after each memory reset,
+  instead of leaving it once the last outstanding read has returned. No read
+  is outstanding then and the request FIFO is stopped, so the only change is
+  axi_rready high with nothing outstanding, which AXI and the interface
+  leave free.
+* Seed 7, 22 (the fill FIFO's core-side copy of the memory reset not cleared
+  by the core reset): the core side loses two stop cycles after its own
+  reset. It can then resume only on the memory side's done flag of the flush
+  before, and stops again as soon as it sees the memory side stop. Anything
+  it reads meanwhile reaches a PMT that the core reset has emptied, and which
+  allocates nothing for the 256 cycles of the tag sweep. Pairs of resets 0
+  to 14 ns apart, in 100 ps steps and in every order of core and memory,
+  showed no difference at the ports.
+* Seed 7, 105 (no drop of a beat held in the check stage when the core reset
+  is first seen): the beat is written into the fill FIFO after the flush
+  instead, and the core discards it during the tag sweep, when no PMT entry
+  is busy.
+* Seed 11, 5 (the bypass inverter of the memory reset synchronizer stuck):
+  in test mode the synchronized reset becomes the port OR the second stage,
+  and the second stage is cleared asynchronously whenever the port is low.
+  Functional mode does not change. The proof cuts out the cells.
+* Seed 11, 8 (the fill FIFO's core side clearing its pointer before it
+  stops): it clears only in cycles in which it already sees the memory side
+  stopped, when no new word can reach it. The only difference found was for
+  two 100 ps memory resets 6.4 ns apart, beside the offsets at which the
+  released RTL fails ``mem_reset_pairs``, so no passing test can separate it.
+* Seed 11, 9 (the check stage's drop flag set in idle cycles): the flag is
+  read only together with the valid bit, and a beat waits in the check stage
+  only while the fill FIFO stops for a core reset, where the drain drops it
+  anyway, one cycle later. Only axi_rready changes, for one cycle of a drain.
+* Seed 11, 12 (the counter copy taken at every edge while the snapshot
+  request is high): a _LO read returns the counters of a later edge, still
+  within its own wait states, and the interface names no copy edge within
+  them.
+* Seed 11, 16 (the context memory's read clock inverted): the link is read
+  at the falling edge of the same cycle, with the same address and enable.
+  No write falls between the two edges, and the data is used a cycle later.
+* Seed 11, 21 (bit 4 of the fill's entry number stuck at 0 in entry 46's
+  decoder): entry 46 also takes a fill with RID 62. RIDs are entry numbers
+  from 0 to 47, so that needs a hub that breaks the AXI protocol.
+
+Coverage of the ten passing runs is 99.7% of lines (700 of 702) and 99.7%
+of branches (314 of 315). Gate simulation of the new bench was not run. Only
+core_rst_n and mem_rst_n pulses are placed against the flush of an earlier
+reset, because hrst_n has no FIFO. The window of the ``mem_reset_pairs``
+failure depends on the phase of the clocks, so a sweep that passes at one
+phase proves nothing at another.

@@ -235,6 +235,22 @@ module adj_resolver_tb;
   int inflight_peak = 0;
   longint exit_cycle[logic [63:0]];
 
+  // A domain is in reset until the second rising edge of its clock after its reset port rises
+  int core_edges_out = 2;
+  int mem_edges_out = 2;
+
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      core_edges_out = 0;
+    else if (core_edges_out < 2)
+      core_edges_out++;
+
+  always @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n)
+      mem_edges_out = 0;
+    else if (mem_edges_out < 2)
+      mem_edges_out++;
+
   function automatic logic [63:0] lookup(logic [19:0] index);
     descriptor_t descriptor;
     handle_count++;
@@ -269,8 +285,8 @@ module adj_resolver_tb;
       fib_take = checks_on && fib_valid && fib_ready === 1'b1;
       rw_take = checks_on && rw_valid === 1'b1 && rw_ready;
       if (checks_on) begin
-        if (!core_rst_n && (fib_ready !== 1'b0 || rw_valid !== 1'b0))
-          fail("fib_ready or rw_valid high while core_rst_n is low");
+        if ((!core_rst_n || core_edges_out < 2) && (fib_ready !== 1'b0 || rw_valid !== 1'b0))
+          fail("fib_ready or rw_valid high while the core domain is in reset");
         if (core_rst_n && ($isunknown(fib_ready) || $isunknown(rw_valid)))
           fail("fib_ready or rw_valid unknown");
         if (scan_out !== '0)
@@ -360,6 +376,7 @@ module adj_resolver_tb;
   int arready_percent = 100;
   bit arready_hold_low = 0;
   int ar_count[int];
+  int last_arid[int];
   int r_count[int];
   longint ar_total = 0;
   longint r_total = 0;
@@ -369,7 +386,6 @@ module adj_resolver_tb;
   longint mem_cycle = 0;
   longint first_ar_cycle = -1;
   int flip_at[int];
-  int hub_core_epoch = 0;
   bit hub_paused = 0;
   int rready_gap_min = -1;
 
@@ -414,13 +430,16 @@ module adj_resolver_tb;
     foreach (hub_reads[k])
       if (hub_reads[k].id == read.id)
         fail($sformatf("ARID %0d reused while outstanding", read.id));
-    foreach (hub_reads[k])
-      if (hub_reads[k].core_epoch != hub_core_epoch) begin
-        fail($sformatf("read of index %h issued while the read of index %h from before the core reset is outstanding",
-                       read.index, hub_reads[k].index));
-        break;
-      end
-    read.core_epoch = hub_core_epoch;
+    // A read accepted before any lookup of the new core epoch is the old
+    // epoch's work, such as an address held across the core reset
+    read.core_epoch = model.epoch_open ? model.epoch : -1;
+    if (read.core_epoch >= 0)
+      foreach (hub_reads[k])
+        if (hub_reads[k].core_epoch != read.core_epoch) begin
+          fail($sformatf("read of index %h issued while the read of index %h from before the core reset is outstanding",
+                         read.index, hub_reads[k].index));
+          break;
+        end
     read.version = model.version_of(read.index);
     if (fault_plan.exists(int'(read.index))) begin
       read.fault = fault_plan[int'(read.index)];
@@ -472,6 +491,7 @@ module adj_resolver_tb;
     if (message != "")
       fail(message);
     ar_count[int'(read.index)] = reads_of(read.index) + 1;
+    last_arid[int'(read.index)] = read.id;
     ar_total++;
     hub_reads.push_back(read);
     if (hub_reads.size() > hub_peak)
@@ -546,8 +566,8 @@ module adj_resolver_tb;
       ar_take = checks_on && axi_arvalid === 1'b1 && axi_arready;
       r_take = checks_on && axi_rvalid && axi_rready === 1'b1;
       if (checks_on) begin
-        if (!mem_rst_n && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
-          fail("axi_arvalid or axi_rready high while mem_rst_n is low");
+        if ((!mem_rst_n || mem_edges_out < 2) && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
+          fail("axi_arvalid or axi_rready high while the memory domain is in reset");
         if (mem_rst_n && ($isunknown(axi_arvalid) || $isunknown(axi_rready)))
           fail("axi_arvalid or axi_rready unknown");
         if (ar_waiting && !mem_reset_seen &&
@@ -845,7 +865,6 @@ module adj_resolver_tb;
     @(posedge core_clk);
     #(core_period * 0.4);
     core_rst_n = 1;
-    hub_core_epoch++;
     cycles = 0;
     forever begin
       @(core_sample);
@@ -1163,6 +1182,7 @@ module adj_resolver_tb;
       misses += 48 + fillers.size();
     end
     expect_counters("coalesce", hits, misses, coalesced);
+    coalesce_every_entry(hits, misses, coalesced);
 
     $display("coalesce: the served indices now hit");
     foreach (served[k]) begin
@@ -1177,13 +1197,148 @@ module adj_resolver_tb;
     check_counters("coalesce");
   endtask
 
+  // Allocate a held read in each PMT entry from first to last, the entries
+  // below it busy with held fillers (and with the anchor's read in entry 0 if
+  // there is one). Without an anchor, each index is looked up twice back to
+  // back, then once more after a hit; with one, the anchor's index is looked
+  // up just before and just after, where the entry's compare still holds the
+  // anchor's index, and the index again after that.
+  task automatic entry_round(input int first, input int last, input bit anchored,
+                             input logic [19:0] anchor, input logic [19:0] warm,
+                             output logic [19:0] held[$], output logic [19:0] tested[$]);
+    logic [19:0] index;
+
+    held.delete();
+    tested.delete();
+    if (anchored)
+      void'(lookup(anchor));
+    for (int k = anchored ? 1 : 0; k < first; k++) begin
+      held.push_back(fresh_index());
+      hold_index[int'(held[$])] = 1;
+      void'(lookup(held[$]));
+    end
+    for (int entry = first; entry <= last; entry++) begin
+      index = fresh_index();
+      tested.push_back(index);
+      hold_index[int'(index)] = 1;
+      if (anchored) begin
+        void'(lookup(anchor));
+        void'(lookup(index));
+        void'(lookup(anchor));
+        void'(lookup(index));
+      end else begin
+        void'(lookup(index));
+        void'(lookup(index));
+        void'(lookup(warm));
+        void'(lookup(index));
+      end
+    end
+    for (int cycle = 0; cycle < 3000 && (fib_queue.size() > 0 || fib_valid); cycle++)
+      @(core_sample);
+    if (fib_queue.size() > 0 || fib_valid)
+      fail($sformatf("lookups for PMT entries %0d to %0d not taken", first, last));
+    foreach (tested[k])
+      wait_reads(tested[k], 1, 2000);
+    wait_core_cycles(100);
+    foreach (tested[k])
+      if (reads_of(tested[k]) != 1 || last_arid[int'(tested[k])] != first + k)
+        fail($sformatf("%s index %h in PMT entry %0d: %0d reads, the first with ARID %0d",
+                       anchored ? "anchored" : "back-to-back", tested[k], first + k,
+                       reads_of(tested[k]), last_arid[int'(tested[k])]));
+  endtask
+
+  task automatic coalesce_every_entry(inout longint hits, inout longint misses,
+                                      inout longint coalesced);
+    logic [19:0] warm;
+    logic [19:0] anchor;
+    logic [19:0] last;
+    logic [19:0] held[$];
+    logic [19:0] tested[$];
+
+    warm = fresh_index();
+    void'(lookup(warm));
+    wait_idle("warm line", 2000);
+    misses++;
+
+    $display("coalesce: back-to-back misses of one index allocated in PMT entries 0 to 46");
+    entry_round(0, 24, 0, '0, warm, held, tested);
+    foreach (held[k])
+      mem_release(held[k]);
+    foreach (tested[k])
+      mem_release(tested[k]);
+    wait_idle("entries 0 to 24", 8000);
+    misses += 25;
+    coalesced += 50;
+    hits += 25;
+    entry_round(25, 46, 0, '0, warm, held, tested);
+    misses += 25 + 22;
+    coalesced += 44;
+    hits += 22;
+
+    // Entry 47 is taken only with all others busy, when the PMT credit holds
+    // the next miss back, so its later lookup joins once an entry is free
+    $display("coalesce: the last PMT entry, joined after a lower entry frees");
+    last = fresh_index();
+    hold_index[int'(last)] = 1;
+    void'(lookup(last));
+    wait_reads(last, 1, 2000);
+    void'(lookup(last));
+    wait_core_cycles(50);
+    if (last_arid[int'(last)] != 47)
+      fail($sformatf("the read of index %h has ARID %0d with 47 entries busy", last,
+                     last_arid[int'(last)]));
+    mem_release(held[0]);
+    wait_core_cycles(200);
+    if (reads_of(last) != 1)
+      fail($sformatf("index %h in PMT entry 47: %0d reads", last, reads_of(last)));
+    foreach (held[k])
+      mem_release(held[k]);
+    foreach (tested[k])
+      mem_release(tested[k]);
+    mem_release(last);
+    wait_idle("entries 25 to 47", 8000);
+    misses++;
+    coalesced++;
+    expect_counters("coalesce every entry", hits, misses, coalesced);
+
+    $display("coalesce: a joining lookup on each side of a new miss in PMT entries 1 to 46");
+    anchor = fresh_index();
+    hold_index[int'(anchor)] = 1;
+    entry_round(1, 22, 1, anchor, warm, held, tested);
+    mem_release(anchor);
+    foreach (tested[k])
+      mem_release(tested[k]);
+    wait_idle("entries 1 to 22", 8000);
+    misses += 1 + 22;
+    coalesced += 22 * 3;
+    if (reads_of(anchor) != 1)
+      fail($sformatf("anchor index %h read %0d times", anchor, reads_of(anchor)));
+    anchor = fresh_index();
+    hold_index[int'(anchor)] = 1;
+    entry_round(23, 46, 1, anchor, warm, held, tested);
+    mem_release(anchor);
+    foreach (held[k])
+      mem_release(held[k]);
+    foreach (tested[k])
+      mem_release(tested[k]);
+    wait_idle("entries 23 to 46", 8000);
+    if (reads_of(anchor) != 1)
+      fail($sformatf("anchor index %h read %0d times", anchor, reads_of(anchor)));
+    misses += 1 + 22 + 24;
+    coalesced += 24 * 3;
+    expect_counters("coalesce every entry", hits, misses, coalesced);
+  endtask
+
   task automatic test_miss_rate();
     localparam real START_NS = 2000.0;
     localparam real WINDOW_NS = 8000.0;
     longint reads_start;
     longint rate;
     real rate_exact;
+    longint counted[5];
 
+    read_counters();
+    counted = counter_value;
     $display("miss_rate: 1600 distinct misses, 400 ns round trip");
     set_round_trip(400, 400);
     for (int k = 0; k < 1600; k++)
@@ -1203,7 +1358,7 @@ module adj_resolver_tb;
     if (fib_queue.size() == 0)
       fail("the miss stream ran dry inside the window");
     wait_idle("miss stream", 20000);
-    expect_counters("miss_rate", 0, 1600, 0);
+    expect_counters("miss_rate", counted[0], counted[1] + 1600, counted[2]);
     check_counters("miss_rate");
   endtask
 
@@ -1672,6 +1827,27 @@ module adj_resolver_tb;
       check_alone(first, 0, "invalidated during its own fill");
     end
 
+    // The fill can be taken while the invalidate is in the pipeline ahead of
+    // its install, a window of two core cycles that hclk steps pass over
+    $display("inval: invalidate racing the install of its own fill, in 500 ps steps");
+    for (int step = 0; step < 24; step++) begin
+      first = fresh_index();
+      hold_index[int'(first)] = 1;
+      void'(lookup(first));
+      wait_reads(first, 1, 500);
+      model.memory_update(first);
+      hclk_align();
+      fork
+        begin
+          #(6.0 + 0.5 * step);
+          mem_release(first);
+        end
+        invalidate(first);
+      join
+      wait_idle("install race", 3000);
+      check_alone(first, 0, "invalidated while its fill installs");
+    end
+
     $display("inval: fill, fill, invalidate, fill, fill on one set (DR-9)");
     for (int variant = 0; variant < 2; variant++) begin
       row = FRESH_ROWS + 30 + variant;
@@ -1773,6 +1949,25 @@ module adj_resolver_tb;
         check_alone(cached, 1, "CACHE_EN 1 again");
       end
     end
+
+    // The walk writes the last waiter at the tail of the list while the new
+    // lookup joins, so it has to follow the link that the join adds
+    $display("fill_race: one or two waiters, and one more lookup 0 to 15 cycles after the fill's release");
+    for (int waiters = 1; waiters <= 2; waiters++)
+      for (int delay = 0; delay < 16; delay++) begin
+        index = fresh_index();
+        hold_index[int'(index)] = 1;
+        repeat (waiters) void'(lookup(index));
+        wait_reads(index, 1, 500);
+        wait_core_cycles(4);
+        mem_release(index);
+        wait_core_cycles(delay);
+        void'(lookup(index));
+        wait_idle("join at the tail", 3000);
+        if (reads_of(index) != 1)
+          fail($sformatf("index %h read %0d times, with a lookup %0d cycles after its fill",
+                         index, reads_of(index), delay));
+      end
     check_counters("fill_race");
   endtask
 
@@ -1866,6 +2061,8 @@ module adj_resolver_tb;
     core_reset_pulse(warm);
     core_reset_reuse(6);
     core_reset_reuse(3);
+    core_reset_stages();
+    reset_pairs();
     capture_sweep();
   endtask
 
@@ -1903,7 +2100,6 @@ module adj_resolver_tb;
       fail("fib_ready and rw_valid do not fall with a short core_rst_n pulse");
     #(0.29);
     core_rst_n = 1;
-    hub_core_epoch++;
     fib_queue.delete();
 
     // Change the table behind the old reads, so that their data shows if it is delivered
@@ -1994,6 +2190,195 @@ module adj_resolver_tb;
     check_counters("entries reused");
   endtask
 
+  // Drop core_rst_n for 300 ps, 500 ps after a core edge
+  task automatic core_pulse();
+    @(posedge core_clk);
+    #(0.5);
+    core_rst_n = 0;
+    core_reset_seen = 1;
+    model.core_reset();
+    #(0.01);
+    if (fib_ready !== 1'b0 || rw_valid !== 1'b0)
+      fail("fib_ready and rw_valid do not fall with a short core_rst_n pulse");
+    #(0.29);
+    core_rst_n = 1;
+  endtask
+
+  // Two short core resets, the second gap core edges after the first, while
+  // both FIFOs hold work and reads are outstanding, so that the second comes
+  // at each point of the stop and done exchange and of the memory side's drain
+  task automatic core_reset_stages();
+    int gaps[11] = '{0, 1, 2, 4, 6, 8, 11, 14, 18, 24, 160};
+    logic [19:0] issued[$];
+    logic [19:0] queued[$];
+    logic [19:0] waiting[$];
+    logic [19:0] old[$];
+    logic [19:0] fresh[$];
+    logic [63:0] handles[$];
+    logic [63:0] fresh_handles[$];
+    int reads_earlier[$];
+    int cycles;
+
+    $display("core_reset: a second short core reset 0 to 160 core edges after the first, both FIFOs loaded");
+    foreach (gaps[g]) begin
+      load_fifos(issued, queued, waiting);
+      old = {issued, waiting};
+      reads_earlier.delete();
+      foreach (old[k])
+        reads_earlier.push_back(reads_of(old[k]));
+      arready_percent = 100;
+      core_pulse();
+      fib_queue.delete();
+      fork
+        begin
+          #(40);
+          arready_hold_low = 0;
+        end
+      join_none
+      repeat (gaps[g]) @(posedge core_clk);
+      core_pulse();
+
+      // Change the table behind every read from before the resets
+      handles.delete();
+      fresh.delete();
+      fresh_handles.delete();
+      foreach (old[k]) begin
+        model.memory_update(old[k]);
+        model.memory_settle(old[k]);
+        handles.push_back(lookup(old[k]));
+      end
+      for (int k = 0; k < 8; k++) begin
+        fresh.push_back(fresh_index());
+        fresh_handles.push_back(lookup(fresh[k]));
+      end
+      cycles = 0;
+      while (fib_ready !== 1'b1 && cycles < 4 * SWEEP_CYCLES) begin
+        @(core_sample);
+        cycles++;
+      end
+      if (cycles < SWEEP_CYCLES || cycles > SWEEP_CYCLES + 40)
+        fail($sformatf("fib_ready rose %0d cycles after the second short core reset, expected the %0d-cycle sweep",
+                       cycles, SWEEP_CYCLES));
+      wait_idle("two short core resets", 20000);
+      foreach (old[k])
+        if (!model.got_version(handles[k], old[k], model.version_of(old[k])) ||
+            reads_of(old[k]) < reads_earlier[k] + 1 || reads_of(old[k]) > reads_earlier[k] + 2)
+          fail($sformatf("index %h after two short core resets %0d edges apart: %0d reads after %0d, got %h",
+                         old[k], gaps[g], reads_of(old[k]), reads_earlier[k],
+                         model.delivered[handles[k]]));
+      foreach (fresh[k])
+        if (!model.got_version(fresh_handles[k], fresh[k], 0) || reads_of(fresh[k]) != 1)
+          fail($sformatf("index %h after two short core resets %0d edges apart: %0d reads, got %h",
+                         fresh[k], gaps[g], reads_of(fresh[k]), model.delivered[fresh_handles[k]]));
+      if (gaps[g] % 8 == 0)
+        $display("core_reset: second pulse %0d edges after the first, fib_ready %0d cycles after it",
+                 gaps[g], cycles);
+    end
+    reg_expect(REG_STATUS, 32'h6);
+    check_counters("two short core resets");
+  endtask
+
+  // Drop core_rst_n or mem_rst_n for 300 ps. Neither edge of the pulse may
+  // fall in the 20 ps between an agent's sample point and its clock edge, so
+  // the pulse moves by 100 ps where it would.
+  realtime mem_edge_at = 0;
+
+  always @(posedge mem_clk)
+    mem_edge_at = $realtime;
+
+  function automatic bit near_edge(realtime at);
+    return core_edge_at + core_period - at < 0.05 && core_edge_at + core_period - at > -0.05 ||
+           mem_edge_at + MEM_PERIOD - at < 0.05 && mem_edge_at + MEM_PERIOD - at > -0.05;
+  endfunction
+
+  task automatic short_pulse(input bit core);
+    if (near_edge($realtime) || near_edge($realtime + 0.3))
+      #(0.1);
+    if (core) begin
+      core_rst_n = 0;
+      core_reset_seen = 1;
+      model.core_reset();
+      fib_queue.delete();
+    end else begin
+      foreach (hub_reads[k]) begin
+        model.memory_update(hub_reads[k].index);
+        model.memory_settle(hub_reads[k].index);
+      end
+      mem_rst_n = 0;
+      mem_reset_seen = 1;
+      hub_abandon();
+    end
+    #(0.3);
+    if (core)
+      core_rst_n = 1;
+    else
+      mem_rst_n = 1;
+  endtask
+
+  // A second short reset 5.0 to 7.5 ns after the first, in 250 ps steps,
+  // core then core, memory then core and core then memory. This spans the
+  // cycles in which a FIFO side still sees the far side's done flag of the
+  // flush before.
+  task automatic reset_pairs();
+    string names[3] = '{"core then core", "memory then core", "core then memory"};
+    logic [19:0] old[$];
+    logic [19:0] fresh[$];
+    logic [63:0] handles[$];
+    int cycles;
+
+    $display("core_reset: pairs of short resets 5.0 to 7.5 ns apart");
+    set_round_trip(30, 90);
+    for (int step = 0; step <= 10; step++)
+      for (int order = 0; order < 3; order++) begin
+        old.delete();
+        for (int k = 0; k < 4; k++) begin
+          old.push_back(fresh_index());
+          round_trip_of[int'(old[k])] = 120.0;
+          void'(lookup(old[k]));
+        end
+        foreach (old[k])
+          wait_reads(old[k], 1, 1000);
+        @(posedge core_clk);
+        #(0.5);
+        foreach (old[k]) begin
+          round_trip_of.delete(int'(old[k]));
+          model.memory_update(old[k]);
+          model.memory_settle(old[k]);
+        end
+        short_pulse(order != 1);
+        #(5.0 + 0.25 * step);
+        short_pulse(order != 2);
+
+        handles.delete();
+        fresh.delete();
+        foreach (old[k])
+          handles.push_back(lookup(old[k]));
+        for (int k = 0; k < 4; k++) begin
+          fresh.push_back(fresh_index());
+          handles.push_back(lookup(fresh[k]));
+        end
+        cycles = 0;
+        while (fib_ready !== 1'b1 && cycles < 4 * SWEEP_CYCLES) begin
+          @(core_sample);
+          cycles++;
+        end
+        if (cycles > SWEEP_CYCLES + 40)
+          fail($sformatf("%s %0.2f ns apart: fib_ready rose %0d cycles later", names[order],
+                         5.0 + 0.25 * step, cycles));
+        wait_idle(names[order], 3000);
+        foreach (old[k])
+          if (!model.got_version(handles[k], old[k], model.version_of(old[k])))
+            fail($sformatf("%s %0.2f ns apart: index %h got %h", names[order], 5.0 + 0.25 * step,
+                           old[k], model.delivered[handles[k]]));
+        foreach (fresh[k])
+          if (!model.got_version(handles[4 + k], fresh[k], 0))
+            fail($sformatf("%s %0.2f ns apart: index %h got %h", names[order], 5.0 + 0.25 * step,
+                           fresh[k], model.delivered[handles[4 + k]]));
+      end
+    reg_expect(REG_STATUS, 32'h6);
+    check_counters("pairs of short resets");
+  endtask
+
   task automatic test_mem_reset();
     logic [19:0] warm[$];
     logic [19:0] abandoned[$];
@@ -2063,6 +2448,8 @@ module adj_resolver_tb;
       fail($sformatf("MISS %0d, expected %0d", counter_value[1], misses));
     rw_ready_percent = 100;
     mem_reset_fill_stop();
+    mem_reset_pulses();
+    mem_reset_idle_engine();
   endtask
 
   // Fill data waits at the head of the fill FIFO while the walk of the fill
@@ -2180,6 +2567,326 @@ module adj_resolver_tb;
     check_counters("fill stop");
   endtask
 
+  // Work in both FIFOs: read addresses held back by axi_arready low, fills
+  // queued behind the walk of a fill with many waiters, and reads outstanding
+  // at the hub. Returns the indices with a read issued, those whose fill was
+  // queued among them, and those whose request waits.
+  task automatic load_fifos(output logic [19:0] issued[$], output logic [19:0] queued[$],
+                            output logic [19:0] waiting[$]);
+    logic [19:0] walked;
+
+    issued.delete();
+    queued.delete();
+    waiting.delete();
+    set_round_trip(30, 90);
+    walked = fresh_index();
+    hold_index[int'(walked)] = 1;
+    repeat (24) void'(lookup(walked));
+    issued.push_back(walked);
+    for (int k = 0; k < 4; k++) begin
+      queued.push_back(fresh_index());
+      hold_index[int'(queued[k])] = 1;
+      void'(lookup(queued[k]));
+      issued.push_back(queued[k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      issued.push_back(fresh_index());
+      round_trip_of[int'(issued[$])] = 200.0;
+      void'(lookup(issued[$]));
+    end
+    foreach (issued[k])
+      wait_reads(issued[k], 1, 2000);
+
+    arready_hold_low = 1;
+    for (int k = 0; k < 6; k++) begin
+      waiting.push_back(fresh_index());
+      void'(lookup(waiting[k]));
+    end
+    wait_core_cycles(30);
+    mem_release(walked);
+    repeat (4) @(posedge mem_clk);
+    foreach (queued[k])
+      mem_release(queued[k]);
+    repeat (16) @(posedge mem_clk);
+    foreach (issued[k])
+      round_trip_of.delete(int'(issued[k]));
+  endtask
+
+  // Drop mem_rst_n for width ns, lead ns after a mem_clk edge. The hub takes
+  // the same reset and abandons its reads, which the table then changes behind.
+  int abandoned_reads[int];
+
+  task automatic mem_pulse(input real lead, input real width);
+    @(posedge mem_clk);
+    #(lead);
+    mem_pulse_now(width);
+  endtask
+
+  task automatic mem_pulse_now(input real width);
+    foreach (hub_reads[k]) begin
+      abandoned_reads[int'(hub_reads[k].index)] = abandoned_of(hub_reads[k].index) + 1;
+      model.memory_update(hub_reads[k].index);
+      model.memory_settle(hub_reads[k].index);
+    end
+    mem_rst_n = 0;
+    mem_reset_seen = 1;
+    hub_abandon();
+    #(0.01);
+    if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0)
+      fail("axi_arvalid and axi_rready do not fall with a short mem_rst_n pulse");
+    #(width - 0.01);
+    mem_rst_n = 1;
+  endtask
+
+  function automatic int abandoned_of(logic [19:0] index);
+    return abandoned_reads.exists(int'(index)) ? abandoned_reads[int'(index)] : 0;
+  endfunction
+
+  // Count the memory edges from now to the first read address, and hold
+  // axi_arready low for hold more edges once it is up
+  task automatic first_address(input int hold, output int edges);
+    edges = 0;
+    while (axi_arvalid !== 1'b1 && edges < 400) begin
+      @(mem_sample);
+      edges++;
+    end
+    if (axi_arvalid !== 1'b1)
+      fail("no read address within 400 memory cycles of the memory reset");
+    repeat (hold) @(mem_sample);
+    arready_hold_low = 0;
+  endtask
+
+  // One or two short mem_rst_n pulses while both FIFOs hold work and misses
+  // wait for reads. With hold below zero axi_arready is high from the first
+  // pulse on, otherwise it stays low until hold edges after the first read
+  // address that follows the last pulse. A second pulse starts gap edges
+  // after the first, or gap_ns after its release, unless both are below zero.
+  task automatic mem_pulse_trial(input real lead, input real width, input int gap, input int hold,
+                                 input real gap_ns, output int edges);
+    logic [19:0] issued[$];
+    logic [19:0] queued[$];
+    logic [19:0] waiting[$];
+    logic [19:0] follow[$];
+    logic [19:0] looked_up[$];
+    longint reads_before;
+    int extra;
+    int low;
+    int high;
+
+    abandoned_reads.delete();
+    load_fifos(issued, queued, waiting);
+    reads_before = ar_total;
+    for (int k = 0; k < 8; k++) begin
+      follow.push_back(fresh_index());
+      void'(lookup(follow[k]));
+    end
+    arready_percent = 100;
+    if (hold < 0)
+      arready_hold_low = 0;
+    mem_pulse(lead, width);
+    if (gap >= 0) begin
+      repeat (gap) @(posedge mem_clk);
+      mem_pulse(lead, width);
+    end else if (gap_ns >= 0) begin
+      #(gap_ns);
+      if (near_edge($realtime) || near_edge($realtime + width))
+        #(0.1);
+      mem_pulse_now(width);
+    end
+    if (hold >= 0)
+      first_address(hold, edges);
+    else
+      first_address(0, edges);
+    wait_idle("short memory reset", 20000);
+
+    // Every abandoned read is issued once more, and nothing else is read twice
+    // unless its data waited in the block at a pulse
+    looked_up = {issued, waiting, follow};
+    extra = 0;
+    foreach (looked_up[k]) begin
+      low = 1 + abandoned_of(looked_up[k]);
+      high = low + ((gap >= 0 || gap_ns >= 0) ? 1 : 0);
+      foreach (queued[q])
+        if (queued[q] == looked_up[k])
+          high++;
+      extra += high;
+      if (reads_of(looked_up[k]) < low || reads_of(looked_up[k]) > high)
+        fail($sformatf("index %h read %0d times around the memory reset, expected %0d to %0d",
+                       looked_up[k], reads_of(looked_up[k]), low, high));
+    end
+    if (ar_total - reads_before > extra)
+      fail($sformatf("%0d reads after the memory reset, more than the %0d the waiting lookups need",
+                     ar_total - reads_before, extra));
+    reg_expect(REG_STATUS, 32'h6);
+  endtask
+
+  // A short pulse just after fills have been served, with the walk engine
+  // idle and new misses in the PMT entries that those fills used. Each FIFO
+  // side must see the other's cleared pointer before it reads again, or old
+  // words reach the new misses.
+  task automatic mem_reset_idle_engine();
+    real shapes[3][2] = '{'{0.3, 0.4}, '{0.85, 0.1}, '{0.7, 0.6}};
+    logic [19:0] quick[$];
+    logic [19:0] slow[$];
+    logic [19:0] follow[$];
+
+    $display("mem_reset: short mem_rst_n pulses with the fill engine idle after four fills");
+    set_round_trip(30, 60);
+    for (int trial = 0; trial < 12; trial++) begin
+      abandoned_reads.delete();
+      quick.delete();
+      slow.delete();
+      follow.delete();
+      for (int k = 0; k < 4 + trial % 3; k++) begin
+        quick.push_back(fresh_index());
+        void'(lookup(quick[k]));
+      end
+      for (int k = 0; k < 2; k++) begin
+        slow.push_back(fresh_index());
+        round_trip_of[int'(slow[k])] = 300.0;
+        void'(lookup(slow[k]));
+      end
+      foreach (quick[k])
+        while (returns_of(quick[k]) == 0)
+          @(mem_sample);
+      wait_core_cycles(30);
+      for (int k = 0; k < 4; k++) begin
+        follow.push_back(fresh_index());
+        void'(lookup(follow[k]));
+      end
+      wait_core_cycles(6 + trial % 4);
+      mem_pulse(shapes[trial % 3][0], shapes[trial % 3][1]);
+      wait_idle("idle engine", 5000);
+      foreach (slow[k]) begin
+        round_trip_of.delete(int'(slow[k]));
+        if (reads_of(slow[k]) != 1 + abandoned_of(slow[k]))
+          fail($sformatf("index %h read %0d times, abandoned %0d times", slow[k],
+                         reads_of(slow[k]), abandoned_of(slow[k])));
+      end
+      foreach (follow[k])
+        if (reads_of(follow[k]) < 1 || reads_of(follow[k]) > 1 + abandoned_of(follow[k]))
+          fail($sformatf("index %h read %0d times around the memory reset", follow[k],
+                         reads_of(follow[k])));
+    end
+    reg_expect(REG_STATUS, 32'h6);
+    check_counters("idle engine");
+  endtask
+
+  task automatic mem_reset_pulses();
+    real shapes[4][2] = '{'{0.3, 0.4}, '{0.7, 0.6}, '{0.6, 1.6}, '{0.85, 0.1}};
+    int edges;
+
+    $display("mem_reset: short mem_rst_n pulses with both FIFOs loaded and misses waiting for reads");
+    foreach (shapes[s])
+      for (int hold = -1; hold <= 3; hold += 4) begin
+        mem_pulse_trial(shapes[s][0], shapes[s][1], -1, hold, -1.0, edges);
+        $display("mem_reset: low %0.1f ns from %0.1f ns after an edge, axi_arready %s: first read address %0d edges after the release",
+                 shapes[s][1], shapes[s][0], (hold < 0) ? "high" : "held 3 edges", edges);
+      end
+    check_counters("short memory reset");
+  endtask
+
+  // A second short pulse at each point of the stop and done exchange that the
+  // first one started, and of the reissue after it. Every other pair is 100 ps
+  // wide and ends 50 ps before a memory edge, so that the memory side leaves
+  // its reset before the core side has seen the stop.
+  task automatic mem_reset_stages();
+    int edges;
+
+    $display("mem_reset_pairs: a second short pulse 0 to 24 memory edges after the first");
+    for (int gap = 0; gap <= 24; gap++) begin
+      mem_pulse_trial((gap % 2 == 0) ? 0.3 : 0.85, (gap % 2 == 0) ? 0.4 : 0.1, gap,
+                      (gap % 3 == 0) ? 2 : -1, -1.0, edges);
+      if (gap % 6 == 0)
+        $display("mem_reset_pairs: second pulse %0d edges after the first, first read address %0d edges after it",
+                 gap, edges);
+    end
+    check_counters("two short memory resets");
+  endtask
+
+  // Drop hrst_n for width ns, lead ns after an hclk edge, with CTRL at 2 so
+  // that the reset shows, and start a transfer of CTRL whose address phase
+  // falls at the given hclk edge after hrst_n rises. The first two edges are
+  // release cycles, which answer ERROR. The write sets CTRL to 2 again, which
+  // keeps COUNT_EN high under the background traffic.
+  task automatic hclk_pulse_transfer(input real lead, input real width, input int edge_after,
+                                     input bit write);
+    logic [31:0] rdata;
+    bit error;
+    bit in_reset;
+    int waits;
+
+    reg_write(REG_CTRL, 32'h2);
+    model.cache_en = 0;
+    reg_expect(REG_CTRL, 32'h2);
+    @(posedge hclk);
+    #(lead);
+    hrst_n = 0;
+    model.cache_en = 1;
+    #(width);
+    hrst_n = 1;
+    repeat (edge_after - 1) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+    end
+    ahb_access(REG_CTRL, write, 32'h2, 3'd2, 2'b10, 1, rdata, error, waits);
+    in_reset = edge_after <= 2;
+    if (error != in_reset)
+      fail($sformatf("%s of CTRL at hclk edge %0d after a %0.1f ns hrst_n pulse answered %s",
+                     write ? "write" : "read", edge_after, width, error ? "ERROR" : "OKAY"));
+    if (!write && !error && rdata !== 32'h3)
+      fail($sformatf("CTRL reads %h after a %0.1f ns hrst_n pulse", rdata, width));
+    reg_expect(REG_CTRL, (write && !in_reset) ? 32'h2 : 32'h3);
+    if (write && !in_reset) begin
+      model.cache_en = 0;
+      reg_write(REG_CTRL, 32'h3);
+      model.cache_en = 1;
+    end
+  endtask
+
+  task automatic hclk_reset_pulses();
+    real shapes[4][2] = '{'{1.0, 1.0}, '{3.0, 2.0}, '{1.5, 5.0}, '{2.5, 7.0}};
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+
+    $display("hclk_reset: short hrst_n pulses, a transfer at each of the three hclk edges after the rise");
+    foreach (shapes[s])
+      for (int edge_after = 1; edge_after <= 3; edge_after++)
+        hclk_pulse_transfer(shapes[s][0], shapes[s][1], edge_after, 1);
+    hclk_pulse_transfer(1.0, 1.0, 1, 0);
+    hclk_pulse_transfer(1.0, 1.0, 3, 0);
+
+    $display("hclk_reset: short hrst_n pulse while a HIT_LO read waits for its snapshot");
+    hclk_align();
+    ahb_start(REG_HIT_LO, 0, '0, 3'd2, 2'b10, 1);
+    repeat (2) @(posedge hclk);
+    #(1.0);
+    hrst_n = 0;
+    #(1.0);
+    hrst_n = 1;
+    ahb_finish(rdata, error, waits);
+    if (!error)
+      fail("HIT_LO read waiting when a short hrst_n pulse came ended with OKAY");
+
+    reg_expect(REG_CTRL, 32'h3);
+  endtask
+
+  // Two short memory resets, the second in the stop and done exchange of the
+  // first, while both FIFOs hold work
+  task automatic test_mem_reset_pairs();
+    int edges;
+
+    model.miss_exact = 0;
+    mem_reset_stages();
+    $display("mem_reset_pairs: 100 ps pulses, the second 5.5 to 7.0 ns after the first rises");
+    for (int step = 0; step <= 15; step++) begin
+      $display("mem_reset_pairs: second pulse %0.1f ns after the first rises", 5.5 + 0.1 * step);
+      mem_pulse_trial(0.85, 0.1, -1, -1, 5.5 + 0.1 * step, edges);
+    end
+    check_counters("mem_reset_pairs");
+  endtask
+
   task automatic test_hclk_reset();
     logic [19:0] warm[$];
     logic [19:0] first;
@@ -2279,6 +2986,7 @@ module adj_resolver_tb;
     wait_inval_done("after the hclk reset");
     model.inval_done(first);
     reg_expect(REG_CTRL, 32'h3);
+    hclk_reset_pulses();
 
     wait_idle("background lookups", 40000);
     fib_idle_percent = 0;
@@ -2286,6 +2994,36 @@ module adj_resolver_tb;
     check_alone(first, 0, "invalidate passed to the core before the hclk reset");
     check_alone(second, 1, "INVAL ended with ERROR has no effect");
     check_counters("hclk_reset");
+  endtask
+
+  // An INVAL write is posted, so its data phase ends before the request
+  // reaches the core. hrst_n then asserts within one hclk cycle or later.
+  task automatic test_hclk_inval();
+    real delays[6] = '{0.5, 1.5, 2.5, 3.5, 4.5, 6.5};
+    real widths[2] = '{1.0, 20.0};
+    logic [19:0] index;
+
+    set_round_trip(30, 90);
+    foreach (widths[w])
+      foreach (delays[d]) begin
+        index = fresh_index();
+        check_alone(index, 0, "line to invalidate");
+        model.memory_update(index);
+        model.inval_begin(index);
+        reg_write(REG_INVAL, {12'h000, index});
+        #(delays[d]);
+        hrst_n = 0;
+        #(widths[w]);
+        hrst_n = 1;
+        repeat (3) hclk_align();
+        wait_inval_done("INVAL before an hrst_n pulse");
+        model.inval_done(index);
+        $display("hclk_inval: hrst_n low for %0.1f ns from %0.1f ns after the INVAL data phase",
+                 widths[w], delays[d] + DRIVE_DELAY);
+        check_alone(index, 0, $sformatf("hrst_n fell %0.1f ns after the INVAL data phase", delays[d] + DRIVE_DELAY));
+      end
+    reg_expect(REG_STATUS, 32'h6);
+    check_counters("hclk_inval");
   endtask
 
   task automatic test_regs();
@@ -2510,7 +3248,6 @@ module adj_resolver_tb;
     hrst_n = 1;
     mem_rst_n = 1;
     core_rst_n = 1;
-    hub_core_epoch++;
     count = 0;
     while (fib_ready !== 1'b1 && count < 4 * SWEEP_CYCLES) begin
       @(core_sample);
@@ -2552,7 +3289,6 @@ module adj_resolver_tb;
       fail("test mode: fib_ready or rw_valid does not fall as core_rst_n asserts");
     capture();
     core_rst_n = 1;
-    hub_core_epoch++;
     count = 0;
     while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
       capture();
@@ -2713,7 +3449,6 @@ module adj_resolver_tb;
       core_rst_n = 0;
       repeat (2) capture();
       core_rst_n = 1;
-      hub_core_epoch++;
       count = 0;
       while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
         capture();
@@ -2769,7 +3504,6 @@ module adj_resolver_tb;
     core_rst_n = 0;
     repeat (2) capture();
     core_rst_n = 1;
-    hub_core_epoch++;
     count = 0;
     while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
       if (count == 100)
@@ -2900,6 +3634,18 @@ module adj_resolver_tb;
     test_done = 1;
   end
 
+  initial begin : run_mem_reset_pairs
+    wait (test_number == 16);
+    test_mem_reset_pairs();
+    test_done = 1;
+  end
+
+  initial begin : run_hclk_inval
+    wait (test_number == 15);
+    test_hclk_inval();
+    test_done = 1;
+  end
+
   // Run
 
   // Each test of a run gets its own time limit
@@ -2959,6 +3705,8 @@ module adj_resolver_tb;
         "regs": number = 12;
         "test_mode": number = 13;
         "rob_full": number = 14;
+        "hclk_inval": number = 15;
+        "mem_reset_pairs": number = 16;
         default: number = 0;
       endcase
       if (number == 0) begin
