@@ -190,8 +190,9 @@ _LO read answers ERROR.
 
 From release 1.1 on, the core domain also keeps the index of the most recent
 read that was delivered as all zero (uncorrectable data, SLVERR or DECERR). It
-takes the index at the core edge at which UNCORR counts the read, and sets
-VALID, whether or not COUNT_EN is set. A _LO read copies it together with the
+takes the index at the core edge at which UNCORR counts the read, or would
+count it with COUNT_EN at 0, and sets VALID, whether or not COUNT_EN is set. A
+write to LAST_ERR is answered OKAY and changes nothing. A _LO read copies it together with the
 counters, and LAST_ERR returns that copy at once, as an _HI register does. A
 failure counted at the very edge at which the snapshot is taken is in neither
 the copied UNCORR nor the copied LAST_ERR, and the next snapshot holds both.

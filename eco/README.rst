@@ -20,8 +20,10 @@ LAST_ERR     0x38    RO    0       bit 31 VALID, bits 19:0 INDEX, other bits rea
 
 The core domain keeps the live value. It takes the 20-bit index of a read that
 is delivered as all zero (uncorrectable data, SLVERR or DECERR) at the core
-edge at which UNCORR counts that read, and sets VALID. It does so whether or
-not COUNT_EN is set. A later failure overwrites the index.
+edge at which UNCORR counts that read, or would count it with COUNT_EN at 0,
+and sets VALID. It does so whether or not COUNT_EN is set. A later failure
+overwrites the index. A write to LAST_ERR is answered OKAY and changes
+nothing.
 
 LAST_ERR travels with the counter snapshot. A read of any _LO register copies
 the live value together with the five counters, and a read of LAST_ERR returns
