@@ -85,12 +85,20 @@ proc repair_mode { kind routed } {
     }
   }
   set before_cells [cell_snapshot $block]
+
+  # On a routed layout the repair moves no cell it keeps, and pads only the
+  # ends that miss
+  set routed_args [expr {$routed ? {-skip_cell_moves} : {}}]
   if { $kind == "hold" } {
-    repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    set hold_margin [expr {[info exists ::env(MODE_HOLD_MARGIN)] ? $::env(MODE_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+    if { $routed } {
+      lappend routed_args -hold_missed_only
+    }
+    repair_timing -hold -setup_margin 0 -hold_margin $hold_margin {*}$routed_args -verbose
   } elseif { $kind == "design" } {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
   } else {
-    repair_timing -setup -setup_margin 0 -verbose
+    repair_timing -setup -setup_margin 0 {*}$routed_args -verbose
   }
   if { $routed } {
     set locked {}

@@ -39,8 +39,8 @@ FUNC_REPAIRS = [
 TOLERANCE = 0.5
 
 
-def session(orfs, db, mode, corner, action, out, log_stem, routed):
-    command = shlex.split(orfs) + [
+def session(orfs, db, mode, corner, action, out, log_stem, routed, hold_margin=None):
+    command = shlex.split(orfs) + ([f"MODE_HOLD_MARGIN={hold_margin}"] if hold_margin is not None else []) + [
         "MODE_ROUTED=" + ("1" if routed else "0"),
         "DB_FILE=" + db,
         "CORNERS=" + corner,
@@ -117,6 +117,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--routed", action="store_true",
                         help="the layout is routed: extract it, repair every mode as an ECO, and repair only misses")
+    parser.add_argument("--routed-hold-margin", type=float,
+                        help="hold margin of the routed repair, in place of --hold-margin")
     parser.add_argument("--repair-design", action="store_true",
                         help="repair slew and capacitance first, at the slow corner on extracted wires")
     args = parser.parse_args()
@@ -157,14 +159,17 @@ def main():
     repairs = FUNC_REPAIRS + TEST_REPAIRS if args.routed else TEST_REPAIRS
     for mode, corner, kind in repairs:
         slack = figures[(mode, corner)][kind][0]
-        target = args.hold_margin if kind == "hold" and not args.routed else 0.0
+        target = 0.0
+        if kind == "hold":
+            target = args.hold_margin if not args.routed else (args.routed_hold_margin or 0.0)
         if slack >= target:
             print(f"timing_modes: {mode} {kind} at {corner} is {slack:.1f} ps, no repair")
             continue
         step += 1
         repaired = os.path.join(args.work, f"modes_{step}.odb")
         print(f"timing_modes: {mode} {kind} at {corner} is {slack:.1f} ps, repairing")
-        log = session(orfs, current, mode, corner, f"repair_{kind}", repaired, f"modes_{step}_repair_{mode}_{corner}", args.routed)
+        log = session(orfs, current, mode, corner, f"repair_{kind}", repaired, f"modes_{step}_repair_{mode}_{corner}",
+                      args.routed, args.routed_hold_margin if args.routed else None)
         for line in log.splitlines():
             if "RSZ-00" in line or "DRT-0199" in line or line.startswith("modes:"):
                 print("  " + line)
