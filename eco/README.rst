@@ -80,9 +80,49 @@ core_in_reset asserts asynchronously to hclk, so it clears the 21 bits of the
 copy only through core_reset_q, which keeps the bits from clearing at
 different edges.
 
-Trial synthesis of the patched RTL gives 24,933 cells against 24,656 for
+Trial synthesis of the LAST_ERR patch gives 24,933 cells against 24,656 for
 release 1.0 (+277), with 85 new flops: 63 in the core domain and 22 in the hclk
-domain.
+domain. The FIFO fix below adds 12 more: an armed flag and a two-flop
+synchronizer on each side of both FIFOs.
+
+Two reset fixes
+---------------
+
+The bench of release 1.1 gives short resets on every domain in mid-traffic and
+at each step of the FIFO flush. Two of its runs fail on the released RTL, and
+release 1.1 takes their fixes as two more patches of the same ECO. Release 1.0
+keeps both runs as listed misses.
+
+``fix_inval.patch`` (run ``hclk_inval``). An INVAL write whose data phase ended
+OKAY less than one hclk cycle before hrst_n fell was lost: the register file's
+reset cleared the pending invalidate before the request reached the core, so
+INVAL_BUSY read 0 while the line stayed valid. The four-phase request to the
+core (pending flag, request, index) is now cleared by the core reset alone, so
+an INVAL write that ended OKAY always completes, and INVAL_BUSY stays high until
+the core's acknowledge has come back and fallen. The register file's own reset
+rules are unchanged. hrst_n can no longer clear an invalidate that hangs
+because the core clock stopped; the core reset does.
+
+``fix_fifo.patch`` (run ``mem_reset_pairs``). Two short mem_rst_n pulses about
+6.5 ns apart made the block issue an ARID again while its read was
+outstanding. The second reset reached the memory side after it had raised done
+for the first flush, and that done stayed high, so the core side resumed on it;
+both sides then resumed on done flags from before the second reset, and the
+pending-miss table issued the entry twice. Each FIFO side now clears done on
+every edge at which it sees a reset, and has an armed flag, which it clears
+when it sees a reset while the far done is high and sets again once it sees
+the far done low. A side clears its pointer and resumes only while armed, and
+the far side takes a disarmed view as a reset, through a new two-flop
+synchronizer in each direction. A second reset at any step of a flush thus
+restarts the flush on both sides, and every pending read is issued once after
+the last reset.
+
+Both fixes passed the whole bench, the FIFO unit benches at four clock ratios,
+and for the FIFO a stress bench of 400 pulse pairs that failed 98 times
+without the fix. The message model was extended with a second reset of one
+domain: without the fix it fails, and with it the memory and core cases ran
+for 300 s (13.1 million states) without an error and without finishing, so the
+fix is not proven by the model. Neither fix had a review of its own.
 
 The ECO on the routed layout
 ----------------------------
@@ -111,18 +151,22 @@ the frozen RTL and scripts. It runs as one scripted stage, in this order:
 6. Connect each new flop to the clock net of the nearest released flop that
    shares its clock in the patched netlist, which is a leaf of the same tree
    behind the same gate, and its scan enable to that flop's scan-enable net.
-7. Stitch the new flops into chains of their own domain. The release has 24
-   chains: 19 core chains of 249 or 250 flops, 4 memory chains of 221 or 222
-   and one hclk chain of 146. The 63 core flops go in as three runs of 21 into
-   the three core chains that pass nearest (271 flops each), and the 22 hclk
-   flops into the hclk chain (168). The chain file is written again.
+7. Stitch the new scan flops into chains of their own domain. The release
+   has 24 chains: 19 core chains of 249 or 250 flops, 4 memory chains of 221
+   or 222 and one hclk chain of 146. The new core flops go in as runs of at
+   most 21 into the core chains that pass nearest, the new memory and hclk
+   flops into the nearest chain of their domain, and the chain file is
+   written again. The new synchronizer flops stay plain and off the chains,
+   as in the release.
 8. Strip and route again only the nets whose pins changed or moved, with
    incremental global routing and detailed routing, repair antennas on the
    new wires, then fill.
-9. Time and repair every mode (func, shift, capture) at SS, TT and FF on
-   extracted wires, with the routed repair of the release. A repaired cell
-   may move; every other cell stays locked, and only the nets that the repair
-   touched are routed again.
+9. Repair slew and capacitance, then time and repair every mode (func,
+   shift, capture) at SS, TT and FF on extracted wires, with the routed
+   repair of the release. Hold is padded only where it misses a 5 ps margin,
+   which covers the 5 ps by which this extraction reads shift hold more
+   optimistic than the sign-off. The repair moves no cell it keeps, and only
+   the nets that it touched are routed again.
 10. Stream the GDS and write the DEF and netlists for sign-off.
 
 The change adds no constraint. The new crossing from u_stats.snap_last_err to
@@ -132,8 +176,8 @@ on every path from core_clk to hclk in each mode.
 Budget of the change
 --------------------
 
-The goals of the ECO's sign-off are set from the size of the change before it
-is run.
+The goals of the ECO's sign-off were set from the size of the LAST_ERR change
+before the first run. The reset fixes came later and fit within them.
 
 =======================  =====  ===========================================
 Figure                   Goal   Derivation

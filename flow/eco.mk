@@ -6,7 +6,7 @@ ECO_WORK     = $(ECO)/flow
 ECO_RESULTS := $(abspath $(ECO_WORK))/results/asap7/adj_resolver/base
 ECO_REPORTS := $(abspath $(ECO_WORK))/reports/asap7/adj_resolver/base
 ECO_NETLIST  = $(ECO)/synth/adj_resolver.v
-ECO_PATCHES  = $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_PATCHES  = $(wildcard eco/rtl.patch eco/fix_inval.patch eco/fix_fifo.patch eco/bench.patch)
 ECO_FINAL    = $(ECO_WORK)/adj_resolver.gds $(ECO_WORK)/adj_resolver.def $(ECO_WORK)/adj_resolver.v
 ECO_SIGNOFF  = build/signoff/eco
 
@@ -60,11 +60,15 @@ $(ECO_RESULTS)/5_3_eco_patch.odb: $(ECO)/cones.tcl $(RESULTS)/6_final.odb flow/e
 	mv $@.new $@
 
 # Slew and capacitance, then timing of every mode at every corner, on
-# extracted wires, with the routed repair of the flow
+# extracted wires, with the routed repair of the flow. Its hold margin
+# covers the 5 ps by which this extraction reads shift hold more optimistic
+# than the sign-off, and no more, so that the repair touches few cells.
+ECO_HOLD_MARGIN = 5
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_3_eco_patch.odb flow/modes.tcl scripts/timing_modes.py \
   constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 	mkdir -p $(ECO_WORK)/modes
-	ORFS_CMD='$(ECO_ORFS) NUM_CORES=2' $(PYTHON) scripts/timing_modes.py --routed --repair-design $< $@.new \
+	ORFS_CMD='$(ECO_ORFS) NUM_CORES=2' $(PYTHON) scripts/timing_modes.py --routed --repair-design \
+	  --routed-hold-margin $(ECO_HOLD_MARGIN) $< $@.new \
 	  --work $(abspath $(ECO_WORK))/modes \
 	  --hold-margin $$($(ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^HOLD_SLACK_MARGIN: //p') \
 	  --jobs $(MODES_JOBS) 2>&1 | tee $(ECO_WORK)/modes/modes.log

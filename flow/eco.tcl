@@ -101,19 +101,38 @@ foreach entry $eco_gates {
 }
 
 # New registers, as scan flops like every functional flop of the release
+# Synchronizer, reset synchronizer and controller flops stay plain and off
+# the chains, as the scan swap of the release leaves them.
+proc eco_plain_flop { name } {
+  foreach level [split $name "./"] {
+    if { [string match u_occ_* $level] || [string match u_rsync_* $level] || [string match u_sync_* $level] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set new_registers {}
+set plain_registers {}
 foreach entry $eco_registers {
   lassign $entry name master_name group pins
-  if { ![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> size vt] } {
+  if { [eco_plain_flop $name] } {
+    set master [$db findMaster $master_name]
+  } elseif { [regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> size vt] } {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  } else {
     utl::error FLW 974 "ECO: register $name on $master_name has no scan twin."
   }
-  set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
   set inst [odb::dbInst_create $block $master [eco_layout_name $name]]
   foreach {pin id} $pins {
     [$inst findITerm $pin] connect [dict get $nets $id]
   }
   lappend new_insts $inst
-  lappend new_registers [list $inst $name $group]
+  if { [eco_plain_flop $name] } {
+    lappend plain_registers [list $inst $name $group]
+  } else {
+    lappend new_registers [list $inst $name $group]
+  }
 }
 
 # Changed registers take their new next state
@@ -261,6 +280,20 @@ set clock_peers [dict create]
 foreach entry $eco_clock_groups {
   lassign $entry group names
   dict set clock_peers $group [lmap name $names { eco_find_inst $block $name }]
+}
+foreach entry $plain_registers {
+  lassign $entry inst name group
+  set here [eco_center $inst]
+  set best ""
+  foreach peer [dict get $clock_peers $group] {
+    set distance [eco_distance $here [eco_center $peer]]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $peer
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+  puts "eco: $name, a plain flop, clocked from the leaf of [$best getName]"
 }
 foreach entry $new_registers {
   lassign $entry inst name group

@@ -123,8 +123,19 @@ def is_register(master):
 
 class Netlist:
     def __init__(self, path, directions, kept=()):
-        self.ports, self.instances = read_netlist(path)
+        self.ports, instances = read_netlist(path)
         self.kept = set(kept)
+
+        # Registers go by their RTL name, without the cell type that synthesis
+        # appends, since a changed reset or enable changes that type.
+        self.instances = {}
+        self.full = {}
+        for name, (master, connections) in instances.items():
+            short = re.sub(r"\$_[A-Z0-9_]+_$", "", name) if is_register(master) else name
+            if short in self.instances:
+                raise SystemExit(f"eco_cones: {path}: two registers named {short}")
+            self.instances[short] = (master, connections)
+            self.full[short] = name
         self.directions = directions
         self.driver = {}
         self.loads = {}
@@ -392,7 +403,7 @@ def main():
         elif leaf[0] == "port":
             entry = (f"eco_net_{number}", "port", leaf[1], "")
         else:
-            entry = (f"eco_net_{number}", "pin", leaf[1], leaf[2])
+            entry = (f"eco_net_{number}", "pin", old.full.get(leaf[1], leaf[1]), leaf[2])
         nets[net] = entry
         return entry[0]
 
@@ -408,7 +419,7 @@ def main():
     for name in sorted(old_registers):
         clock = new.instances[name][1].get("CLK")
         if clock is not None:
-            clock_peers.setdefault(clock, []).append(name)
+            clock_peers.setdefault(clock, []).append(old.full[name])
     clock_groups = {}
     register_lines = []
     for name in added:
@@ -418,13 +429,13 @@ def main():
             raise SystemExit(f"eco_cones: no released register shares the clock of {name}")
         group = clock_groups.setdefault(clock, f"clock_group_{len(clock_groups)}")
         pins = " ".join(f"{pin} {net_id(net)}" for pin, net in sorted(connections.items()) if pin != "CLK")
-        register_lines.append(f"  {{{tcl_word(name)} {master} {group} {{{pins}}}}}")
+        register_lines.append(f"  {{{tcl_word(new.full[name])} {master} {group} {{{pins}}}}}")
     group_lines = [f"  {{{group} {{{' '.join(tcl_word(peer) for peer in clock_peers[clock])}}}}}"
                    for clock, group in clock_groups.items()]
     changed_lines = []
     for name in changed:
         pins = " ".join(f"{pin} {net_id(net)}" for pin, net in sorted(data_pins(new, name).items()))
-        changed_lines.append(f"  {{{tcl_word(name)} {{{pins}}}}}")
+        changed_lines.append(f"  {{{tcl_word(old.full[name])} {{{pins}}}}}")
     net_lines = [f"  {{{entry[0]} {entry[1]} {tcl_word(entry[2])} {tcl_word(entry[3])}}}"
                  for entry in sorted(nets.values(), key=lambda item: int(item[0].rsplit('_', 1)[1]))]
 
@@ -446,9 +457,9 @@ def main():
         handle.write(f"gates copied\t{len(gates)}\n")
         handle.write(f"nets named\t{len(nets)}\n")
         for name in added:
-            handle.write(f"added\t{name}\n")
+            handle.write(f"added\t{new.full[name]}\n")
         for name in changed:
-            handle.write(f"changed\t{name}\n")
+            handle.write(f"changed\t{old.full[name]}\n")
         for master in sorted(masters):
             handle.write(f"master\t{master}\t{masters[master]}\n")
     print(f"eco_cones: {len(gates)} gates copied, {len(nets)} nets named; {args.out}")

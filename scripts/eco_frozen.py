@@ -52,7 +52,7 @@ def main():
         for name in names:
             handle.write(f'  "{name}",\n')
         handle.write("]\n")
-        handle.write(f'reason = "{len(changed.get("removed", ()))} cells of the old read multiplexer of hrdata_q, '
+        handle.write(f'reason = "{len(changed.get("removed", ()))} cells of the old fan-in cones of the changed registers, '
                      f'swept once the copied cones took over their loads, and {len(changed.get("resized", ()))} '
                      'released cells resized by the repairs"\n')
     print(f"eco_frozen: {len(names)} cells excepted; {args.out}")
