@@ -131,6 +131,7 @@ RV-5   The mode constraints source the sign-off          minor     The hand-off 
        command's procedures for the port delays, so a              the port delays resolved to numbers and the         timing session)
        chip integrator can't read them                             exception reasons kept
 =====  ================================================  ========  ==================================================  =========================================
+
 Review of release 1.0
 ---------------------
 
@@ -168,8 +169,8 @@ and without a carry that delays the snapshot.
 =====  ================================================  ========  ==================================================  =========================================
 Id     Failing case                                      Severity  Fix                                                 Covered by
 =====  ================================================  ========  ==================================================  =========================================
-E-1    The released layout is filled, so the new cells  serious   Fillers are removed before the cells are placed     ECO run: check_placement legal, 0 cells
-       find no free row, and a repair after the fill               and before each routed repair, and put back after   moved; sign-off ``placement``, ``drc``
+E-1    The released layout is filled, so the new cells   erious    illers are removed before the cells are placed and  CO run: check_placement legal, 0 cells
+       find no free row, and a repair after the fill               before each routed repair, and put back after       moved; sign-off ``placement``, ``drc``
        has no site                                                 routing
 E-2    "Locked" cells could not be resized by the        minor     Released cells are held by placement status only    sign-off ``frozen`` and goals
        repair if the lock meant dont_touch                         (LOCKED); a resized cell may move, and is listed
@@ -181,7 +182,7 @@ E-4    The plan said LAST_ERR behaves as an _HI          minor     The interface
        register and also reads 0 after a core reset,               the snapshot through a core reset and LAST_ERR
        while the _HI registers keep their snapshot                 does not
 E-5    A cone copied through the reset bypass cells      serious   Cones end at every cell that the RTL places by      ECO run (no bypass cell copied); sign-off
-       would give the new flops a second, unsynchronized           name, and read ports behind their input buffers     ``crossings``, hand-off check of port
+       would give the new flops a second, unsynchronize            name, and read ports behind their input buffers     ``crossings``, hand-off check of port
        reset, and the read decode would load the raw                                                                   loads
        AHB port nets
 E-6    The new 21-bit crossing might be left untimed     minor     None needed: the constraints bound every core to    sign-off ``slack``, ``constrained``,
@@ -189,8 +190,8 @@ E-6    The new 21-bit crossing might be left untimed     minor     None needed: 
 E-7    New flops hung on the nearest leaf may overload   minor     Each flop takes the leaf of its nearest released    own clock report (skew and insertion per
        a leaf or land behind a clock gate                          flop of the same clock net in the patched netlist,  clock and mode)
                                                                    so gating is kept; skew is measured
-E-8    Incremental global routing must be open before    minor     It is opened before the first edit; antennas are    ECO run (the kit has no antenna rules,
-       the edits; new long wires may break the antenna             repaired after routing                              so sign-off ``antenna`` is N/A)
+E-8    Incremental global routing must be open before    minor     It is opened before the first edit; antennas are    ECO run (the kit has no antenna rules, so
+       the edits; new long wires may break the antenna             repaired after routing                              sign-off ``antenna`` is N/A)
        rule
 E-9    No bench or model change; a release test that     serious   Bench patch with the run ``last_err`` and the       bench ``last_err``, ``regs``; sign-off
        reads 0x38 as unmapped would fail                           model's register                                    ``mutants`` on the patched design

@@ -294,7 +294,17 @@ A reset that asserts again while either FIFO is still in its flush can let a
 side clear its pointer on a stale view of the far side's stop while the far
 side runs. A reset of the core or memory domain must therefore not assert
 again until STATUS shows CORE_READY and MEM_READY high. The models assume this
-rule, and the bench keeps to it.
+rule. In release 1.0 two short memory resets about 6.5 ns apart also let both
+sides resume on done flags raised before the second reset, so that an entry
+was issued twice.
+
+From release 1.1 on, each side clears done at every edge at which it sees a
+reset, and has an *armed* flag, which it clears when it sees a reset while the
+far done is high and sets again once it sees the far done low. A side clears
+its pointer and leaves stop only while armed, and the far side takes a
+disarmed view, through a two-flop synchronizer, as a reset. A second reset at
+any step of a flush then restarts the flush on both sides. The rule above
+still stands, because the message model has not proven the restart.
 
 Resets of one domain
 --------------------
@@ -311,7 +321,8 @@ mem       ARVALID and RREADY fall at once. Both FIFOs are flushed. Every PMT ent
           whose read was issued and whose fill has not been taken is issued again
           once the FIFOs run.
 hclk      The registers return to their reset values and the transfer on the bus
-          ends with ERROR. An invalidate already passed to the core completes there.
+          ends with ERROR. An invalidate already passed to the core completes there;
+          from release 1.1 on, so does every INVAL write that ended OKAY.
 ========  ===========================================================================
 
 Each domain's reset is synchronized by ``reset_sync`` (asynchronous assertion,
@@ -326,7 +337,7 @@ Crossings
 Signal                         From, to    Scheme
 =============================  ==========  =========================================
 FIFO Gray pointers             both ways   two-flop synchronizer; data words qualified
-FIFO stop and done flags       both ways   two-flop synchronizer
+FIFO stop, done, armed flags   both ways   two-flop synchronizer (armed from release 1.1)
 far domain's reset             both ways   two-flop synchronizer of the synchronized reset
 CTRL bits                      hclk, core  two-flop synchronizer, static between writes
 invalidate request and index   hclk, core  four-phase request and acknowledge; index
