@@ -149,12 +149,16 @@ RV-7   The release record repeated the sign-off excerpt  minor     Both records 
        under the own checks and showed no output of the
        own checks; the runs table spoke of WNS figures
        marked with a star and marked none
-RV-8   The bench pulsed core_rst_n alone, although the   serious   Short pulses on mem_rst_n and hrst_n in mid-        bench ``mem_reset``, ``hclk_reset``
-       reset rules cover every domain                              traffic, each with an access in the first cycle
-                                                                   after the reset ends
-RV-9   The bench met the mutant bar on the default draw  serious   Tests of each domain's reset at several points of   sign-off ``mutants`` with three draws
-       only; a second draw caught 24 of 30 (80%), with             the stop, drain and done sequence with traffic in   (runs/bench_capacity_mutants.rst)
-       survivors in the reset and stop handshakes                  both FIFOs, back-to-back same-index misses on
+RV-8   The bench pulsed core_rst_n alone, although the   serious   Short pulses on mem_rst_n and hrst_n in mid-        bench mem_reset, hclk_reset, hclk_inval,
+       reset rules cover every domain                              traffic, each with an access in the first cycle     mem_reset_pairs (the last two open in
+                                                                   after the reset ends. Two new runs fail on the      release 1.0, passing in 1.1)
+                                                                   released RTL: an INVAL lost on hrst_n, and an ARID
+                                                                   issued twice after two close memory resets.
+                                                                   Release 1.0 keeps them as listed misses; release
+                                                                   1.1 fixes both by ECO
+RV-9   The bench met the mutant bar on the default draw  serious   Tests of each domain's reset at several points of   three draws of sign-off mutants
+       only; a second draw caught 24 of 30 (80%), with             the stop, drain and done sequence with traffic in   (runs/bench_capacity_mutants.rst); the
+       survivors in the reset and stop handshakes                  both FIFOs, back-to-back same-index misses on       draw of seed 11 stays at 80%
                                                                    every PMT entry, and an install racing a fill
 =====  ================================================  ========  ==================================================  =========================================
 
@@ -207,3 +211,30 @@ next edge clears. A LAST_ERR read samples it only if its address phase ends at
 that next edge, which needs the _LO read that took the snapshot to end with
 OKAY although the core was entering reset. In the same window release 1.0 can
 return a _LO word taken from a counter being reset. No test covers it.
+
+Review of the reset fixes
+-------------------------
+
+The two reset fixes were reviewed by a reader who had no part in them, with
+the interface, the ECO's note and the patches. The FIFO was simulated alone
+with random clocks from 0.7 to 3.3 ns and 300 reset events a seed: 51 seeds
+with plain synchronizers (about 15,000 events) showed no wrong word, no
+pointer cleared while the far side ran, no deadlock and no missed restart, and
+the same bench failed five of six seeds on the FIFO without the fix. A second
+reset swept over 6 ns at nine clock phases at the specified clocks restarted
+every flush. The INVAL fix was read, not simulated, at each phase of the
+handshake, with a new INVAL right after hrst_n, with the core reset and at
+power-up, and held.
+
+=====  ================================================  ========  ==================================================  =========================================
+Id     Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  =========================================
+E-12   After a short reset, the far done can reach a     minor     None in release 1.1. It needs the reading side's    not covered; a FIFO unit bench at ratios
+       side one cycle before the far stop through                  period above about twice the writing side's, and    above 2 with late-resolving synchronizers
+       skewed synchronizers, so the side resumes                   the FIFOs run only between core_clk (889 ps) and    would show it
+       without having cleared its pointer and pops a               mem_clk (1.000 ns), where one cycle of skew is not
+       stale word. Shown in simulation with a                      enough; release 1.0 has the same path. A tried fix
+       synchronizer that resolves a changing bit late,             (no resume before a clear since the last reset)
+       at a read clock of 2.966 ns against a write                 deadlocked once in 32 runs
+       clock of 1.316 ns
+=====  ================================================  ========  ==================================================  =========================================
