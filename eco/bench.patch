@@ -1,15 +1,14 @@
 --- a/design.json
 +++ b/design.json
-@@ -59,7 +59,8 @@
+@@ -57,7 +57,7 @@
+       "+test=core_reset",
+       "+test=mem_reset",
        "+test=hclk_reset",
-       "+test=regs,test_mode",
+-      "+test=regs,test_mode",
++      "+test=regs,test_mode,last_err",
        "+test=hclk_inval",
--      "+test=mem_reset_pairs"
-+      "+test=mem_reset_pairs",
-+      "+test=last_err"
+       "+test=mem_reset_pairs"
      ]
-   },
-   "spec": "doc/plan.rst",
 --- a/tb/adj_ref_model.sv
 +++ b/tb/adj_ref_model.sv
 @@ -99,6 +99,7 @@
