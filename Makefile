@@ -214,10 +214,12 @@ clock-report-bad: $(WORK)/adj_resolver.def
 	  run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report_bad.log
 	grep -q "^Clock report failed" $(REPORTS)/clock_report_bad.log
 
-# Sign-off of the final layout, about half an hour in the background
+# Sign-off of release 1.0 and of the ECO of release 1.1, each followed by
+# the own checks, about an hour and a half in the background
 signoff: $(WORK)/adj_resolver.gds $(WORK)/adj_resolver.def
 	signoff run signoff/adj_resolver.toml -j $(NUM_CORES) --out build/signoff/full
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
 
 # The project's own checks on the final layout, for the targets that sign-off
 # does not measure
