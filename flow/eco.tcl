@@ -36,6 +36,26 @@ proc eco_distance { a b } {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# Read a net behind the buffer that is its only load, so that a port or a
+# weak driver keeps the load it had in the release
+proc eco_behind_buffer { net } {
+  set sinks [$net getITerms]
+  set sinks [lmap iterm $sinks { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if { [llength $sinks] != 1 || [llength [$net getBTerms]] > 1 } {
+    return $net
+  }
+  set buffer [[lindex $sinks 0] getInst]
+  if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    return $net
+  }
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return $net
+}
+
 set before [eco_begin $block]
 
 # Nets of the copied cones
@@ -55,27 +75,24 @@ foreach entry $eco_nets {
       if { $bterm eq "NULL" } {
         utl::error FLW 971 "ECO: no port $owner in the layout."
       }
-      set net [$bterm getNet]
-
-      # Read an input behind its port buffer, so that the port's load stays
-      # as released
-      set sinks [$net getITerms]
-      set buffer [expr {[llength $sinks] == 1 ? [[lindex $sinks 0] getInst] : ""}]
-      if { $buffer ne "" && [string match BUF* [[$buffer getMaster] getName]] } {
-        foreach iterm [$buffer getITerms] {
-          if { [$iterm isOutputSignal] } {
-            set net [$iterm getNet]
-          }
-        }
-      }
+      set net [eco_behind_buffer [$bterm getNet]]
     }
     pin {
-      set iterm [[eco_find_inst $block $owner] findITerm $pin]
+      set owner_inst [eco_find_inst $block $owner]
+      set iterm [$owner_inst findITerm $pin]
       set net [$iterm getNet]
+
+      # A cell that the RTL places by name keeps its size and place; a repair
+      # buffers its new loads instead
+      if { ![regexp {^(DFF|SDF|ASYNC|DHL|DLL|fake)} [[$owner_inst getMaster] getName]] } {
+        $owner_inst setDoNotTouch 1
+      }
       if { $net eq "NULL" } {
         set net [odb::dbNet_create $block $id]
         $iterm connect $net
         incr created_nets
+      } else {
+        set net [eco_behind_buffer $net]
       }
     }
     default {

@@ -86,9 +86,10 @@ proc repair_mode { kind routed } {
   }
   set before_cells [cell_snapshot $block]
 
-  # On a routed layout the repair moves no cell it keeps, and pads only the
-  # ends that miss
-  set routed_args [expr {$routed ? {-skip_cell_moves} : {}}]
+  # On a routed layout the repair moves no cell it keeps, resizes a cell only
+  # within its footprint, so that it stays in place, and pads only the ends
+  # that miss
+  set routed_args [expr {$routed ? {-skip_cell_moves -match_cell_footprint} : {}}]
   if { $kind == "hold" } {
     set hold_margin [expr {[info exists ::env(MODE_HOLD_MARGIN)] ? $::env(MODE_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
     if { $routed } {
@@ -96,7 +97,7 @@ proc repair_mode { kind routed } {
     }
     repair_timing -hold -setup_margin 0 -hold_margin $hold_margin {*}$routed_args -verbose
   } elseif { $kind == "design" } {
-    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    repair_design -slew_margin 20 -cap_margin 20 {*}[expr {$routed ? {-match_cell_footprint} : {}}] -verbose
   } else {
     repair_timing -setup -setup_margin 0 {*}$routed_args -verbose
   }
