@@ -22,6 +22,8 @@ S    48 entries  routing    +16.8      +0.8       0           -14.5  10        0
 9    128 in ROB  routing    +85.7      +79.9      0           +4.9   26        0    51%    18,393       test_mode_timing.rst
 10   128 in ROB  routing    +72.1      +69.6      0           +8.3   16        0    50.8%  18,393       ir_grid.rst
 11   128 in ROB  routing    +72.1      +69.6      0           +8.3   16        0    50.8%  18,393       release.rst
+12   128 in ROB  routing    +72.1      +69.6      0           +8.3   16        0    50.8%  18,393       release_1_1.rst
+13   1.1 ECO     routing    +62.5      --         0           +9.0   --        0    51.0%  --           release_1_1.rst
 ===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
 
 Overflow is that of a trial global route after placement, or of the global
@@ -50,6 +52,15 @@ layout (the same DEF). For runs 10 and 11 both WNS columns are the
 functional setup slack of each clock at SS from the sign-off, and the lower
 one is the sign-off's setup figure.
 
+Run 12 is release 1.0 rebuilt from a clean checkout with the routed repair
+that reroutes only the nets it touched; its DEF is the released one. Run 13
+is the ECO of release 1.1 on the routed layout of run 12: the LAST_ERR
+register and two reset fixes, with every released cell locked. Its WNS is
+the sign-off's worst functional setup over all clocks at SS (a core path);
+the mem clock's own figure was not taken apart.
+
 The whole sign-off ran on run 6 (``first_route.rst``), on run 7
-(``signoff_run7.rst``) and on run 11 (``release.rst``); ``runs/signoff.csv``
-holds the figures that the whole sign-off of run 11 recorded.
+(``signoff_run7.rst``), on run 11 (``release.rst``) and on runs 12 and 13
+(``release_1_1.rst``); ``runs/signoff.csv`` holds the figures that the whole
+sign-off of run 11 recorded for release 1.0, and those of a first whole
+sign-off of run 13 for the ECO.
