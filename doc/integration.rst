@@ -7,9 +7,13 @@ the counters block to the north, with the FIB stage to the west and the rewrite
 stage to the east. Its signals are routed on M1 to M7 and its supply grid runs
 up to M9, so nothing of the chip may be routed over it.
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed
-database and ends with the block's own hand-off check. Nothing there is
-committed.
+``make handoff`` writes the views of release 1.0 into ``build/handoff/``
+from the routed database and ends with the block's own hand-off check, and
+``make eco-handoff`` writes those of release 1.1, from the layout of its ECO,
+into ``build/eco/handoff/``. Nothing there is committed. Release 1.1 keeps the
+outline, pins, pin order, macros and supply grid of release 1.0, so this note
+holds for both; where a figure differs, the figure of release 1.1 is given
+beside it.
 
 ===============================  ==============================================================
 File                             Contents
@@ -120,7 +124,10 @@ mem_clk   ``u_occ_mem.u_out_mux.u_cell``    911    217.4 to 224.0  6.6    125.4 
 hclk      ``u_hclk_mux.u_cell``             158    263.9 to 265.6  1.6    153.5 to 155.8  2.3
 ========  ================================  =====  ==============  =====  ==============  =====
 
-All figures are in ps (func mode). The memory and hclk roots are delayed so
+All figures are in ps (func mode). In release 1.1 (run 13) core_clk has
+4864 sinks, 187.5 to 231.3 ps at SS with 43.8 ps of skew, mem_clk 917 sinks
+with the figures above, and hclk 180 sinks, 265.3 to 274.4 ps at SS with 9.1
+ps of skew (6.4 ps at FF). The memory and hclk roots are delayed so
 that, at FF, their trees reach their registers within 5 ps of the core tree
 on average, which scan shift needs. The timing models carry the latency from
 each clock pin to its sinks as ``max_clock_tree_path``, which a clock tree

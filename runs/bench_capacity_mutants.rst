@@ -273,3 +273,15 @@ core_rst_n and mem_rst_n pulses are placed against the flush of an earlier
 reset, because hrst_n has no FIFO. The window of the ``mem_reset_pairs``
 failure depends on the phase of the clocks, so a sweep that passes at one
 phase proves nothing at another.
+
+Release 1.1
+~~~~~~~~~~~
+
+The ECO of release 1.1 applies its own bench patch (the run ``last_err``,
+which shares the run of ``regs`` and ``test_mode``) and fixes both failures
+above, so every run passes on its RTL. Its release sign-off (run 13,
+``runs/release_1_1.rst``) drew the default mutants on the patched RTL and
+caught 28 of 30 and 18 of 20 control, with the survivors of the default draw
+above (8, 12; control 93, 106); coverage was 99.7% of lines and 99.7% of
+branches. The gate simulations of the final netlist ran every run and passed.
+The draws of seeds 7 and 11 were not run on release 1.1.
