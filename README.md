@@ -28,9 +28,10 @@ ROB register files at the east end. Drawn by `scripts/eco_picture.py`
 
 **Release 1.1 is commit 478fe89**: release 1.0 plus the ECO in `eco/`
 (`eco/README.rst`, the ECO's note). The frozen RTL and scripts still rebuild
-release 1.0 exactly. From a clean checkout with `build/` empty, at 478fe89,
-the flow rebuilt release 1.0 (run 12) with a DEF identical to the released
-one, and `make eco` patched a copy of the sources, synthesized it, copied the
+release 1.0 exactly. A clean checkout, with `build/` empty at its start
+(0a1c8f3) and kept as the later commits were pulled, rebuilt release 1.0
+(run 12) with a DEF identical to the released one at 0a1c8f3, 49842da and
+478fe89, and at 478fe89 `make eco` patched a copy of the sources, synthesized it, copied the
 cones of the changed registers into the routed database, placed and stitched
 the new cells with every released cell locked, routed only the changed nets,
 and repaired every mode on extracted wires (run 13). The record is
