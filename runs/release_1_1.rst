@@ -3,9 +3,11 @@ Release 1.1
 
 Release 1.1 is release 1.0 with one ECO on its routed layout: the LAST_ERR
 register and the fixes of the two reset races that the new bench found in
-release 1.0 (*Last-failure index ECO*, eco/README.rst). Every figure below
-comes from one clean checkout with an empty build folder (run 12 for release
-1.0, run 13 for the ECO), unless it names another run.
+release 1.0 (*Last-failure index ECO*). Every figure below comes from one
+clean checkout (run 12 for release 1.0, run 13 for the ECO), unless it names
+another run. The checkout started with an empty build folder at 0a1c8f3 and
+kept it as the later commits were pulled; each stage ran again where the
+content of its inputs changed.
 
 Release 1.0, rebuilt
 --------------------
@@ -29,7 +31,7 @@ release 1.0 (setup +69.6 ps at SS, hold +8.3 ps in shift at FF). The verdict
 of the layout is unchanged; the bench is new. Its runs ``hclk_inval`` and
 ``mem_reset_pairs`` fail on the released RTL and stand in ``signoff/pending``,
 and coverage and mutants can't run while a run fails
-(runs/bench_capacity_mutants.rst gives their figures on the passing runs).
+(*ROB capacity and mutants* gives their figures on the passing runs).
 
 The ECO
 -------
@@ -214,7 +216,7 @@ What was not run or is open
   (*Design review*, E-12). The rule that a core or memory reset waits for
   CORE_READY and MEM_READY stands.
 * Only the default mutant draw ran on release 1.1. The draws of seeds 7 and
-  11 ran on release 1.0's RTL with the new bench (runs/bench_capacity_mutants.rst),
+  11 ran on release 1.0's RTL with the new bench (*ROB capacity and mutants*),
   and seed 11 caught 24 of 30, below the bar.
 * hclk skew grew from 1.6 to 9.1 ps, because the 22 new hclk flops hang on
   the leaves of their nearest released flops; it is well inside 80 ps, and
