@@ -145,7 +145,7 @@ RV-6   The routed repair of the mode stage stripped and  serious   The routed re
        routed again every signal net, a second routing             change, and routes again only the nets whose pins   byte the released one; the ECO's
        run in place of an ECO, so the wiring of every              changed or moved, through the procedure that the    ``frozen`` sign-off
        signed-off net could move                                   functional ECO uses
-RV-7   The release record repeated the sign-off excerpt  minor     Both records show what the runs printed             runs/release.rst, runs/runs.rst
+RV-7   The release record repeated the sign-off excerpt  minor     Both records show what the runs printed             the release record and the runs table
        under the own checks and showed no output of the
        own checks; the runs table spoke of WNS figures
        marked with a star and marked none
@@ -157,7 +157,7 @@ RV-8   The bench pulsed core_rst_n alone, although the   serious   Short pulses 
                                                                    Release 1.0 keeps them as listed misses; release
                                                                    1.1 fixes both by ECO
 RV-9   The bench met the mutant bar on the default draw  serious   Tests of each domain's reset at several points of   three draws of sign-off mutants
-       only; a second draw caught 24 of 30 (80%), with             the stop, drain and done sequence with traffic in   (runs/bench_capacity_mutants.rst); the
+       only; a second draw caught 24 of 30 (80%), with             the stop, drain and done sequence with traffic in   (*ROB capacity and mutants*); the
        survivors in the reset and stop handshakes                  both FIFOs, back-to-back same-index misses on       draw of seed 11 stays at 80%
                                                                    every PMT entry, and an install racing a fill
 =====  ================================================  ========  ==================================================  =========================================
