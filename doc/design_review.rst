@@ -173,7 +173,7 @@ and without a carry that delays the snapshot.
 =====  ================================================  ========  ==================================================  =========================================
 Id     Failing case                                      Severity  Fix                                                 Covered by
 =====  ================================================  ========  ==================================================  =========================================
-E-1    The released layout is filled, so the new cells   erious    illers are removed before the cells are placed and  CO run: check_placement legal, 0 cells
+E-1    The released layout is filled, so the new cells   serious   Fillers are removed before the cells are placed,    ECO run: check_placement legal, 0 cells
        find no free row, and a repair after the fill               before each routed repair, and put back after       moved; sign-off ``placement``, ``drc``
        has no site                                                 routing
 E-2    "Locked" cells could not be resized by the        minor     Released cells are held by placement status only    sign-off ``frozen`` and goals

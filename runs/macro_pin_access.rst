@@ -32,20 +32,20 @@ The core is the lowest whole number of rows that holds an upright data macro
 macros of each bank pair face one another across a 20 um pin channel, with
 the tag macros back to back between them.
 
-============================================  ===========  ===========  =============
-Figure (SS unless named)                      Turned       Upright,     Upright,
-                                                           first        final
-============================================  ===========  ===========  =============
-pins without an access point                  2,356        0            0
-utilization at the floorplan                  54.2%        47.7%        47.7%
-core_clk_occ WNS / TNS after CTS (ps)         -9.1 / -14   -75.8 / -110 --
-core_clk_occ WNS / TNS after global route     no access    -89.0 / -93  --
-global route overflow (edges)                 --           15           10
-detailed route violations (router's check)    --           --           0
-core_clk_occ WNS after routing (ps)           --           --           +16.8
-mem_clk_occ WNS after routing (ps)            --           --           +0.8
-core_clk_occ hold at FF after routing (ps)    --           --           -14.5
-============================================  ===========  ===========  =============
+============================================  ===========  =============  =============
+Figure (SS unless named)                      Turned       Upright,       Upright,
+                                                           first          final
+============================================  ===========  =============  =============
+pins without an access point                  2,356        0              0
+utilization at the floorplan                  54.2%        47.7%          47.7%
+core_clk_occ WNS / TNS after CTS (ps)         -9.1 / -14   -75.8 / -110   --
+core_clk_occ WNS / TNS after global route     no access    -89.0 / -93    --
+global route overflow (edges)                 --           15             10
+detailed route violations (router's check)    --           --             0
+core_clk_occ WNS after routing (ps)           --           --             +16.8
+mem_clk_occ WNS after routing (ps)            --           --             +0.8
+core_clk_occ hold at FF after routing (ps)    --           --             -14.5
+============================================  ===========  =============  =============
 
 The only failing paths after the tree in the first upright version ran from
 the core reset synchronizer to fib_ready and rw_valid, at the two ends of the
