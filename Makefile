@@ -12,6 +12,11 @@ NETLIST ?= build/synth/adj_resolver.v
 SDC     ?= constraints/func.sdc
 WORK    ?= build/flow
 
+# Constraints of every mode and the layout settings; the 1.25 GHz grade
+# names its own.
+CONSTRAINTS ?= constraints
+FLOW_CONFIG ?= flow/config.mk
+
 include tools/flow.mk
 
 RESULTS := $(abspath $(WORK))/results/asap7/adj_resolver/base
@@ -24,8 +29,11 @@ include flow/handoff.mk
 # Functional ECO of release 1.1
 include flow/eco.mk
 
+# The 1.25 GHz grade
+include flow/grade.mk
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC))
 
 
@@ -59,12 +67,12 @@ PLACE_FILES = tools/flow.mk flow/scan_stitch.tcl
 CTS_SETTINGS = OPENROAD_EXE PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FLOW_SDC_FILE
 CTS_FILES = $(SDC) tools/flow.mk flow/clock_tree.tcl flow/post_cts.tcl flow/modes.tcl flow/eco_route.tcl scripts/timing_modes.py \
-  constraints/shift.sdc constraints/capture.sdc
+  $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/capture.sdc
 
 ROUTE_SETTINGS = OPENROAD_EXE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   GLOBAL_ROUTE_ARGS DETAILED_ROUTE_ARGS HOLD_SLACK_MARGIN FILL_CELLS
-ROUTE_FILES = tools/flow.mk flow/modes.tcl flow/eco_route.tcl scripts/timing_modes.py constraints/func.sdc constraints/shift.sdc \
-  constraints/capture.sdc
+ROUTE_FILES = tools/flow.mk flow/modes.tcl flow/eco_route.tcl scripts/timing_modes.py $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc \
+  $(CONSTRAINTS)/capture.sdc
 
 FINAL_SETTINGS = OPENROAD_EXE USE_FILL GDS_FILES GDS_ALLOW_EMPTY
 FINAL_FILES = tools/flow.mk
@@ -141,7 +149,7 @@ modes-stage:
 	mkdir -p $(MODES_WORK)
 	ORFS_CMD='$(ORFS) NUM_CORES=2' $(PYTHON) scripts/timing_modes.py $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb \
 	  --work $(MODES_WORK) --hold-margin $$($(ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^HOLD_SLACK_MARGIN: //p') \
-	  --jobs $(MODES_JOBS) 2>&1 | tee $(MODES_WORK)/modes.log
+	  --constraints $(CONSTRAINTS) --jobs $(MODES_JOBS) 2>&1 | tee $(MODES_WORK)/modes.log
 
 # Global and detailed routing, then filler cells
 route: $(RESULTS)/5_route.odb
@@ -163,7 +171,7 @@ eco-stage:
 	ORFS_CMD='$(ORFS) NUM_CORES=2' $(PYTHON) scripts/timing_modes.py --routed \
 	  $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb --work $(ROUTED_MODES_WORK) \
 	  --hold-margin $$($(ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^HOLD_SLACK_MARGIN: //p') \
-	  --jobs $(MODES_JOBS) 2>&1 | tee $(ROUTED_MODES_WORK)/eco.log
+	  --constraints $(CONSTRAINTS) --jobs $(MODES_JOBS) 2>&1 | tee $(ROUTED_MODES_WORK)/eco.log
 
 # Final layout: the GDS with the macros left empty, the DEF and the netlist
 # that sign-off reads
@@ -193,7 +201,7 @@ define clock-report-run
 	  for mode in func shift capture; do \
 	    for corner in slow fast; do \
 	      $(ORFS) DB_FILE=$(1) REPORT_DIR=$(2) CORNERS=$$corner \
-	        FLOW_SDC_FILE=$(CURDIR)/constraints/$$mode.sdc \
+	        FLOW_SDC_FILE=$(abspath $(CONSTRAINTS))/$$mode.sdc \
 	        CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	        run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl || status=1; \
 	    done; \
@@ -202,8 +210,8 @@ define clock-report-run
 	cp $(2)/clock_report.log $(2)/clock_report.rpt
 endef
 
-$(REPORTS)/clock_report.rpt: $(WORK)/adj_resolver.def scripts/clock_report.tcl constraints/func.sdc \
-  constraints/shift.sdc constraints/capture.sdc
+$(REPORTS)/clock_report.rpt: $(WORK)/adj_resolver.def scripts/clock_report.tcl $(CONSTRAINTS)/func.sdc \
+  $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/capture.sdc
 	$(call clock-report-run,$(RESULTS)/6_final.odb,$(REPORTS))
 
 # The report must fail on a tree that misses a limit: here a skew limit of 1 ps.
@@ -236,7 +244,7 @@ own-checks: $(WORK)/adj_resolver.def
 own-checks-on:
 	$(call clock-report-run,$(LAYOUT_RESULTS)/6_final.odb,$(LAYOUT_REPORTS))
 	$(PYTHON) scripts/check_scan.py $(LAYOUT_WORK)/adj_resolver.def $(LAYOUT_RESULTS)/scan_chains.tsv
-	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_WORK)/adj_resolver.def --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_WORK)/adj_resolver.def --config $(FLOW_CONFIG) \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --pending signoff/pending
 	$(MAKE) scan-sim xprop occ-netlist SIM_NETLIST=$(LAYOUT_WORK)/adj_resolver.v \
 	  SIM_CHAINS=$(LAYOUT_RESULTS)/scan_chains.tsv SIM_BUILD=$(SIM_BUILD)

@@ -9,7 +9,7 @@ HANDOFF_RUN      = $(OPENROAD_EXE) -threads $(HANDOFF_THREADS) -exit -no_init
 
 # Libraries and rules of each corner, as the flow's platform names them.
 # Each is read from the flow once, and only by a recipe that needs it.
-HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(HANDOFF))/flow
 handoff-setting = $(shell $(HANDOFF_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 HANDOFF_LIBS_ss = $(eval HANDOFF_LIBS_ss := $(call handoff-setting,SLOW_LIB_FILES))$(HANDOFF_LIBS_ss)
@@ -78,12 +78,12 @@ $(HANDOFF)/spef/adj_resolver_%.spef: $(WORK)/adj_resolver.def flow/handoff/extra
 # session. The port slacks under the committed budgets, which count from a
 # reference register, go to work/ for the check.
 define handoff-mode-corner
-$(HANDOFF)/sdc/adj_resolver_$(1)_$(2).sdc $(HANDOFF)/work/$(1)_$(2).reference.tsv &: constraints/$(1).sdc \
+$(HANDOFF)/sdc/adj_resolver_$(1)_$(2).sdc $(HANDOFF)/work/$(1)_$(2).reference.tsv &: $(CONSTRAINTS)/$(1).sdc \
     $(HANDOFF)/spef/adj_resolver_$(2).spef flow/handoff/resolve_sdc.tcl
 	@echo "handoff: constraints $(1) $(2)"
 	@mkdir -p $(HANDOFF)/sdc $(HANDOFF)/work $(HANDOFF)/logs
 	@DB_FILE=$$(HANDOFF_DB) LIB_FILES="$$(HANDOFF_LIBS_$(2))" SPEF_FILE=$(HANDOFF)/spef/adj_resolver_$(2).spef \
-	  CORNER_NAME=$(2) MODE_SDC=constraints/$(1).sdc OUT_SDC=$(HANDOFF)/sdc/adj_resolver_$(1)_$(2).sdc \
+	  CORNER_NAME=$(2) MODE_SDC=$(CONSTRAINTS)/$(1).sdc OUT_SDC=$(HANDOFF)/sdc/adj_resolver_$(1)_$(2).sdc \
 	  SLACK_FILE=$(HANDOFF)/work/$(1)_$(2).reference.tsv \
 	  $$(HANDOFF_RUN) flow/handoff/resolve_sdc.tcl > $(HANDOFF)/logs/resolve_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/resolve_$(1)_$(2).log; exit 1; }

@@ -10,11 +10,8 @@ import shutil
 import subprocess
 import sys
 
-MODES = {
-    "func": "constraints/func.sdc",
-    "shift": "constraints/shift.sdc",
-    "capture": "constraints/capture.sdc",
-}
+MODES = ["func", "shift", "capture"]
+CONSTRAINTS = "constraints"
 CORNERS = ["slow", "typ", "fast"]
 
 # Repairs in order: hold in shift, where the trees of all domains meet on
@@ -45,7 +42,7 @@ def session(orfs, db, mode, corner, action, out, log_stem, routed, hold_margin=N
         "DB_FILE=" + db,
         "CORNERS=" + corner,
         "MODE=" + mode,
-        "MODE_SDC=" + os.path.abspath(MODES[mode]),
+        "MODE_SDC=" + os.path.abspath(os.path.join(CONSTRAINTS, mode + ".sdc")),
         "MODE_ACTION=" + action,
         "MODE_OUT=" + out,
         "RUN_LOG_NAME_STEM=" + log_stem,
@@ -109,12 +106,14 @@ def worse(before, after):
 
 
 def main():
+    global CONSTRAINTS
     parser = argparse.ArgumentParser()
     parser.add_argument("db_in")
     parser.add_argument("db_out")
     parser.add_argument("--work", required=True)
     parser.add_argument("--hold-margin", type=float, required=True)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--constraints", default=CONSTRAINTS, help="folder of the modes' constraints")
     parser.add_argument("--routed", action="store_true",
                         help="the layout is routed: extract it, repair every mode as an ECO, and repair only misses")
     parser.add_argument("--routed-hold-margin", type=float,
@@ -126,6 +125,7 @@ def main():
     orfs = os.environ.get("ORFS_CMD")
     if not orfs:
         raise SystemExit("timing_modes: ORFS_CMD is not set")
+    CONSTRAINTS = args.constraints
     os.makedirs(args.work, exist_ok=True)
 
     # Time the layout as it comes
