@@ -250,6 +250,15 @@ own-checks-on:
 	  SIM_CHAINS=$(LAYOUT_RESULTS)/scan_chains.tsv SIM_BUILD=$(SIM_BUILD)
 	$(PYTHON) scripts/check_targets.py --def $(LAYOUT_WORK)/adj_resolver.def --report $(LAYOUT_SIGNOFF)/report.json
 
+# The share check must fail on a layout whose logic is 40% SLVT, which the
+# fill around it would dilute to 10% of all instances.
+.PHONY: check-targets-bad
+check-targets-bad:
+	mkdir -p $(WORK)
+	! $(PYTHON) scripts/check_targets.py --def tests/cases/slvt_share_bad.def \
+	  --report tests/cases/targets_report.json | tee $(WORK)/targets_bad.log
+	grep -q "^check_targets: FAIL SLVT 4 of 10 instances" $(WORK)/targets_bad.log
+
 # Slack and electrical checks alone, a few minutes, between layouts
 signoff-timing: $(WORK)/adj_resolver.def
 	signoff run signoff/adj_resolver.toml -j $(NUM_CORES) --only slack,electrical --out build/signoff/timing
