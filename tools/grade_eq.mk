@@ -1,0 +1,7 @@
+# Equivalence targets of the 1.25 GHz grade, run from the eqcheck make file
+
+grade-eq-synth: grade-synth
+	$(MAKE) --no-print-directory -f tools/synth.mk -f tools/eqcheck.mk $@
+
+grade-eq-layout: grade-place
+	$(MAKE) --no-print-directory -f tools/synth.mk -f tools/eqcheck.mk $@
