@@ -285,3 +285,37 @@ caught 28 of 30 and 18 of 20 control, with the survivors of the default draw
 above (8, 12; control 93, 106); coverage was 99.7% of lines and 99.7% of
 branches. The gate simulations of the final netlist ran every run and passed.
 The draws of seeds 7 and 11 were not run on release 1.1.
+
+Seed 13 on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-src`` followed by ``signoff run signoff/adj_resolver_eco.toml
+--only mutants --seed 13`` (its own output folder, 4 threads, 6 minutes) drew
+30 mutants over all modules and 20 in control logic on the patched sources
+of release 1.1. The bench caught 26 of 30 (86.7%, bar 85%) and 20 of 20
+control. Four survive, as they stand:
+
+============================================  ============================================================
+Survivor                                      Behaviour that a test needs
+============================================  ============================================================
+``ingress_seq.v:193``, ``sweep_last`` stuck    The tag sweep after a core reset then ends early, and
+at 1 in the sweep's end                       ``core_ready`` rises before the tags are cleared. A run
+                                              must change a line's data in memory, give a core reset,
+                                              and look the index up again: a stale tag then hits and
+                                              returns the old adjacency. No run changes memory data
+                                              across a core reset, so a stale hit still returns the
+                                              right data (reasoned, not traced).
+``async_fifo.v:151``, the request FIFO's      The write side takes a word while it is stopped for a
+write ready ignoring its reset and stop       reset of either domain. A run must offer a request in
+                                              the cycles in which the FIFO is stopped, with a miss
+                                              that arrives while the far domain is in reset.
+``reset_sync.v:33``, the reset port at the    In test mode the bypass gives the registers the reset
+test-mode bypass of ``u_rsync_core_h``        port itself. Stuck at 1, a core reset in test mode no
+stuck at 1                                    longer reaches them, which only a run that asserts
+                                              core_rst_n with test_mode high shows.
+``sram_2p.v:17``, the ROB adjacency read      A read of the register file in a cycle that uses no
+enable held at 1                              data. No output changes, so no test can show it.
+============================================  ============================================================
+
+The bench is locked while the 1.25 GHz grade is built, so the tests of the
+first two wait until the lock lifts after release 1.2.
