@@ -31,6 +31,7 @@ include flow/eco.mk
 
 # The 1.25 GHz grade
 include flow/grade.mk
+include tools/grade_eq.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(NUM_CORES) \
@@ -58,7 +59,7 @@ FLOORPLAN_SETTINGS = OPENROAD_EXE ASAP7_USE_VT CORNERS SLOW_LIB_FILES FAST_LIB_F
   POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL MACRO_PLACE_HALO \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAPCELL_TCL PDN_TCL LAYER_PARASITICS_FILE
 FLOORPLAN_FILES = $(NETLIST) $(SDC) tools/flow.mk flow/floorplan.tcl flow/pins.tcl flow/taps.tcl \
-  flow/pdn.tcl flow/setrc.tcl flow/scan_swap.tcl
+  flow/pdn.tcl flow/setrc.tcl flow/scan_swap.tcl $(FLOORPLAN_EXTRA_FILES)
 
 PLACE_SETTINGS = OPENROAD_EXE PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
   POST_GLOBAL_PLACE_TCL DONT_USE_CELLS
@@ -222,12 +223,14 @@ clock-report-bad: $(WORK)/adj_resolver.def
 	  run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report_bad.log
 	grep -q "^Clock report failed" $(REPORTS)/clock_report_bad.log
 
-# Sign-off of release 1.0 and of the ECO of release 1.1, each followed by
-# the own checks, about an hour and a half in the background
+# Sign-off of release 1.0, of the ECO of release 1.1 and of the 1.25 GHz
+# grade, each followed by the own checks, about two and a half hours in the
+# background
 signoff: $(WORK)/adj_resolver.gds $(WORK)/adj_resolver.def
 	signoff run signoff/adj_resolver.toml -j $(NUM_CORES) --out build/signoff/full
 	$(MAKE) own-checks
 	$(MAKE) eco-signoff
+	$(MAKE) grade-signoff
 
 # The project's own checks on the final layout, for the targets that sign-off
 # does not measure
@@ -271,6 +274,18 @@ $(REPORTS)/place_timing.rpt: $(RESULTS)/3_place.odb $(SDC) flow/place_report.tcl
 	$(ORFS) DB_FILE=$< REPORT_DIR=$(REPORTS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl 2>&1 | tee $(REPORTS)/place_timing.log
 	cp $(REPORTS)/place_timing.log $@
+
+# Slack of the path classes of the grade review on the final layout, with
+# the slow corner's wires of a sign-off run
+PATH_SPEF ?= $(LAYOUT_SIGNOFF)/parasitics/SS.spef
+
+.PHONY: path-classes
+path-classes: $(WORK)/adj_resolver.def
+	mkdir -p $(REPORTS)
+	test -f $(PATH_SPEF)
+	$(ORFS) DB_FILE=$(RESULTS)/6_final.odb CORNERS=slow PATH_SPEF=$(abspath $(PATH_SPEF)) \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl 2>&1 | tee $(REPORTS)/path_classes.log
+	grep -q "^class " $(REPORTS)/path_classes.log
 
 # Layout picture and floorplan check
 picture: $(WORK)/layout.png

@@ -12,14 +12,19 @@ GRADE_RESULTS := $(abspath $(GRADE_WORK))/results/asap7/adj_resolver/base
 GRADE_REPORTS := $(abspath $(GRADE_WORK))/reports/asap7/adj_resolver/base
 GRADE_FINAL    = $(GRADE_WORK)/adj_resolver.gds $(GRADE_WORK)/adj_resolver.def $(GRADE_WORK)/adj_resolver.v
 
-# The flow's targets, run on the grade's netlist, constraints and settings
+# The flow's targets, run on the grade's netlist, constraints and settings.
+# The inner make leaves out the rules below, which name the same files.
 GRADE_MAKE = $(MAKE) --no-print-directory WORK=$(GRADE_WORK) NETLIST=$(GRADE_NETLIST) SDC=$(GRADE_SDC_DIR)/func.sdc \
-  CONSTRAINTS=$(GRADE_SDC_DIR) FLOW_CONFIG=$(GRADE_CONFIG)
+  CONSTRAINTS=$(GRADE_SDC_DIR) FLOW_CONFIG=$(GRADE_CONFIG) GRADE_INNER=1 \
+  FLOORPLAN_EXTRA_FILES="flow/pins_1g25.tcl $(GRADE_PIN_TABLE)"
 
-.PHONY: grade grade-src grade-sdc grade-synth grade-place grade-place-report grade-final grade-signoff \
+# The pins of release 1.1, which the grade's floorplan takes
+GRADE_PIN_TABLE = flow/pins_release_1_1.tsv
+
+ifeq ($(GRADE_INNER),)
+
+.PHONY: grade-check-floorplan grade-check-scan grade-pin-table grade-path-classes grade grade-src grade-sdc grade-synth grade-place grade-place-report grade-final grade-signoff \
   grade-own-checks grade-handoff grade-picture
-
-grade: $(GRADE_FINAL)
 
 # Sources: release 1.1 with the grade's changes
 # The copy holds the RTL, the bench and the design file of release 1.1 with
@@ -60,25 +65,47 @@ $(GRADE_NETLIST): $(GRADE_SRC)/inputs.$(GRADE_SRC_HASH) $(GRADE_SDCS)
 grade-place: $(GRADE_NETLIST)
 	$(GRADE_MAKE) place placed-def
 
+# Floorplan and scan targets on the grade's placement
+grade-check-floorplan: grade-place
+	$(PYTHON) scripts/check_floorplan.py --def $(GRADE_WORK)/placed.def --config $(GRADE_CONFIG) \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --pending signoff/pending
+
+grade-check-scan: grade-place
+	$(PYTHON) scripts/check_scan.py $(GRADE_WORK)/placed.def $(GRADE_RESULTS)/scan_chains.tsv
+
 grade-place-report: $(GRADE_NETLIST)
 	$(GRADE_MAKE) place-report
 
 # Clock trees, routing, the routed repair and the final layout
-$(GRADE_FINAL) &: $(GRADE_NETLIST) FORCE
+grade: $(GRADE_NETLIST)
 	$(GRADE_MAKE) final
 
 # Sign-off of the grade, then its own checks
-grade-signoff: $(GRADE_FINAL)
+grade-signoff: grade
 	signoff run signoff/adj_resolver_1g25.toml -j $(NUM_CORES) --out $(GRADE_SIGNOFF)
 	$(MAKE) grade-own-checks
 
-grade-own-checks: $(GRADE_FINAL)
+grade-own-checks: grade
 	$(GRADE_MAKE) own-checks-on LAYOUT_WORK=$(GRADE_WORK) LAYOUT_RESULTS=$(GRADE_RESULTS) LAYOUT_REPORTS=$(GRADE_REPORTS) \
 	  LAYOUT_SIGNOFF=$(GRADE_SIGNOFF) SIM_BUILD=build/netsim/grade
 
+# The pin table is committed, so that the grade's placement needs no
+# routed layout. This target fails if the rebuilt release 1.1 no longer
+# matches it.
+grade-pin-table: $(ECO_FINAL)
+	$(PYTHON) scripts/pin_table.py $(ECO_WORK)/adj_resolver.def \
+	  --title "Signal pins of release 1.1, which the 1.25 GHz grade keeps" -o $(GRADE)/pins_release_1_1.tsv
+	diff $(GRADE_PIN_TABLE) $(GRADE)/pins_release_1_1.tsv
+
+# Slack of the path classes of the grade review
+grade-path-classes: grade
+	$(GRADE_MAKE) path-classes LAYOUT_SIGNOFF=$(GRADE_SIGNOFF)
+
 # Hand-off views of the grade
-grade-handoff: $(GRADE_FINAL)
+grade-handoff: grade
 	$(GRADE_MAKE) handoff HANDOFF=$(GRADE)/handoff $(addprefix -o ,$(GRADE_FINAL))
 
-grade-picture: $(GRADE_FINAL)
+grade-picture: grade
 	$(GRADE_MAKE) routed-picture
+
+endif

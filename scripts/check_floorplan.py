@@ -49,7 +49,12 @@ def read_lef_sizes(lef_dir):
 def read_config(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
+        # Read an included settings file of the same folder first
+        included = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+        if included:
+            settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
+        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
     return settings
