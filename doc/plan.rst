@@ -622,6 +622,71 @@ figure is measured by the bench's distinct-miss run (``miss_rate_mps``). The
 standard cells take about 3,400 um2 after synthesis instead of the 7,000 um2
 first estimated; the outline follows from the real figure (see Floorplan).
 
+1.25 GHz grade
+--------------
+
+The block is also built as a faster speed grade, ``adj_resolver_1g25``: the
+function of release 1.1, with LAST_ERR and both reset fixes, closed with
+core_clk at 1.25 GHz. It drops into the same slice floorplan as release 1.1,
+so everything that the slice sees stays as released: the outline, the ports,
+the position, shape and order of every pin, and the M8 and M9 straps. The
+interface and the register map do not change. Inside the outline the grade
+is implemented anew from its RTL, not as an ECO.
+
+================================  ======================  ======================  ==================================
+Item                              Base grade (1.0, 1.1)   1.25 GHz grade          Derivation
+================================  ======================  ======================  ==================================
+core_clk period                   889 ps                  800 ps                  the grade's clock
+core_clk setup uncertainty        26.7 ps                 24.0 ps                 3% of the period
+hold uncertainty, every clock     8 ps                    8 ps                    unchanged
+FIB input, rewrite output delay   355 ps                  320 ps                  40% of the period, as in the base
+crossing bound (set_max_delay)    889 ps                  800 ps                  one core period
+mem_clk, hclk, scan_clk, AXI and  as specified            unchanged               the neighbours do not change
+AHB budgets
+time left inside at SS, FIB and   507 ps                  456 ps                  800 - 320 - 24
+rewrite ports
+hit latency, throughput           8 cycles (9 allowed),   unchanged in cycles     6.4 ns and 1.25 G lookups/s
+                                  1 lookup a cycle
+distinct-miss rate                80 M/s at 400 ns        unchanged               set by ``PMT_ENTRIES`` = 48
+skew, insertion, scan, IR drop    80 ps, 350 ps,          unchanged               the neighbours and the chip grid
+                                  24 x 700, 3%
+SLVT share                        25%, none used          25% of the cells other  the chip's leakage budget
+                                                          than fill, decap, tap
+outline, macros                   432.0 x 86.4 um, 12     unchanged               the slice floorplan
+================================  ======================  ======================  ==================================
+
+Moving a register-to-register path from 889 to 800 ps takes 86.3 ps of its
+slack (the period less the smaller uncertainty), and a port path 51.3 ps,
+since its budget shrinks by 35 ps with the period. Release 1.1 met setup at
+SS by 62.5 ps, so its worst paths needed about 24 ps more at the new period.
+The plan review listed the loops and handshakes that the hit pipeline's free
+stage can't reach (the port handshakes, the counter carries, the PMT issue
+arbiter, the ROB head loop and the fill word's crossing). The grade was
+first placed and routed with the RTL of release 1.1 to see which of them
+miss once the layout uses faster cells, before any RTL change.
+
+The grade differs from release 1.1 in these respects only:
+
+* Constraints. The three modes' constraints are written from those of the
+  base grade by ``scripts/grade_sdc.py``, which changes only the figures of
+  the table above and stops if any of them is not found as often as
+  expected. Every exception and its reason therefore stay those of the base
+  grade, and no exception is added.
+* Thresholds. Synthesis maps to RVT and LVT, as in the base grade. The
+  layout flow also reads the SLVT cells, so that timing repair can swap a
+  cell on a path that misses with LVT. Decap cells stay RVT and LVT.
+* Pins. The floorplan takes every signal pin from ``flow/pins_release_1_1.tsv``,
+  the pin table of the release 1.1 layout, instead of placing them again.
+  ``make grade-pin-table`` rebuilds the table from the rebuilt release 1.1
+  layout and fails if it differs. Macro places, bounds and the grid below M8
+  may change, and so far have not.
+* RTL. The grade's sources are those of release 1.1 with the patches in
+  ``grade/`` on top. The design review records, for each path class of the
+  plan review, whether it needed an RTL change and the run that showed it.
+
+The RTL of releases 1.0 and 1.1 stays as released, and both still rebuild
+from the same sources to the same layouts.
+
 Unit ports
 ----------
 
