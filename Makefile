@@ -71,7 +71,7 @@ CTS_FILES = $(SDC) tools/flow.mk flow/clock_tree.tcl flow/post_cts.tcl flow/mode
   $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/capture.sdc
 
 ROUTE_SETTINGS = OPENROAD_EXE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-  GLOBAL_ROUTE_ARGS DETAILED_ROUTE_ARGS HOLD_SLACK_MARGIN FILL_CELLS
+  GLOBAL_ROUTE_ARGS DETAILED_ROUTE_ARGS HOLD_SLACK_MARGIN FILL_CELLS $(ROUTE_EXTRA_SETTINGS)
 ROUTE_FILES = tools/flow.mk flow/modes.tcl flow/eco_route.tcl scripts/timing_modes.py $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc \
   $(CONSTRAINTS)/capture.sdc
 
@@ -172,6 +172,7 @@ eco-stage:
 	ORFS_CMD='$(ORFS) NUM_CORES=2' $(PYTHON) scripts/timing_modes.py --routed \
 	  $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb --work $(ROUTED_MODES_WORK) \
 	  --hold-margin $$($(ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^HOLD_SLACK_MARGIN: //p') \
+	  $(if $(ROUTE_EXTRA_SETTINGS),--routed-hold-margin $$($(ORFS) print-ROUTED_HOLD_MARGIN | sed -n 's/^ROUTED_HOLD_MARGIN: //p')) \
 	  --constraints $(CONSTRAINTS) --jobs $(MODES_JOBS) 2>&1 | tee $(ROUTED_MODES_WORK)/eco.log
 
 # Final layout: the GDS with the macros left empty, the DEF and the netlist
@@ -279,13 +280,22 @@ $(REPORTS)/place_timing.rpt: $(RESULTS)/3_place.odb $(SDC) flow/place_report.tcl
 # the slow corner's wires of a sign-off run
 PATH_SPEF ?= $(LAYOUT_SIGNOFF)/parasitics/SS.spef
 
-.PHONY: path-classes
+.PHONY: path-classes placed-path-classes
 path-classes: $(WORK)/adj_resolver.def
 	mkdir -p $(REPORTS)
 	test -f $(PATH_SPEF)
 	$(ORFS) DB_FILE=$(RESULTS)/6_final.odb CORNERS=slow PATH_SPEF=$(abspath $(PATH_SPEF)) \
 	  run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl 2>&1 | tee $(REPORTS)/path_classes.log
 	grep -q "^class " $(REPORTS)/path_classes.log
+	! grep -q "^Path classes failed" $(REPORTS)/path_classes.log
+
+# The same classes on the placement, with estimated wires and ideal clocks
+placed-path-classes: $(RESULTS)/3_place.odb
+	mkdir -p $(REPORTS)
+	$(ORFS) DB_FILE=$(RESULTS)/3_place.odb CORNERS=slow PATH_SPEF= \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl 2>&1 | tee $(REPORTS)/placed_path_classes.log
+	grep -q "^class " $(REPORTS)/placed_path_classes.log
+	! grep -q "^Path classes failed" $(REPORTS)/placed_path_classes.log
 
 # Layout picture and floorplan check
 picture: $(WORK)/layout.png

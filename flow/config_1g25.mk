@@ -8,12 +8,12 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins_1g25.tcl
 export PIN_TABLE            = $(FLOW_DIR)/pins_release_1_1.tsv
 
 # Libraries
-# Synthesis maps to RVT and LVT as in the base grade. Timing repair may
-# swap a cell to SLVT only where a path misses with LVT.
-export ASAP7_USE_VT = RVT LVT SLVT
+# RVT and LVT, as in the base grade. With SLVT open to timing repair, the
+# repair swapped about 1,000 cells that LVT would have closed as well, so
+# the grade reads no SLVT library and spends none of the leakage budget.
+export ASAP7_USE_VT = RVT LVT
 
-# Fill cells of every threshold, since a gap takes the implant of the cells
-# beside it, but decap cells of RVT and LVT alone, because an SLVT decap
-# leaks for nothing.
-override export FILL_CELLS = $(foreach vt,R L,$(addsuffix $(vt),$(FILL_CELLS_T))) \
-  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+# Routed repair
+# The mode stage's extraction reads shift hold about 5 ps more optimistic
+# than the sign-off's, so the routed repair pads every end that has less.
+export ROUTED_HOLD_MARGIN = 5

@@ -16,14 +16,14 @@ GRADE_FINAL    = $(GRADE_WORK)/adj_resolver.gds $(GRADE_WORK)/adj_resolver.def $
 # The inner make leaves out the rules below, which name the same files.
 GRADE_MAKE = $(MAKE) --no-print-directory WORK=$(GRADE_WORK) NETLIST=$(GRADE_NETLIST) SDC=$(GRADE_SDC_DIR)/func.sdc \
   CONSTRAINTS=$(GRADE_SDC_DIR) FLOW_CONFIG=$(GRADE_CONFIG) GRADE_INNER=1 \
-  FLOORPLAN_EXTRA_FILES="flow/pins_1g25.tcl $(GRADE_PIN_TABLE)"
+  FLOORPLAN_EXTRA_FILES="flow/pins_1g25.tcl $(GRADE_PIN_TABLE)" ROUTE_EXTRA_SETTINGS=ROUTED_HOLD_MARGIN
 
 # The pins of release 1.1, which the grade's floorplan takes
 GRADE_PIN_TABLE = flow/pins_release_1_1.tsv
 
 ifeq ($(GRADE_INNER),)
 
-.PHONY: grade-check-floorplan grade-check-scan grade-pin-table grade-path-classes grade grade-src grade-sdc grade-synth grade-place grade-place-report grade-final grade-signoff \
+.PHONY: grade-placed-path-classes grade-check-floorplan grade-check-scan grade-pin-table grade-path-classes grade grade-src grade-sdc grade-synth grade-place grade-place-report grade-final grade-signoff \
   grade-own-checks grade-handoff grade-picture
 
 # Sources: release 1.1 with the grade's changes
@@ -97,7 +97,11 @@ grade-pin-table: $(ECO_FINAL)
 	  --title "Signal pins of release 1.1, which the 1.25 GHz grade keeps" -o $(GRADE)/pins_release_1_1.tsv
 	diff $(GRADE_PIN_TABLE) $(GRADE)/pins_release_1_1.tsv
 
-# Slack of the path classes of the grade review
+# Slack of the path classes of the grade review, on the placement and on
+# the final layout with the wires of its sign-off
+grade-placed-path-classes: $(GRADE_NETLIST)
+	$(GRADE_MAKE) placed-path-classes
+
 grade-path-classes: grade
 	$(GRADE_MAKE) path-classes LAYOUT_SIGNOFF=$(GRADE_SIGNOFF)
 
