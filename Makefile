@@ -367,8 +367,10 @@ xprop-bad:
 	! XPROP_BUILD=$(SIM_BUILD)/xprop_bad tests/xprop/run.sh tests/cases/xprop_unreset.v | tee $(SIM_BUILD)/xprop_bad.log
 	grep -q "after reset: fib_ready is x" $(SIM_BUILD)/xprop_bad.log
 
+OCC_CORE_PERIOD ?= 889
+
 occ-netlist:
-	$(PYTHON) tests/occ/occ_netlist.py $(SIM_NETLIST) --build $(SIM_BUILD)/occ
+	$(PYTHON) tests/occ/occ_netlist.py $(SIM_NETLIST) --build $(SIM_BUILD)/occ --core-period $(OCC_CORE_PERIOD)
 
 # The bad cases put back the faults of the reviews: a pulse gate enabled by
 # scan_en, and test-side flops that the reset does not clear.

@@ -105,7 +105,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "occ_netlist"))
+    parser.add_argument("--core-period", type=int, default=889, help="PLL period of controller A, in ps")
     args = parser.parse_args()
+    controllers = [(domain, instance, args.core_period if domain == "core" else period)
+                   for domain, instance, period in CONTROLLERS]
 
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):
@@ -123,7 +126,7 @@ def main():
     say(f"simulating with {version[0] if version else 'an unknown simulator'}")
     failures = []
 
-    for domain, instance, period in CONTROLLERS:
+    for domain, instance, period in controllers:
         start = time.time()
         names = find_cells(netlist, instance)
         missing = [part for part in ("root",) + TEST_SIDE if part not in names]
