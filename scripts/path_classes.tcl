@@ -1,13 +1,20 @@
 # Slack of the path classes of the grade review
 
-# Run with one corner loaded, on the final layout, with the extracted wires
-# of sign-off or of the flow (PATH_SPEF).
+# Run with one corner loaded. On a routed layout give the extracted wires of
+# sign-off (PATH_SPEF); on a placement the wires are estimated and the clocks
+# are ideal.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(DB_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-read_spef $::env(PATH_SPEF)
+if { $::env(PATH_SPEF) != "" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC_FILE)
+  read_spef $::env(PATH_SPEF)
+} else {
+  read_sdc $::env(FLOW_SDC_FILE)
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 # Each class: name, then the start and end points of its paths
 set classes {
@@ -20,7 +27,7 @@ set classes {
   {"PMT issue arbiter into the request"     {-to [get_cells u_pmt.req_index_q*]}}
   {"ROB head loop"                          {-from [get_cells {u_rob.head_q* u_rob.valid_q*}] -to [get_cells {u_rob.head_q* u_rob.valid_q* u_rob.read_pending_q*}]}}
   {"fill word across the crossing"          {-from [get_cells u_fill_fifo.storage*] -to [get_cells u_pmt.fill_buffer*]}}
-  {"PMT match to allocate"                  {-to [get_cells {u_pmt.index* u_pmt.valid* u_pmt.match*}]}}
+  {"PMT match to allocate"                  {-to [get_cells {u_pmt.index* u_pmt.match*}]}}
   {"way mux into the resolve register"      {-to [get_cells u_rob.resolve_data_q*]}}
 }
 
@@ -34,9 +41,13 @@ foreach class $classes {
     incr missing
     continue
   }
-  set path [lindex $paths 0]
-  set slack [get_property $path slack]
-  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack ""
+  foreach path $paths {
+    if { $slack == "" || [get_property $path slack] < $slack } {
+      set slack [get_property $path slack]
+      set endpoint [get_full_name [get_property $path endpoint]]
+    }
+  }
   puts [format "%-40s %10.1f  %s" $name $slack $endpoint]
 }
 if { $missing } {

@@ -1,0 +1,102 @@
+Closure of the 1.25 GHz grade
+=============================
+
+The grade is the RTL of release 1.1 at a 0.800 ns core clock (*Adjacency
+resolver specification*, section "1.25 GHz grade"). Its closure was judged
+at placement and after the clock trees before any RTL was changed, run by
+run, in the committed flow with the constraints written by
+``scripts/grade_sdc.py``. Every run kept scan flops, the instantiated clock
+gates, 5% OCV and the grade's setup uncertainty of 24 ps. Runs G1 to G5
+are in the runs table.
+
+Trial synthesis and placement
+-----------------------------
+
+Synthesis of the release 1.1 RTL against 0.800 ns gave 25,023 cells (5,963
+registers, 17,145 um2 with the macros' Liberty area), 208 more than the
+24,815 of release 1.1. Its own estimate, with ideal clocks and wires by
+fan-out alone, missed by 282.2 ps, all on the 30 reported paths from
+``rw_ready`` into ``u_rob.out0_q``, where one net reaches 193 enables. At
+889 ps the same estimate had missed by 128.8 ps on the same paths, and
+placement had closed them, so the placement and not this estimate decided.
+
+The trial placement (G2) used the flow of release 1.1 unchanged, with RVT
+and LVT and the flow's own pins. Core setup at SS was +9.1 ps with ideal
+clocks, so no endpoint failed, and its trial global route overflowed on 23
+edges. The classes of the plan review measured as follows (estimated wires,
+ideal clocks, SS), beside the grade's own placement (G5, the pins of
+release 1.1):
+
+=====================================  =========  =========  ====================================
+Path class (``make grade-placed-path-  G2 (ps)    G5 (ps)    Worst endpoint in G5
+classes``)
+=====================================  =========  =========  ====================================
+rw_ready into the output buffer        +49.6      +20.8      ``u_rob.out_count_q[0]``
+fib_valid into the skid buffer         +47.9      +59.5      ``u_seq.skid0_handle_q[60]``
+FIB handshake register into the skid   +105.3     +266.8     ``u_seq.skid0_handle_q[60]``
+fib_ready output                       +23.0      +131.5     ``fib_ready``
+rw_valid and rewrite data outputs      +68.2      +148.5     ``rw_valid``
+counter carries                        +60.4      +64.4      ``u_stats.low_q[0][23]``
+PMT issue arbiter into the request     +39.3      +34.8      ``u_pmt.req_index_q[10]``
+ROB head loop                          +107.0     +104.5     ``u_rob.head_q[0]``
+fill word across the crossing          +98.5      +105.3     ``u_pmt.fill_buffer[117]``
+PMT match to allocate                  +112.2     +107.5     ``u_pmt.match_q[7]``
+way mux into the resolve register      +38.5      +11.3      ``u_rob.resolve_data_q[78]``
+=====================================  =========  =========  ====================================
+
+No class failed at placement. G5's worst placed path, at -20.5 ps (within 5%
+of the period, with 3 failing endpoints and -30.6 ps TNS), runs from the hit
+flag of bank 3 through the PMT's allocation to ``u_pmt.cur_q``, a path of the
+miss allocation that none of the review's classes names. The clock trees,
+which the placement takes as ideal, were therefore the open question, and
+each run was taken through them.
+
+Thresholds
+----------
+
+Release 1.1 uses RVT and LVT. Run G1 also gave timing repair the SLVT
+library: repair then swapped 1,034 of 31,343 logic cells to SLVT (3.3%) in the
+routed layout and closed setup at +50.3 ps in the flow's extraction (G3),
+with the decap cells kept out of SLVT, since the filler placer takes every
+flavour that is read (restricting the fill to RVT stopped it with DPL-0050,
+no filler for the LVT implant). The trial G2, with RVT and LVT alone, closed
+routed setup at +38.1 ps and hold at +10.5 ps with no repair, so no path
+needed SLVT, and the repair had spent SLVT where LVT would have served. The
+grade reads RVT and LVT alone (G4 on), so its SLVT share is 0 and its
+leakage stays near release 1.1's.
+
+Pins
+----
+
+G1 placed its pins with the flow's own pin script, which is connectivity
+driven inside each interface's span, so the same script on the grade's
+netlist moved 513 pins and changed the order of 11 against release 1.1. The
+sign-off's frozen check failed on both (``fail pins: 513 changes``,
+``fail pin_order: 11 changes``). From G3 on, the floorplan takes every
+signal pin from the pin table of release 1.1 (``flow/pins_release_1_1.tsv``,
+written by ``scripts/pin_table.py``), and the routed pins match it. The
+fixed pins cost setup after the tree: 16.7 ps in G3 against 24.7 ps in G1.
+
+Clock trees and routing
+-----------------------
+
+==========================  =========  =========  =========  =========  =========
+Flow figure at SS or FF     G1         G2         G3         G4         G5
+==========================  =========  =========  =========  =========  =========
+libraries                   + SLVT     RVT, LVT   + SLVT     RVT, LVT   RVT, LVT
+pins                        flow       flow       1.1        1.1        1.1
+setup after the tree (ps)   +24.7      +24.3      +16.7      +19.2      +19.2
+setup routed, func (ps)     +27.7      +38.1      +50.3      +25.3      +25.3
+setup routed, capture (ps)  +27.0      +38.1      +50.3      +20.4      +20.4
+hold routed, worst at FF    +8.5       +10.5      +15.1      +3.2       +7.6
+routed repair               none       none       76 hold    none       2 hold
+==========================  =========  =========  =========  =========  =========
+
+Each figure comes from the mode stage's own extraction. After the tree, shift
+hold at FF missed in every run (by 1.2 to 10.4 ps) and the mode stage padded
+it. The routed layout of G4 met every mode with the flow's routed repair,
+which pads only ends that miss. Its shift hold of +3.2 ps at FF was short of
+the 5 ps by which the mode stage reads shift hold more optimistically than
+the sign-off (found at the ECO of release 1.1), so G5 gives the routed
+repair a hold margin of 5 ps, as the ECO did. That added two hold buffers,
+and hold rose to +7.6 ps.
