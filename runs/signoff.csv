@@ -21,13 +21,13 @@ adj_resolver_eco,bench_hit_latency_cycles,8
 adj_resolver_eco,bench_hit_window_cycles,2000
 adj_resolver_eco,bench_hit_window_lookups,2000
 adj_resolver_eco,bench_miss_rate_mps,114
-adj_resolver_eco,cell_area_um2,4612.5
+adj_resolver_eco,cell_area_um2,4612.56
 adj_resolver_eco,core_area_um2,36209.7
 adj_resolver_eco,die_area_um2,37324.8
 adj_resolver_eco,excepted_endpoints,3164
 adj_resolver_eco,exceptions,58
 adj_resolver_eco,hit_lookups_per_cycle,1
-adj_resolver_eco,hold_slack_ns,0.008971
+adj_resolver_eco,hold_slack_ns,0.008954
 adj_resolver_eco,max_delays_ns,0.889
 adj_resolver_eco,period_ns,0.889
 adj_resolver_eco,power_mw,107.475
