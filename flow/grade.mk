@@ -80,9 +80,12 @@ grade-place-report: $(GRADE_NETLIST)
 grade: $(GRADE_NETLIST)
 	$(GRADE_MAKE) final
 
-# Sign-off of the grade, then its own checks
+# Sign-off of the grade, then its own checks. A release run adds
+# GRADE_SIGNOFF_FLAGS=--release, so that nothing may be open.
+GRADE_SIGNOFF_FLAGS ?=
+
 grade-signoff: grade
-	signoff run signoff/adj_resolver_1g25.toml -j $(NUM_CORES) --out $(GRADE_SIGNOFF)
+	signoff run signoff/adj_resolver_1g25.toml -j $(NUM_CORES) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF)
 	$(MAKE) grade-own-checks
 
 grade-own-checks: grade
