@@ -10,10 +10,19 @@ up to M9, so nothing of the chip may be routed over it.
 ``make handoff`` writes the views of release 1.0 into ``build/handoff/``
 from the routed database and ends with the block's own hand-off check, and
 ``make eco-handoff`` writes those of release 1.1, from the layout of its ECO,
-into ``build/eco/handoff/``. Nothing there is committed. Release 1.1 keeps the
-outline, pins, pin order, macros and supply grid of release 1.0, so this note
-holds for both; where a figure differs, the figure of release 1.1 is given
-beside it.
+into ``build/eco/handoff/``. ``make grade-handoff`` writes those of the
+1.25 GHz grade into ``build/grade/handoff/``. Nothing there is committed.
+Release 1.1 keeps the outline, pins, pin order, macros and supply grid of
+release 1.0, and the grade keeps the outline, pins, pin order and the M8 and
+M9 straps of release 1.1, so this note holds for all three; where a figure
+differs, the figure of release 1.1 or of the grade is given beside it.
+
+The grade is a drop-in replacement for release 1.1. Its core_clk is 0.800
+ns, and its FIB and rewrite budgets are 320 ps (40% of the period), so its
+constraints and timing models are those of a faster chip clock; every other
+clock, budget and port is unchanged. Its cells, macros and grid below M8 are
+its own, so its GDS, netlist, parasitics and timing models replace those of
+release 1.1 as a set.
 
 ===============================  ==============================================================
 File                             Contents
@@ -127,7 +136,11 @@ hclk      ``u_hclk_mux.u_cell``             158    263.9 to 265.6  1.6    153.5 
 All figures are in ps (func mode). In release 1.1 (run 13) core_clk has
 4864 sinks, 187.5 to 231.3 ps at SS with 43.8 ps of skew, mem_clk 917 sinks
 with the figures above, and hclk 180 sinks, 265.3 to 274.4 ps at SS with 9.1
-ps of skew (6.4 ps at FF). The memory and hclk roots are delayed so
+ps of skew (6.4 ps at FF). In the 1.25 GHz grade (run G5) core_clk has 4864
+sinks, 174.9 to 210.2 ps at SS with 35.3 ps of skew (107.4 to 140.8 ps and
+33.4 ps at FF), mem_clk 917 sinks, 209.1 to 222.5 ps with 13.5 ps (120.7 to
+134.0 ps and 13.3 ps at FF), and hclk 180 sinks, 254.7 to 258.4 ps with 3.7
+ps (150.9 to 154.5 ps and 3.6 ps at FF). The memory and hclk roots are delayed so
 that, at FF, their trees reach their registers within 5 ps of the core tree
 on average, which scan shift needs. The timing models carry the latency from
 each clock pin to its sinks as ``max_clock_tree_path``, which a clock tree
@@ -166,7 +179,8 @@ AHB-Lite         2000 / 0    2316.5 / 273.3      1726.7 / -316.5      2183.9 / 1
 ===============  ==========  ==================  ===================  ==================  ===================
 
 Each entry gives the maximum and minimum delay in ps, in the functional SDC of
-the release run. An input times exactly as under the committed
+the release run. In the 1.25 GHz grade the FIB and rewrite budget is 320 / 0
+ps, and its hand-off SDCs resolve the delays from its own trees. An input times exactly as under the committed
 constraints. An output loses the common-path credit that the committed
 constraints give between the launching register and the reference register,
 so its slack in the hand-off SDC reads up to 49 ps worse at SS and 31 ps worse
@@ -179,7 +193,8 @@ The models differ from flat timing in three ways that you must allow for:
   capacitance. Your driver then sees the whole wire at once and reads slower
   than into the real wire, so setup at the FIB inputs reads up to 13 ps worse
   than flat timing (fib_handle[63], at SS with the BUFx4 driver of the
-  budgets, in the release run's hand-off check), and hold better by about as
+  budgets, in the release run's hand-off check, and 14 ps at fib_handle[58]
+  in the grade's), and hold better by about as
   much (12 ps in the check's first trial, on an earlier layout). Keep 15 ps of hold margin at the FIB inputs, or
   time those paths flat with the netlist and SPEF.
 * The setup tables leave out the delay of the input's own wire, up to 4 ps on
@@ -187,7 +202,7 @@ The models differ from flat timing in three ways that you must allow for:
 * The model leaves out the exceptions that end on a pin or a port (``-to``),
   so the paths that they cover keep the stricter default checks. In capture
   these are the scan outputs, whose hold the committed constraints cut and
-  whose setup they bound at 889 ps.
+  whose setup they bound at 889 ps (800 ps in the grade).
 
 A model has no timing arc at the constant outputs and unread inputs listed
 below, nor at test_mode and scan_en, which case analysis holds. In func it has
