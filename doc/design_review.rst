@@ -294,4 +294,13 @@ GR-3   The SLVT share counted fill, decap and tap        serious   The share cou
 GR-4   The fill word reaches the PMT 6.8 ps inside the   minor     None needed. The fill word arrives 63.9 ps inside   sign-off slack and crossings; the
        0.800 ns crossing bound, with no margin for                 the bound at SS in the grade, with the derates      distinct-miss rate of the grade's bench
        uncertainty or OCV                                          applied
+GR-5   Found while signing off the grade: the bench's    serious   None in the design, which gives the pulse as the    listed in ``signoff/pending`` for the
+       capture held back by scan_en raises scan_en                 clock controller note specifies (3 to 5 PLL cycles  grade (bench, coverage, mutants, gate
+       3.1 ns after it falls. At an 889 ps PLL the                 after scan_en falls). The bench is locked while     simulation); a probe of the run at 0.800
+       pulse comes 4 PLL edges (3.56 ns) after the                 the grade is built, so the run's window is to be    and 0.889 ns counted 1 and 0 pulses in
+       fall and is held back; at 800 ps it comes at                set in PLL cycles once the lock lifts               that capture; the run passes from 0.82 ns
+       2.99 ns, reaches the core, and the tag sweep                                                                    on
+       ends one capture early (run
+       ``regs,test_mode,last_err``: 255 captures,
+       expected 256)
 =====  ================================================  ========  ==================================================  =========================================
