@@ -672,17 +672,22 @@ The grade differs from release 1.1 in these respects only:
   the table above and stops if any of them is not found as often as
   expected. Every exception and its reason therefore stay those of the base
   grade, and no exception is added.
-* Thresholds. Synthesis maps to RVT and LVT, as in the base grade. The
-  layout flow also reads the SLVT cells, so that timing repair can swap a
-  cell on a path that misses with LVT. Decap cells stay RVT and LVT.
+* Thresholds. RVT and LVT, as in the base grade. A run with SLVT open to
+  timing repair put about 1,000 cells on SLVT that LVT closed as well, so
+  the grade reads no SLVT library and uses none of its 25% share.
+* Routed repair. The routed repair pads shift hold to 5 ps in the flow's own
+  extraction, which reads it about 5 ps more optimistic than the sign-off.
 * Pins. The floorplan takes every signal pin from ``flow/pins_release_1_1.tsv``,
   the pin table of the release 1.1 layout, instead of placing them again.
   ``make grade-pin-table`` rebuilds the table from the rebuilt release 1.1
   layout and fails if it differs. Macro places, bounds and the grid below M8
-  may change, and so far have not.
-* RTL. The grade's sources are those of release 1.1 with the patches in
-  ``grade/`` on top. The design review records, for each path class of the
-  plan review, whether it needed an RTL change and the run that showed it.
+  may change; the grade keeps those of release 1.1, since its paths did not
+  call for a change.
+* RTL. The grade's sources are those of release 1.1. A change for the grade
+  alone would go into ``grade/`` as a patch, which make applies on top of
+  release 1.1 in a copy. None was needed: the design review records, for
+  each path class of the plan review, the run that showed it closing without
+  one.
 
 The RTL of releases 1.0 and 1.1 stays as released, and both still rebuild
 from the same sources to the same layouts.

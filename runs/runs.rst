@@ -24,6 +24,13 @@ S    48 entries  routing    +16.8      +0.8       0           -14.5  10        0
 11   128 in ROB  routing    +72.1      +69.6      0           +8.3   16        0    50.8%  18,393       release.rst
 12   128 in ROB  routing    +72.1      +69.6      0           +8.3   16        0    50.8%  18,393       release_1_1.rst
 13   1.1 ECO     routing    +62.5      --         0           +9.0   --        0    51.0%  --           release_1_1.rst
+G1   1.1, SLVT   placement  +51.4      +69.8      0           --     --        --   50%    18,232       grade_1g25.rst
+G2   1.1         placement  +9.1       +155.5     0           --     23        --   50%    18,273       grade_1g25.rst
+G2   1.1         routing    +38.1      --         0           +10.5  17        --   --     --           grade_1g25.rst
+G3   1.1, SLVT   routing    +50.3      --         0           +15.1  23        0    --     --           grade_1g25.rst
+G4   1.1         routing    +25.3      --         0           +3.2   25        0    --     --           grade_1g25.rst
+G5   1.1         placement  -20.5      +144.1     -30.6       --     19        --   50%    18,230       grade_1g25.rst
+G5   1.1         routing    +30.5      --         0           +2.7   25        0    --     18,281       release_1_2.rst
 ===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
 
 Overflow is that of a trial global route after placement, or of the global
@@ -64,3 +71,12 @@ The whole sign-off ran on run 6 (``first_route.rst``), on run 7
 (``release_1_1.rst``); ``runs/signoff.csv`` holds the figures that the whole
 sign-off of run 11 recorded for release 1.0, and those of a first whole
 sign-off of run 13 for the ECO.
+
+Runs G1 to G5 are the 1.25 GHz grade, at 800 ps, all with the RTL of
+release 1.1 and the grade's constraints; *Closure of the 1.25 GHz grade*
+gives their settings. SLVT marks the runs in which timing repair could use
+SLVT cells. G1 and G2 placed the pins with the flow's own script, G3 to G5
+took those of release 1.1. Their routed WNS and hold come from the mode
+stage's extraction, except G5's, which are the sign-off's worst functional
+setup at SS and worst hold at FF (shift, at a scan input). Overflow of the
+routed runs is that of their global route.
