@@ -76,8 +76,8 @@ reason = "FIFO Gray pointers into two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_req_fifo.wr_stop_q", "u_req_fifo.rd_stop_q", "u_req_fifo.wr_done_q", "u_req_fifo.rd_done_q", "u_fill_fifo.wr_stop_q", "u_fill_fifo.rd_stop_q", "u_fill_fifo.wr_done_q", "u_fill_fifo.rd_done_q", "u_req_fifo.wr_armed_q", "u_req_fifo.rd_armed_q", "u_fill_fifo.wr_armed_q", "u_fill_fifo.rd_armed_q"]
-reason = "FIFO stop, done and armed flags into two-flop synchronizers"
+from = ["u_req_fifo.wr_request_q", "u_req_fifo.rd_request_q", "u_req_fifo.wr_ack_q", "u_req_fifo.rd_ack_q", "u_fill_fifo.wr_request_q", "u_fill_fifo.rd_request_q", "u_fill_fifo.wr_ack_q", "u_fill_fifo.rd_ack_q"]
+reason = "FIFO flush requests and acknowledges into two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
