@@ -248,9 +248,18 @@ before the 1.25 GHz grade.
 =====  ================================================  ========  ==================================================  =========================================
 Id     Failing case                                      Severity  Fix                                                 Covered by
 =====  ================================================  ========  ==================================================  =========================================
-RV-10  The FIFO flush restart shipped with a message     serious   RV10_FIX                                            RV10_COVER
-       model that ran 300 to 520 s without ending, and
-       the model with the fix was not committed
+RV-10  The FIFO flush restart shipped with a message     serious   A cut-down flush model of one FIFO (two words, two  ``make model`` (the flush model's 20
+       model that ran 300 to 520 s without ending, and             resets at most), each run deciding within five      runs; the two of release 1.1 that find
+       the model with the fix was not committed                    minutes. With free interleaving it finds E-12; a    its faults are listed misses); the FIFO
+                                                                   bound of two edges of one clock between two of the  unit bench runs late pairs and skewed
+                                                                   other, which every ratio below 2 meets, removes     read resets, which fail on release 1.1
+                                                                   it. Under the bound it finds a fault of release     and pass on the grade
+                                                                   1.1 at its own clocks: a second reset during a
+                                                                   flush, with a crossing that resolves late, reads
+                                                                   a request twice. Release 1.1 stays as released
+                                                                   and lists both; the grade takes a four-phase
+                                                                   request and acknowledge (``grade/40_async_fifo``
+                                                                   ``.patch``)
 RV-11  The ECO's figures in the record came from its     minor     Recorded again from a whole ECO sign-off that       sign-off ``record`` of the ECO
        first whole run, which failed design and goals,             passed, with ``--record``
        so the release's record check compared against
@@ -271,27 +280,28 @@ A reader with no part in the grade's plan recomputed its budgets from the
 released design's reports. Moving a register path from 889 to 800 ps costs
 86.3 ps of slack and a port path 51.3 ps. Each row below was answered by
 placing and routing the release 1.1 RTL at 0.800 ns first (*Closure of the
-1.25 GHz grade*). The slacks are those of the grade's routed layout (run G5)
-at SS, on the sign-off's extracted wires (``make grade-path-classes``).
+1.25 GHz grade*). The slacks are those of the grade's routed layout (run G6,
+the release layout) at SS, on the sign-off's extracted wires
+(``make grade-path-classes``).
 
 =====  ================================================  ========  ==================================================  =========================================
 Id     Failing case                                      Severity  Fix                                                 Covered by
 =====  ================================================  ========  ==================================================  =========================================
-GR-1   Port paths get no common-path credit, so          serious   None needed. After the flow's placement and timing  sign-off slack (+53.1 ps from rw_ready,
-       rw_ready into the output buffer and the FIB                 repair with RVT and LVT cells, the routed grade     +42.0 ps from fib_valid at SS); the
+GR-1   Port paths get no common-path credit, so          serious   None needed. After the flow's placement and timing  sign-off slack (+83.1 ps from rw_ready,
+       rw_ready into the output buffer and the FIB                 repair with RVT and LVT cells, the routed grade     +31.0 ps from fib_valid at SS); the
        skid's handshake, which pass at 0.889 ns, were              meets both port paths without an RTL change         bench runs backpressure and rob_full at
        expected to fail at 0.800 ns by about 1 and                                                                     0.800 ns
        55 ps
-GR-2   The loops that the free stage can't reach (the    serious   None needed. The counter carry is the grade's       sign-off slack (+30.5 ps, the worst
-       counter carry, the PMT issue arbiter, the ROB               worst path and meets with 30.5 ps; the arbiter      setup path of the grade); the bench's
-       head) were expected to fail by 24 to 47 ps                  into the request register has +41.3 ps and the ROB  counter, snapshot, order and throughput
-                                                                   head loop +73.3 ps                                  runs at 0.800 ns
+GR-2   The loops that the free stage can't reach (the    serious   None needed. The counter carry is the grade's       sign-off slack (+28.6 ps, the worst
+       counter carry, the PMT issue arbiter, the ROB               worst path and meets with 28.6 ps; the arbiter      setup path of the grade); the bench's
+       head) were expected to fail by 24 to 47 ps                  into the request register has +56.0 ps and the ROB  counter, snapshot, order and throughput
+                                                                   head loop +105.4 ps                                 runs at 0.800 ns
 GR-3   The SLVT share counted fill, decap and tap        serious   The share counts the cells other than fill, decap   the own SLVT check, and its bad case
        cells, so 25% would let most of the logic be                and tap, reports the share over all instances       ``make check-targets-bad`` (logic 40%
        SLVT. The check also read each instance's name              beside it, with the LVT share and leakage, and      SLVT, 10% of all instances); the
        in place of its cell, so it could never count               reads the cell. The grade reads no SLVT library,    grade's release record
        an SLVT cell                                                since RVT and LVT met every mode (run G2)
-GR-4   The fill word reaches the PMT 6.8 ps inside the   minor     None needed. The fill word arrives 63.9 ps inside   sign-off slack and crossings; the
+GR-4   The fill word reaches the PMT 6.8 ps inside the   minor     None needed. The fill word arrives 81.4 ps inside   sign-off slack and crossings; the
        0.800 ns crossing bound, with no margin for                 the bound at SS in the grade, with the derates      distinct-miss rate of the grade's bench
        uncertainty or OCV                                          applied
 GR-5   Found while signing off the grade: the bench's    serious   None in the design, which gives the pulse as the    listed in ``signoff/pending`` for the

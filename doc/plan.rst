@@ -683,11 +683,25 @@ The grade differs from release 1.1 in these respects only:
   layout and fails if it differs. Macro places, bounds and the grid below M8
   may change; the grade keeps those of release 1.1, since its paths did not
   call for a change.
-* RTL. The grade's sources are those of release 1.1. A change for the grade
-  alone would go into ``grade/`` as a patch, which make applies on top of
-  release 1.1 in a copy. None was needed: the design review records, for
-  each path class of the plan review, the run that showed it closing without
-  one.
+* RTL. The grade's sources are those of release 1.1 with the patches in
+  ``grade/``, which make applies on top of release 1.1 in a copy. There is
+  one, the FIFO flush below, which fixes a fault of release 1.1. No path
+  needed an RTL change: the design review records, for each path class of
+  the plan review, the run that showed it closing without one.
+
+In the grade each FIFO side asks for a flush with a four-phase request and
+acknowledge instead of the stop, done and armed flags of release 1.1. A
+reset of either domain makes each side raise its request. The far side, on
+seeing a request, stops, clears its pointer and acknowledges one edge later.
+The asking side clears its own pointer once it sees the acknowledge and
+drops its request one edge after that, so that its cleared pointer reaches
+the far synchronizer first, and the acknowledge falls when the far side sees
+the request fall. A side moves words only while no flush of either side is
+under way. A reset that arrives during a flush asks for one more flush once
+the request in progress has been answered, so that no flag falls before the
+far side has seen it high. The ports, the reset rules of *Resets of one
+domain* and the wait for every outstanding read after a core reset are
+unchanged.
 
 The RTL of releases 1.0 and 1.1 stays as released, and both still rebuild
 from the same sources to the same layouts.

@@ -17,19 +17,19 @@ registers, 17,145 um2 with the macros' Liberty area), 208 more than the
 24,815 of release 1.1. Its own estimate, with ideal clocks and wires by
 fan-out alone, missed by 282.2 ps, all on the 30 reported paths from
 ``rw_ready`` into ``u_rob.out0_q``, where one net reaches 193 enables. At
-889 ps the same estimate had missed by 128.8 ps on the same paths, and
-placement had closed them, so the placement and not this estimate decided.
+889 ps the same estimate of release 1.0's netlist had missed by 128.8 ps,
+on the ROB head loop, and placement had closed every path, so the placement
+and not this estimate decided.
 
 The trial placement (G2) used the flow of release 1.1 unchanged, with RVT
 and LVT and the flow's own pins. Core setup at SS was +9.1 ps with ideal
 clocks, so no endpoint failed, and its trial global route overflowed on 23
 edges. The classes of the plan review measured as follows (estimated wires,
-ideal clocks, SS), beside the grade's own placement (G5, the pins of
-release 1.1):
+ideal clocks, SS, ``make grade-placed-path-classes``), beside the grade's
+own placement (G5, the pins of release 1.1):
 
 =====================================  =========  =========  ====================================
-Path class (``make grade-placed-path-  G2 (ps)    G5 (ps)    Worst endpoint in G5
-classes``)
+Path class at placement                G2 (ps)    G5 (ps)    Worst endpoint in G5
 =====================================  =========  =========  ====================================
 rw_ready into the output buffer        +49.6      +20.8      ``u_rob.out_count_q[0]``
 fib_valid into the skid buffer         +47.9      +59.5      ``u_seq.skid0_handle_q[60]``
@@ -100,3 +100,33 @@ the 5 ps by which the mode stage reads shift hold more optimistically than
 the sign-off (found at the ECO of release 1.1), so G5 gives the routed
 repair a hold margin of 5 ps, as the ECO did. That added two hold buffers,
 and hold rose to +7.6 ps.
+
+The FIFO fix (G6)
+-----------------
+
+The cut-down flush model found a fault of release 1.1 at its own clocks (a
+second reset during a flush, with a crossing that resolves late, reads a
+request twice; *Protocol models*), and the grade takes the fix, the FIFO
+flush as a four-phase request and acknowledge (``grade/40_async_fifo.patch``).
+Synthesis then gave 25,656 cells, 633 more than G5. The flow was otherwise
+unchanged. After the tree setup was +17.7 ps at SS. On the routed layout the
+mode stage read +15.6 ps in func and +7.8 ps in capture at SS, and shift hold
++2.6 ps at FF before its repair changed one cell.
+
+The sign-off reads the layout more favourably than the mode stage, as in G5:
+
+=====================================  =========  =========
+Sign-off figure                        G5         G6
+=====================================  =========  =========
+setup at SS, func and capture          +30.5 ps   +28.6 ps
+setup at SS, shift                     +195.0 ps  +189.5 ps
+hold at FF, func and capture           +13.1 ps   +13.1 ps
+hold at FF, shift                      +2.7 ps    +9.1 ps
+worst setup path                       counter    counter
+=====================================  =========  =========
+
+G6's worst setup path is again a counter's 24-bit half (``u_stats.low_q[3]``),
+and its worst hold path the request FIFO's write pointer into its
+synchronizer. The locked bench passes every run on G6's RTL but the one that
+fails on release 1.1's RTL at this period (design review GR-5), and the
+crossings check passes with the new flags named in the grade's configuration.

@@ -30,7 +30,8 @@ G2   1.1         routing    +38.1      --         0           +10.5  17        -
 G3   1.1, SLVT   routing    +50.3      --         0           +15.1  23        0    --     --           grade_1g25.rst
 G4   1.1         routing    +25.3      --         0           +3.2   25        0    --     --           grade_1g25.rst
 G5   1.1         placement  -20.5      +144.1     -30.6       --     19        --   50%    18,230       grade_1g25.rst
-G5   1.1         routing    +30.5      --         0           +2.7   25        0    --     18,281       release_1_2.rst
+G5   1.1         routing    +30.5      --         0           +2.7   25        0    --     18,281       grade_1g25.rst
+G6   FIFO fix    routing    +28.6      --         0           +9.1   11        0    --     18,306       release_1_2.rst
 ===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
 
 Overflow is that of a trial global route after placement, or of the global
@@ -77,6 +78,8 @@ release 1.1 and the grade's constraints; *Closure of the 1.25 GHz grade*
 gives their settings. SLVT marks the runs in which timing repair could use
 SLVT cells. G1 and G2 placed the pins with the flow's own script, G3 to G5
 took those of release 1.1. Their routed WNS and hold come from the mode
-stage's extraction, except G5's, which are the sign-off's worst functional
-setup at SS and worst hold at FF (shift, at a scan input). Overflow of the
-routed runs is that of their global route.
+stage's extraction, except those of G5 and G6, which are the sign-off's
+worst functional setup at SS and worst hold at FF (shift). Overflow of the
+routed runs is that of their global route. G6 is the grade's release layout:
+release 1.1 with the grade's FIFO flush (``grade/40_async_fifo.patch``),
+rebuilt from a clean checkout to the same DEF.
