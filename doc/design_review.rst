@@ -314,3 +314,35 @@ GR-5   Found while signing off the grade: the bench's    serious   None in the d
        ``regs,test_mode,last_err``: 255 captures,
        expected 256)
 =====  ================================================  ========  ==================================================  =========================================
+
+Review of the grade's FIFO flush
+--------------------------------
+
+The grade's FIFO flush (``grade/40_async_fifo.patch``) is a change beyond
+the rows of the plan review, so it was read by a reviewer with no part in
+it, with the specification, the interface and the flush model's notes. The
+reviewer worked resets of each domain alone and in each phase of the
+handshake by hand, read the memory side's drain, and simulated power-up in
+a bench of its own. Second resets swept across the phases in simulation,
+late crossings, the order of the Gray pointer against the request, a scan
+shift and the memory side's reissue of reads were not covered.
+
+=====  ================================================  ========  ==================================================  =========================================
+Id     Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  =========================================
+RVF-1  Power-up with both resets held for the interface  minor     None yet. Either state a longer power-up reset      open; the own four-state check holds
+       minimum (1.6 ns at 800 ps, 2.0 ns at 1.000 ns):             (about four cycles of the slower clock, with the    the resets for 20 hclk cycles and sees
+       in four-state simulation the acknowledge's view             resets overlapping, which the reviewer's bench      no unknown control output; gate
+       through its unreset synchronizer is still                   showed clearing every flag), or make the request    simulation from known random starts
+       unknown when the far reset releases, so                     known in the own reset without touching the         passes
+       request, acknowledge and stop, and with them                acknowledge's view
+       wr_ready and rd_valid, stay unknown. Flops
+       start at 0 or 1 in silicon, and no hang was
+       shown
+RVF-2  The specification said that every reset during    minor     The specification now says that such a reset is     the reviewer's hand trace; no test
+       a flush asks for one more flush; a reset of the             taken by the flush under way
+       asking side while its request and the far
+       acknowledge are both high is taken by the flush
+       under way, with both pointers cleared and both
+       sides stopped, so no word goes wrong
+=====  ================================================  ========  ==================================================  =========================================

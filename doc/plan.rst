@@ -697,9 +697,11 @@ The asking side clears its own pointer once it sees the acknowledge and
 drops its request one edge after that, so that its cleared pointer reaches
 the far synchronizer first, and the acknowledge falls when the far side sees
 the request fall. A side moves words only while no flush of either side is
-under way. A reset that arrives during a flush asks for one more flush once
-the request in progress has been answered, so that no flag falls before the
-far side has seen it high. The ports, the reset rules of *Resets of one
+under way. A reset of the asking side while its request and the far
+acknowledge are both high is taken by the flush under way, since both
+pointers are then cleared and both sides stopped. A reset at any other point
+of a flush asks for one more flush once the request in progress has been
+answered, so that no flag falls before the far side has seen it high. The ports, the reset rules of *Resets of one
 domain* and the wait for every outstanding read after a core reset are
 unchanged.
 
