@@ -21,11 +21,13 @@ done
 
 mkdir -p "$build" || exit 1
 
-# run one model: name, source, sed expression that picks the case
+# run one model: name, source, sed expression that picks the case, and a
+# note for a counterexample that is expected
 check() {
     name=$1
     source=$2
     pick=$3
+    note=${4:-}
     echo "model: $name: generating"
 
     if [ ! -f "$source" ]; then
@@ -65,17 +67,51 @@ check() {
         echo "model: $name: PASS, $states (${seconds}s wall)"
         passed=$((passed + 1))
     else
-        echo "model: $name: FAIL, exit $status"
+        echo "model: $name: FAIL, exit $status${note:+ ($note)}"
         grep -A2 'error trace for' "$build/$name.log" | sed -n 3p
         echo "model: $name: trace in $build/$name.log"
         failed=$((failed + 1))
     fi
 }
 
+# run one case of the FIFO flush model: name, then rules, write and read run
+# limits, pair gap, late crossings, write and read resets, and a note
+fifo() {
+    name=$1
+    note=${3:-}
+    set -- $2
+    check "$name" "$root/model/fifo_flush.m" "s/^  RULES: .*/  RULES: $1;/; s/^  WR_RUN: .*/  WR_RUN: $2;/; s/^  RD_RUN: .*/  RD_RUN: $3;/; s/^  PAIR_GAP: .*/  PAIR_GAP: $4;/; s/^  LATE: .*/  LATE: $5;/; s/^  WR_RESETS: .*/  WR_RESETS: $6;/; s/^  RD_RESETS: .*/  RD_RESETS: $7;/" "$note"
+}
+
 check pipeline        "$root/model/pipeline.m" 's/^  FREE_AFTER_INSTALL: .*/  FREE_AFTER_INSTALL: true;/'
 check messages_core   "$root/model/messages.m" 's/^  RUN_CASE: .*/  RUN_CASE: 0;/'
 check messages_mem    "$root/model/messages.m" 's/^  RUN_CASE: .*/  RUN_CASE: 1;/'
 check messages_inval  "$root/model/messages.m" 's/^  RUN_CASE: .*/  RUN_CASE: 2;/'
+
+# FIFO flush of the 1.25 GHz grade: any clock ratio below 2, late crossings
+fifo fifo_request_two_core  "2 2 1 0 true 2 0"
+fifo fifo_request_two_mem   "2 2 1 0 true 0 2"
+fifo fifo_request_core_mem  "2 2 1 0 true 1 1"
+fifo fifo_fill_two_mem      "2 1 2 0 true 2 0"
+fifo fifo_fill_two_core     "2 1 2 0 true 0 2"
+fifo fifo_fill_mem_core     "2 1 2 0 true 1 1"
+fifo fifo_free_write_reset  "2 0 0 0 true 1 0"
+fifo fifo_free_read_reset   "2 0 0 0 true 0 1"
+fifo fifo_request_core_mem_core "2 2 1 3 true 2 1" "open in the grade"
+
+# FIFO flush of release 1.1 at 889 ps against 1.000 ns
+fifo fifo_1v1_request_plain_two_core  "1 2 1 7 false 2 0"
+fifo fifo_1v1_request_plain_two_mem   "1 2 1 7 false 0 2"
+fifo fifo_1v1_request_plain_core_mem  "1 2 1 7 false 1 1"
+fifo fifo_1v1_fill_plain_two_mem      "1 1 2 7 false 2 0"
+fifo fifo_1v1_fill_plain_two_core     "1 1 2 7 false 0 2"
+fifo fifo_1v1_fill_plain_mem_core     "1 1 2 7 false 1 1"
+fifo fifo_1v1_request_late_core       "1 2 1 7 true 1 0"
+fifo fifo_1v1_request_late_mem        "1 2 1 7 true 0 1"
+fifo fifo_1v1_fill_late_mem           "1 1 2 7 true 1 0"
+fifo fifo_1v1_fill_late_core          "1 1 2 7 true 0 1"
+fifo fifo_1v1_request_late_core_mem   "1 2 1 7 true 1 1" "known miss of release 1.1"
+fifo fifo_1v1_free_read_reset         "1 0 0 0 true 0 1" "known miss of release 1.1, E-12"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

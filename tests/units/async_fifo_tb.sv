@@ -4,6 +4,27 @@ module fifo_tb;
   parameter integer WR_PERIOD = 889;
   parameter integer RD_PERIOD = 1000;
   parameter integer SEED = 1;
+
+  // Case 0 gives resets at random times. Case 1 gives a second reset swept
+  // across the flush of the first, FIRST and SECOND naming the sides (0
+  // write, 1 read). Case 2 gives short resets of side FIRST at random
+  // phases. Case 3 gives resets of FIRST, SECOND and THIRD, each 1.5 to
+  // 34 ns after the last.
+  // Built with SKEWED_SYNC, the synchronizer instances SKEWED_A and
+  // SKEWED_B take their inputs SKEW_A and SKEW_B ps late. With RANDOM_LATE
+  // set, every synchronizer takes each change of its input late by a random
+  // time of up to one period of its own clock.
+  parameter integer CASE = 0;
+  parameter integer FIRST = 0;
+  parameter integer SECOND = 0;
+  parameter integer THIRD = 0;
+  parameter string SKEWED_A = "none";
+  parameter integer SKEW_A = 0;
+  parameter string SKEWED_B = "none";
+  parameter integer SKEW_B = 0;
+  parameter integer RANDOM_LATE = 0;
+  parameter integer TRIALS = 600;
+
   reg wr_clk = 0, rd_clk = 0;
   always #(WR_PERIOD/2) wr_clk = ~wr_clk;
   always #(RD_PERIOD/2) rd_clk = ~rd_clk;
@@ -11,43 +32,61 @@ module fifo_tb;
   wire wr_rst_n_s, rd_rst_n_s;
   reset_sync u_rsync_wr (.clk(wr_clk), .rst_n(wr_rst_n), .test_mode(1'b0), .rst_n_s(wr_rst_n_s));
   reset_sync u_rsync_rd (.clk(rd_clk), .rst_n(rd_rst_n), .test_mode(1'b0), .rst_n_s(rd_rst_n_s));
-  // word: {epoch[7:0], seq[15:0], check[15:0]}
+  // word: {seq[23:0], check[15:0]}
   reg wr_valid = 0; wire wr_ready; reg [39:0] wr_data;
   wire rd_valid; reg rd_ready = 0; wire [39:0] rd_data;
   wire wr_stop, rd_stop, rd_far_reset, wr_far_reset;
   async_fifo #(.WIDTH(40)) dut (.*);
-  integer errors = 0, epoch = 0, seq = 0, reads = 0, reads_since = 0, resume_epoch = 0;
-  reg [7:0] last_epoch = 0; reg [15:0] last_seq = 0; reg have_last = 0;
+  integer errors = 0, seq = 0, reads = 0, reads_since = 0, doomed = 0, droppable = 0, last = -1, word;
+  reg pending = 0;
   integer seed = SEED;
-  always @(negedge wr_rst_n or negedge rd_rst_n) epoch = epoch + 1;
+  function automatic [15:0] check(input [23:0] value);
+    check = ~value[15:0] ^ value[23:8];
+  endfunction
   // writer
   always @(posedge wr_clk) begin
     if (wr_valid && wr_ready) seq <= seq + 1;
   end
   always @(negedge wr_clk) begin
     wr_valid <= ($random(seed) & 3) != 0;
-    wr_data <= {epoch[7:0], seq[15:0], ~seq[15:0] ^ {epoch[7:0], epoch[7:0]}};
+    wr_data <= {seq[23:0], check(seq[23:0])};
+  end
+  // Words not yet read when the read side stops or its reset asserts are
+  // dropped, and so are those that a running write side writes after that
+  // reset until it stops. No later read may return a dropped word. Words
+  // written before the write side stops may be read or dropped.
+  always @(posedge rd_stop) begin
+    #1 doomed = seq;
+  end
+  always @(negedge rd_rst_n_s) begin
+    #1 doomed = seq;
+    pending = !wr_stop;
+  end
+  always @(posedge wr_stop) begin
+    #1 droppable = seq;
+    if (pending) doomed = seq;
+    pending = 0;
   end
   // reader
   always @(negedge rd_clk) rd_ready <= ($random(seed) & 3) != 0;
-  always @(negedge rd_stop) resume_epoch = epoch;
   always @(posedge rd_clk) begin
     if (rd_valid && rd_ready) begin
       reads = reads + 1; reads_since = reads_since + 1;
-      if (rd_data[15:0] !== (~rd_data[31:16] ^ {rd_data[39:32], rd_data[39:32]})) begin
+      word = rd_data[39:16];
+      if (rd_data[15:0] !== check(rd_data[39:16])) begin
         $display("%0t ERROR garbage word %h", $time, rd_data); errors = errors + 1;
       end else begin
-        if (have_last && rd_data[39:32] == last_epoch && rd_data[31:16] != last_seq + 16'd1) begin
-          $display("%0t ERROR gap or repeat in one epoch: %0d after %0d", $time, rd_data[31:16], last_seq); errors = errors + 1;
+        if (word <= last) begin
+          $display("%0t ERROR word %0d read twice or out of order, after %0d", $time, word, last); errors = errors + 1;
         end
-        if (have_last && rd_data[31:16] <= last_seq) begin
-          $display("%0t ERROR order: %0d after %0d", $time, rd_data[31:16], last_seq); errors = errors + 1;
+        if (word < doomed) begin
+          $display("%0t ERROR word %0d read after the flush that drops it (words below %0d)", $time, word, doomed); errors = errors + 1;
         end
-        if (rd_data[39:32] < resume_epoch[7:0]) begin
-          $display("%0t ERROR word from before the flush read after it: epoch %0d < %0d", $time, rd_data[39:32], resume_epoch); errors = errors + 1;
+        if (word > last + 1 && word - 1 >= doomed && word - 1 >= droppable) begin
+          $display("%0t ERROR word %0d lost, read %0d after %0d", $time, word - 1, word, last); errors = errors + 1;
         end
+        last = word;
       end
-      last_epoch = rd_data[39:32]; last_seq = rd_data[31:16]; have_last = 1;
     end
   end
   // ready and valid must fall with the own reset
@@ -66,22 +105,81 @@ module fifo_tb;
       reads_since = 0;
     end
   endtask
-  integer k, r;
+
+  // reset pulse of one side
+  task automatic pulse(input integer side, input integer width);
+    begin
+      if (side == 0) begin
+        wr_rst_n = 0; #(width); wr_rst_n = 1;
+      end else begin
+        rd_rst_n = 0; #(width); rd_rst_n = 1;
+      end
+    end
+  endtask
+
+  integer k, r, width, delay;
   initial begin
     #(5*RD_PERIOD + 3*WR_PERIOD + 17); wr_rst_n = 1; #(1234) rd_rst_n = 1;
     settle(0);
-    for (k = 1; k <= 24; k = k + 1) begin
-      r = 200 + ($random(seed) & 255);
-      repeat (r) @(posedge wr_clk);
-      #(($random(seed) & 255) + 3);
-      case (k % 4)
-        0: begin wr_rst_n = 0; #(3*WR_PERIOD + ($random(seed) & 1023)); wr_rst_n = 1; end
-        1: begin rd_rst_n = 0; #(3*RD_PERIOD + ($random(seed) & 1023)); rd_rst_n = 1; end
-        2: begin wr_rst_n = 0; #(2*WR_PERIOD); rd_rst_n = 0; #(3*RD_PERIOD); wr_rst_n = 1; #(($random(seed)&4095)); rd_rst_n = 1; end
-        3: begin rd_rst_n = 0; #(20*RD_PERIOD); rd_rst_n = 1; end
-      endcase
-      settle(k);
+
+    // random resets
+    if (CASE == 0) begin
+      for (k = 1; k <= 24; k = k + 1) begin
+        r = 200 + ($random(seed) & 255);
+        repeat (r) @(posedge wr_clk);
+        #(($random(seed) & 255) + 3);
+        case (k % 4)
+          0: begin wr_rst_n = 0; #(3*WR_PERIOD + ($random(seed) & 1023)); wr_rst_n = 1; end
+          1: begin rd_rst_n = 0; #(3*RD_PERIOD + ($random(seed) & 1023)); rd_rst_n = 1; end
+          2: begin wr_rst_n = 0; #(2*WR_PERIOD); rd_rst_n = 0; #(3*RD_PERIOD); wr_rst_n = 1; #(($random(seed)&4095)); rd_rst_n = 1; end
+          3: begin rd_rst_n = 0; #(20*RD_PERIOD); rd_rst_n = 1; end
+        endcase
+        settle(k);
+      end
     end
+
+    // second short reset 1.5 to 31.5 ns after the first, in 50 ps steps
+    if (CASE == 1) begin
+      for (k = 1; k <= TRIALS; k = k + 1) begin
+        repeat (40 + ($random(seed) & 31)) @(posedge wr_clk);
+        #(($random(seed) & 1023) + 1);
+        width = 200 + ($random(seed) & 1023);
+        delay = 1500 + 50 * (k % 600);
+        fork
+          pulse(FIRST, width);
+          begin #(delay); pulse(SECOND, 200 + ($random(seed) & 1023)); end
+        join
+        settle(k);
+      end
+    end
+
+    // three short resets at random spacing
+    if (CASE == 3) begin
+      for (k = 1; k <= TRIALS; k = k + 1) begin
+        repeat (40 + ($random(seed) & 31)) @(posedge wr_clk);
+        #(($random(seed) & 1023) + 1);
+        width = 200 + ($random(seed) & 1023);
+        delay = 1500 + ($random(seed) & 32767);
+        r = 1500 + ($random(seed) & 32767);
+        fork
+          pulse(FIRST, width);
+          begin #(delay); pulse(SECOND, 200 + ($random(seed) & 1023)); end
+          begin #(delay + r); pulse(THIRD, 200 + ($random(seed) & 1023)); end
+        join
+        settle(k);
+      end
+    end
+
+    // short resets of one side at random phases
+    if (CASE == 2) begin
+      for (k = 1; k <= TRIALS; k = k + 1) begin
+        repeat (40 + ($random(seed) & 31)) @(posedge wr_clk);
+        #(($random(seed) & 4095) + 1);
+        pulse(FIRST, 200 + ($random(seed) & 1023));
+        settle(k);
+      end
+    end
+
     #(300*(WR_PERIOD > RD_PERIOD ? WR_PERIOD : RD_PERIOD));
     if (reads_since < 100) begin $display("ERROR traffic did not resume: %0d reads", reads_since); errors = errors + 1; end
     $display("fifo_tb: %0d reads in all", reads);
@@ -89,3 +187,64 @@ module fifo_tb;
     $finish;
   end
 endmodule
+
+`ifdef SKEWED_SYNC
+// Two-flop synchronizer, two instances of which take their inputs late
+module sync_2ff #(
+  parameter WIDTH = 1,
+  parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
+) (
+  input  wire             clk,
+  input  wire             rst_n_s,
+  input  wire [WIDTH-1:0] d,
+  output wire [WIDTH-1:0] q
+);
+
+  reg    [WIDTH-1:0] stage1_q;
+  reg    [WIDTH-1:0] stage2_q;
+  reg    [WIDTH-1:0] late;
+  string             name;
+  string             first;
+  string             second;
+  integer            skew = 0;
+  integer            spread = 0;
+  integer            seed;
+  time               due;
+  time               arrival = 0;
+
+  // pick the crossings by instance name, and the own clock's period
+  initial begin
+    name = $sformatf("%m");
+    first = {"fifo_tb.dut.", fifo_tb.SKEWED_A};
+    second = {"fifo_tb.dut.", fifo_tb.SKEWED_B};
+    if (name == first) skew = fifo_tb.SKEW_A;
+    if (name == second) skew = fifo_tb.SKEW_B;
+    seed = $random(fifo_tb.seed);
+    if (fifo_tb.RANDOM_LATE != 0) begin
+      spread = (name.substr(12, 19) == "u_sync_r") ? fifo_tb.WR_PERIOD : fifo_tb.RD_PERIOD;
+    end
+  end
+
+  // Keep the order of the changes when their delays differ.
+  always @(d) begin
+    due = $time + skew;
+    if (spread > 0) due = due + ({$random(seed)} % spread);
+    if (due < arrival) due = arrival;
+    arrival = due;
+    late <= #(due - $time) d;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n_s) begin
+      stage1_q <= RESET_VALUE;
+      stage2_q <= RESET_VALUE;
+    end else begin
+      stage1_q <= (skew == 0 && spread == 0) ? d : late;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign q = stage2_q;
+
+endmodule
+`endif

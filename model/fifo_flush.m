@@ -1,0 +1,713 @@
+-- FIFO flush and restart model
+
+const
+  -- Flush rules: 1 those of release 1.1 (stop, done and armed flags), 2 the
+  -- request and acknowledge of the 1.25 GHz grade.
+  RULES: 2;
+
+  -- Clock order: the most edges of one clock in a row, 0 for no limit. With
+  -- both at 0 the clocks interleave freely. 2 and 1 hold for every ratio
+  -- below 2, with the write side on the faster clock.
+  WR_RUN: 2;
+  RD_RUN: 1;
+
+  -- The fewest edges of the slower clock between two pairs of edges of the
+  -- faster one, 0 for no limit: 7 at 889 ps against 1.000 ns, 3 at 800 ps.
+  PAIR_GAP: 0;
+
+  -- Words the write side offers in one run.
+  WORDS: 2;
+
+  -- Reset pulses of each domain in one run, at most 2.
+  WR_RESETS: 1;
+  RD_RESETS: 1;
+
+  -- One crossing into each side at a time may reach its first flop one
+  -- edge of the receiving clock after it changed. Set LATE false for plain
+  -- synchronizers.
+  LATE: true;
+
+type
+  Side: enum { WR, RD };
+  Lag: enum { NONE, RST, PTR, STOP, DONE, ARMED, REQUEST, ACK };
+  Ptr: 0..3;
+  Slot: 0..1;
+  Parity: 0..1;
+  Run: 0..3;
+  Gap: 0..PAIR_GAP;
+  Count: 0..2;
+  Offered: 0..WORDS;
+
+  -- A crossing: the wire into the first flop, which follows the far flop
+  -- and can be passed by one edge of this clock while it settles, and the
+  -- two flops. A Gray pointer crosses as one value.
+  Flag: record
+    wire: boolean;
+    missed: boolean;
+    first: boolean;
+    second: boolean;
+  end;
+
+  PtrBus: record
+    wire: Ptr;
+    missed: boolean;
+    first: Ptr;
+    second: Ptr;
+  end;
+
+  Half: record
+    rst_n: boolean;
+    rst_first: boolean;
+    rst_n_s: boolean;
+    resets: Count;
+
+    ptr: Ptr;
+    stop: boolean;
+    cleared: boolean;
+
+    -- release 1.1
+    done: boolean;
+    armed: boolean;
+
+    -- the grade
+    request: boolean;
+    waiting: boolean;
+    ack: boolean;
+    again: boolean;
+
+    far_rst: Flag;
+    far_ptr: PtrBus;
+    far_stop: Flag;
+    far_done: Flag;
+    far_armed: Flag;
+    far_request: Flag;
+    far_ack: Flag;
+
+    -- checks only
+    own_clear: boolean;
+    far_clear: boolean;
+  end;
+
+  Word: record
+    seq: Parity;
+    doomed: boolean;
+  end;
+
+var
+  side: array [Side] of Half;
+  slot: array [Slot] of Word;
+  next_word: Parity;
+  offered: Offered;
+  reader_reset: boolean;
+  rested: boolean;
+  last_clock: Side;
+  run: Run;
+  gap: Gap;
+
+
+-- codes
+
+function gray(p: Ptr): Ptr;
+begin
+  -- the two-bit code is its own inverse
+  if p = 2 then return 3; elsif p = 3 then return 2; else return p; endif;
+end;
+
+function other(s: Side): Side;
+begin
+  if s = WR then return RD; else return WR; endif;
+end;
+
+function resets_allowed(s: Side): Count;
+begin
+  if s = WR then return WR_RESETS; else return RD_RESETS; endif;
+end;
+
+
+-- flow
+
+function running(s: Side): boolean;
+begin
+  return side[s].rst_n_s & !side[s].stop;
+end;
+
+function can_push(): boolean;
+begin
+  return running(WR) & offered < WORDS
+       & (side[WR].ptr + 4 - gray(side[WR].far_ptr.second)) % 4 != 2;
+end;
+
+function can_pop(): boolean;
+begin
+  return running(RD) & gray(side[RD].ptr) != side[RD].far_ptr.second;
+end;
+
+
+-- wires: each follows its far flop at once, except the one left to lag
+
+procedure settle_except(s: Side; keep: Lag);
+begin
+  alias h: side[s] do
+    alias f: side[other(s)] do
+      if keep != RST then
+        h.far_rst.wire := f.rst_n_s;
+        h.far_rst.missed := false;
+      endif;
+      if keep != PTR then
+        h.far_ptr.wire := gray(f.ptr);
+        h.far_ptr.missed := false;
+      endif;
+      if RULES = 1 then
+        if keep != STOP then
+          h.far_stop.wire := f.stop;
+          h.far_stop.missed := false;
+        endif;
+        if keep != DONE then
+          h.far_done.wire := f.done;
+          h.far_done.missed := false;
+        endif;
+        if keep != ARMED then
+          h.far_armed.wire := f.armed;
+          h.far_armed.missed := false;
+        endif;
+      else
+        if keep != REQUEST then
+          h.far_request.wire := f.request;
+          h.far_request.missed := false;
+        endif;
+        if keep != ACK then
+          h.far_ack.wire := f.ack;
+          h.far_ack.missed := false;
+        endif;
+      endif;
+    endalias;
+  endalias;
+end;
+
+procedure settle_wires(s: Side);
+begin
+  settle_except(s, NONE);
+end;
+
+function lag_allowed(keep: Lag): boolean;
+begin
+  return keep = NONE
+       | (LATE & (keep = RST | keep = PTR
+                  | (RULES = 1 & (keep = STOP | keep = DONE | keep = ARMED))
+                  | (RULES = 2 & (keep = REQUEST | keep = ACK))));
+end;
+
+function unsettled(s: Side): boolean;
+begin
+  alias h: side[s] do
+    alias f: side[other(s)] do
+      return h.far_rst.wire != f.rst_n_s
+           | h.far_ptr.wire != gray(f.ptr)
+           | (RULES = 1
+              & (h.far_stop.wire != f.stop | h.far_done.wire != f.done
+                 | h.far_armed.wire != f.armed))
+           | (RULES = 2
+              & (h.far_request.wire != f.request | h.far_ack.wire != f.ack));
+    endalias;
+  endalias;
+end;
+
+-- a wire passed by one edge of this clock
+function settling(s: Side): boolean;
+begin
+  alias h: side[s] do
+    return unsettled(s)
+         & (h.far_rst.missed | h.far_ptr.missed
+            | (RULES = 1 & (h.far_stop.missed | h.far_done.missed | h.far_armed.missed))
+            | (RULES = 2 & (h.far_request.missed | h.far_ack.missed)));
+  endalias;
+end;
+
+-- The first flops take their wires. A wire that has not settled by this
+-- edge must settle before the next one.
+procedure take_wires(s: Side);
+begin
+  alias h: side[s] do
+    alias f: side[other(s)] do
+      if h.rst_n_s then
+        h.far_rst.second := h.far_rst.first;
+        h.far_rst.first := h.far_rst.wire;
+      else
+        h.far_rst.second := false;
+        h.far_rst.first := false;
+      endif;
+      h.far_rst.missed := h.far_rst.wire != f.rst_n_s;
+
+      h.far_ptr.second := h.far_ptr.first;
+      h.far_ptr.first := h.far_ptr.wire;
+      h.far_ptr.missed := h.far_ptr.wire != gray(f.ptr);
+
+      if RULES = 1 then
+        h.far_stop.second := h.far_stop.first;
+        h.far_stop.first := h.far_stop.wire;
+        h.far_stop.missed := h.far_stop.wire != f.stop;
+        h.far_done.second := h.far_done.first;
+        h.far_done.first := h.far_done.wire;
+        h.far_done.missed := h.far_done.wire != f.done;
+        h.far_armed.second := h.far_armed.first;
+        h.far_armed.first := h.far_armed.wire;
+        h.far_armed.missed := h.far_armed.wire != f.armed;
+      else
+        if h.rst_n_s then
+          h.far_request.second := h.far_request.first;
+          h.far_request.first := h.far_request.wire;
+        else
+          h.far_request.second := false;
+          h.far_request.first := false;
+        endif;
+        h.far_request.missed := h.far_request.wire != f.request;
+        h.far_ack.second := h.far_ack.first;
+        h.far_ack.first := h.far_ack.wire;
+        h.far_ack.missed := h.far_ack.wire != f.ack;
+      endif;
+    endalias;
+  endalias;
+end;
+
+
+startstate
+begin
+  for s: Side do
+    alias h: side[s] do
+      h.rst_n := true;
+      h.rst_first := true;
+      h.rst_n_s := true;
+      h.resets := 0;
+      h.ptr := 0;
+      h.stop := false;
+      h.cleared := false;
+      h.own_clear := false;
+      h.far_clear := false;
+      h.far_rst.first := true;
+      h.far_rst.second := true;
+      h.far_rst.missed := false;
+      h.far_ptr.first := 0;
+      h.far_ptr.second := 0;
+      h.far_ptr.missed := false;
+
+      if RULES = 1 then
+        h.done := false;
+        h.armed := true;
+        h.far_stop.first := false;
+        h.far_stop.second := false;
+        h.far_stop.missed := false;
+        h.far_done.first := false;
+        h.far_done.second := false;
+        h.far_done.missed := false;
+        h.far_armed.first := true;
+        h.far_armed.second := true;
+        h.far_armed.missed := false;
+        undefine h.request;
+        undefine h.waiting;
+        undefine h.ack;
+        undefine h.again;
+        undefine h.far_request;
+        undefine h.far_ack;
+      else
+        h.request := false;
+        h.waiting := false;
+        h.ack := false;
+        h.again := false;
+        h.far_request.first := false;
+        h.far_request.second := false;
+        h.far_request.missed := false;
+        h.far_ack.first := false;
+        h.far_ack.second := false;
+        h.far_ack.missed := false;
+        undefine h.done;
+        undefine h.armed;
+        undefine h.far_stop;
+        undefine h.far_done;
+        undefine h.far_armed;
+      endif;
+    endalias;
+  endfor;
+  for s: Side do settle_wires(s); endfor;
+  undefine slot;
+  next_word := 0;
+  offered := 0;
+  reader_reset := false;
+  rested := false;
+  undefine last_clock;
+  undefine run;
+  if PAIR_GAP > 0 then gap := PAIR_GAP; else undefine gap; endif;
+end;
+
+
+-- words
+
+procedure doom_all();
+begin
+  for i: Slot do
+    if !isundefined(slot[i].seq) then slot[i].doomed := true; endif;
+  endfor;
+end;
+
+procedure push(s: Side);
+var i: Slot;
+begin
+  i := side[s].ptr % 2;
+  assert isundefined(slot[i].seq) "word overwritten before it was read";
+  slot[i].seq := next_word;
+  slot[i].doomed := reader_reset;
+  next_word := 1 - next_word;
+  offered := offered + 1;
+end;
+
+procedure pop(s: Side);
+var i: Slot;
+begin
+  i := side[s].ptr % 2;
+  assert !isundefined(slot[i].seq) "word read twice or after its flush";
+  assert !slot[i].doomed "word read after a reset that drops it";
+  if !isundefined(slot[1 - i].seq) then
+    assert slot[i].seq = next_word "words read out of order";
+  endif;
+  undefine slot[i];
+end;
+
+-- A stopped side clears at every edge until it resumes, and a clear of a
+-- pointer that is already 0 changes nothing.
+procedure clear_pointer(s: Side);
+begin
+  assert side[s].ptr = 0 | side[other(s)].stop "pointer cleared while the far side runs";
+  side[s].ptr := 0;
+  side[s].own_clear := true;
+  if side[other(s)].stop then
+    side[other(s)].far_clear := true;
+  endif;
+  if s = WR & side[RD].stop then
+    undefine slot;
+    reader_reset := false;
+  endif;
+end;
+
+procedure move(s: Side);
+begin
+  if s = WR then push(s); else pop(s); endif;
+  side[s].ptr := (side[s].ptr + 1) % 4;
+end;
+
+-- A side that resumes after the far side cleared its pointer must have
+-- cleared its own. The read side's stop drops the words not yet read, and
+-- the write side's stop ends the words written after a read side reset.
+procedure set_stop(s: Side; next: boolean);
+begin
+  alias h: side[s] do
+    if h.stop & !next then
+      assert h.own_clear | !h.far_clear "side resumes without clearing its pointer";
+    endif;
+    if !h.stop & next then
+      h.own_clear := false;
+      h.far_clear := false;
+      if s = RD then doom_all(); else reader_reset := false; endif;
+    endif;
+    h.stop := next;
+  endalias;
+end;
+
+-- reset synchronizer: asserts at once, releases after two edges
+procedure take_reset(s: Side);
+begin
+  alias h: side[s] do
+    if h.rst_n then
+      h.rst_n_s := h.rst_first;
+      h.rst_first := true;
+    endif;
+  endalias;
+end;
+
+function run_limit(s: Side): Run;
+begin
+  if s = WR then return WR_RUN; else return RD_RUN; endif;
+end;
+
+procedure end_edge(s: Side; keep: Lag);
+begin
+  settle_except(other(s), keep);
+  if WR_RUN + RD_RUN > 0 then
+    if !isundefined(last_clock) & last_clock = s then
+      run := run + 1;
+      if PAIR_GAP > 0 then gap := 0; endif;
+    else
+      last_clock := s;
+      run := 1;
+      if PAIR_GAP > 0 & run_limit(s) = 1 & gap < PAIR_GAP then gap := gap + 1; endif;
+    endif;
+  endif;
+end;
+
+function edge_allowed(s: Side): boolean;
+begin
+  return !settling(s)
+       & (run_limit(s) = 0 | isundefined(last_clock) | last_clock != s | run < run_limit(s))
+       & (PAIR_GAP = 0 | isundefined(last_clock) | last_clock != s | gap = PAIR_GAP);
+end;
+
+function move_allowed(s: Side): boolean;
+begin
+  return (s = WR & can_push()) | (s = RD & can_pop());
+end;
+
+
+-- resets: the raw input, asserted and released at any time
+
+-- A reset after the first asserts before the FIFO is quiet again, because
+-- one on a quiet FIFO repeats the first.
+function quiet(): boolean;
+begin
+  return running(WR) & running(RD) & !unsettled(WR) & !unsettled(RD)
+       & forall s: Side do
+           side[s].far_rst.first & side[s].far_rst.second
+           & side[s].far_ptr.first = side[s].far_ptr.wire
+           & side[s].far_ptr.second = side[s].far_ptr.wire
+           & (RULES = 1
+              -> (side[s].far_stop.first = side[s].far_stop.wire
+                  & side[s].far_stop.second = side[s].far_stop.wire
+                  & side[s].far_done.first = side[s].far_done.wire
+                  & side[s].far_done.second = side[s].far_done.wire
+                  & side[s].far_armed.first = side[s].far_armed.wire
+                  & side[s].far_armed.second = side[s].far_armed.wire))
+           & (RULES = 2
+              -> (side[s].far_request.first = side[s].far_request.wire
+                  & side[s].far_request.second = side[s].far_request.wire
+                  & side[s].far_ack.first = side[s].far_ack.wire
+                  & side[s].far_ack.second = side[s].far_ack.wire))
+         endforall;
+end;
+
+ruleset s: Side; keep: boolean do
+  rule "reset asserts"
+    side[s].rst_n & side[s].resets < resets_allowed(s)
+    & (side[WR].resets + side[RD].resets = 0 | !quiet())
+    & (keep -> LATE)
+  ==>
+  begin
+    side[s].rst_n := false;
+    side[s].rst_first := false;
+    side[s].rst_n_s := false;
+    side[s].resets := side[s].resets + 1;
+    if s = RD then
+      doom_all();
+      reader_reset := !side[WR].stop;
+    endif;
+    if keep then
+      settle_except(other(s), RST);
+    else
+      settle_wires(other(s));
+    endif;
+  end;
+end;
+
+ruleset s: Side do
+  rule "reset releases"
+    !side[s].rst_n
+  ==>
+  begin
+    side[s].rst_n := true;
+  end;
+end;
+
+
+-- the lagging wire settles
+
+ruleset s: Side do
+  rule "wire settles"
+    unsettled(s)
+  ==>
+  begin
+    settle_wires(s);
+  end;
+end;
+
+-- release 1.1: one rising edge of one side's clock
+
+ruleset s: Side; moving: boolean; keep: Lag do
+  rule "clock edge, release 1.1"
+    RULES = 1 & lag_allowed(keep) & edge_allowed(s) & (moving -> move_allowed(s))
+  ==>
+  var
+    reset: boolean;
+    cause: boolean;
+    clearing: boolean;
+    next_stop: boolean;
+    next_done: boolean;
+    next_armed: boolean;
+  begin
+    alias h: side[s] do
+
+      -- flush control
+      reset := !h.rst_n_s | !h.far_rst.second | !h.far_armed.second;
+      cause := reset | (h.far_stop.second & !h.done);
+      clearing := h.stop & h.far_stop.second & h.armed;
+
+      if cause then
+        next_stop := true;
+      elsif h.far_done.second & h.armed then
+        next_stop := false;
+      else
+        next_stop := h.stop;
+      endif;
+
+      if reset & h.far_done.second then
+        next_armed := false;
+      elsif !h.far_done.second then
+        next_armed := true;
+      else
+        next_armed := h.armed;
+      endif;
+
+      if reset | (cause & !h.stop) then
+        next_done := false;
+      elsif clearing & h.cleared then
+        next_done := true;
+      elsif !h.far_stop.second then
+        next_done := false;
+      else
+        next_done := h.done;
+      endif;
+
+      -- pointer and words
+      if clearing then
+        clear_pointer(s);
+      elsif moving then
+        move(s);
+      endif;
+
+      set_stop(s, next_stop);
+      h.done := next_done;
+      h.armed := next_armed;
+      h.cleared := clearing;
+
+      take_wires(s);
+      take_reset(s);
+    endalias;
+    end_edge(s, keep);
+  end;
+end;
+
+
+-- the grade: one rising edge of one side's clock
+
+ruleset s: Side; moving: boolean; keep: Lag do
+  rule "clock edge, grade"
+    RULES = 2 & lag_allowed(keep) & edge_allowed(s) & (moving -> move_allowed(s))
+  ==>
+  var
+    own_reset: boolean;
+    far_request: boolean;
+    far_ack: boolean;
+    clear_own: boolean;
+    clear_far: boolean;
+    next_request: boolean;
+    next_waiting: boolean;
+    next_ack: boolean;
+    next_again: boolean;
+  begin
+    alias h: side[s] do
+
+      -- clear for the own request once the far side has taken it, and for a
+      -- far request once stopped
+      own_reset := !h.rst_n_s;
+      far_request := h.far_request.second;
+      far_ack := h.far_ack.second;
+      clear_own := h.request & far_ack;
+      clear_far := far_request & h.stop & !h.ack;
+
+      -- A reset of either domain asks for a flush of this side's own. While
+      -- the request is up and not yet cleared for, the reset joins it.
+      if own_reset | !h.far_rst.second then
+        next_again := true;
+      elsif clear_own then
+        next_again := false;
+      else
+        next_again := h.again;
+      endif;
+
+      -- request: raised only once the far acknowledge of the last one has
+      -- fallen, dropped one edge after the clear, then the wait for that
+      -- acknowledge to fall
+      if own_reset then
+        next_request := h.request | !far_ack;
+      elsif h.request & far_ack & h.cleared & !h.again then
+        next_request := false;
+      elsif h.again & !h.request & !far_ack then
+        next_request := true;
+      else
+        next_request := h.request;
+      endif;
+
+      if own_reset | !far_ack then
+        next_waiting := false;
+      elsif h.request & !next_request then
+        next_waiting := true;
+      else
+        next_waiting := h.waiting;
+      endif;
+
+      -- acknowledge: raised one edge after the clear, held while the far
+      -- request is seen up. The own reset clears that view, not the
+      -- acknowledge itself, so the acknowledge falls only after a fall of
+      -- the request as seen here.
+      if clear_far & h.cleared then
+        next_ack := true;
+      elsif !far_request then
+        next_ack := false;
+      else
+        next_ack := h.ack;
+      endif;
+
+      -- pointer and words
+      if clear_own | clear_far then
+        clear_pointer(s);
+      elsif moving then
+        move(s);
+      endif;
+
+      set_stop(s, own_reset | next_request | next_waiting | next_ack | next_again | far_request);
+      h.cleared := clear_own | clear_far;
+      h.request := next_request;
+      h.waiting := next_waiting;
+      h.ack := next_ack;
+      h.again := next_again;
+
+      take_wires(s);
+      take_reset(s);
+    endalias;
+    end_edge(s, keep);
+  end;
+end;
+
+
+-- checks
+
+-- Once no word is left to offer, a state that is not idle must move, so a
+-- state that stutters is a deadlock.
+rule "idle"
+  running(WR) & running(RD) & side[WR].ptr = side[RD].ptr
+  & side[WR].rst_n & side[RD].rst_n
+  & !unsettled(WR) & !unsettled(RD)
+==>
+begin
+  rested := !rested;
+end;
+
+-- While both sides run, the words not yet read are exactly those between the
+-- two pointers.
+invariant "FIFO contents differ from its pointers"
+  (running(WR) & running(RD))
+  -> ((side[WR].ptr + 4 - side[RD].ptr) % 4 <= 2
+      & forall i: Slot do
+          !isundefined(slot[i].seq)
+          = ((side[WR].ptr + 4 - side[RD].ptr) % 4 = 2
+             | ((side[WR].ptr + 4 - side[RD].ptr) % 4 = 1 & side[RD].ptr % 2 = i))
+        endforall);
+
+-- From every state the FIFO can run again on both sides.
+liveness "both sides run again"
+  running(WR) & running(RD);
