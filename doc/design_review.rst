@@ -339,6 +339,12 @@ RVF-1  Power-up with both resets held for the interface  minor     None yet. Eit
        wr_ready and rd_valid, stay unknown. Flops
        start at 0 or 1 in silicon, and no hang was
        shown
+RVF-3  Found by the flush model after the fix: a core,   serious   None yet. The cleared view of the far request       open; ``make model`` run
+       a mem and a core reset in a row, with late                  drops the acknowledge during a reset while the far  ``fifo_request_core_mem_core`` fails and
+       crossings at 800 ps, clear a pointer while the              request may still be up, and the far side takes     is listed as open in the grade
+       far side runs, and with that check taken out a              the acknowledge given again for the old request as
+       dropped word is read                                        the answer to its next one. The flags need another
+                                                                   way to become known at power-up
 RVF-2  The specification said that every reset during    minor     The specification now says that such a reset is     the reviewer's hand trace; no test
        a flush asks for one more flush; a reset of the             taken by the flush under way
        asking side while its request and the far

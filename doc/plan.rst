@@ -703,7 +703,10 @@ pointers are then cleared and both sides stopped. A reset at any other point
 of a flush asks for one more flush once the request in progress has been
 answered, so that no flag falls before the far side has seen it high. The ports, the reset rules of *Resets of one
 domain* and the wait for every outstanding read after a core reset are
-unchanged.
+unchanged. The flush model holds these rules for two resets in every order
+under the clock bound of *Protocol models*, but three resets in a row with a
+late crossing still break them (design review RVF-3), so the grade's flush
+is not yet decided correct.
 
 The RTL of releases 1.0 and 1.1 stays as released, and both still rebuild
 from the same sources to the same layouts.
