@@ -208,13 +208,14 @@ What the models leave out
   failed-entry checks stand in for the livelock of a busy index.
 * The FIFO flush model holds two words of storage with two-bit pointers (the
   block's FIFOs hold four with three-bit pointers), offers two words in a run
-  and tells words apart by one bit. It gives at most two resets in a run, two
-  of one domain or one of each (two of each ran past five minutes), and a
-  reset after the first asserts only before the FIFO is quiet again, because
-  one on a quiet FIFO repeats the first. It lets one crossing into each side
-  lag at a time, never gives a metastable pointer a value between old and new
-  beyond the one-edge lag, and leaves out power-up and the units beside the
-  FIFO. The runs with free interleaving give one reset only.
+  and tells words apart by one bit. ``make model`` gives at most two resets
+  in a run, except for one run of the grade with three, and the cases with
+  more resets in Findings were run by hand. A reset after the first asserts
+  only before the FIFO is quiet again, because one on a quiet FIFO repeats
+  the first. The model lets one crossing into each side lag at a time, never
+  gives a metastable pointer a value between old and new beyond the one-edge
+  lag, and leaves out power-up and the units beside the FIFO. The runs with
+  free interleaving give one reset only.
 
 Decisions
 ---------
@@ -242,6 +243,11 @@ choices. Each must be kept by the RTL.
   entry may be freed before it is placed.
 * A fill that finds its entry not busy and issued is dropped in the RTL, but
   the model treats it as an error, because no correct sequence produces one.
+* A word that the write side wrote before its own stop rose may still be
+  read until the read side stops, or be dropped. The memory side drains the
+  reads that it takes before it sees a core reset, and a fill that the core
+  takes before it sees a mem reset carries good data. The FIFO flush model
+  and its unit bench allow either.
 
 Findings
 --------
@@ -314,9 +320,9 @@ arrives. The far side then resumes on a done that this side raised before
 its restart, and this side clears its pointer while the far side runs. With
 the clear check taken out, the same run goes on to a word that is lost or
 read after its flush (``FIFO contents differ from its pointers``, 1,087,139
-states, 16 s).
-The unit bench shows a request read twice (below). This is a fault of
-release 1.1 at its own clocks, and it needs a crossing that resolves late.
+states, 16 s), and the unit bench shows a request read twice (below). This
+is a fault of release 1.1 at its own clocks, and it needs a crossing that
+resolves late.
 With plain synchronizers release 1.1 holds at 889 ps for any two resets
 (six runs). It fails with plain synchronizers once pairs of core_clk edges
 fall in consecutive mem_clk cycles (``PAIR_GAP`` 1, two core resets, 44,767
@@ -335,10 +341,11 @@ its request one edge later. The far side stops when it sees the request,
 clears its pointer and acknowledges one edge later, and holds the
 acknowledge until the request falls. A side runs only while no flush is under
 way, and a reset that arrives during a flush asks for one more flush once
-the request in progress has been answered. No done is ever taken back, so the
-two-reset cases of release 1.1 cannot happen. The own reset clears the view
-of the far request, so that the acknowledge is known after power-up in
-four-state simulation, but it does not reset the acknowledge itself.
+the request in progress has been answered. A side never takes a request
+back before it is answered, which closes the two-reset cases of release 1.1.
+The own reset clears the view of the far request, so that the acknowledge is
+known after power-up in four-state simulation, but it does not reset the
+acknowledge itself.
 
 The rules hold with late crossings for two resets in every combination on
 both FIFOs at any clock ratio below 2 (six runs), and with free interleaving
@@ -368,9 +375,9 @@ above for the grade, with this caveat.
 
 Known misses of release 1.1: ``fifo_1v1_request_late_core_mem`` and
 ``fifo_1v1_free_read_reset`` in ``make model``, and the unit bench runs
-``fifo_1v1_late_pairs_request_mem_core`` and ``fifo_1v1_skewed_read_resets``.
-Release 1.1 stays as released, and the grade carries the fix. Open in the
-grade: ``fifo_request_core_mem_core``.
+``fifo_1v1_late_pairs_request_mem_core``, ``fifo_1v1_late_triples_request``
+and ``fifo_1v1_skewed_read_resets``. Release 1.1 stays as released, and the
+grade carries the fix. Open in the grade: ``fifo_request_core_mem_core``.
 
 Directed tests
 --------------
@@ -416,60 +423,52 @@ skewed read resets                     600 short read side resets, read       fa
 
 On release 1.1, ``fifo_1v1_late_pairs_request_mem_core`` reads request 2500
 again after 2502, at the 84th pair (a mem reset, then a core reset during its
-flush), and ``fifo_1v1_skewed_read_resets`` reads 8 words after the flush
-that drops them. Both pass on the grade. The late triples do not bring back
-the grade's open case, which needs several crossings late in one order, so
-no bench run covers it yet.
+flush), ``fifo_1v1_late_triples_request`` reads request 14809 again after
+14813 and loses 14815, and ``fifo_1v1_skewed_read_resets`` reads 8 words
+after the flush that drops them. All three pass on the grade. The late
+triples do not bring back the grade's open case, which needs several
+crossings late in one order, so no bench run covers it yet.
 
 Last run
 --------
 
-``make model`` on four threads:
+``make model`` on four threads took 1,241 s in all. A failing run stops at
+its first error, and the states that it explored before then vary from run
+to run with the order of the threads.
 
-===============  ===========  ============  ======  ======
-Run              States       Rules fired   Time    Result
-===============  ===========  ============  ======  ======
-pipeline         5,559,021    20,275,380    64 s    pass
-messages_core    2,340,716    12,367,556    36 s    pass
-messages_mem     7,777,664    43,041,320    107 s   pass
-messages_inval   34,216       98,432        1 s     pass
-===============  ===========  ============  ======  ======
+====================================  ===========  ============  ======  ========================
+Run                                   States       Rules fired   Time    Result
+====================================  ===========  ============  ======  ========================
+pipeline                              5,559,021    20,275,380    59 s    pass
+messages_core                         2,340,716    12,367,556    37 s    pass
+messages_mem                          7,777,664    43,041,320    105 s   pass
+messages_inval                        34,216       98,432        0 s     pass
+fifo_request_two_core                 461,826      3,045,784     54 s    pass
+fifo_request_two_mem                  472,578      3,169,992     50 s    pass
+fifo_request_core_mem                 1,115,318    7,391,328     117 s   pass
+fifo_fill_two_mem                     367,716      2,460,378     44 s    pass
+fifo_fill_two_core                    551,088      3,643,932     55 s    pass
+fifo_fill_mem_core                    1,103,752    7,300,616     132 s   pass
+fifo_free_write_reset                 42,714       390,714       4 s     pass
+fifo_free_read_reset                  46,474       424,194       5 s     pass
+fifo_request_core_mem_core            7,733,881    48,323,462    97 s    fail, open in the grade
+fifo_1v1_request_plain_two_core       123,270      192,006       5 s     pass
+fifo_1v1_request_plain_two_mem        117,262      183,438       4 s     pass
+fifo_1v1_request_plain_core_mem       274,962      444,602       10 s    pass
+fifo_1v1_fill_plain_two_mem           110,262      172,780       3 s     pass
+fifo_1v1_fill_plain_two_core          126,158      196,634       5 s     pass
+fifo_1v1_fill_plain_mem_core          269,868      435,792       11 s    pass
+fifo_1v1_request_late_core            152,866      1,014,368     10 s    pass
+fifo_1v1_request_late_mem             150,452      989,846       10 s    pass
+fifo_1v1_fill_late_mem                142,592      945,926       9 s     pass
+fifo_1v1_fill_late_core               150,588      994,148       10 s    pass
+fifo_1v1_request_late_core_mem        2,098,276    11,918,310    27 s    fail, known miss
+fifo_1v1_free_read_reset              7,134        51,775        1 s     fail, known miss (E-12)
+====================================  ===========  ============  ======  ========================
 
-The FIFO flush model, in the same ``make model`` run on four threads (the
-times of the rows above come from an earlier run):
-
-===================================  ==========  ===========  ======  ========================
-Run                                  States      Rules fired  Time    Result
-===================================  ==========  ===========  ======  ========================
-fifo_request_two_core                461,826     3,045,784    52 s    pass
-fifo_request_two_mem                 472,578     3,169,992    51 s    pass
-fifo_request_core_mem                1,115,318   7,391,328    126 s   pass
-fifo_fill_two_mem                    367,716     2,460,378    42 s    pass
-fifo_fill_two_core                   551,088     3,643,932    57 s    pass
-fifo_fill_mem_core                   1,103,752   7,300,616    137 s   pass
-fifo_free_write_reset                42,714      390,714      5 s     pass
-fifo_free_read_reset                 46,474      424,194      6 s     pass
-fifo_1v1_request_plain_two_core      123,270     192,006      4 s     pass
-fifo_1v1_request_plain_two_mem       117,262     183,438      6 s     pass
-fifo_1v1_request_plain_core_mem      274,962     444,602      17 s    pass
-fifo_1v1_fill_plain_two_mem          110,262     172,780      5 s     pass
-fifo_1v1_fill_plain_two_core         126,158     196,634      6 s     pass
-fifo_1v1_fill_plain_mem_core         269,868     435,792      12 s    pass
-fifo_1v1_request_late_core           152,866     1,014,368    11 s    pass
-fifo_1v1_request_late_mem            150,452     989,846      10 s    pass
-fifo_1v1_fill_late_mem               142,592     945,926      10 s    pass
-fifo_1v1_fill_late_core              150,588     994,148      12 s    pass
-fifo_1v1_request_late_core_mem       1,091,840   5,570,023    13 s    fail, known miss
-fifo_1v1_free_read_reset             4,734       36,664       0 s     fail, known miss (E-12)
-===================================  ==========  ===========  ======  ========================
-
-The run ``fifo_request_core_mem_core`` was added after that run and fails, as
-open in the grade; a whole ``make model`` with it took 20 minutes on four
-threads and ended ``22 passed, 3 failed``.
-
-The runs of the grade use any clock ratio below 2 (``PAIR_GAP`` 0), those of
-release 1.1 ``PAIR_GAP`` 7, and all of them give at most the resets named.
-In that run the four older models took 55 s, 37 s, 91 s and 1 s.
+The runs of the grade use any clock ratio below 2 (``PAIR_GAP`` 0) except
+``fifo_request_core_mem_core`` (3, 800 ps), and those of release 1.1 use
+``PAIR_GAP`` 7.
 
 The script was seen to fail on a copy of the cycle model in which the walk
 frees its entry while an append matches it (``invariant "waiter with no entry

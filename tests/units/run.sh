@@ -15,6 +15,7 @@ failed=0
 # Runs that fail on the FIFO of release 1.1, with what each shows
 declare -A known=(
   [fifo_1v1_late_pairs_request_mem_core]="known miss of release 1.1: a request read twice"
+  [fifo_1v1_late_triples_request]="known miss of release 1.1: a request read twice"
   [fifo_1v1_skewed_read_resets]="known miss of release 1.1: E-12"
 )
 
@@ -65,7 +66,7 @@ fifo_runs() {
     local fifo="$build/$3/rtl/async_fifo.v"
     local plain="tests/units/async_fifo_tb.sv $fifo rtl/sync_2ff.v $cells"
     local skewed="-DSKEWED_SYNC tests/units/async_fifo_tb.sv $fifo $cells"
-    local ratio seed sides first second
+    local ratio seed sides first flag
 
     # random resets at four clock ratios, two seeds each
     for ratio in "$core 1000" "1000 $core" "$core 3100" "4000 $core"; do

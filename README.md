@@ -131,7 +131,10 @@ Open or weak, listed plainly:
   `fifo_request_core_mem_core` of `make model`, listed as open), and two
   resets with free interleaving fail, as in release 1.1.
 * Release 1.1 keeps the FIFO fault that the flush model found, listed as
-  known misses of `make model` and of the FIFO unit bench.
+  known misses of `make model` and of the FIFO unit bench (58 passed, 3
+  failed, all three on release 1.1 and each passing on the grade). The unit
+  bench now runs the FIFOs of release 1.1 and of the grade, so release 1.0's
+  FIFO is no longer covered by it.
 * The starting utilization of 54%, in every release.
 * Release 1.0 fails two runs of the bench of release 1.1 (`hclk_inval`,
   `mem_reset_pairs`), which stand in `signoff/pending`; release 1.1 fixes both.
