@@ -66,18 +66,13 @@ reason = "each reset port asserts asynchronously and is released through the two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rsync_core.stage2_q", "u_rsync_mem.stage2_q"]
-reason = "each FIFO side sees the far domain's synchronized reset through a two-flop synchronizer"
+from = ["u_rsync_core_view.view_q", "u_rsync_mem_view.view_q"]
+reason = "each domain's reset view, set with its synchronized reset and held 16 edges after it, into the far domain's one two-flop synchronizer, which both FIFOs and the units read"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_req_fifo.wr_gray_q", "u_req_fifo.rd_gray_q", "u_fill_fifo.wr_gray_q", "u_fill_fifo.rd_gray_q"]
 reason = "FIFO Gray pointers into two-flop synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_req_fifo.wr_request_q", "u_req_fifo.rd_request_q", "u_req_fifo.wr_ack_q", "u_req_fifo.rd_ack_q", "u_fill_fifo.wr_request_q", "u_fill_fifo.rd_request_q", "u_fill_fifo.wr_ack_q", "u_fill_fifo.rd_ack_q"]
-reason = "FIFO flush requests and acknowledges into two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
