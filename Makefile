@@ -66,7 +66,7 @@ PLACE_SETTINGS = OPENROAD_EXE PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DR
 PLACE_FILES = tools/flow.mk flow/scan_stitch.tcl
 
 CTS_SETTINGS = OPENROAD_EXE PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS \
-  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FLOW_SDC_FILE
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FLOW_SDC_FILE $(CTS_EXTRA_SETTINGS)
 CTS_FILES = $(SDC) tools/flow.mk flow/clock_tree.tcl flow/post_cts.tcl flow/modes.tcl flow/eco_route.tcl scripts/timing_modes.py \
   $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/capture.sdc
 
@@ -149,7 +149,8 @@ MODES_JOBS := 3
 modes-stage:
 	mkdir -p $(MODES_WORK)
 	ORFS_CMD='$(ORFS) NUM_CORES=2' $(PYTHON) scripts/timing_modes.py $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb \
-	  --work $(MODES_WORK) --hold-margin $$($(ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^HOLD_SLACK_MARGIN: //p') \
+	  --work $(MODES_WORK) \
+	  $(if $(CTS_EXTRA_SETTINGS),--hold-margin $$($(ORFS) print-TREE_TEST_HOLD_MARGIN | sed -n 's/^TREE_TEST_HOLD_MARGIN: //p'),--hold-margin $$($(ORFS) print-HOLD_SLACK_MARGIN | sed -n 's/^HOLD_SLACK_MARGIN: //p')) \
 	  --constraints $(CONSTRAINTS) --jobs $(MODES_JOBS) 2>&1 | tee $(MODES_WORK)/modes.log
 
 # Global and detailed routing, then filler cells

@@ -13,6 +13,14 @@ export PIN_TABLE            = $(FLOW_DIR)/pins_release_1_1.tsv
 # the grade reads no SLVT library and spends none of the leakage budget.
 export ASAP7_USE_VT = RVT LVT
 
+# Test-mode hold at the tree stage
+# A test-mode hold repair padded to the flow's 15 ps buffered the AXI R
+# channel's valid at its input, where it fans out to every capture flop, and
+# took 37 ps from that port's functional setup. The tree stage therefore pads
+# the test modes only to the routed repair's margin, which pads again what
+# routing takes back.
+export TREE_TEST_HOLD_MARGIN = 5
+
 # Routed repair
 # The mode stage's extraction reads shift hold about 5 ps more optimistic
 # than the sign-off's, so the routed repair pads every end that has less.

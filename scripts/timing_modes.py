@@ -169,7 +169,7 @@ def main():
         repaired = os.path.join(args.work, f"modes_{step}.odb")
         print(f"timing_modes: {mode} {kind} at {corner} is {slack:.1f} ps, repairing")
         log = session(orfs, current, mode, corner, f"repair_{kind}", repaired, f"modes_{step}_repair_{mode}_{corner}",
-                      args.routed, args.routed_hold_margin if args.routed else None)
+                      args.routed, args.routed_hold_margin if args.routed else args.hold_margin)
         for line in log.splitlines():
             if "RSZ-00" in line or "DRT-0199" in line or line.startswith("modes:"):
                 print("  " + line)
