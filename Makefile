@@ -349,7 +349,7 @@ SIM_NETLIST ?= $(WORK)/placed.v
 SIM_CHAINS  ?= $(RESULTS)/scan_chains.tsv
 SIM_BUILD   ?= build/netsim
 
-.PHONY: scan-sim scan-sim-bad xprop xprop-bad occ-netlist occ-netlist-bad
+.PHONY: scan-sim scan-sim-bad xprop xprop-minimum xprop-bad occ-netlist occ-netlist-bad
 scan-sim:
 	$(PYTHON) tests/scan/scan_sim.py $(SIM_NETLIST) $(SIM_CHAINS) --build $(SIM_BUILD)/scan
 
@@ -362,6 +362,11 @@ scan-sim-bad:
 
 xprop:
 	XPROP_BUILD=$(SIM_BUILD)/xprop tests/xprop/run.sh $(SIM_NETLIST)
+
+# The same from the shortest resets that the interface allows, for the grade
+xprop-minimum:
+	NETSIM_PARAMS="MINIMUM_RESETS=1 CORE_PERIOD=$(OCC_CORE_PERIOD)" XPROP_BUILD=$(SIM_BUILD)/xprop_minimum \
+	  tests/xprop/run.sh $(SIM_NETLIST)
 
 xprop-bad:
 	mkdir -p $(SIM_BUILD)

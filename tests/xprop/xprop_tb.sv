@@ -12,6 +12,10 @@ module xprop_tb;
   parameter integer CHECK_TIME   = 300000;
   parameter integer STEP         = 100;
 
+  // With MINIMUM_RESETS set, each reset port is low from power-up for
+  // exactly two cycles of its own clock, the least that the interface allows
+  parameter integer MINIMUM_RESETS = 0;
+
   reg core_clk   = 1'b0;
   reg mem_clk    = 1'b0;
   reg hclk       = 1'b0;
@@ -143,16 +147,40 @@ module xprop_tb;
     endcase
   endfunction
 
-  initial begin
-    // Hold every domain in reset from the all-X start
-    $display("xprop_tb: resets asserted for %0d hclk cycles", RESET_CYCLES);
-    #((RESET_CYCLES / 2) * HCLK_PERIOD);
-    check_outputs((RESET_CYCLES - RESET_CYCLES / 2) * HCLK_PERIOD, "in reset");
+  // Release each reset port two cycles of its clock after power-up
+  task automatic release_after(input integer period, input integer which);
+    begin
+      #(2 * period + STEP);
+      case (which)
+        0: core_rst_n = 1'b1;
+        1: mem_rst_n = 1'b1;
+        default: hrst_n = 1'b1;
+      endcase
+    end
+  endtask
 
-    // Release and give the core its tag sweep
-    core_rst_n = 1'b1;
-    mem_rst_n  = 1'b1;
-    hrst_n     = 1'b1;
+  initial begin
+    if (MINIMUM_RESETS != 0) begin
+      // Release each domain after its shortest reset
+      $display("xprop_tb: each reset asserted for two cycles of its own clock");
+      fork
+        release_after(CORE_PERIOD, 0);
+        release_after(MEM_PERIOD, 1);
+        release_after(HCLK_PERIOD, 2);
+      join
+    end else begin
+      // Hold every domain in reset from the all-X start
+      $display("xprop_tb: resets asserted for %0d hclk cycles", RESET_CYCLES);
+      #((RESET_CYCLES / 2) * HCLK_PERIOD);
+      check_outputs((RESET_CYCLES - RESET_CYCLES / 2) * HCLK_PERIOD, "in reset");
+
+      // Release together
+      core_rst_n = 1'b1;
+      mem_rst_n  = 1'b1;
+      hrst_n     = 1'b1;
+    end
+
+    // Give the core its tag sweep
     $display("%0t xprop_tb: resets released, waiting %0d core cycles", $time, SWEEP_CYCLES);
     #(SWEEP_CYCLES * CORE_PERIOD);
     check_outputs(CHECK_TIME, "after reset");
