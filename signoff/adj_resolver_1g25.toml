@@ -72,8 +72,8 @@ reason = "each domain's reset view, set with its synchronized reset and held 24 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_req_fifo.wr_gray_q", "u_req_fifo.rd_gray_q", "u_fill_fifo.wr_gray_q", "u_fill_fifo.rd_gray_q"]
-gated_by = ["u_rsync_core_view.reset_q", "u_rsync_core_view.count_q", "u_rsync_core_view.far_held_q", "u_rsync_mem_view.reset_q", "u_rsync_mem_view.count_q", "u_rsync_mem_view.far_held_q"]
-reason = "FIFO Gray pointers into two-flop synchronizers, which each side clears while it is held for a reset of either domain, from flops of its own clock"
+gated_by = ["u_rsync_core_view.view_q", "u_rsync_core_view.far_held_q", "u_rsync_mem_view.view_q", "u_rsync_mem_view.far_held_q"]
+reason = "FIFO Gray pointers into two-flop synchronizers, which each side clears while it is held by its own reset view or by its register of the far view"
 
 [[crossing]]
 scheme = "synchroniser"
