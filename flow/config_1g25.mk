@@ -25,3 +25,7 @@ export TREE_TEST_HOLD_MARGIN = 5
 # The mode stage's extraction reads shift hold about 5 ps more optimistic
 # than the sign-off's, so the routed repair pads every end that has less.
 export ROUTED_HOLD_MARGIN = 5
+
+# The routed hold repair pads with new cells and weakens no driver, since
+# the stage times the modes but not the slew limit that sign-off checks
+export ROUTED_HOLD_KEEP_SIZES = 1

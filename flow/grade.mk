@@ -16,7 +16,7 @@ GRADE_FINAL    = $(GRADE_WORK)/adj_resolver.gds $(GRADE_WORK)/adj_resolver.def $
 # The inner make leaves out the rules below, which name the same files.
 GRADE_MAKE = $(MAKE) --no-print-directory WORK=$(GRADE_WORK) NETLIST=$(GRADE_NETLIST) SDC=$(GRADE_SDC_DIR)/func.sdc \
   CONSTRAINTS=$(GRADE_SDC_DIR) FLOW_CONFIG=$(GRADE_CONFIG) GRADE_INNER=1 \
-  FLOORPLAN_EXTRA_FILES="flow/pins_1g25.tcl $(GRADE_PIN_TABLE)" ROUTE_EXTRA_SETTINGS=ROUTED_HOLD_MARGIN \
+  FLOORPLAN_EXTRA_FILES="flow/pins_1g25.tcl $(GRADE_PIN_TABLE)" ROUTE_EXTRA_SETTINGS="ROUTED_HOLD_MARGIN ROUTED_HOLD_KEEP_SIZES" \
   CTS_EXTRA_SETTINGS=TREE_TEST_HOLD_MARGIN
 
 # The pins of release 1.1, which the grade's floorplan takes

@@ -95,6 +95,13 @@ proc repair_mode { kind routed } {
     if { $routed } {
       lappend routed_args -hold_missed_only
     }
+
+    # Keep every driver's size in a routed hold repair where the settings ask
+    # for it. Weakened to a delay cell, a scan-in buffer on a 90 um net broke
+    # the slew limit after routing, which this stage does not time.
+    if { $routed && [info exists ::env(ROUTED_HOLD_KEEP_SIZES)] && $::env(ROUTED_HOLD_KEEP_SIZES) } {
+      lappend routed_args -skip_size_down
+    }
     repair_timing -hold -setup_margin 0 -hold_margin $hold_margin {*}$routed_args -verbose
   } elseif { $kind == "design" } {
     repair_design -slew_margin 20 -cap_margin 20 {*}[expr {$routed ? {-match_cell_footprint} : {}}] -verbose
