@@ -10,8 +10,9 @@ through both domains and both resets. The cycle model (``model/pipeline.m``)
 follows the core pipeline edge by edge, with every table it reads and writes.
 A third model (``model/fifo_flush.m``) follows the flush of one FIFO after a
 reset, edge by edge on both clocks. It was written after release 1.1 and
-holds both the flush rules of release 1.1 and those that the 1.25 GHz grade
-takes instead. All three are checked with the model checker rumur.
+holds the flush rules of release 1.1, the request and acknowledge of the
+first grade patch, and the reset views that the 1.25 GHz grade takes now.
+All three are checked with the model checker rumur.
 
 Both models are as small as they can be while requests still collide: one
 index or one set, two PMT entries and a few order numbers. A state that a
@@ -31,41 +32,113 @@ model does not compile, when a run finds an error or a deadlock, and when a
 run passes the time limit. The trace of a failing run is in
 ``build/model/NAME.log``.
 
-The message model is run three times, one case each, because all cases
-together run well past five minutes. The constant ``RUN_CASE`` picks the case
-(0 core reset, 1 mem reset, 2 invalidates without a reset), and the script
-sets it.
+The message model is run three times, one case each. The constant
+``RUN_CASE`` picks the case (0 lookups with a core reset first, 1 lookups
+with a mem reset first, 2 lookups and invalidates with a reset of either
+domain first), and the script sets it. In every case a reset of either
+domain can assert in any state, with no bound on their number.
 
-The FIFO flush model is run 21 times, and the script sets its constants for
-each run: ``RULES`` (1 release 1.1, 2 the grade), the clock order
-(``WR_RUN``, ``RD_RUN``, ``PAIR_GAP``), ``LATE`` and the resets of each
-domain (``WR_RESETS``, ``RD_RESETS``). Two runs of release 1.1 and one of
-the grade find a counterexample. The script marks them as known misses of
-release 1.1 or as open in the grade, and they count as failed, so ``make
-model`` ends with ``22 passed, 3 failed``.
+The FIFO flush model is run 24 times, and the script sets its constants for
+each run: ``RULES`` (1 release 1.1, 2 the first grade patch, 3 the grade's
+reset views), the clock order (``WR_RUN``, ``RD_RUN``, ``PAIR_GAP``),
+``LATE``, the resets of each domain (``WR_RESETS``, ``RD_RESETS``, or
+``ANY_RESETS`` for resets in any state without a count), and for rules 3
+the counts ``HOLD`` and ``SETTLE``, ``HELD_STAGE`` and ``FAR_RESET``. Two
+runs of release
+1.1 and one of each earlier grade patch find a counterexample. The script
+marks them as known misses of release 1.1 or as misses of the earlier
+patches, and they count as failed, so ``make model`` ends with ``24
+passed, 4 failed``.
 
 Message model
 -------------
 
-The model holds one index, two PMT entries, two lookups in the ROB, FIFOs one
-word deep with two-bit Gray pointers, and two versions of the memory
+The model holds one index, two PMT entries, two lookups in the ROB, FIFOs two
+words deep with two-bit pointers, and two versions of the memory
 contents. Its messages and states are:
 
 * a lookup hits the cache line, joins a matching entry or allocates the lowest
   free entry, and is refused when none of these is possible (the credit rule);
 * the issue arbiter writes ``{entry, index}`` into the request FIFO, the memory
-  side moves it through the AR register to the hub, and the hub answers any
-  outstanding read in any order, with OK or failed status and with the memory
-  contents of any moment since it took the read;
+  side moves it through the AR register, which keeps an address until
+  ARREADY, to the hub, and the hub answers any outstanding read in any order,
+  with OK or failed status and with the memory contents of any moment since
+  it took the read;
 * the fill engine takes one fill, installs it if it is installable and
   ``match(e)`` is still set, and walks the waiters one by one, while new
   lookups may still join the entry;
 * software updates the memory and writes INVAL, which clears the cache line
   and ``match`` of the pending entry;
-* a core reset or a mem reset, with each FIFO side running its stop and done
-  flags, the far-reset and flag views moving on their own, the core side
-  clearing ``issued`` on a mem reset and the memory side draining the reads
-  taken before a core reset.
+* a reset of either domain in any state, until inputs stop. A core reset
+  drops the lookups, the PMT and the fill engine, and every request, read and
+  fill then in flight belongs to an allocation that no longer exists. A mem
+  reset drops the AR register and every read at the hub, which takes the same
+  reset.
+
+Each domain has one reset view, as ``reset_view`` gives it. The view rises
+with the domain's synchronized reset, is settled from the 12th own edge after
+the release, and falls at the 24th. The other domain takes it through one
+two-flop synchronizer (``far_seen``) and one more register (``far_held``),
+both cleared by its own reset. Each group of registers below takes the far
+view at one local edge, and the model lets that edge come before or after
+every other rule, so the far view can land on either side of each register.
+
+=========================  ===========  ============================================
+Registers                  Read         Effect while the far view is up
+=========================  ===========  ============================================
+drain start                far_seen     the memory side starts a drain, takes no
+(``axi_rd_master``)                     request until it ends, and drops every read
+                                        taken before it, which it still counts
+FIFO sides                 far_held     no word moves, the pointer synchronizer is
+                                        held cleared, and the pointer is cleared
+PMT ``take`` and           far_held     no fill is taken and no request issued, and
+``issued``                 (FIFO stop)  ``issued`` is cleared but for the entry
+                                        being walked
+=========================  ===========  ============================================
+
+A FIFO side that its own view holds clears its pointer once the view is
+settled.
+
+The model counts no edges. It takes these facts from the counts of
+``reset_view`` and the clock bound of the flush model (at most two core_clk
+edges in a row, never two mem_clk edges in a row):
+
+* The synchronized reset is low for at least two own edges, so a view
+  settles at least 15 own edges after it rose and falls 11 own edges after
+  it settled. There are at least seven mem_clk edges among 15 core_clk edges
+  and at least five among 11, and at least ten core_clk edges among 11
+  mem_clk edges. The far FIFO sides take a view within four of their edges
+  (first flop one edge late, second flop, ``far_held``). So a view settles
+  only once the far FIFO sides have taken it, unless the far domain is in
+  reset or has just left it and its own view outlasts its synchronizer. A
+  change of the far view that is on its way when a view settles reaches the
+  FIFO sides before that view falls.
+* ``far_held`` takes every value of ``far_seen``. A low pulse of the far view
+  may pass the synchronizer unseen.
+* A drain lasts at least one mem_clk edge, so the memory side's FIFO sides
+  have taken the far view before it ends.
+* The PMT keeps ``issued`` of the fill engine's entry until the engine is
+  idle. After the walk has freed the entry, the install in flight ends within
+  six core_clk edges, and the flush lasts as long as the far view, which is up
+  for at least 26 edges of its clock. A later flush edge then clears the bit,
+  so the model keeps it for the walk alone.
+
+With ``HELD_STAGE`` false and ``FAR_RESET_VALUE`` true, the model takes the
+first patch with reset views, in which the FIFOs and the units read
+``far_seen`` and the own reset sets it (counts 16 and 8, whose spans of 11
+and 7 own edges hold the three far edges that it needs). That patch fails
+within a few hundred states. A lookup's request is written, the memory side
+takes it into the AR register, and the core reset asserts. The core side
+meets its clear term through the set ``far_seen`` and clears its write
+pointer while the memory side still runs. The memory side's synchronizer
+resolves the core view late, so it takes the cleared pointer first and
+reads a slot that holds no word (``FIFO read of a word already read or
+flushed``). The flush model finds the same fault and shows that it takes
+more lag than the crossings' maximum delay allows (see Findings, Far view
+set by the own reset). The stop and done flags of release 1.1, and with them
+the constant ``DONE_AFTER_CLEAR`` of the finding Resume on a stale pointer,
+left this model with the reset views. Earlier versions of
+``model/messages.m`` hold them.
 
 ============================  ==================================================
 Check                         Meaning
@@ -73,20 +146,20 @@ Check                         Meaning
 one read per entry            the hub never takes a read for an ARID that is
                               outstanding
 fill to its owner             a fill reaches only a busy, issued entry of the
-                              same allocation (a ghost generation bit)
+                              same allocation (a ghost generation bit, which
+                              a core reset marks as dropped)
 fresh data                    a lookup placed after an invalidate took effect
                               never gets data read before the memory update, and
                               the cache line is never older than that update
 failed read not installed     the zero word never enters the cache
 no append to a failed entry   a lookup never joins an entry whose fill failed
-FIFO clear                    a side clears its pointer only while the far side
-                              is stopped
-FIFO resume                   a running side never works from a far pointer view
-                              older than the far side's last clear, and a FIFO
-                              never holds more words than its depth
-deadlock                      once inputs stop, every state that is not idle
-                              (no lookup, no entry busy, both domains ready,
-                              every FIFO side running) can move
+FIFO read                     a side never reads a word that it has read, or
+                              that a clear of both pointers has dropped
+FIFO depth                    a FIFO never holds more words than its depth
+                              while both sides run
+deadlock                      once inputs and resets stop, every state that is
+                              not idle (no lookup, no entry busy, the core
+                              ready, every FIFO side running) can move
 ============================  ==================================================
 
 Results leave the ROB at its head only, so their order holds by construction
@@ -188,13 +261,89 @@ A side that resumes on a stale done shows up as a clear while the far side
 runs, as a resume without a clear or as a word read twice. The model starts
 with both sides running and the FIFO empty.
 
+Reset views (rules 3)
+~~~~~~~~~~~~~~~~~~~~~
+
+Rules 3 follow ``reset_view`` and the grade's ``async_fifo`` register by
+register. Each domain's view sets with its synchronized reset and falls at
+the ``HOLD``-th own edge after the release, and ``settled`` is true from the
+``SETTLE``-th edge on. The far view crosses through a two-flop synchronizer,
+and with ``HELD_STAGE`` through one more register (``far_held``). The own
+reset clears both at an edge, or sets them with ``FAR_RESET``. A side is held
+while its own view or the far view that it takes is up. It then moves no
+word, clears its pointer synchronizer at every edge, and clears its pointer
+at every edge at which it takes the far view or is settled. Either view
+crossing and either pointer crossing may resolve one edge late.
+The own view holds the own side from the moment the reset asserts, and
+ready and valid fall with the synchronized reset. A hold taken from a
+registered copy of the reset one edge later is not modelled.
+
+With ``ANY_RESETS`` set, a reset of either domain asserts and releases in
+any state, as often as it likes, so one run covers every sequence of resets
+(core, mem and core in a row, both at once, a reset during the hold of the
+last). The clock order is that of the grade with ``PAIR_GAP`` 0, 2 and 1
+for the request FIFO and 1 and 2 for the fill FIFO. The checks are those
+of the table above, and ``make model`` runs both FIFOs as in the RTL
+(``HOLD`` 24, ``SETTLE`` 12, ``HELD_STAGE`` set, ``FAR_RESET`` false). Both
+decide with resets in any state. One more run keeps the first patch with
+reset views (``HOLD`` 16, ``SETTLE`` 8, no ``far_held``, ``FAR_RESET``
+true), which fails (see Findings).
+
+The smallest counts that still decide, on both FIFOs with resets in any
+state, are below. They were run by hand on three threads, each in less
+than two minutes.
+
+==========  ======  ======  ======================================================
+HELD_STAGE  HOLD    SETTLE  Result
+==========  ======  ======  ======================================================
+set         24      12      holds (the RTL)
+set         24      6       holds
+set         24      5       a clear while the far side runs
+set         13      12      holds
+set         12      12      a side resumes without clearing its pointer
+set         9       6       holds
+set         8       6       a clear while the far side runs
+not set     16      4       holds
+not set     16      3       a clear while the far side runs
+not set     7       4       holds
+not set     6       4       a clear while the far side runs
+==========  ======  ======  ======================================================
+
+The bound follows from the clock order. A reset that asserts just before a
+core_clk edge holds the own synchronizer in reset for that edge and the
+next, so the own count first rises at the third edge and ``settled`` first
+clears the pointer at edge ``SETTLE`` + 3. mem_clk may give only one edge
+for every two core_clk edges, so that many core_clk edges hold at least
+(``SETTLE`` + 2) / 2 mem_clk edges, rounded down. The memory side needs
+three of them to take the view through a late two-flop synchronizer, and
+four with ``far_held``, so ``SETTLE`` must be at least 4, or 6 with
+``far_held``. Both FIFOs have a side on core_clk, so the bound is the same
+for both. A mem reset gives a smaller one, since mem_clk never gives two
+edges in a row.
+
+``HOLD`` must exceed ``SETTLE``, or the view falls before the settled clear
+and the side resumes without clearing its pointer. The view must also
+hold the own side until the far side has cleared its pointer. After a core
+reset the memory side takes the view at its fourth edge at the latest (one
+edge late, two synchronizer flops and ``far_held``) and clears its pointer
+at the fifth. Two core_clk edges may come before each mem_clk edge, so the
+fifth mem_clk edge may follow the tenth core_clk edge, at which the view
+falls for ``HOLD`` 8. ``HOLD`` must therefore be at least 9 with
+``far_held``, and 7 without. The RTL's ``SETTLE`` of 12 is twice its bound,
+and its ``HOLD`` of 24 is 11 edges above the 13 that ``SETTLE`` 12 needs.
+
 What the models leave out
 -------------------------
 
-* The message model does not combine an invalidate with a reset, so the rule
-  that a pending invalidate is reported done at a core reset is not checked.
-  It allows one reset per run, and a reset asserts only after the flush of
-  the last one has ended on all four FIFO sides (see below).
+* The message model counts no edges. It does not check the counts of
+  ``reset_view``, which the flush model decides, nor the memory reset's
+  third-edge rule: the core may take a fill up to the edge at which it takes
+  the far view. It folds the PMT's request register into the write of the
+  request FIFO, and the capture and check registers into the write of the
+  fill FIFO, so a beat that the drain drops is dropped as it arrives. A
+  pointer crossing gives the value before or after a change, never a mix of
+  its bits. The model starts with both views down and both FIFOs empty, so
+  power-up is not covered.
 * The tag sweep, the data path, SEC-DED, the counters, the register file and
   the hclk domain are not modelled. CACHE_EN at 0 is not modelled, because it
   takes the same path as a failed read except for the data delivered.
@@ -208,14 +357,20 @@ What the models leave out
   failed-entry checks stand in for the livelock of a busy index.
 * The FIFO flush model holds two words of storage with two-bit pointers (the
   block's FIFOs hold four with three-bit pointers), offers two words in a run
-  and tells words apart by one bit. ``make model`` gives at most two resets
-  in a run, except for one run of the grade with three, and the cases with
+  and tells words apart by one bit. With resets in any state, those two
+  words can still be written after any number of resets, but no word is
+  written after the second. For rules 1 and 2 ``make model`` gives at most
+  two resets in a run, except for one run with three, and the cases with
   more resets in Findings were run by hand. A reset after the first asserts
   only before the FIFO is quiet again, because one on a quiet FIFO repeats
   the first. The model lets one crossing into each side lag at a time, never
   gives a metastable pointer a value between old and new beyond the one-edge
-  lag, and leaves out power-up and the units beside the FIFO. The runs with
-  free interleaving give one reset only.
+  lag, and leaves out power-up and the units beside the FIFO, which read
+  ``far_seen`` (the message model covers them). It counts edges, not time,
+  so a late view may lag across several edges of the sending clock as long
+  as the receiving side misses only one edge. The runs with free
+  interleaving give one reset only, and rules 3 are not run with them,
+  because their counts rest on the clock order.
 
 Decisions
 ---------
@@ -301,6 +456,22 @@ FIFOs section needs a complete four-phase handshake that covers a new cause
 during a flush, and the bench must reset a domain again in the cycles after
 MEM_READY or CORE_READY rises.
 
+**Far view set by the own reset** (run ``fifo_views_far_set_request``, the
+first patch with reset views). The own reset set the far view, so a side
+took itself as seeing the far side held from the first edge of its reset
+and cleared its pointer at the second, before the far side had seen the
+reset. The trace on the request FIFO: one word is written, the core reset
+asserts and its view is late into the memory side, the core side clears its
+write pointer at its second edge, the memory side takes the cleared pointer
+at its next edge while still missing the view, and two edges later it reads
+the word and then the slot after it, which holds no word (``word read twice
+or after its flush``, 28,090 states with the clear check taken out). With
+the check in, the run fails on the clear within a second. The late view has to lag across
+two core_clk edges for this, which is more than the crossings' maximum
+delay allows, but the fix costs nothing: the own reset clears the far view,
+so that only the settled count clears the pointer of a side in its own
+reset. The unit bench shows the read twice with the view 4 ns late.
+
 **E-12 in release 1.1** (run ``fifo_1v1_free_read_reset``, free
 interleaving). The read side's reset stops it, it sees the write side stop,
 clears its pointer and raises done, all within one write clock cycle. The
@@ -332,9 +503,9 @@ plain synchronizers it clears a pointer while the far side runs (2,964,025
 states, 19 s), but with the clear check taken out no word goes wrong
 (4,339,428 states, 215 s).
 
-**Request and acknowledge for the 1.25 GHz grade.** The grade takes new flush
-rules, ``grade/40_async_fifo.patch`` on top of release 1.1, with the ports
-of release 1.1 and no other RTL file changed. A reset of either domain makes
+**Request and acknowledge of the first grade patch.** The first version of
+``grade/40_async_fifo.patch`` took new flush rules on top of release 1.1,
+with the ports of release 1.1 and no other RTL file changed. A reset of either domain makes
 each side ask for a flush with a four-phase request and acknowledge. The
 asking side clears its pointer once it sees the far acknowledge and drops
 its request one edge later. The far side stops when it sees the request,
@@ -352,7 +523,7 @@ both FIFOs at any clock ratio below 2 (six runs), and with free interleaving
 for one reset, so E-12 cannot happen (two runs). With plain synchronizers at
 800 ps against 1.000 ns they hold for two resets of each domain (by hand,
 2,955,182 and 2,939,558 states, 150 s and 153 s). They do not hold in three
-cases, which stay open for the grade:
+cases:
 
 * With late crossings at 800 ps, a core, a mem and a core reset in a row
   give a clear while the far side runs (run
@@ -368,16 +539,23 @@ All three come from the cleared view of the far request. During a reset it
 drops the acknowledge while the far request may still be up. A far side that
 has already cleared for that request takes the low as the end of it, raises
 its next request, and then takes the acknowledge that this side gives again
-for the old request as the answer to the new one. The grade's FIFO therefore
-needs another way to make its flags known at power-up before its flush is
-decided correct. The FIFOs section of the specification must take the rules
-above for the grade, with this caveat.
+for the old request as the answer to the new one. The grade therefore
+replaced the handshake with the reset views of rules 3.
+
+**Reset views of the grade** (runs ``fifo_views_request_any_resets`` and
+``fifo_views_fill_any_resets``). With the far view cleared by the own reset,
+the grade's FIFO decides on both FIFOs with resets of either domain in any
+state, late crossings and the counts of the RTL. No handshake state
+outlives a reset, so the cases of the first grade patch above cannot
+happen. The margins of the counts are given in Reset views above.
 
 Known misses of release 1.1: ``fifo_1v1_request_late_core_mem`` and
 ``fifo_1v1_free_read_reset`` in ``make model``, and the unit bench runs
 ``fifo_1v1_late_pairs_request_mem_core``, ``fifo_1v1_late_triples_request``
 and ``fifo_1v1_skewed_read_resets``. Release 1.1 stays as released, and the
-grade carries the fix. Open in the grade: ``fifo_request_core_mem_core``.
+grade carries the fix. The runs ``fifo_request_core_mem_core`` and
+``fifo_views_far_set_request`` keep the counterexamples of the two earlier
+grade patches, and fail as listed. Nothing is open in the grade.
 
 Directed tests
 --------------
@@ -390,14 +568,20 @@ reset right after the FIFOs resume.
 
 The FIFO unit bench (``tests/units/run.sh``) runs each case on the FIFO of
 release 1.1 (the release's patch on the frozen RTL) at a core period of
-889 ps and on that of the grade at 800 ps, with mem_clk at 1.000 ns. It tells
+889 ps, and on the grade's FIFO with a ``reset_view`` on each side at
+800 ps, with mem_clk at 1.000 ns. The grade's sources are patched as for
+the grade's build. It tells
 each word by a sequence number and checks the rules of the table above at
 the ports: no word twice or out of order, no dropped word read, no word lost
 unless dropped, every flush ends and traffic resumes. Built with
 ``SKEWED_SYNC``, the bench puts in its own synchronizer, which takes the
 input of a named crossing a fixed time late, or, with ``RANDOM_LATE``, takes
 every change of every crossing late by a random time of up to one period of
-its own clock.
+its own clock. Every case also checks that no control output (ready, valid,
+stop, and on the grade the views, ``far_seen`` and ``far_held``) is unknown
+at any edge after both power-up resets have ended. The script prints one
+line per run and ends with ``N passed, N failed``. It fails on a failure
+that is not listed, and on a listed failure that passes.
 
 =====================================  =====================================  =============  ==========
 Case                                   Stimulus                               Release 1.1    Grade
@@ -409,68 +593,89 @@ pairs                                  a short second reset 1.5 to 31.5 ns    pa
                                        pairs, each order of the two domains,
                                        both FIFOs
 late pairs                             the same with late synchronizers       fail (1 of 8)  pass (8)
-late triples                           600 runs of a core, a mem and a core   pass           pass
+late triples                           600 runs of a core, a mem and a core   fail           pass
                                        reset, each 1.5 to 34 ns after the
                                        last, late synchronizers, request
                                        FIFO
+late sequences                         600 runs of each of core, mem, core;   pass (10)      pass (10)
+                                       mem, core, mem; three resets of both
+                                       at once; five alternating; and five
+                                       mixed with resets of both, each 1.5
+                                       to 34 ns after the last, late
+                                       synchronizers, both FIFOs
 late resets                            600 short resets of one domain with    pass (4)       pass (4)
                                        late synchronizers, both FIFOs
 skewed read resets                     600 short read side resets, read       fail           pass
                                        clock 2.966 ns against 1.316 ns, the
                                        far flush flag into the read side
                                        2.9 ns late (E-12)
+skewed write resets                    600 short write side resets, the far   pass (2)       pass (2)
+                                       reset view into the read side 4 ns
+                                       late, both FIFOs (the far view set
+                                       by the own reset)
+power-up                               each port low for less than one        pass (8)       pass (8)
+                                       cycle of its clock from power-up,
+                                       four-state, four seeds, both FIFOs
 =====================================  =====================================  =============  ==========
 
 On release 1.1, ``fifo_1v1_late_pairs_request_mem_core`` reads request 2500
 again after 2502, at the 84th pair (a mem reset, then a core reset during its
 flush), ``fifo_1v1_late_triples_request`` reads request 14809 again after
 14813 and loses 14815, and ``fifo_1v1_skewed_read_resets`` reads 8 words
-after the flush that drops them. All three pass on the grade. The late
-triples do not bring back the grade's open case, which needs several
-crossings late in one order, so no bench run covers it yet.
+after the flush that drops them. All three pass on the grade. On the first
+patch with reset views, which set the far view in the own reset,
+``fifo_1g25_skewed_write_resets_request`` read words twice (word 65 after
+68 at 170 ns, and more after it).
 
 Last run
 --------
 
-``make model`` on four threads took 1,241 s in all. A failing run stops at
-its first error, and the states that it explored before then vary from run
-to run with the order of the threads.
+``make model`` on four threads took 1,571 s in all, with every model as it
+stands now.
+A failing run stops at its first error, and the states that it explored
+before then vary from run to run with the order of the threads.
 
-====================================  ===========  ============  ======  ========================
+====================================  ===========  ============  ======  ==================================
 Run                                   States       Rules fired   Time    Result
-====================================  ===========  ============  ======  ========================
-pipeline                              5,559,021    20,275,380    59 s    pass
-messages_core                         2,340,716    12,367,556    37 s    pass
-messages_mem                          7,777,664    43,041,320    105 s   pass
-messages_inval                        34,216       98,432        0 s     pass
-fifo_request_two_core                 461,826      3,045,784     54 s    pass
-fifo_request_two_mem                  472,578      3,169,992     50 s    pass
-fifo_request_core_mem                 1,115,318    7,391,328     117 s   pass
-fifo_fill_two_mem                     367,716      2,460,378     44 s    pass
-fifo_fill_two_core                    551,088      3,643,932     55 s    pass
-fifo_fill_mem_core                    1,103,752    7,300,616     132 s   pass
-fifo_free_write_reset                 42,714       390,714       4 s     pass
-fifo_free_read_reset                  46,474       424,194       5 s     pass
-fifo_request_core_mem_core            7,733,881    48,323,462    97 s    fail, open in the grade
+====================================  ===========  ============  ======  ==================================
+pipeline                              5,559,021    20,275,380    63 s    pass
+messages_core                         110,114      440,638       1 s     pass
+messages_mem                          192,487      784,080       2 s     pass
+messages_inval                        1,967,046    8,415,555     17 s    pass
+fifo_views_request_any_resets         1,357,848    9,919,108     86 s    pass
+fifo_views_fill_any_resets            1,413,376    10,305,992    79 s    pass
+fifo_views_far_set_request            3,128        12,288        0 s     fail, miss of the first reset view patch
+fifo_request_two_core                 461,826      3,045,784     52 s    pass
+fifo_request_two_mem                  472,578      3,169,992     55 s    pass
+fifo_request_core_mem                 1,115,318    7,391,328     138 s   pass
+fifo_fill_two_mem                     367,716      2,460,378     51 s    pass
+fifo_fill_two_core                    551,088      3,643,932     81 s    pass
+fifo_fill_mem_core                    1,103,752    7,300,616     130 s   pass
+fifo_free_write_reset                 42,714       390,714       6 s     pass
+fifo_free_read_reset                  46,474       424,194       6 s     pass
+fifo_request_core_mem_core            7,346,168    45,698,784    98 s    fail, miss of the first grade patch
 fifo_1v1_request_plain_two_core       123,270      192,006       5 s     pass
-fifo_1v1_request_plain_two_mem        117,262      183,438       4 s     pass
-fifo_1v1_request_plain_core_mem       274,962      444,602       10 s    pass
-fifo_1v1_fill_plain_two_mem           110,262      172,780       3 s     pass
-fifo_1v1_fill_plain_two_core          126,158      196,634       5 s     pass
-fifo_1v1_fill_plain_mem_core          269,868      435,792       11 s    pass
-fifo_1v1_request_late_core            152,866      1,014,368     10 s    pass
-fifo_1v1_request_late_mem             150,452      989,846       10 s    pass
-fifo_1v1_fill_late_mem                142,592      945,926       9 s     pass
-fifo_1v1_fill_late_core               150,588      994,148       10 s    pass
-fifo_1v1_request_late_core_mem        2,098,276    11,918,310    27 s    fail, known miss
-fifo_1v1_free_read_reset              7,134        51,775        1 s     fail, known miss (E-12)
-====================================  ===========  ============  ======  ========================
+fifo_1v1_request_plain_two_mem        117,262      183,438       5 s     pass
+fifo_1v1_request_plain_core_mem       274,962      444,602       15 s    pass
+fifo_1v1_fill_plain_two_mem           110,262      172,780       6 s     pass
+fifo_1v1_fill_plain_two_core          126,158      196,634       7 s     pass
+fifo_1v1_fill_plain_mem_core          269,868      435,792       13 s    pass
+fifo_1v1_request_late_core            152,866      1,014,368     12 s    pass
+fifo_1v1_request_late_mem             150,452      989,846       13 s    pass
+fifo_1v1_fill_late_mem                142,592      945,926       10 s    pass
+fifo_1v1_fill_late_core               150,588      994,148       13 s    pass
+fifo_1v1_request_late_core_mem        2,353,063    13,431,610    38 s    fail, known miss
+fifo_1v1_free_read_reset              17,038       156,108       1 s     fail, known miss (E-12)
+====================================  ===========  ============  ======  ==================================
 
-The runs of the grade use any clock ratio below 2 (``PAIR_GAP`` 0) except
+The runs of the grades use any clock ratio below 2 (``PAIR_GAP`` 0) except
 ``fifo_request_core_mem_core`` (3, 800 ps), and those of release 1.1 use
 ``PAIR_GAP`` 7.
 
 The script was seen to fail on a copy of the cycle model in which the walk
 frees its entry while an append matches it (``invariant "waiter with no entry
 busy" failed`` after 15 edges), on a missing model file and with rumur
-missing.
+missing. The message model was seen to fail on a copy in which the memory
+side's drain start can miss the far view that its FIFO sides take (``fill
+for an entry that did not ask``, 15,299 states), and with the first patch
+with reset views (``FIFO read of a word already read or flushed``).

@@ -2,8 +2,9 @@
 
 const
   -- Flush rules: 1 those of release 1.1 (stop, done and armed flags), 2 the
-  -- request and acknowledge of the 1.25 GHz grade.
-  RULES: 2;
+  -- request and acknowledge of the first grade patch, 3 the reset views of
+  -- the 1.25 GHz grade.
+  RULES: 3;
 
   -- Clock order: the most edges of one clock in a row, 0 for no limit. With
   -- both at 0 the clocks interleave freely. 2 and 1 hold for every ratio
@@ -18,9 +19,25 @@ const
   -- Words the write side offers in one run.
   WORDS: 2;
 
-  -- Reset pulses of each domain in one run, at most 2.
+  -- Reset pulses of each domain in one run, at most 4. With ANY_RESETS set
+  -- (rules 3 only), resets assert in any state and are not counted.
   WR_RESETS: 1;
   RD_RESETS: 1;
+  ANY_RESETS: true;
+
+  -- Rules 3: edges of the own clock after the release for which the view
+  -- is held, and after which the far side has certainly seen it.
+  HOLD: 24;
+  SETTLE: 12;
+
+  -- Rules 3: the FIFO takes the far view from a register one edge after the
+  -- two-flop synchronizer that the units read.
+  HELD_STAGE: true;
+
+  -- Rules 3: the value to which the own reset sets the far view and that
+  -- register, false as in the RTL. The first patch with reset views set
+  -- them true.
+  FAR_RESET: false;
 
   -- One crossing into each side at a time may reach its first flop one
   -- edge of the receiving clock after it changed. Set LATE false for plain
@@ -29,13 +46,14 @@ const
 
 type
   Side: enum { WR, RD };
-  Lag: enum { NONE, RST, PTR, STOP, DONE, ARMED, REQUEST, ACK };
+  Lag: enum { NONE, RST, PTR, STOP, DONE, ARMED, REQUEST, ACK, VIEW };
   Ptr: 0..3;
   Slot: 0..1;
   Parity: 0..1;
   Run: 0..3;
   Gap: 0..PAIR_GAP;
-  Count: 0..2;
+  Count: 0..4;
+  Edges: 0..HOLD - 1;
   Offered: 0..WORDS;
 
   -- A crossing: the wire into the first flop, which follows the far flop
@@ -69,11 +87,16 @@ type
     done: boolean;
     armed: boolean;
 
-    -- the grade
+    -- the first grade patch
     request: boolean;
     waiting: boolean;
     ack: boolean;
     again: boolean;
+
+    -- reset view
+    view: boolean;
+    count: Edges;
+    far_held: boolean;
 
     far_rst: Flag;
     far_ptr: PtrBus;
@@ -82,6 +105,7 @@ type
     far_armed: Flag;
     far_request: Flag;
     far_ack: Flag;
+    far_view: Flag;
 
     -- checks only
     own_clear: boolean;
@@ -149,7 +173,7 @@ procedure settle_except(s: Side; keep: Lag);
 begin
   alias h: side[s] do
     alias f: side[other(s)] do
-      if keep != RST then
+      if RULES != 3 & keep != RST then
         h.far_rst.wire := f.rst_n_s;
         h.far_rst.missed := false;
       endif;
@@ -170,7 +194,7 @@ begin
           h.far_armed.wire := f.armed;
           h.far_armed.missed := false;
         endif;
-      else
+      elsif RULES = 2 then
         if keep != REQUEST then
           h.far_request.wire := f.request;
           h.far_request.missed := false;
@@ -178,6 +202,11 @@ begin
         if keep != ACK then
           h.far_ack.wire := f.ack;
           h.far_ack.missed := false;
+        endif;
+      else
+        if keep != VIEW then
+          h.far_view.wire := f.view;
+          h.far_view.missed := false;
         endif;
       endif;
     endalias;
@@ -192,22 +221,25 @@ end;
 function lag_allowed(keep: Lag): boolean;
 begin
   return keep = NONE
-       | (LATE & (keep = RST | keep = PTR
+       | (LATE & (keep = PTR
+                  | (RULES != 3 & keep = RST)
                   | (RULES = 1 & (keep = STOP | keep = DONE | keep = ARMED))
-                  | (RULES = 2 & (keep = REQUEST | keep = ACK))));
+                  | (RULES = 2 & (keep = REQUEST | keep = ACK))
+                  | (RULES = 3 & keep = VIEW)));
 end;
 
 function unsettled(s: Side): boolean;
 begin
   alias h: side[s] do
     alias f: side[other(s)] do
-      return h.far_rst.wire != f.rst_n_s
+      return (RULES != 3 & h.far_rst.wire != f.rst_n_s)
            | h.far_ptr.wire != gray(f.ptr)
            | (RULES = 1
               & (h.far_stop.wire != f.stop | h.far_done.wire != f.done
                  | h.far_armed.wire != f.armed))
            | (RULES = 2
-              & (h.far_request.wire != f.request | h.far_ack.wire != f.ack));
+              & (h.far_request.wire != f.request | h.far_ack.wire != f.ack))
+           | (RULES = 3 & h.far_view.wire != f.view);
     endalias;
   endalias;
 end;
@@ -217,9 +249,10 @@ function settling(s: Side): boolean;
 begin
   alias h: side[s] do
     return unsettled(s)
-         & (h.far_rst.missed | h.far_ptr.missed
+         & ((RULES != 3 & h.far_rst.missed) | h.far_ptr.missed
             | (RULES = 1 & (h.far_stop.missed | h.far_done.missed | h.far_armed.missed))
-            | (RULES = 2 & (h.far_request.missed | h.far_ack.missed)));
+            | (RULES = 2 & (h.far_request.missed | h.far_ack.missed))
+            | (RULES = 3 & h.far_view.missed));
   endalias;
 end;
 
@@ -283,12 +316,17 @@ begin
       h.cleared := false;
       h.own_clear := false;
       h.far_clear := false;
-      h.far_rst.first := true;
-      h.far_rst.second := true;
-      h.far_rst.missed := false;
       h.far_ptr.first := 0;
       h.far_ptr.second := 0;
       h.far_ptr.missed := false;
+
+      if RULES = 3 then
+        undefine h.far_rst;
+      else
+        h.far_rst.first := true;
+        h.far_rst.second := true;
+        h.far_rst.missed := false;
+      endif;
 
       if RULES = 1 then
         h.done := false;
@@ -308,7 +346,7 @@ begin
         undefine h.again;
         undefine h.far_request;
         undefine h.far_ack;
-      else
+      elsif RULES = 2 then
         h.request := false;
         h.waiting := false;
         h.ack := false;
@@ -324,6 +362,30 @@ begin
         undefine h.far_stop;
         undefine h.far_done;
         undefine h.far_armed;
+      else
+        h.view := false;
+        h.count := HOLD - 1;
+        h.far_view.first := false;
+        h.far_view.second := false;
+        h.far_view.missed := false;
+        if HELD_STAGE then h.far_held := false; else undefine h.far_held; endif;
+        undefine h.done;
+        undefine h.armed;
+        undefine h.request;
+        undefine h.waiting;
+        undefine h.ack;
+        undefine h.again;
+        undefine h.far_stop;
+        undefine h.far_done;
+        undefine h.far_armed;
+        undefine h.far_request;
+        undefine h.far_ack;
+      endif;
+      if RULES != 3 then
+        undefine h.view;
+        undefine h.count;
+        undefine h.far_view;
+        undefine h.far_held;
       endif;
     endalias;
   endfor;
@@ -458,9 +520,10 @@ end;
 -- resets: the raw input, asserted and released at any time
 
 -- A reset after the first asserts before the FIFO is quiet again, because
--- one on a quiet FIFO repeats the first.
+-- one on a quiet FIFO repeats the first. Rules 3 take resets in any state.
 function quiet(): boolean;
 begin
+  if RULES = 3 then return false; endif;
   return running(WR) & running(RD) & !unsettled(WR) & !unsettled(RD)
        & forall s: Side do
            side[s].far_rst.first & side[s].far_rst.second
@@ -483,7 +546,7 @@ end;
 
 ruleset s: Side; keep: boolean do
   rule "reset asserts"
-    side[s].rst_n & side[s].resets < resets_allowed(s)
+    side[s].rst_n & (ANY_RESETS | side[s].resets < resets_allowed(s))
     & (side[WR].resets + side[RD].resets = 0 | !quiet())
     & (keep -> LATE)
   ==>
@@ -491,15 +554,26 @@ ruleset s: Side; keep: boolean do
     side[s].rst_n := false;
     side[s].rst_first := false;
     side[s].rst_n_s := false;
-    side[s].resets := side[s].resets + 1;
+    if !ANY_RESETS then
+      side[s].resets := side[s].resets + 1;
+    endif;
     if s = RD then
       doom_all();
       reader_reset := !side[WR].stop;
     endif;
-    if keep then
-      settle_except(other(s), RST);
-    else
+
+    -- the view sets with the synchronized reset, and holds the side at once
+    if RULES = 3 then
+      side[s].view := true;
+      set_stop(s, true);
+    endif;
+
+    if !keep then
       settle_wires(other(s));
+    elsif RULES = 3 then
+      settle_except(other(s), VIEW);
+    else
+      settle_except(other(s), RST);
     endif;
   end;
 end;
@@ -678,6 +752,68 @@ ruleset s: Side; moving: boolean; keep: Lag do
 
       take_wires(s);
       take_reset(s);
+    endalias;
+    end_edge(s, keep);
+  end;
+end;
+
+
+-- the grade: one rising edge of one side's clock, with reset views
+
+ruleset s: Side; moving: boolean; keep: Lag do
+  rule "clock edge, reset views"
+    RULES = 3 & lag_allowed(keep) & edge_allowed(s) & (moving -> move_allowed(s))
+  ==>
+  var
+    far: boolean;
+    held: boolean;
+    settled: boolean;
+  begin
+    alias h: side[s] do
+      alias f: side[other(s)] do
+
+        -- held by either view, and cleared once the far side is held too
+        if HELD_STAGE then far := h.far_held; else far := h.far_view.second; endif;
+        held := h.view | far;
+        settled := h.rst_n_s & h.count >= SETTLE;
+        if held & (far | settled) then
+          clear_pointer(s);
+        elsif moving then
+          move(s);
+        endif;
+
+        -- view and its count, and the far view in the own reset
+        if !h.rst_n_s then
+          h.view := true;
+          h.count := 0;
+          if HELD_STAGE then h.far_held := FAR_RESET; endif;
+          h.far_view.second := FAR_RESET;
+          h.far_view.first := FAR_RESET;
+        else
+          h.view := h.count != HOLD - 1;
+          if h.count != HOLD - 1 then
+            h.count := h.count + 1;
+          endif;
+          if HELD_STAGE then h.far_held := h.far_view.second; endif;
+          h.far_view.second := h.far_view.first;
+          h.far_view.first := h.far_view.wire;
+        endif;
+        h.far_view.missed := h.far_view.wire != f.view;
+
+        -- pointer synchronizer, cleared while held
+        if held then
+          h.far_ptr.second := 0;
+          h.far_ptr.first := 0;
+        else
+          h.far_ptr.second := h.far_ptr.first;
+          h.far_ptr.first := h.far_ptr.wire;
+        endif;
+        h.far_ptr.missed := h.far_ptr.wire != gray(f.ptr);
+
+        if HELD_STAGE then far := h.far_held; else far := h.far_view.second; endif;
+        set_stop(s, h.view | far);
+        take_reset(s);
+      endalias;
     endalias;
     end_edge(s, keep);
   end;

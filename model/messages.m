@@ -3,22 +3,29 @@
 const
   ENTRIES: 2;
   LOOKUPS: 2;
-  DEPTH: 1;
+  DEPTH: 2;
   VERSIONS: 2;
 
-  -- Each run checks one case to stay under five minutes: 0 core reset,
-  -- 1 mem reset, 2 invalidates with no reset.
+  -- Each run checks one case: 0 lookups with a core reset first, 1 lookups
+  -- with a mem reset first, 2 lookups and invalidates with either first.
   RUN_CASE: 0;
+
+  -- resets of each domain in a run, 0 for no bound
+  CORE_RESETS: 0;
+  MEM_RESETS: 0;
 
   -- The install operation checks match(e) of whatever allocation holds e when
   -- it writes. Set FREE_AFTER_INSTALL false to free the entry at the end of
   -- the walk alone, which lets a reallocated entry pass that check.
   FREE_AFTER_INSTALL: true;
 
-  -- A side raises done one edge after it clears its pointer, so the far
-  -- pointer synchronizer has settled by the time the far done is seen. Set
-  -- DONE_AFTER_CLEAR false to raise done at the edge of the clear.
-  DONE_AFTER_CLEAR: true;
+  -- The FIFOs take the far view one edge after the memory side's drain
+  -- start does (HELD_STAGE), and the own reset clears the far view
+  -- synchronizer. With FAR_RESET_VALUE true the own reset sets it instead,
+  -- so a side that its own reset holds meets the clear term at its second
+  -- edge, while the far side may still run.
+  HELD_STAGE: true;
+  FAR_RESET_VALUE: false;
 
 
 type
@@ -27,11 +34,16 @@ type
   Count: 0..LOOKUPS;
   Version: 0..VERSIONS-1;
   Data: 0..VERSIONS;
-  Gen: 0..1;
   Ptr: 0..2*DEPTH-1;
   Slot: 0..DEPTH-1;
   Fifo: enum { REQ, FILL };
   Side: enum { WR, RD };
+  Domain: enum { CORE, MEM };
+  Phase: enum { V_OFF, V_RESET, V_EARLY, V_SETTLED };
+  Resets: 0..3;
+
+  -- Gen 2 marks a message of an allocation that a core reset has dropped.
+  Gen: 0..2;
 
   Word: record
     entry: Entry;
@@ -40,14 +52,8 @@ type
   end;
 
   FifoSide: record
-    stop: boolean;
-    done: boolean;
-    cleared: boolean;
     ptr: Ptr;
     far_ptr: Ptr;
-    far_ptr_stale: boolean;
-    far_stop: boolean;
-    far_done: boolean;
   end;
 
   FifoState: record
@@ -78,12 +84,14 @@ type
   end;
 
 var
-  -- domains and far-reset views
-  core_rst: boolean;
+  -- reset views: phase of the own view and the far view as seen here
+  phase: array [Domain] of Phase;
+  seen: array [Domain] of boolean;
+  far_held: array [Domain] of boolean;
+  lagging: array [Domain] of boolean;
+  owed: array [Domain] of boolean;
+  resets: array [Domain] of Resets;
   core_sweep: boolean;
-  mem_rst: boolean;
-  core_sees_mem_rst: boolean;
-  mem_sees_core_rst: boolean;
 
   fifo: array [Fifo] of FifoState;
 
@@ -116,20 +124,61 @@ var
   inval_pending: boolean;
   quiet: boolean;
   rested: boolean;
-  core_reset_used: boolean;
-  mem_reset_used: boolean;
+
+
+-- reset views
+
+function other_domain(d: Domain): Domain;
+begin
+  if d = CORE then return MEM; else return CORE; endif;
+end;
+
+function view(d: Domain): boolean;
+begin
+  return phase[d] != V_OFF;
+end;
+
+function in_reset(d: Domain): boolean;
+begin
+  return phase[d] = V_RESET;
+end;
+
+function held(d: Domain): boolean;
+begin
+  return view(d) | far_held[d];
+end;
+
+function clears(d: Domain): boolean;
+begin
+  return held(d) & (far_held[d] | phase[d] = V_SETTLED);
+end;
+
+function reset_limit(d: Domain): Resets;
+begin
+  if d = CORE then return CORE_RESETS; else return MEM_RESETS; endif;
+end;
+
+function behind(d: Domain): boolean;
+begin
+  return !in_reset(d)
+       & (seen[d] != view(other_domain(d)) | far_held[d] != seen[d]);
+end;
+
+-- The far side has taken this domain's view through both stages, or it is
+-- in reset or has just left it, so that its own view outlasts its
+-- synchronizer.
+function far_side_sees(d: Domain): boolean;
+begin
+  return (seen[other_domain(d)] & far_held[other_domain(d)])
+       | phase[other_domain(d)] = V_RESET | phase[other_domain(d)] = V_EARLY;
+end;
 
 
 -- FIFO functions
 
-function core_side(f: Fifo): Side;
+function domain_of(f: Fifo; s: Side): Domain;
 begin
-  if f = REQ then return WR; else return RD; endif;
-end;
-
-function mem_side(f: Fifo): Side;
-begin
-  if f = REQ then return RD; else return WR; endif;
+  if (f = REQ) = (s = WR) then return CORE; else return MEM; endif;
 end;
 
 function other(s: Side): Side;
@@ -137,25 +186,9 @@ begin
   if s = WR then return RD; else return WR; endif;
 end;
 
-function own_reset(f: Fifo; s: Side): boolean;
-begin
-  if s = core_side(f) then return core_rst; else return mem_rst; endif;
-end;
-
-function far_reset_seen(f: Fifo; s: Side): boolean;
-begin
-  if s = core_side(f) then return core_sees_mem_rst; else return mem_sees_core_rst; endif;
-end;
-
-function cause(f: Fifo; s: Side): boolean;
-begin
-  return own_reset(f, s) | far_reset_seen(f, s);
-end;
-
--- A side gives and takes nothing from the edge at which it sees a cause.
 function running(f: Fifo; s: Side): boolean;
 begin
-  return !fifo[f].side[s].stop & !cause(f, s);
+  return !held(domain_of(f, s));
 end;
 
 function can_write(f: Fifo): boolean;
@@ -169,48 +202,72 @@ begin
   return running(f, RD) & fifo[f].side[RD].ptr != fifo[f].side[RD].far_ptr;
 end;
 
--- A Gray pointer crossing between two running sides only delays the far
--- view, so it is taken at once there. Around a flush each view moves on its
--- own rule.
-function steady(f: Fifo): boolean;
+-- A running far side whose view is up to date takes a step of the Gray
+-- pointer at once. Any other change reaches it through "sync far pointer".
+procedure step_ptr(f: Fifo; s: Side);
+var
+  old: Ptr;
 begin
-  return running(f, WR) & running(f, RD)
-       & !fifo[f].side[WR].far_ptr_stale & !fifo[f].side[RD].far_ptr_stale;
+  old := fifo[f].side[s].ptr;
+  fifo[f].side[s].ptr := (old + 1) % (2*DEPTH);
+  if running(f, other(s)) & fifo[f].side[other(s)].far_ptr = old then
+    fifo[f].side[other(s)].far_ptr := fifo[f].side[s].ptr;
+  endif;
 end;
 
 procedure push(f: Fifo; w: Word);
 begin
   fifo[f].slot[fifo[f].side[WR].ptr % DEPTH] := w;
-  fifo[f].side[WR].ptr := (fifo[f].side[WR].ptr + 1) % (2*DEPTH);
-  if steady(f) then
-    fifo[f].side[RD].far_ptr := fifo[f].side[WR].ptr;
-  endif;
+  step_ptr(f, WR);
 end;
 
 procedure pop(f: Fifo; var w: Word);
 begin
   w := fifo[f].slot[fifo[f].side[RD].ptr % DEPTH];
-  assert !isundefined(w.entry) "read of a slot never written";
+  assert !isundefined(w.entry) "FIFO read of a word already read or flushed";
   undefine fifo[f].slot[fifo[f].side[RD].ptr % DEPTH];
-  fifo[f].side[RD].ptr := (fifo[f].side[RD].ptr + 1) % (2*DEPTH);
-  if steady(f) then
-    fifo[f].side[WR].far_ptr := fifo[f].side[RD].ptr;
+  step_ptr(f, RD);
+end;
+
+-- A word left behind once both pointers and both views of them are 0 can't
+-- be read by a correct FIFO, so it is undefined, and a read of one is an
+-- error.
+procedure tidy(f: Fifo);
+begin
+  if forall s: Side do
+       fifo[f].side[s].ptr = 0 & fifo[f].side[s].far_ptr = 0
+     endforall then
+    undefine fifo[f].slot;
   endif;
 end;
 
-procedure reset_fifo(f: Fifo);
+procedure clear_side(f: Fifo; s: Side);
 begin
-  for s: Side do
-    fifo[f].side[s].stop := false;
-    fifo[f].side[s].done := false;
-    fifo[f].side[s].cleared := false;
-    fifo[f].side[s].ptr := 0;
-    fifo[f].side[s].far_ptr := 0;
-    fifo[f].side[s].far_ptr_stale := false;
-    fifo[f].side[s].far_stop := false;
-    fifo[f].side[s].far_done := false;
+  fifo[f].side[s].ptr := 0;
+  tidy(f);
+end;
+
+-- Clear the pointer of every side of one domain that meets its clear term
+procedure clear_domain(d: Domain);
+begin
+  if clears(d) then
+    for f: Fifo do
+      for s: Side do
+        if domain_of(f, s) = d then clear_side(f, s); endif;
+      endfor;
+    endfor;
+  endif;
+end;
+
+-- A held side's far pointer synchronizer is held cleared.
+procedure hold_domain(d: Domain);
+begin
+  for f: Fifo do
+    for s: Side do
+      if domain_of(f, s) = d then fifo[f].side[s].far_ptr := 0; endif;
+    endfor;
+    tidy(f);
   endfor;
-  undefine fifo[f].slot;
 end;
 
 
@@ -228,7 +285,7 @@ end;
 
 function core_ready(): boolean;
 begin
-  return !core_rst & !core_sweep;
+  return !in_reset(CORE) & !core_sweep;
 end;
 
 function waiters(e: Entry): boolean;
@@ -268,6 +325,13 @@ begin
   undefine hub[e].version;
 end;
 
+procedure clear_ar();
+begin
+  ar_valid := false;
+  undefine ar_entry;
+  undefine ar_gen;
+end;
+
 function hub_busy(): boolean;
 begin
   return exists e: Entry do hub[e].busy endexists;
@@ -278,20 +342,38 @@ begin
   return used > 0 | exists e: Entry do pmt[e].busy endexists | engine_busy;
 end;
 
-function all_running(): boolean;
+-- The PMT flush clears issued of every entry but the one whose fill is
+-- being walked. The RTL keeps the engine's entry until the engine is idle,
+-- but once the walk has freed the entry the flush outlasts the install,
+-- which clears that bit at a later flush edge.
+procedure flush_pmt();
 begin
-  return forall f: Fifo do forall s: Side do running(f, s) endforall endforall;
+  for e: Entry do
+    if !(engine_busy & !engine_walked & engine_entry = e) then
+      pmt[e].issued := false;
+    endif;
+  endfor;
 end;
 
 
 startstate
 begin
-  core_rst := false;
+  for d: Domain do
+    phase[d] := V_OFF;
+    seen[d] := false;
+    far_held[d] := false;
+    lagging[d] := false;
+    undefine owed[d];
+    resets[d] := 0;
+  endfor;
   core_sweep := false;
-  mem_rst := false;
-  core_sees_mem_rst := false;
-  mem_sees_core_rst := false;
-  for f: Fifo do reset_fifo(f); endfor;
+  for f: Fifo do
+    for s: Side do
+      fifo[f].side[s].ptr := 0;
+      fifo[f].side[s].far_ptr := 0;
+    endfor;
+    undefine fifo[f].slot;
+  endfor;
 
   for o: Order do clear_lookup(o); endfor;
   head := 0;
@@ -305,9 +387,7 @@ begin
   undefine cache_data;
   clear_engine();
 
-  ar_valid := false;
-  undefine ar_entry;
-  undefine ar_gen;
+  clear_ar();
   for e: Entry do clear_read(e); endfor;
   draining := false;
 
@@ -316,148 +396,67 @@ begin
   inval_pending := false;
   quiet := false;
   rested := false;
-  core_reset_used := false;
-  mem_reset_used := false;
 end;
 
 
--- FIFO side control, one edge of its own clock
-
-function clears(f: Fifo; s: Side): boolean;
+-- A change of the far view that a domain owes may pass its synchronizer
+-- unseen if the far view changes again first. Once the first flop has it,
+-- the held stage takes it.
+procedure far_view_changes(d: Domain);
 begin
-  return fifo[f].side[s].stop & !fifo[f].side[s].done & fifo[f].side[s].far_stop;
+  if lagging[d] & seen[d] != owed[d] then
+    lagging[d] := false;
+    undefine owed[d];
+  endif;
 end;
 
--- Stop rises with a cause and falls once the cause has gone and the far
--- side's done has been seen.
-function next_stop(f: Fifo; s: Side): boolean;
+-- The FIFO sides of a domain take the far view: a side that sees it rise
+-- is held, with its far pointer synchronizer cleared, and clears its
+-- pointer at once, and the core's PMT flushes.
+procedure take_far_view(d: Domain);
 begin
-  alias x: fifo[f].side[s] do
-    if cause(f, s) then
-      return true;
-    elsif x.stop & x.cleared & x.far_done then
-      return false;
-    else
-      return x.stop;
+  far_held[d] := seen[d];
+  if lagging[d] & far_held[d] = owed[d] then
+    lagging[d] := false;
+    undefine owed[d];
+  endif;
+  if far_held[d] then
+    hold_domain(d);
+    clear_domain(d);
+    if d = CORE then
+      flush_pmt();
     endif;
-  endalias;
+  endif;
 end;
-
-function next_done(f: Fifo; s: Side): boolean;
-begin
-  alias x: fifo[f].side[s] do
-    if !x.stop & next_stop(f, s) then
-      return false;
-    elsif clears(f, s) then
-      return true;
-    elsif x.done & !x.far_stop then
-      return false;
-    else
-      return x.done;
-    endif;
-  endalias;
-end;
-
-ruleset f: Fifo; s: Side do
-  rule "fifo side edge"
-    clears(f, s)
-    | next_stop(f, s) != fifo[f].side[s].stop
-    | next_done(f, s) != fifo[f].side[s].done
-  ==>
-  var
-    n_stop: boolean;
-    n_done: boolean;
-  begin
-    n_stop := next_stop(f, s);
-    n_done := next_done(f, s);
-
-    if clears(f, s) then
-      assert fifo[f].side[other(s)].stop "pointer cleared while the far side runs";
-      fifo[f].side[s].ptr := 0;
-      fifo[f].side[s].cleared := true;
-      if fifo[f].side[other(s)].far_ptr != 0 then
-        fifo[f].side[other(s)].far_ptr_stale := true;
-      endif;
-      if s = WR then
-        undefine fifo[f].slot;
-      endif;
-    endif;
-
-    if !fifo[f].side[s].stop & n_stop then
-      fifo[f].side[s].cleared := false;
-    endif;
-
-    fifo[f].side[s].stop := n_stop;
-    fifo[f].side[s].done := n_done;
-  end;
-end;
-
--- Each far view is updated on its own, in any order. With done raised one
--- edge after the clear, the pointer view is taken with the phase view while
--- a flush runs.
-ruleset f: Fifo; s: Side do
-  rule "sync far phase"
-    fifo[f].side[s].far_stop != fifo[f].side[other(s)].stop
-    | fifo[f].side[s].far_done != fifo[f].side[other(s)].done
-    | (DONE_AFTER_CLEAR & !steady(f)
-       & (fifo[f].side[s].far_ptr != fifo[f].side[other(s)].ptr
-          | fifo[f].side[s].far_ptr_stale))
-  ==>
-  begin
-    if DONE_AFTER_CLEAR then
-      fifo[f].side[s].far_ptr := fifo[f].side[other(s)].ptr;
-      fifo[f].side[s].far_ptr_stale := false;
-    endif;
-    fifo[f].side[s].far_stop := fifo[f].side[other(s)].stop;
-    fifo[f].side[s].far_done := fifo[f].side[other(s)].done;
-  end;
-
-  rule "sync far pointer"
-    (fifo[f].side[s].far_ptr != fifo[f].side[other(s)].ptr
-     | fifo[f].side[s].far_ptr_stale)
-    & (!DONE_AFTER_CLEAR | steady(f)
-       | (fifo[f].side[s].far_stop = fifo[f].side[other(s)].stop
-          & fifo[f].side[s].far_done = fifo[f].side[other(s)].done))
-  ==>
-  begin
-    fifo[f].side[s].far_ptr := fifo[f].side[other(s)].ptr;
-    fifo[f].side[s].far_ptr_stale := false;
-  end;
-end;
-
--- A running side never works from a pointer view older than a far clear.
-invariant "fifo side runs on a stale far pointer"
-  forall f: Fifo do forall s: Side do
-    !(running(f, s) & fifo[f].side[s].far_ptr_stale)
-  endforall endforall;
-
-invariant "fifo holds more words than its depth"
-  forall f: Fifo do
-    (running(f, WR) & running(f, RD))
-    -> (fifo[f].side[WR].ptr + 2*DEPTH - fifo[f].side[RD].ptr) % (2*DEPTH) <= DEPTH
-  endforall;
 
 
 -- resets
 
--- A reset asserts only after the flush of the last one has ended on both
--- sides of both FIFOs.
-function settled(): boolean;
+-- A reset asserts in any state until its domain has used its resets. In
+-- cases 0 and 1 the first reset is of the domain that the case names.
+function may_reset(d: Domain): boolean;
 begin
-  return !core_rst & !mem_rst & !core_sees_mem_rst & !mem_sees_core_rst
-       & forall f: Fifo do forall s: Side do
-           !fifo[f].side[s].stop & !fifo[f].side[s].done
-           & fifo[f].side[s].far_stop = fifo[f].side[other(s)].stop
-           & fifo[f].side[s].far_done = fifo[f].side[other(s)].done
-         endforall endforall;
+  return !quiet & !in_reset(d)
+       & (reset_limit(d) = 0 | resets[d] < reset_limit(d))
+       & (RUN_CASE = 2
+          | (RUN_CASE = 0 & (d = CORE | resets[CORE] > 0))
+          | (RUN_CASE = 1 & (d = MEM | resets[MEM] > 0)));
 end;
 
 rule "core reset asserts"
-  RUN_CASE = 0 & !quiet & !core_reset_used & settled()
+  may_reset(CORE)
 ==>
 begin
-  core_reset_used := true;
-  core_rst := true;
+  if CORE_RESETS > 0 | resets[CORE] = 0 then
+    resets[CORE] := resets[CORE] + 1;
+  endif;
+  if !view(CORE) then far_view_changes(MEM); endif;
+  phase[CORE] := V_RESET;
+  seen[CORE] := FAR_RESET_VALUE;
+  far_held[CORE] := FAR_RESET_VALUE;
+  lagging[CORE] := false;
+  undefine owed[CORE];
+  hold_domain(CORE);
   core_sweep := false;
 
   -- lookups, results, PMT and fill engine are dropped at once
@@ -465,8 +464,24 @@ begin
   head := 0;
   tail := 0;
   used := 0;
-  for e: Entry do free_entry(e); endfor;
+  for e: Entry do
+    free_entry(e);
+    pmt[e].gen := 0;
+  endfor;
   clear_engine();
+
+  -- every message in flight now belongs to a dropped allocation
+  for f: Fifo do
+    for i: Slot do
+      if !isundefined(fifo[f].slot[i].entry) then
+        fifo[f].slot[i].gen := 2;
+      endif;
+    endfor;
+  endfor;
+  if ar_valid then ar_gen := 2; endif;
+  for e: Entry do
+    if hub[e].busy then hub[e].gen := 2; endif;
+  endfor;
 
   -- the sweep after reset clears every tag row, so a pending invalidate is done
   cache_valid := false;
@@ -477,78 +492,130 @@ begin
   endif;
 end;
 
--- A reset and its far view each last long enough for every FIFO side that
--- takes them to stop, or to hold done from a flush that has not ended.
-function sides_stopped(core: boolean): boolean;
-begin
-  return forall f: Fifo do
-    (core -> (fifo[f].side[core_side(f)].stop | fifo[f].side[core_side(f)].done))
-    & (!core -> (fifo[f].side[mem_side(f)].stop | fifo[f].side[mem_side(f)].done))
-  endforall;
-end;
-
-rule "core reset releases"
-  core_rst & mem_sees_core_rst & sides_stopped(true)
-==>
-begin
-  core_rst := false;
-  core_sweep := true;
-end;
-
--- The 256-cycle sweep outlasts the far view of the reset.
-rule "tag sweep ends"
-  core_sweep & !mem_sees_core_rst
-==>
-begin
-  core_sweep := false;
-end;
-
-rule "mem sees core reset change"
-  mem_sees_core_rst != core_rst & (core_rst | sides_stopped(false))
-==>
-begin
-  mem_sees_core_rst := core_rst;
-
-  -- start of a drain: every read taken before the reset is dropped on return
-  if core_rst then
-    draining := true;
-  endif;
-end;
-
 rule "mem reset asserts"
-  RUN_CASE = 1 & !quiet & !mem_reset_used & settled()
+  may_reset(MEM)
 ==>
 begin
-  mem_reset_used := true;
-  mem_rst := true;
-  ar_valid := false;
-  undefine ar_entry;
-  undefine ar_gen;
+  if MEM_RESETS > 0 | resets[MEM] = 0 then
+    resets[MEM] := resets[MEM] + 1;
+  endif;
+  if !view(MEM) then far_view_changes(CORE); endif;
+  phase[MEM] := V_RESET;
+  seen[MEM] := FAR_RESET_VALUE;
+  far_held[MEM] := FAR_RESET_VALUE;
+  lagging[MEM] := false;
+  undefine owed[MEM];
+  hold_domain(MEM);
+
+  -- the hub takes the same reset
+  clear_ar();
   for e: Entry do clear_read(e); endfor;
   draining := false;
 end;
 
-rule "mem reset releases"
-  mem_rst & core_sees_mem_rst & sides_stopped(false)
-==>
-begin
-  mem_rst := false;
+ruleset d: Domain do
+  rule "reset releases"
+    in_reset(d)
+  ==>
+  begin
+    phase[d] := V_EARLY;
+    if d = CORE then
+      core_sweep := true;
+    endif;
+  end;
+
+  -- The view settles at least 15 own edges after it rose and falls 11 own
+  -- edges after it settles. Under the clock bound each span holds at least
+  -- five far edges, and the far FIFO sides take a view within four. So the
+  -- far side has taken the view when it settles, and a change of the far
+  -- view that is on its way at the settle is taken before the fall.
+  rule "view settles"
+    phase[d] = V_EARLY & far_side_sees(d) & !lagging[d]
+  ==>
+  begin
+    phase[d] := V_SETTLED;
+    if behind(d) then
+      lagging[d] := true;
+      owed[d] := view(other_domain(d));
+    endif;
+    clear_domain(d);
+  end;
+
+  -- The settled side has cleared at the first edge of its settled count.
+  rule "view falls"
+    phase[d] = V_SETTLED & !lagging[d]
+  ==>
+  begin
+    phase[d] := V_OFF;
+    far_view_changes(other_domain(d));
+    clear_domain(d);
+  end;
+
+  -- The far view reaches a domain through one synchronizer. The memory
+  -- side's drain start takes it there, and the FIFO sides, with the PMT
+  -- behind the core's, one edge later through the held stage. Each group of
+  -- registers takes it at one edge.
+  -- The held stage takes every value of the second flop.
+  rule "far view seen"
+    !in_reset(d) & seen[d] != view(other_domain(d))
+    & (!HELD_STAGE | far_held[d] = seen[d])
+  ==>
+  begin
+    seen[d] := !seen[d];
+    if d = MEM & seen[d] then
+      -- start of a drain: every read taken before now is dropped on return
+      draining := true;
+    endif;
+    if !HELD_STAGE then
+      take_far_view(d);
+    endif;
+  end;
+
+  rule "far view held"
+    HELD_STAGE & !in_reset(d) & far_held[d] != seen[d]
+  ==>
+  begin
+    take_far_view(d);
+  end;
 end;
 
-rule "core sees mem reset change"
-  core_sees_mem_rst != mem_rst & (mem_rst | sides_stopped(true))
+-- A side clears its pointer at an edge after it meets its clear term. The
+-- rules above have done so already, except for a side that the far view
+-- reset value lets clear in its own reset. Without the held stage such a
+-- clear by the memory side is never seen by a running core side: a core
+-- edge falls between the mem edge that sets the far view synchronizer and
+-- the mem edge that clears, so the core takes the view no later than its
+-- pointer synchronizer takes the clear.
+ruleset f: Fifo; s: Side do
+  rule "fifo side clears"
+    clears(domain_of(f, s)) & fifo[f].side[s].ptr != 0
+    & ((domain_of(f, s) = MEM & !HELD_STAGE) -> held(CORE))
+  ==>
+  begin
+    clear_side(f, s);
+  end;
+
+  rule "sync far pointer"
+    running(f, s) & fifo[f].side[s].far_ptr != fifo[f].side[other(s)].ptr
+  ==>
+  begin
+    fifo[f].side[s].far_ptr := fifo[f].side[other(s)].ptr;
+    tidy(f);
+  end;
+end;
+
+invariant "fifo holds more words than its depth"
+  forall f: Fifo do
+    (running(f, WR) & running(f, RD))
+    -> (fifo[f].side[WR].ptr + 2*DEPTH - fifo[f].side[RD].ptr) % (2*DEPTH) <= DEPTH
+  endforall;
+
+-- The 256-cycle sweep outlasts the core view.
+rule "tag sweep ends"
+  core_sweep & !view(CORE)
 ==>
 begin
-  core_sees_mem_rst := mem_rst;
-
-  -- every read issued and not yet filled is issued again once the FIFOs run
-  if mem_rst then
-    for e: Entry do
-      if pmt[e].busy & !(engine_busy & !engine_walked & engine_entry = e) then
-        pmt[e].issued := false;
-      endif;
-    endfor;
-  endif;
+  core_sweep := false;
 end;
 
 
@@ -607,7 +674,7 @@ end;
 -- invalidate: software updates memory, then writes INVAL
 
 rule "software update and INVAL write"
-  RUN_CASE = 2 & !quiet & !inval_pending & !core_rst & version < VERSIONS - 1
+  RUN_CASE = 2 & !quiet & !inval_pending & !in_reset(CORE) & version < VERSIONS - 1
 ==>
 begin
   version := version + 1;
@@ -630,6 +697,9 @@ end;
 
 -- issue and memory side
 
+-- The request register is folded into the write of the request FIFO. The
+-- flush that clears it finds the word in the FIFO instead, which the flush
+-- clears as well.
 ruleset e: Entry do
   rule "issue"
     core_ready() & pmt[e].busy & !pmt[e].issued
@@ -647,7 +717,7 @@ ruleset e: Entry do
 end;
 
 rule "request into AR register"
-  !mem_rst & !draining & !ar_valid & can_read(REQ)
+  !in_reset(MEM) & !draining & !ar_valid & can_read(REQ)
 ==>
 var w: Word;
 begin
@@ -657,17 +727,16 @@ begin
   ar_gen := w.gen;
 end;
 
+-- An address already offered stays on ARVALID until ARREADY.
 rule "ARREADY"
-  !mem_rst & ar_valid
+  !in_reset(MEM) & ar_valid
 ==>
 begin
   assert !hub[ar_entry].busy "second read in flight for one entry";
   hub[ar_entry].busy := true;
   hub[ar_entry].gen := ar_gen;
   hub[ar_entry].version := version;
-  ar_valid := false;
-  undefine ar_entry;
-  undefine ar_gen;
+  clear_ar();
 end;
 
 -- The hub may return any outstanding read, with the memory contents of any
@@ -675,7 +744,7 @@ end;
 -- Capture and check registers are folded into the write of the fill FIFO.
 ruleset e: Entry; v: Data do
   rule "R beat"
-    !mem_rst & hub[e].busy & (draining | can_write(FILL))
+    !in_reset(MEM) & hub[e].busy & (draining | can_write(FILL))
     & (v = VERSIONS | (v >= hub[e].version & v <= version))
   ==>
   var w: Word;
@@ -687,18 +756,19 @@ ruleset e: Entry; v: Data do
       push(FILL, w);
     endif;
     clear_read(e);
-    if draining & !hub_busy() & !ar_valid then
-      draining := false;
-    endif;
   end;
 end;
 
+-- The count of reads in flight is not cleared by the far view, so the drain
+-- ends only when every read taken before it has returned. It lasts at least
+-- one edge, so the FIFO's held stage has taken the far view by then.
 rule "drain ends"
-  draining & !hub_busy() & !ar_valid
+  draining & !hub_busy() & !ar_valid & far_held[MEM] = seen[MEM]
 ==>
 begin
   draining := false;
 end;
+
 
 -- fill engine and walk
 
@@ -778,9 +848,9 @@ invariant "waiter on a free entry"
   endforall;
 
 
--- Inputs stop for good at some point. From then on a state that is not
--- idle must move, so a stuttering state is a deadlock. Every rule left
--- then moves a lookup, a read or a flush forward.
+-- Inputs and resets stop for good at some point. From then on a state that
+-- is not idle must move, so a stuttering state is a deadlock. Every rule
+-- left then moves a lookup, a read, a view or a drain forward.
 rule "inputs stop"
   !quiet
 ==>
@@ -789,7 +859,8 @@ begin
 end;
 
 rule "rest"
-  quiet & !outstanding() & core_ready() & !mem_rst & all_running()
+  quiet & !outstanding() & core_ready()
+  & forall d: Domain do !held(d) endforall
 ==>
 begin
   rested := !rested;

@@ -75,12 +75,14 @@ check() {
 }
 
 # run one case of the FIFO flush model: name, then rules, write and read run
-# limits, pair gap, late crossings, write and read resets, and a note
+# limits, pair gap, late crossings, write and read resets, resets in any
+# state, hold and settle counts, the extra far view stage and the far view
+# in the own reset, and a note
 fifo() {
     name=$1
     note=${3:-}
     set -- $2
-    check "$name" "$root/model/fifo_flush.m" "s/^  RULES: .*/  RULES: $1;/; s/^  WR_RUN: .*/  WR_RUN: $2;/; s/^  RD_RUN: .*/  RD_RUN: $3;/; s/^  PAIR_GAP: .*/  PAIR_GAP: $4;/; s/^  LATE: .*/  LATE: $5;/; s/^  WR_RESETS: .*/  WR_RESETS: $6;/; s/^  RD_RESETS: .*/  RD_RESETS: $7;/" "$note"
+    check "$name" "$root/model/fifo_flush.m" "s/^  RULES: .*/  RULES: $1;/; s/^  WR_RUN: .*/  WR_RUN: $2;/; s/^  RD_RUN: .*/  RD_RUN: $3;/; s/^  PAIR_GAP: .*/  PAIR_GAP: $4;/; s/^  LATE: .*/  LATE: $5;/; s/^  WR_RESETS: .*/  WR_RESETS: $6;/; s/^  RD_RESETS: .*/  RD_RESETS: $7;/; s/^  ANY_RESETS: .*/  ANY_RESETS: ${8:-false};/; s/^  HOLD: .*/  HOLD: ${9:-24};/; s/^  SETTLE: .*/  SETTLE: ${10:-12};/; s/^  HELD_STAGE: .*/  HELD_STAGE: ${11:-true};/; s/^  FAR_RESET: .*/  FAR_RESET: ${12:-false};/" "$note"
 }
 
 check pipeline        "$root/model/pipeline.m" 's/^  FREE_AFTER_INSTALL: .*/  FREE_AFTER_INSTALL: true;/'
@@ -88,7 +90,16 @@ check messages_core   "$root/model/messages.m" 's/^  RUN_CASE: .*/  RUN_CASE: 0;
 check messages_mem    "$root/model/messages.m" 's/^  RUN_CASE: .*/  RUN_CASE: 1;/'
 check messages_inval  "$root/model/messages.m" 's/^  RUN_CASE: .*/  RUN_CASE: 2;/'
 
-# FIFO flush of the 1.25 GHz grade: any clock ratio below 2, late crossings
+# FIFO reset views of the 1.25 GHz grade: resets in any state, any clock
+# ratio below 2, late crossings, the counts of the RTL
+fifo fifo_views_request_any_resets "3 2 1 0 true 0 0 true 24 12 true false"
+fifo fifo_views_fill_any_resets    "3 1 2 0 true 0 0 true 24 12 true false"
+
+# the first patch with reset views, which set the far view in the own reset
+fifo fifo_views_far_set_request "3 2 1 0 true 0 0 true 16 8 false true" "miss of the first reset view patch"
+
+# request and acknowledge flush of the first grade patch: any clock ratio
+# below 2, late crossings
 fifo fifo_request_two_core  "2 2 1 0 true 2 0"
 fifo fifo_request_two_mem   "2 2 1 0 true 0 2"
 fifo fifo_request_core_mem  "2 2 1 0 true 1 1"
@@ -97,7 +108,7 @@ fifo fifo_fill_two_core     "2 1 2 0 true 0 2"
 fifo fifo_fill_mem_core     "2 1 2 0 true 1 1"
 fifo fifo_free_write_reset  "2 0 0 0 true 1 0"
 fifo fifo_free_read_reset   "2 0 0 0 true 0 1"
-fifo fifo_request_core_mem_core "2 2 1 3 true 2 1" "open in the grade"
+fifo fifo_request_core_mem_core "2 2 1 3 true 2 1" "miss of the first grade patch"
 
 # FIFO flush of release 1.1 at 889 ps against 1.000 ns
 fifo fifo_1v1_request_plain_two_core  "1 2 1 7 false 2 0"

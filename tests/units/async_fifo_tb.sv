@@ -9,15 +9,19 @@ module fifo_tb;
   // across the flush of the first, FIRST and SECOND naming the sides (0
   // write, 1 read). Case 2 gives short resets of side FIRST at random
   // phases. Case 3 gives resets of FIRST, SECOND and THIRD, each 1.5 to
-  // 34 ns after the last.
+  // 34 ns after the last. Case 4 gives only the power-up resets, each port
+  // low for less than one cycle of its clock, and then runs traffic. Case 5
+  // gives the resets that SEQUENCE lists ("0" write, "1" read, "b" both at
+  // once, at most eight), each 1.5 to 34 ns after the last.
   // Built with SKEWED_SYNC, the synchronizer instances SKEWED_A and
-  // SKEWED_B take their inputs SKEW_A and SKEW_B ps late. With RANDOM_LATE
-  // set, every synchronizer takes each change of its input late by a random
-  // time of up to one period of its own clock.
+  // SKEWED_B (paths below fifo_tb) take their inputs SKEW_A and SKEW_B ps
+  // late. With RANDOM_LATE set, every synchronizer takes each change of its
+  // input late by a random time of up to one period of its own clock.
   parameter integer CASE = 0;
   parameter integer FIRST = 0;
   parameter integer SECOND = 0;
   parameter integer THIRD = 0;
+  parameter string SEQUENCE = "010";
   parameter string SKEWED_A = "none";
   parameter integer SKEW_A = 0;
   parameter string SKEWED_B = "none";
@@ -28,21 +32,56 @@ module fifo_tb;
   reg wr_clk = 0, rd_clk = 0;
   always #(WR_PERIOD/2) wr_clk = ~wr_clk;
   always #(RD_PERIOD/2) rd_clk = ~rd_clk;
-  reg wr_rst_n = 0, rd_rst_n = 0;
+  // At power-up the ports are unknown for 1 ps before they fall, so that
+  // the reset synchronizers see the fall.
+  reg wr_rst_n = CASE == 4 ? 1'bx : 1'b0;
+  reg rd_rst_n = CASE == 4 ? 1'bx : 1'b0;
   wire wr_rst_n_s, rd_rst_n_s;
   reset_sync u_rsync_wr (.clk(wr_clk), .rst_n(wr_rst_n), .test_mode(1'b0), .rst_n_s(wr_rst_n_s));
   reset_sync u_rsync_rd (.clk(rd_clk), .rst_n(rd_rst_n), .test_mode(1'b0), .rst_n_s(rd_rst_n_s));
   // word: {seq[23:0], check[15:0]}
   reg wr_valid = 0; wire wr_ready; reg [39:0] wr_data;
   wire rd_valid; reg rd_ready = 0; wire [39:0] rd_data;
-  wire wr_stop, rd_stop, rd_far_reset, wr_far_reset;
+  wire wr_stop, rd_stop;
+
+`ifdef RESET_VIEW
+  // reset views of the two domains, as beside the FIFOs in the block
+  wire wr_view, wr_settled, wr_far_seen, wr_far_held;
+  wire rd_view, rd_settled, rd_far_seen, rd_far_held;
+  reset_view u_view_wr (
+    .clk      (wr_clk),
+    .rst_n_s  (wr_rst_n_s),
+    .far_view (rd_view),
+    .view     (wr_view),
+    .settled  (wr_settled),
+    .far_seen (wr_far_seen),
+    .far_held (wr_far_held)
+  );
+  reset_view u_view_rd (
+    .clk      (rd_clk),
+    .rst_n_s  (rd_rst_n_s),
+    .far_view (wr_view),
+    .view     (rd_view),
+    .settled  (rd_settled),
+    .far_seen (rd_far_seen),
+    .far_held (rd_far_held)
+  );
+  wire [9:0] controls = {wr_ready, rd_valid, wr_stop, rd_stop, wr_view, rd_view, wr_far_seen, rd_far_seen, wr_far_held, rd_far_held};
+`else
+  wire rd_far_reset, wr_far_reset;
+  wire [5:0] controls = {wr_ready, rd_valid, wr_stop, rd_stop, rd_far_reset, wr_far_reset};
+`endif
+
   async_fifo #(.WIDTH(40)) dut (.*);
   integer errors = 0, seq = 0, reads = 0, reads_since = 0, doomed = 0, droppable = 0, last = -1, word;
+  integer unknown = 0;
   reg pending = 0;
+  reg released = 0;
   integer seed = SEED;
   function automatic [15:0] check(input [23:0] value);
     check = ~value[15:0] ^ value[23:8];
   endfunction
+
   // writer
   always @(posedge wr_clk) begin
     if (wr_valid && wr_ready) seq <= seq + 1;
@@ -51,6 +90,7 @@ module fifo_tb;
     wr_valid <= ($random(seed) & 3) != 0;
     wr_data <= {seq[23:0], check(seq[23:0])};
   end
+
   // Words not yet read when the read side stops or its reset asserts are
   // dropped, and so are those that a running write side writes after that
   // reset until it stops. No later read may return a dropped word. Words
@@ -67,6 +107,7 @@ module fifo_tb;
     if (pending) doomed = seq;
     pending = 0;
   end
+
   // reader
   always @(negedge rd_clk) rd_ready <= ($random(seed) & 3) != 0;
   always @(posedge rd_clk) begin
@@ -89,37 +130,84 @@ module fifo_tb;
       end
     end
   end
+
   // ready and valid must fall with the own reset
   always @(wr_rst_n_s or rd_rst_n_s or wr_ready or rd_valid) begin
     #0;
     if (!wr_rst_n_s && wr_ready) begin $display("%0t ERROR wr_ready in reset", $time); errors = errors + 1; end
     if (!rd_rst_n_s && rd_valid) begin $display("%0t ERROR rd_valid in reset", $time); errors = errors + 1; end
   end
+
+  // No control output may be unknown once both power-up resets have ended.
+  always @(posedge wr_rst_n_s or posedge rd_rst_n_s) begin
+    if (wr_rst_n_s === 1'b1 && rd_rst_n_s === 1'b1 && !released) begin
+      released = 1;
+      $display("%0t power-up resets ended", $time);
+    end
+  end
+  always @(posedge wr_clk or posedge rd_clk) begin
+    if (released && $isunknown(controls)) begin
+      if (unknown < 5) $display("%0t ERROR control output unknown: %b", $time, controls);
+      unknown = unknown + 1;
+      errors = errors + 1;
+    end
+  end
+
   task automatic settle(input integer label);
     integer t;
     begin
       t = 0;
-      while ((wr_stop || rd_stop) && t < 200) begin #(WR_PERIOD > RD_PERIOD ? WR_PERIOD : RD_PERIOD); t = t + 1; end
-      if (wr_stop || rd_stop) begin $display("%0t ERROR flush %0d did not finish", $time, label); errors = errors + 1; end
+      while ((wr_stop !== 1'b0 || rd_stop !== 1'b0) && t < 200) begin #(WR_PERIOD > RD_PERIOD ? WR_PERIOD : RD_PERIOD); t = t + 1; end
+      if (wr_stop !== 1'b0 || rd_stop !== 1'b0) begin $display("%0t ERROR flush %0d did not finish", $time, label); errors = errors + 1; end
       else $display("%0t flush %0d finished, %0d reads before it", $time, label, reads_since);
       reads_since = 0;
     end
   endtask
 
-  // reset pulse of one side
+  // reset pulse of one side, or of both (side 2)
   task automatic pulse(input integer side, input integer width);
     begin
       if (side == 0) begin
         wr_rst_n = 0; #(width); wr_rst_n = 1;
-      end else begin
+      end else if (side == 1) begin
         rd_rst_n = 0; #(width); rd_rst_n = 1;
+      end else begin
+        wr_rst_n = 0; rd_rst_n = 0; #(width); wr_rst_n = 1; rd_rst_n = 1;
       end
     end
   endtask
 
-  integer k, r, width, delay;
+  // one reset of a sequence, at its time from the start of the sequence
+  integer starts [0:7];
+  integer widths [0:7];
+  task automatic step(input integer index);
+    integer side;
+    begin
+      if (index < SEQUENCE.len()) begin
+        side = SEQUENCE[index] == "0" ? 0 : SEQUENCE[index] == "1" ? 1 : 2;
+        #(starts[index]);
+        pulse(side, widths[index]);
+      end
+    end
+  endtask
+
+  integer k, j, r, width, delay, at, wr_low, rd_low;
   initial begin
-    #(5*RD_PERIOD + 3*WR_PERIOD + 17); wr_rst_n = 1; #(1234) rd_rst_n = 1;
+    // power-up resets: each port low for less than one cycle of its clock
+    if (CASE == 4) begin
+      wr_low = 100 + {$random(seed)} % (WR_PERIOD - 150);
+      rd_low = 100 + {$random(seed)} % (RD_PERIOD - 150);
+      $display("power-up: wr_rst_n low for %0d ps, rd_rst_n low for %0d ps", wr_low, rd_low);
+      #1;
+      wr_rst_n = 0;
+      rd_rst_n = 0;
+      fork
+        begin #(wr_low); wr_rst_n = 1; end
+        begin #(rd_low); rd_rst_n = 1; end
+      join
+    end else begin
+      #(5*RD_PERIOD + 3*WR_PERIOD + 17); wr_rst_n = 1; #(1234) rd_rst_n = 1;
+    end
     settle(0);
 
     // random resets
@@ -170,6 +258,25 @@ module fifo_tb;
       end
     end
 
+    // a sequence of short resets at random spacing
+    if (CASE == 5) begin
+      for (k = 1; k <= TRIALS; k = k + 1) begin
+        repeat (40 + ($random(seed) & 31)) @(posedge wr_clk);
+        #(($random(seed) & 1023) + 1);
+        at = 0;
+        for (j = 0; j < 8; j = j + 1) begin
+          if (j > 0) at = at + 1500 + ($random(seed) & 32767);
+          starts[j] = at;
+          widths[j] = 200 + ($random(seed) & 1023);
+        end
+        fork
+          step(0); step(1); step(2); step(3);
+          step(4); step(5); step(6); step(7);
+        join
+        settle(k);
+      end
+    end
+
     // short resets of one side at random phases
     if (CASE == 2) begin
       for (k = 1; k <= TRIALS; k = k + 1) begin
@@ -182,6 +289,7 @@ module fifo_tb;
 
     #(300*(WR_PERIOD > RD_PERIOD ? WR_PERIOD : RD_PERIOD));
     if (reads_since < 100) begin $display("ERROR traffic did not resume: %0d reads", reads_since); errors = errors + 1; end
+    if (unknown > 0) $display("fifo_tb: %0d edges with a control output unknown", unknown);
     $display("fifo_tb: %0d reads in all", reads);
     if (errors == 0) $display("fifo_tb: PASS"); else $display("fifo_tb: FAIL %0d", errors);
     $finish;
@@ -204,24 +312,30 @@ module sync_2ff #(
   reg    [WIDTH-1:0] stage2_q;
   reg    [WIDTH-1:0] late;
   string             name;
-  string             first;
-  string             second;
   integer            skew = 0;
   integer            spread = 0;
   integer            seed;
   time               due;
   time               arrival = 0;
 
-  // pick the crossings by instance name, and the own clock's period
+  function automatic bit has(input string text, input string part);
+    integer i;
+    begin
+      has = 0;
+      for (i = 0; i + part.len() <= text.len(); i = i + 1)
+        if (text.substr(i, i + part.len() - 1) == part) has = 1;
+    end
+  endfunction
+
+  // Pick the crossings by instance name. The read pointer and the read
+  // domain's view are taken on the write clock.
   initial begin
     name = $sformatf("%m");
-    first = {"fifo_tb.dut.", fifo_tb.SKEWED_A};
-    second = {"fifo_tb.dut.", fifo_tb.SKEWED_B};
-    if (name == first) skew = fifo_tb.SKEW_A;
-    if (name == second) skew = fifo_tb.SKEW_B;
+    if (name == {"fifo_tb.", fifo_tb.SKEWED_A}) skew = fifo_tb.SKEW_A;
+    if (name == {"fifo_tb.", fifo_tb.SKEWED_B}) skew = fifo_tb.SKEW_B;
     seed = $random(fifo_tb.seed);
     if (fifo_tb.RANDOM_LATE != 0) begin
-      spread = (name.substr(12, 19) == "u_sync_r") ? fifo_tb.WR_PERIOD : fifo_tb.RD_PERIOD;
+      spread = (has(name, ".u_sync_rd") || has(name, "u_view_wr.")) ? fifo_tb.WR_PERIOD : fifo_tb.RD_PERIOD;
     end
   end
 
