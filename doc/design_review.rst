@@ -352,3 +352,110 @@ RVF-2  The specification said that every reset during    minor     The specifica
        under way, with both pointers cleared and both
        sides stopped, so no word goes wrong
 =====  ================================================  ========  ==================================================  =========================================
+
+Review of release 1.2
+---------------------
+
+These were found by reading release 1.2's records, its review table, the
+grade's patch and closure record, and the pending list.
+
+=====  ================================================  ========  ==================================================  =========================================
+Id     Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  =========================================
+RS-1   The bench's test-mode windows were timed in       serious   Every window that rests on a PLL period is set in   the bench at 0.889 and 0.800 ns, with a
+       nanoseconds. The capture held back by scan_en               PLL cycles of the controller under test, with       case on each side of each window; the
+       raised scan_en 3.1 ns after it fell, which at               margin from the specified 3 to 5 cycles of both     bad-input runs of ``tests/bench/
+       889 ps sat inside the specified 3 to 5 PLL                  controllers, and each window has a case on each     bad_inputs.sh``; *Bench of release 1.3*
+       cycles and passed only on the controllers'                  side                                                in the run records
+       4-edge delay (GR-5)
+RS-2   The FIFO reset did not hold for every sequence    serious   Counted reset views (*1.25 GHz grade* in the        ``make model``: the flush model's runs
+       of resets: release 1.1 reads a request twice                specification): no handshake state outlives a       ``fifo_views_request_any_resets`` and
+       after a second reset during a flush with a late             reset, each side clears its pointer only while the  ``fifo_views_fill_any_resets`` and the
+       crossing, the first grade patch failed a core,              far side certainly holds, and the view outlasts     message model's three runs, all with
+       mem and core reset in a row (RVF-3), and its                both clears. Release 1.1 keeps its fault            resets in any state; the FIFO unit bench;
+       flags stayed unknown after the minimum resets                                                                   the bench's reset runs; ``make
+       (RVF-1)                                                                                                         xprop-minimum``; the review below
+RS-3   The FIFO unit bench, which holds every            minor     The unit bench runs in CI, with release 1.1's       CI
+       counterexample of the flush model and the only              listed misses expected as listed
+       late-crossing cases, ran in no landing
+RS-4   Release 1.2 was named by two commits, and its     minor     A release is one commit, and its clean checkout's   the release record of 1.3
+       whole run was made across a pull                            whole run is made from it
+=====  ================================================  ========  ==================================================  =========================================
+
+Review of the release 1.3 FIFO reset candidate
+----------------------------------------------
+
+A reader with no part in the plan read the first form of the candidate, a
+reset bridge that held each FIFO half in reset from the far domain's reset
+port, caught asynchronously. The plan was changed to the counted views
+before any RTL was written.
+
+=====  ================================================  ========  ==================================================  =========================================
+Id     Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  =========================================
+RB-1   An asynchronously asserted far reset reaches      serious   The far view reaches each domain through one        the message model (far view landing on
+       registers that it does not reset: the memory                two-flop synchronizer per direction, shared by      either side of each unit register), and
+       side's far-reset flag takes it while the drain              both FIFOs and the units, so every register takes   its bad case of a drain start that misses
+       flag misses setup, no drain starts, and a later             it at a local edge                                  the far view (*Protocol models*); the
+       read with a reused ARID takes the old beat                                                                      bench's core_reset and mem_reset_pairs
+RB-2   Holding the fill FIFO's core half from the        serious   The FIFOs take the synchronized far view through    the bench's mem_reset run (fill ready at
+       memory reset's fall breaks the third-edge rule              one more register, so the core side holds after     core edges 2 to 5 of the reset)
+                                                                   the third core_clk edge, as in release 1.1
+RB-3   A FIFO-only model decides a stateless bridge      serious   The acceptance adds the message model with the      ``make model``
+       and says nothing about the drain or the PMT                 units and resets in any state
+RB-4   The clock bound was misquoted as fewer than two   minor     The flush model's bound: at most two core_clk       ``make model``
+       edges of one clock between two of the other                 edges in a row, never two mem_clk edges in a row,
+                                                                   every spacing
+=====  ================================================  ========  ==================================================  =========================================
+
+Review of the grade's reset views
+---------------------------------
+
+A reviewer with no part in the reset views read the RTL, the
+specification, the interface and the earlier reviews, and covered what the
+last read of the grade's FIFO left out. It simulated both reset views and
+both FIFOs with the reset synchronizers for 440 seeds of about 600 random
+resets each (widths from 2 ps to 12 ns, gaps up to 80 ns, in every phase of
+a hold), at the real periods with jitter and with any clock order within the
+bound, with every first synchronizer flop resolving late at 0, 50 and 100%.
+No synchronizer out of its hold sampled a pointer that moved by more than
+one bit, the occupancy stayed within four, every word read was one written
+after the writer's last clear, and both FIFOs ran again after the last
+reset; a mutant that clears the pointer at its own reset fails 50 to 80
+times a seed. It traced the drain, the reissue, the AR register and the
+third-edge rule by hand, simulated the RTL from power-up with each reset
+low for two cycles of its clock in eight orders (no control output
+unknown), and read the crossings and the scan exclusion. It did not run
+gate-level four-state simulation or timing, a capture with core_rst_n low
+for one pulse, or a return from test mode with one clock starting late.
+
+=====  ================================================  ========  ==================================================  =========================================
+Id     Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  =========================================
+RC-1   A memory reset that asserts within the setup      serious   None in this release. The fix, holding and          open; the reviewer's setup-window model
+       window of an edge at which the fill FIFO takes a  (rare)    clearing each side from flops of its own clock      only. Listed as a weakness of the grade
+       word can split that word and the Gray pointer               alone, was built and routed (run G8), but it lets   and of release 1.1
+       across their bits, because the asynchronous                 a word move at the first edge of the own reset,
+       reset reaches the push enable of flops that it              which the FIFO unit bench's rule forbids and
+       does not clear. The core can then take a mixed              neither model covers, so it was taken back. The
+       word by the third core_clk edge. Release 1.1                sign-off does not judge reset-domain crossings
+       has the same path
+RC-2   With a late crossing, a fill that the core        minor     The interface now says that data taken at the       the FIFO unit bench's late-crossing
+       takes at the fourth core_clk edge after                     fourth edge may be delivered or dropped and read    runs; the bench's mem_reset run (plain
+       mem_rst_n falls is delivered, while the                     again when the far view's first flop resolves       synchronizers, fourth edge dropped)
+       interface said that data after the third edge               late. Release 1.1 behaves the same
+       is dropped
+RC-3   The bench's mem_reset run lowered mem_rst_n at    minor     The bench keeps each such fall 0.1 ns away from     the bench's mem_reset run at 0.800 and
+       the memory agent's sample point, so the agent               the memory edges and sample points                  0.889 ns
+       saw the port low before RREADY fell (a race of
+       the bench)
+RC-4   A crossing reason gave the view's hold as 16      minor     Mended to 24                                        sign-off crossings
+       edges, where the RTL holds it 24
+=====  ================================================  ========  ==================================================  =========================================
+
+Rows RVF-1 and RVF-3 above are closed by the reset views. The views and
+their far registers are cleared by the own reset, so the four-state check
+from the interface's shortest resets (``make xprop-minimum``) passes on the
+grade's netlist; it fails on release 1.2's grade netlist with axi_arvalid
+and axi_rready unknown. The flush model decides the views with resets of
+either domain in any state.

@@ -223,6 +223,13 @@ STATUS.CORE_READY is high when the core domain is out of reset and its tag
 sweep has ended. STATUS.MEM_READY is high when the memory domain is out of
 reset and the FIFOs have been flushed.
 
+In releases 1.0 and 1.1, do not assert the core or memory reset again until
+STATUS shows both CORE_READY and MEM_READY. The 1.25 GHz grade has no such
+rule: either reset may assert at any time, in any sequence, with the outcomes
+of *Where requests meet*. In the grade the FIFOs run again 24 edges of the
+reset domain's clock after its reset releases, and MEM_READY rises after
+that.
+
 Resets and the register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -282,9 +289,12 @@ Core reset with reads outstanding                Lookups in flight are lost; res
 Memory reset with reads outstanding              Each pending read is issued again after the reset
 Memory reset while read data waits in the block  Data that the core takes by the third core_clk edge after
                                                  mem_rst_n falls is delivered; later data is dropped and its
-                                                 read is issued again. The core takes waiting data one edge
-                                                 before the last result of the fill ahead can leave, and the
-                                                 result of a lone waiter can leave four edges after the take
+                                                 read is issued again. Where the synchronizer of the memory
+                                                 domain's reset resolves a fall one edge late, data taken at
+                                                 the fourth edge may be delivered too. The core takes waiting
+                                                 data one edge before the last result of the fill ahead can
+                                                 leave, and the result of a lone waiter can leave four edges
+                                                 after the take
 ===============================================  ============================================================
 
 Outside the protocols

@@ -337,8 +337,10 @@ Crossings
 Signal                         From, to    Scheme
 =============================  ==========  =========================================
 FIFO Gray pointers             both ways   two-flop synchronizer; data words qualified
-FIFO stop, done, armed flags   both ways   two-flop synchronizer (armed from release 1.1)
-far domain's reset             both ways   two-flop synchronizer of the synchronized reset
+FIFO stop, done, armed flags   both ways   two-flop synchronizer (armed from release 1.1;
+                                           not in the 1.25 GHz grade)
+far domain's reset             both ways   two-flop synchronizer of the synchronized reset;
+                                           in the 1.25 GHz grade, of the far reset view
 CTRL bits                      hclk, core  two-flop synchronizer, static between writes
 invalidate request and index   hclk, core  four-phase request and acknowledge; index
                                            held while the request is high
@@ -684,29 +686,75 @@ The grade differs from release 1.1 in these respects only:
   may change; the grade keeps those of release 1.1, since its paths did not
   call for a change.
 * RTL. The grade's sources are those of release 1.1 with the patches in
-  ``grade/``, which make applies on top of release 1.1 in a copy. There is
-  one, the FIFO flush below, which fixes a fault of release 1.1. No path
-  needed an RTL change: the design review records, for each path class of
-  the plan review, the run that showed it closing without one.
+  ``grade/``, which make applies on top of release 1.1 in a copy. The first,
+  the FIFO reset below, fixes a fault of release 1.1. The second loads the
+  AXI capture registers at every edge with RREADY high instead of at each
+  beat, so that RVALID drives the capture valid flop alone. With the new
+  FIFO reset the placement moved, and RVALID's path through the beat enable
+  to the 137 data flops became the worst functional path at the tree stage
+  (+1.9 ps, with the data bits' hold buffers on it). The data is read only
+  with the capture valid flag, and RREADY falls at the edge that takes a
+  beat, so the registers still hold each beat until it is checked. No path
+  of the plan review's classes needed an RTL change: the design review
+  records the run that showed each closing without one.
+* Tree stage. The test-mode hold repair after the clock trees pads to 5 ps,
+  the routed repair's margin, instead of 15 ps. Padded to 15 ps, it buffered
+  the AXI R channel's valid at its input, which fans out to every capture
+  flop, and took 37 ps from that port's functional setup.
 
-In the grade each FIFO side asks for a flush with a four-phase request and
-acknowledge instead of the stop, done and armed flags of release 1.1. A
-reset of either domain makes each side raise its request. The far side, on
-seeing a request, stops, clears its pointer and acknowledges one edge later.
-The asking side clears its own pointer once it sees the acknowledge and
-drops its request one edge after that, so that its cleared pointer reaches
-the far synchronizer first, and the acknowledge falls when the far side sees
-the request fall. A side moves words only while no flush of either side is
-under way. A reset of the asking side while its request and the far
-acknowledge are both high is taken by the flush under way, since both
-pointers are then cleared and both sides stopped. A reset at any other point
-of a flush asks for one more flush once the request in progress has been
-answered, so that no flag falls before the far side has seen it high. The ports, the reset rules of *Resets of one
-domain* and the wait for every outstanding read after a core reset are
-unchanged. The flush model holds these rules for two resets in every order
-under the clock bound of *Protocol models*, but three resets in a row with a
-late crossing still break them (design review RVF-3), so the grade's flush
-is not yet decided correct.
+The grade replaces the flush flags of release 1.1 with counted reset views,
+so that no handshake state outlives a reset. Release 1.1 and the first flush
+of the grade both failed because a domain's own reset cleared handshake
+state while the far side still acted on it.
+
+Each of the core and memory domains has one ``reset_view``:
+
+* Its *view* is set asynchronously with the domain's synchronized reset and
+  falls at the 24th own edge after the reset releases.
+* The far domain takes the view through one two-flop synchronizer, which
+  both FIFOs and the memory side's drain read. The FIFOs read it through one
+  more register, so that a memory reset holds the core side of the fill FIFO
+  after the third core_clk edge, as in release 1.1.
+* The synchronized far view and that register are cleared by the own reset,
+  so that a side never takes the far side as held from its own reset.
+
+A FIFO side is *held* while its own view or the far view is up. It then
+gives and takes no word, and holds its synchronizer of the far pointer
+cleared. A side held by its own view alone keeps its pointer until 12 own
+edges after its reset releases (*settled*), since the far side samples that
+pointer until it has seen the view. A side held by the far view clears its
+pointer at once, because the far side's pointer synchronizer is then held
+cleared. The view lasts past both clears and the far synchronizer's latency,
+so each side leaves its hold on a cleared far pointer. A side's stop output
+is its hold, which the PMT reads as the flush.
+
+The counts follow from the clock bound of *Protocol models* (at most two
+core_clk edges in a row, never two mem_clk edges in a row), which the clocks
+of both grades meet:
+
+======================================  ===========  =================================================
+Item                                    Edges        Derivation
+======================================  ===========  =================================================
+far side held, its pointer              5 far edges  three to the synchronizer's second flop if its
+synchronizer cleared                                 first resolves late, one to the register, one to
+                                                     clear
+the same, counted in core_clk edges     11           two core edges before each of five mem edges, and
+                                                     the edge after
+the same, counted in mem_clk edges      6            one mem edge after each of five core edges
+settled                                 12           the larger, counted from the release, so the
+                                                     reset's own edges add margin
+view after the release                  24           settled, then the far side's five edges of
+                                                     latency on a cleared pointer (11 core edges), and
+                                                     the far view seen up within five own edges while
+                                                     it still stands
+======================================  ===========  =================================================
+
+The ports, the reset rules of *Resets of one domain*, the memory side's drain
+after a core reset (whose count the far view does not clear), the PMT's
+reissue after a memory reset and the AR register, which keeps an offered
+address until ARREADY, are those of release 1.1. The flush model and the
+message model decide the scheme with resets of either domain in any state
+(see *Protocol models*).
 
 The RTL of releases 1.0 and 1.1 stays as released, and both still rebuild
 from the same sources to the same layouts.
