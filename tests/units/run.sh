@@ -181,8 +181,10 @@ if fifo_source grade_1g25 $(ls eco/rtl.patch eco/fix_inval.patch eco/fix_fifo.pa
     fifo_runs 1g25 800 grade_1g25
 fi
 
-# SEC-DED decoder
-run secded tests/units/secded_dec_tb.sv rtl/secded_dec.v
+# SEC-DED decoder, left out with UNIT_SELECT=fifo
+if [ "${UNIT_SELECT:-all}" != fifo ]; then
+    run secded tests/units/secded_dec_tb.sv rtl/secded_dec.v
+fi
 
 if [ "$expected" -gt 0 ]; then
     echo "$expected of the failures are listed above as expected"
