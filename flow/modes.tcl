@@ -96,13 +96,18 @@ proc repair_mode { kind routed } {
       lappend routed_args -hold_missed_only
     }
 
-    # Keep every driver's size in a routed hold repair where the settings ask
-    # for it. Weakened to a delay cell, a scan-in buffer on a 90 um net broke
-    # the slew limit after routing, which this stage does not time.
-    if { $routed && [info exists ::env(ROUTED_HOLD_KEEP_SIZES)] && $::env(ROUTED_HOLD_KEEP_SIZES) } {
-      lappend routed_args -skip_size_down
+    # Keep every cell of a routed layout in a hold repair where the settings
+    # ask for it, so that the repair pads with new cells only. Swapped for a
+    # delay cell, a scan-in buffer on a 90 um net broke the slew limit after
+    # routing, which this stage does not time.
+    set keep_cells [expr {$routed && [info exists ::env(ROUTED_HOLD_KEEP_SIZES)] && $::env(ROUTED_HOLD_KEEP_SIZES)}]
+    if { $keep_cells } {
+      set_dont_touch [get_cells *]
     }
     repair_timing -hold -setup_margin 0 -hold_margin $hold_margin {*}$routed_args -verbose
+    if { $keep_cells } {
+      unset_dont_touch [get_cells *]
+    }
   } elseif { $kind == "design" } {
     repair_design -slew_margin 20 -cap_margin 20 {*}[expr {$routed ? {-match_cell_footprint} : {}}] -verbose
   } else {
