@@ -1,17 +1,23 @@
 --- a/design.json
 +++ b/design.json
-@@ -57,7 +57,7 @@
+@@ -56,10 +56,10 @@
+       "+test=fill_race",
        "+test=core_reset",
        "+test=mem_reset",
-       "+test=hclk_reset",
+-      "+test=hclk_reset",
 -      "+test=regs,test_mode",
+-      "+test=hclk_inval",
+-      "+test=mem_reset_pairs"
++      "+test=hclk_reset,hclk_inval",
 +      "+test=regs,test_mode,last_err",
-       "+test=hclk_inval",
-       "+test=mem_reset_pairs"
++      "+test=mem_reset_pairs",
++      "+test=reset_triples"
      ]
+   },
+   "spec": "doc/plan.rst",
 --- a/tb/adj_ref_model.sv
 +++ b/tb/adj_ref_model.sv
-@@ -99,6 +99,7 @@
+@@ -130,6 +130,7 @@
      typedef struct {
        logic [19:0] index;
        realtime returned_at;
@@ -19,7 +25,7 @@
      } failure_t;
  
      // memory table and the oldest version a new lookup may still see
-@@ -129,6 +130,9 @@
+@@ -160,6 +161,9 @@
      longint uncorrectable;
      longint lookups_done;
  
@@ -29,7 +35,7 @@
      function new();
        epoch = 0;
        epoch_open = 0;
-@@ -138,6 +142,7 @@
+@@ -169,6 +173,7 @@
        clear_counters();
        clear_cache();
        lookups_done = 0;
@@ -37,7 +43,7 @@
      endfunction
  
      function void clear_counters();
-@@ -322,6 +327,7 @@
+@@ -353,6 +358,7 @@
        if (fault_fails(read.fault)) begin
          failure.index = read.index;
          failure.returned_at = now;
@@ -45,7 +51,7 @@
          failures.push_back(failure);
          if (count_en)
            uncorrectable++;
-@@ -337,11 +343,56 @@
+@@ -368,11 +374,56 @@
        open_reads.delete();
      endfunction
  
@@ -113,7 +119,7 @@
  
    // Ports
  
-@@ -3029,7 +3031,7 @@
+@@ -3418,7 +3420,7 @@
    task automatic test_regs();
      logic [19:0] warm[$];
      logic [31:0] rdata;
@@ -122,7 +128,7 @@
      longint held[5];
      bit error;
      int waits;
-@@ -3044,6 +3046,7 @@
+@@ -3433,6 +3435,7 @@
          fail($sformatf("%s %0d after reset", counter_name[k], counter_value[k]));
      foreach (unmapped[k])
        reg_expect(unmapped[k], 32'h0);
@@ -130,7 +136,7 @@
  
      $display("regs: CTRL writes, sizes, selects and address bits");
      reg_write(REG_CTRL, 32'h1);
-@@ -3111,6 +3114,370 @@
+@@ -3500,6 +3503,377 @@
      check_counters("regs");
    endtask
  
@@ -203,14 +209,17 @@
 +
 +  // Release held failed reads step ns after an hclk edge, and start a UNCORR_LO
 +  // read whose address phase is 16 ns after that edge; returns how many of the
-+  // failures its snapshot counted. Two hclk cycles are nine core cycles, so
-+  // the hclk edges alternate between two core phases half a cycle apart, and
-+  // half picks one of them.
++  // failures its snapshot counted. Half picks an hclk edge in the first or the
++  // second half of a core cycle. Where every hclk edge meets the core clock at
++  // one phase, as when the hclk period is a whole number of core cycles, the
++  // release is delayed by half a core cycle instead.
 +  localparam int TRIAL_LEAD_HCLK = 4;
 +
 +  task automatic last_err_trial(input int step, input int count, input bit half,
 +                                input string where, output int held);
 +    logic [19:0] indices[$];
++    real shift;
++    int tries;
 +    logic [31:0] low;
 +    longint uncorr_before;
 +    longint uncorr;
@@ -228,12 +237,16 @@
 +    wait_core_cycles(10);
 +    uncorr_before = model.uncorrectable;
 +
-+    do
++    tries = 0;
++    do begin
 +      @(posedge hclk);
-+    while (($realtime - core_edge_at >= core_period / 2) != half);
++      #(0.001);
++      tries++;
++    end while (($realtime - core_edge_at >= core_period / 2) != half && tries < 4);
++    shift = (($realtime - core_edge_at >= core_period / 2) != half) ? core_period / 2 : 0.0;
 +    fork
 +      begin
-+        #(step + 0.3);
++        #(step + 0.3 + shift - 0.001);
 +        foreach (indices[k])
 +          mem_release(indices[k]);
 +      end
@@ -500,8 +513,8 @@
 +
    // Test modes
  
-   localparam real SCAN_PERIOD = 10.0;
-@@ -3646,6 +4013,12 @@
+   // Times of the test protocol, in cycles of the slower PLL clock: scan_en low
+@@ -4265,6 +4639,12 @@
      test_done = 1;
    end
  
@@ -514,7 +527,7 @@
    // Run
  
    // Each test of a run gets its own time limit
-@@ -3702,6 +4075,7 @@
+@@ -4321,6 +4701,7 @@
          "core_reset": number = 9;
          "mem_reset": number = 10;
          "hclk_reset": number = 11;

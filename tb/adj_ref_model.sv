@@ -10,6 +10,37 @@ package adj_ref_pkg;
   // joined it, because fills wait behind the walk of the fill before them.
   localparam real FAIL_JOIN_NS = 200.0;
 
+  // Capture pulses of a clock controller
+  // The pulses come 3 to 5 PLL cycles after scan_en falls, back to back, and a
+  // pulse whose edge comes while scan_en is high again does not reach its
+  // domain. The last pulse stays high for half a cycle after its edge.
+  localparam real PULSE_EARLIEST_CYCLES = 3.0;
+  localparam real PULSE_LATEST_CYCLES = 5.0;
+  localparam real PULSE_MARGIN_CYCLES = 0.5;
+  localparam int PROTOCOL_HIGH_CYCLES = 4;
+
+  // Pulses that reach the domain when scan_en is low for low_cycles PLL
+  // cycles, or -1 where the window lies within the margin of that span
+  function automatic int capture_pulses(real low_cycles, int pulses);
+    if (low_cycles <= PULSE_EARLIEST_CYCLES - PULSE_MARGIN_CYCLES)
+      return 0;
+    if (low_cycles >= PULSE_LATEST_CYCLES + (pulses - 1) + 0.5 + PULSE_MARGIN_CYCLES)
+      return pulses;
+    return -1;
+  endfunction
+
+  // Pulses of a capture that starts after a test_mode dip, when the PLL clock
+  // rose high_edges times with scan_en high between the dip and the fall: none
+  // before the counter can have seen scan_en high again, all after the
+  // protocol's time with scan_en high, or -1 in between
+  function automatic int pulses_after_dip(int high_edges, int pulses);
+    if (high_edges == 0)
+      return 0;
+    if (high_edges >= PROTOCOL_HIGH_CYCLES)
+      return pulses;
+    return -1;
+  endfunction
+
   typedef enum int {
     FAULT_NONE,
     FAULT_DATA_BIT,

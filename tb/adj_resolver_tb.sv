@@ -389,6 +389,17 @@ module adj_resolver_tb;
   bit hub_paused = 0;
   int rready_gap_min = -1;
 
+  // Reads of the current core epoch, which begins with its first lookup
+  int epoch_reads[longint];
+
+  function automatic longint epoch_key(logic [19:0] index);
+    return (longint'(model.epoch) << 20) | longint'(index);
+  endfunction
+
+  function automatic int epoch_reads_of(logic [19:0] index);
+    return epoch_reads.exists(epoch_key(index)) ? epoch_reads[epoch_key(index)] : 0;
+  endfunction
+
   function automatic int reads_of(logic [19:0] index);
     return ar_count.exists(int'(index)) ? ar_count[int'(index)] : 0;
   endfunction
@@ -493,6 +504,8 @@ module adj_resolver_tb;
     ar_count[int'(read.index)] = reads_of(read.index) + 1;
     last_arid[int'(read.index)] = read.id;
     ar_total++;
+    if (read.core_epoch >= 0)
+      epoch_reads[epoch_key(read.index)] = epoch_reads_of(read.index) + 1;
     hub_reads.push_back(read);
     if (hub_reads.size() > hub_peak)
       hub_peak = hub_reads.size();
@@ -1971,9 +1984,33 @@ module adj_resolver_tb;
     check_counters("fill_race");
   endtask
 
+  // Read STATUS through the tag sweep after a core reset, from the first hclk
+  // cycle after the release. The reads run in a process of their own, because
+  // the simulator splits the long test into functions and a fork inside it
+  // does not build for coverage.
+  bit sweep_status_armed = 0;
+  bit sweep_status_done = 1;
+  realtime sweep_status_asserted = 0;
+
+  initial begin : sweep_status
+    forever begin
+      @(posedge core_rst_n);
+      if (sweep_status_armed) begin
+        sweep_status_armed = 0;
+        wait (core_edges_out == 2);
+        status_through_sweep(sweep_status_asserted, "core_reset");
+        sweep_status_done = 1;
+      end
+    end
+  end
+
   task automatic test_core_reset();
     logic [19:0] warm[$];
     logic [19:0] pending[$];
+    logic [19:0] changed[$];
+    logic [63:0] changed_handles[$];
+    int reads_changed[$];
+    realtime asserted;
     logic [31:0] status;
     logic [31:0] rdata;
     logic [63:0] first_after;
@@ -2010,6 +2047,7 @@ module adj_resolver_tb;
     if (error)
       fail("INVAL write before the core reset answered ERROR");
     core_reset_assert();
+    asserted = $realtime;
     rw_hold_low = 0;
 
     polls = 0;
@@ -2035,18 +2073,36 @@ module adj_resolver_tb;
     end
     foreach (pending[k])
       void'(lookup(pending[k]));
+
+    // Change the table behind eight installed lines, which the sweep must drop
+    for (int k = 0; k < 8; k++) begin
+      changed.push_back(warm[56 + k]);
+      model.memory_update(changed[k]);
+      reads_changed.push_back(reads_of(changed[k]));
+      changed_handles.push_back(lookup(changed[k]));
+    end
     for (int k = 0; k < 60; k++)
       void'(lookup(chance(50) ? warm[random_below(warm.size())] : fresh_index()));
     #(300);
     set_round_trip(30, 90);
+    sweep_status_asserted = asserted;
+    sweep_status_done = 0;
+    sweep_status_armed = 1;
     core_reset_release(cycles, first_after);
     $display("core_reset: fib_ready rose %0d cycles after the release", cycles);
     if (cycles < SWEEP_CYCLES || cycles > SWEEP_CYCLES + 40)
       fail($sformatf("fib_ready rose %0d cycles after the core reset, expected the %0d-cycle sweep",
                      cycles, SWEEP_CYCLES));
+    wait (sweep_status_done);
     wait_idle("after core reset", 20000);
     if (!model.delivered.exists(first_after))
       fail("descriptor offered as fib_ready rose was not served");
+    foreach (changed[k])
+      if (!model.got_version(changed_handles[k], changed[k], 1) ||
+          reads_of(changed[k]) != reads_changed[k] + 1)
+        fail($sformatf("installed index %h changed across the core reset: %0d reads after %0d, got %h",
+                       changed[k], reads_of(changed[k]), reads_changed[k],
+                       model.delivered[changed_handles[k]]));
     reg_expect(REG_STATUS, 32'h6);
     check_counters("core_reset");
 
@@ -2066,6 +2122,42 @@ module adj_resolver_tb;
     capture_sweep();
   endtask
 
+  // A short core_rst_n pulse, from 0.5625 to 0.9 of a core cycle after an
+  // edge (500 ps and 800 ps at 889 ps)
+  localparam real CORE_PULSE_START_CYCLES = 0.5625;
+  localparam real CORE_PULSE_CYCLES = 0.3375;
+
+  // Wait for a core edge after which such a pulse keeps the core domain in
+  // reset across exactly one memory edge, with no memory edge within 50 ps of
+  // the pulse's start or of the core edge that ends the reset. Clocks whose
+  // edges coincide leave no such edge, and the pulse then takes the first
+  // edge with one memory edge inside.
+  task automatic wait_one_memory_edge();
+    realtime start;
+    realtime ends;
+    realtime at;
+    int in_reset_edges;
+    bit clear;
+    for (int tries = 0; tries < 200; tries++) begin
+      @(posedge core_clk);
+      #(0.001);
+      start = core_edge_at + CORE_PULSE_START_CYCLES * core_period;
+      ends = core_edge_at + 2 * core_period;
+      in_reset_edges = 0;
+      clear = 1;
+      for (at = mem_edge_at + MEM_PERIOD; at < ends + 0.1; at += MEM_PERIOD) begin
+        if ((at > start - 0.05 && at < start + 0.05) || (at > ends - 0.05 && at < ends + 0.05))
+          clear = 0;
+        if (at > start && at < ends)
+          in_reset_edges++;
+      end
+      if (in_reset_edges == 1 && (clear || tries >= 24))
+        break;
+    end
+    if (!clear)
+      $display("core_reset: note, a memory edge meets the core edge that ends the short reset");
+  endtask
+
   // A core_rst_n pulse shorter than a cycle in a stream of hits, behind reads
   // that are still outstanding. The pulse is placed so that the memory side
   // sees the core in reset at one edge of its own.
@@ -2075,7 +2167,7 @@ module adj_resolver_tb;
     longint reads_before;
     int cycles;
 
-    $display("core_reset: core_rst_n low for 300 ps in a stream of hits, four reads outstanding");
+    $display("core_reset: core_rst_n low for a third of a cycle in a stream of hits, four reads outstanding");
     set_round_trip(30, 90);
     reads_before = ar_total;
     for (int k = 0; k < 4; k++) begin
@@ -2088,8 +2180,8 @@ module adj_resolver_tb;
     for (int k = 0; k < 100; k++)
       void'(lookup(warm[16 + random_below(warm.size() - 16)]));
     wait_core_cycles(30);
-    wait_aligned_edges(0);
-    #(core_edge_at + 0.5 - $realtime);
+    wait_one_memory_edge();
+    #(core_edge_at + CORE_PULSE_START_CYCLES * core_period - $realtime);
     if (fib_valid !== 1'b1 || fib_ready !== 1'b1)
       fail("core_reset setup: the hit stream is not running");
     core_rst_n = 0;
@@ -2098,7 +2190,7 @@ module adj_resolver_tb;
     #(0.01);
     if (fib_ready !== 1'b0 || rw_valid !== 1'b0)
       fail("fib_ready and rw_valid do not fall with a short core_rst_n pulse");
-    #(0.29);
+    #(CORE_PULSE_CYCLES * core_period - 0.01);
     core_rst_n = 1;
     fib_queue.delete();
 
@@ -2190,17 +2282,17 @@ module adj_resolver_tb;
     check_counters("entries reused");
   endtask
 
-  // Drop core_rst_n for 300 ps, 500 ps after a core edge
+  // Drop core_rst_n for a third of a cycle, past the middle of a core cycle
   task automatic core_pulse();
     @(posedge core_clk);
-    #(0.5);
+    #(CORE_PULSE_START_CYCLES * core_period);
     core_rst_n = 0;
     core_reset_seen = 1;
     model.core_reset();
     #(0.01);
     if (fib_ready !== 1'b0 || rw_valid !== 1'b0)
       fail("fib_ready and rw_valid do not fall with a short core_rst_n pulse");
-    #(0.29);
+    #(CORE_PULSE_CYCLES * core_period - 0.01);
     core_rst_n = 1;
   endtask
 
@@ -2282,9 +2374,12 @@ module adj_resolver_tb;
   // fall in the 20 ps between an agent's sample point and its clock edge, so
   // the pulse moves by 100 ps where it would.
   realtime mem_edge_at = 0;
+  longint mem_edges = 0;
 
-  always @(posedge mem_clk)
+  always @(posedge mem_clk) begin
     mem_edge_at = $realtime;
+    mem_edges++;
+  end
 
   function automatic bit near_edge(realtime at);
     return core_edge_at + core_period - at < 0.05 && core_edge_at + core_period - at > -0.05 ||
@@ -2516,6 +2611,19 @@ module adj_resolver_tb;
         to_edge = target - core_edge_at - core_period * $floor((target - core_edge_at) / core_period);
         if (to_edge < 0.05 || to_edge > core_period - 0.05)
           target += 0.1;
+        // Keep the fall off the memory edges and the memory agent's sample
+        // point too, where the agent would see the port low before RREADY
+        // falls
+        for (int tries = 0; tries < 8; tries++) begin
+          real core_phase;
+          real mem_phase;
+          core_phase = target - core_edge_at - core_period * $floor((target - core_edge_at) / core_period);
+          mem_phase = target - MEM_PERIOD / 2 - MEM_PERIOD * $floor((target - MEM_PERIOD / 2) / MEM_PERIOD);
+          if (core_phase >= 0.05 && core_phase <= core_period - 0.05 &&
+              mem_phase >= 0.05 && mem_phase <= MEM_PERIOD - SAMPLE_LEAD - 0.05)
+            break;
+          target += 0.03;
+        end
         if (target > $realtime)
           #(target - $realtime);
         mem_rst_n = 0;
@@ -2887,6 +2995,300 @@ module adj_resolver_tb;
     check_counters("mem_reset_pairs");
   endtask
 
+  // Resets of the core and memory domains in a row, each in the flush of the
+  // one before
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_MEM = 1;
+  localparam int RESET_BOTH = 2;
+
+  int waited_reads[int];
+
+  function automatic int waited_of(logic [19:0] index);
+    return waited_reads.exists(int'(index)) ? waited_reads[int'(index)] : 0;
+  endfunction
+
+  function automatic real reset_period(int domains);
+    if (domains == RESET_CORE)
+      return core_period;
+    if (domains == RESET_MEM)
+      return MEM_PERIOD;
+    return slow_period();
+  endfunction
+
+  // A time within 50 ps of a rising edge of either PLL clock
+  function automatic bit near_any_edge(realtime at);
+    real core_phase;
+    real mem_phase;
+    core_phase = (at - core_edge_at) - core_period * $floor((at - core_edge_at) / core_period);
+    mem_phase = (at - mem_edge_at) - MEM_PERIOD * $floor((at - mem_edge_at) / MEM_PERIOD);
+    return core_phase < 0.05 || core_phase > core_period - 0.05 ||
+           mem_phase < 0.05 || mem_phase > MEM_PERIOD - 0.05;
+  endfunction
+
+  // Drop the reset port of one domain or of both for width ns, moved in 30 ps
+  // steps until neither edge of the pulse is next to a clock edge. The hub
+  // takes the memory reset with the block and abandons its reads, which the
+  // table then changes behind. A lookup in flight whose read has returned may
+  // have its data waiting in the block, where the memory reset drops it, so
+  // its index may be read once more.
+  task automatic reset_domains(input int domains, input real width);
+    bit counted[int];
+    bit outstanding;
+    logic [19:0] index;
+    while (near_any_edge($realtime) || near_any_edge($realtime + width))
+      #(0.03);
+    if (domains != RESET_CORE) begin
+      foreach (model.inflight[k]) begin
+        index = model.inflight[k].index;
+        outstanding = 0;
+        foreach (hub_reads[r])
+          if (hub_reads[r].index == index)
+            outstanding = 1;
+        if (!outstanding && !counted.exists(int'(index)) && reads_of(index) > 0) begin
+          counted[int'(index)] = 1;
+          waited_reads[int'(index)] = waited_of(index) + 1;
+        end
+      end
+      foreach (hub_reads[k]) begin
+        abandoned_reads[int'(hub_reads[k].index)] = abandoned_of(hub_reads[k].index) + 1;
+        model.memory_update(hub_reads[k].index);
+        model.memory_settle(hub_reads[k].index);
+      end
+      mem_rst_n = 0;
+      mem_reset_seen = 1;
+      hub_abandon();
+    end
+    if (domains != RESET_MEM) begin
+      core_rst_n = 0;
+      core_reset_seen = 1;
+      model.core_reset();
+      fib_queue.delete();
+      fib_valid = 0;
+    end
+    #(0.01);
+    if (domains != RESET_MEM && (fib_ready !== 1'b0 || rw_valid !== 1'b0))
+      fail("fib_ready and rw_valid do not fall with a short core_rst_n pulse");
+    if (domains != RESET_CORE && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
+      fail("axi_arvalid and axi_rready do not fall with a short mem_rst_n pulse");
+    #(width - 0.01);
+    core_rst_n = 1;
+    mem_rst_n = 1;
+  endtask
+
+  // Put a lookup at the head of the FIB queue, so that it is offered next
+  function automatic logic [63:0] lookup_next(logic [19:0] index);
+    logic [63:0] handle;
+    handle = lookup(index);
+    fib_queue.push_front(fib_queue.pop_back());
+    return handle;
+  endfunction
+
+  // Read STATUS from now until the tag sweep after a core reset has ended.
+  // CORE_READY follows the core through two hclk flops, so it must read 0 in
+  // every read whose address phase comes four hclk edges or more after the
+  // core reset asserted and before fib_ready rises.
+  task automatic status_through_sweep(input realtime asserted, input string where);
+    logic [31:0] status;
+    realtime address_at;
+    realtime ended_at;
+    bit error;
+    int waits;
+    int checked;
+    checked = 0;
+    ended_at = 0;
+    do begin
+      ahb_start(REG_STATUS, 0, '0, 3'd2, 2'b10, 1);
+      @(posedge hclk);
+      address_at = $realtime;
+      if (ended_at == 0 && fib_ready === 1'b1)
+        ended_at = address_at;
+      ahb_finish(status, error, waits);
+      if (error)
+        fail($sformatf("%s: STATUS read answered ERROR", where));
+      else if (ended_at == 0 && address_at - asserted > 4 * HCLK_PERIOD) begin
+        checked++;
+        if (status[1] !== 1'b0)
+          fail($sformatf("%s: STATUS %h %0.1f ns after the core reset, before the tag sweep ended",
+                         where, status, address_at - asserted));
+      end
+    end while (ended_at == 0);
+    if (checked == 0)
+      fail($sformatf("%s: no STATUS read in the tag sweep", where));
+  endtask
+
+  // One series of resets while both FIFOs hold work, reads are outstanding
+  // and hits stream in. Each reset after the first starts gap edges of its
+  // own clock after the one before, and part of a cycle more. From the first
+  // core cycle after the last reset ends a new lookup is offered, and in the
+  // first hclk cycle STATUS is read, and read again until the tag sweep of a
+  // core reset ends; after memory resets alone an installed line is
+  // invalidated instead.
+  task automatic reset_series(input string pattern, input int gaps[$], input real width_cycles,
+                              input logic [19:0] warm[$]);
+    logic [19:0] issued[$];
+    logic [19:0] queued[$];
+    logic [19:0] waiting[$];
+    logic [19:0] follow[$];
+    logic [19:0] looked_up[$];
+    logic [19:0] again[$];
+    logic [63:0] handles[$];
+    logic [19:0] first_index;
+    logic [63:0] first_handle;
+    logic [19:0] target;
+    logic [31:0] rdata;
+    int domains[$];
+    int reads_before[$];
+    realtime core_asserted;
+    int last;
+    int low;
+    int high;
+    bit core_hit;
+    bit error;
+    int waits;
+    string where;
+
+    foreach (pattern[k])
+      domains.push_back((pattern[k] == "c") ? RESET_CORE : (pattern[k] == "m") ? RESET_MEM : RESET_BOTH);
+    core_hit = 0;
+    foreach (domains[k])
+      if (domains[k] != RESET_MEM)
+        core_hit = 1;
+    last = domains[domains.size() - 1];
+    where = $sformatf("%s, gaps %0d", pattern, gaps[0]);
+    for (int k = 1; k < gaps.size(); k++)
+      where = $sformatf("%s and %0d", where, gaps[k]);
+    if (width_cycles > 0)
+      where = $sformatf("%s edges, %0.2f cycles wide", where, width_cycles);
+    else
+      where = $sformatf("%s edges, 100 ps wide", where);
+    $display("reset_triples: %s", where);
+    abandoned_reads.delete();
+    waited_reads.delete();
+
+    load_fifos(issued, queued, waiting);
+    for (int k = 0; k < 8; k++) begin
+      follow.push_back(fresh_index());
+      void'(lookup(follow[k]));
+    end
+    target = warm[warm.size() - 1];
+    for (int k = 0; k < 40; k++)
+      void'(lookup(warm[random_below(warm.size() - 1)]));
+    looked_up = {issued, waiting, follow};
+    foreach (looked_up[k])
+      reads_before.push_back(reads_of(looked_up[k]));
+    arready_percent = 100;
+    wait_core_cycles(4);
+
+    foreach (domains[k]) begin
+      if (k > 0) begin
+        if (domains[k] == RESET_MEM)
+          repeat (gaps[k - 1]) @(posedge mem_clk);
+        else
+          repeat (gaps[k - 1]) @(posedge core_clk);
+        if (width_cycles > 0)
+          #((0.2 + 0.006 * random_below(100)) * reset_period(domains[k]));
+      end
+      if (width_cycles > 0) begin
+        if (domains[k] != RESET_MEM)
+          core_asserted = $realtime;
+        reset_domains(domains[k], width_cycles * reset_period(domains[k]));
+      end else begin
+        if (domains[k] == RESET_MEM)
+          @(posedge mem_clk);
+        else
+          @(posedge core_clk);
+        #((0.1 + 0.007 * random_below(100)) * reset_period(domains[k]));
+        if (domains[k] != RESET_MEM)
+          core_asserted = $realtime;
+        reset_domains(domains[k], 0.1);
+      end
+
+      // Let the read addresses held back go after the first reset
+      arready_hold_low = 0;
+    end
+
+    // Access in the first cycle after the last reset ends
+    if (last != RESET_MEM)
+      wait (core_edges_out == 2);
+    if (last != RESET_CORE)
+      wait (mem_edges_out == 2);
+    first_index = fresh_index();
+    first_handle = lookup_next(first_index);
+    if (core_hit) begin
+      // Lookups lost to a core reset are looked up again
+      foreach (looked_up[k])
+        if (!(looked_up[k] inside {again}))
+          again.push_back(looked_up[k]);
+      foreach (again[k])
+        handles.push_back(lookup(again[k]));
+      status_through_sweep(core_asserted, where);
+    end else begin
+      model.inval_begin(target);
+      ahb_start(REG_INVAL, 1, {12'h000, target}, 3'd2, 2'b10, 1);
+      ahb_finish(rdata, error, waits);
+      if (error)
+        fail($sformatf("%s: INVAL in the first hclk cycle after the last reset answered ERROR", where));
+      wait_inval_done(where);
+      model.inval_done(target);
+    end
+
+    wait_idle(where, 20000);
+
+    if (!model.got_version(first_handle, first_index, 0) || epoch_reads_of(first_index) != 1)
+      fail($sformatf("%s: index %h offered in the first cycle: %0d reads, got %h", where, first_index,
+                     epoch_reads_of(first_index), model.delivered[first_handle]));
+    if (core_hit) begin
+      foreach (again[k])
+        if (!model.got_version(handles[k], again[k], model.version_of(again[k])) ||
+            epoch_reads_of(again[k]) != 1)
+          fail($sformatf("%s: index %h looked up again: %0d reads after the core reset, got %h", where,
+                         again[k], epoch_reads_of(again[k]), model.delivered[handles[k]]));
+    end else begin
+      foreach (looked_up[k]) begin
+        low = ((reads_before[k] == 0) ? 1 : 0) + abandoned_of(looked_up[k]);
+        high = low + waited_of(looked_up[k]);
+        if (reads_of(looked_up[k]) - reads_before[k] < low ||
+            reads_of(looked_up[k]) - reads_before[k] > high)
+          fail($sformatf("%s: index %h read %0d more times, expected %0d to %0d", where,
+                         looked_up[k], reads_of(looked_up[k]) - reads_before[k], low, high));
+      end
+      check_alone(target, 0, $sformatf("%s, invalidated after the resets", where));
+    end
+    reg_expect(REG_STATUS, 32'h6);
+  endtask
+
+  // The second reset steps through the flush of the first, and each later
+  // one comes at a random point of the flush before it. Memory resets alone
+  // get the finest steps, because no tag sweep follows them.
+  localparam int FLUSH_EDGES = 32;
+
+  task automatic test_reset_triples();
+    string patterns[6] = '{"cmc", "mcm", "bbb", "mmm", "cmcm", "mcmc"};
+    real widths[3] = '{0.0, 0.35, 2.5};
+    logic [19:0] warm[$];
+    int gaps[$];
+    int trials;
+
+    for (int k = 0; k < 64; k++)
+      warm.push_back(row_index(k * 9, 40));
+    set_round_trip(30, 90);
+    warm_up(warm, "warm-up");
+    model.miss_exact = 0;
+    foreach (patterns[p]) begin
+      $display("reset_triples: resets %s in a row, each in the flush of the one before", patterns[p]);
+      trials = (patterns[p] == "mmm") ? 24 : 6;
+      for (int trial = 0; trial < trials; trial++) begin
+        gaps.delete();
+        gaps.push_back(trial * FLUSH_EDGES / trials + random_below(FLUSH_EDGES / trials));
+        for (int k = 2; k < patterns[p].len(); k++)
+          gaps.push_back(random_below(FLUSH_EDGES));
+        reset_series(patterns[p], gaps, widths[trial % 3], warm);
+      end
+      check_counters($sformatf("reset_triples %s", patterns[p]));
+    end
+  endtask
+
   task automatic test_hclk_reset();
     logic [19:0] warm[$];
     logic [19:0] first;
@@ -3113,10 +3515,43 @@ module adj_resolver_tb;
 
   // Test modes
 
+  // Times of the test protocol, in cycles of the slower PLL clock: scan_en low
+  // for at least 16 before the pulses are relied on, high for at least 4 after
+  // the last pulse, and 20 around a change of test_mode
   localparam real SCAN_PERIOD = 10.0;
-  localparam real MODE_SETTLE_NS = 25.0;
-  localparam real CAPTURE_LOW_NS = 20.0;
-  localparam real CAPTURE_HIGH_NS = 10.0;
+  localparam real MODE_SETTLE_CYCLES = 25.0;
+  localparam real CAPTURE_LOW_CYCLES = 20.0;
+  localparam real CAPTURE_HIGH_CYCLES = 10.0;
+
+  // Windows around the pulses, in cycles of the controller under test, each
+  // kept clear of the specified 3 to 5 cycles by the model's margin, and the
+  // phases after a PLL edge at which scan_en falls for them
+  localparam real HELD_BACK_CYCLES = 2.5;
+  localparam real TAKEN_CYCLES = 6.5;
+  localparam real FALL_PHASES[3] = '{0.2, 0.45, 0.8};
+
+  // A test_mode dip and the capture after it, in cycles of the faster PLL
+  // clock, all within one stretch without a rising edge of either
+  localparam real DIP_LEAD_CYCLES = 0.1;
+  localparam real DIP_CYCLES = 0.35;
+  localparam real DIP_TO_CAPTURE_CYCLES = 0.1;
+  localparam real DIP_SPAN_CYCLES = 0.65;
+
+  function automatic real slow_period();
+    return (core_period > MEM_PERIOD) ? core_period : MEM_PERIOD;
+  endfunction
+
+  function automatic real fast_period();
+    return (core_period < MEM_PERIOD) ? core_period : MEM_PERIOD;
+  endfunction
+
+  function automatic real mode_settle_ns();
+    return MODE_SETTLE_CYCLES * slow_period();
+  endfunction
+
+  function automatic real capture_high_ns();
+    return CAPTURE_HIGH_CYCLES * slow_period();
+  endfunction
 
   task automatic scan_pulse();
     scan_clk = 1;
@@ -3128,9 +3563,9 @@ module adj_resolver_tb;
   // Drop scan_en for the capture pulses, then raise it again with scan_clk stopped
   task automatic capture();
     scan_en = 0;
-    #(CAPTURE_LOW_NS);
+    #(CAPTURE_LOW_CYCLES * slow_period());
     scan_en = 1;
-    #(CAPTURE_HIGH_NS);
+    #(capture_high_ns());
   endtask
 
   // The agents follow the PLL clocks, so the test drives the ports itself
@@ -3154,50 +3589,170 @@ module adj_resolver_tb;
 
   task automatic enter_test_mode();
     scan_en = 1;
-    #(MODE_SETTLE_NS);
+    #(mode_settle_ns());
     test_mode = 1;
-    #(MODE_SETTLE_NS);
+    #(mode_settle_ns());
     repeat (4) scan_pulse();
   endtask
 
-  // Wait for a mem_clk edge that follows a core_clk edge by at most 111 ps,
-  // and if asked with hclk low for the next 350 ps
   realtime core_edge_at = 0;
+  realtime hclk_edge_at = 0;
+  longint core_edges = 0;
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     core_edge_at = $realtime;
+    core_edges++;
+  end
 
-  task automatic wait_aligned_edges(input bit hclk_low);
+  always @(posedge hclk)
+    hclk_edge_at = $realtime;
+
+  // Wait for a stretch of span ns from now without a rising edge of either
+  // PLL clock, and with hclk low throughout
+  task automatic wait_quiet(input real span);
     forever begin
-      @(posedge mem_clk);
+      @(posedge core_clk or posedge mem_clk);
       #(0.001);
-      if ($realtime - core_edge_at < 0.112 &&
-          (!hclk_low || $realtime - HCLK_PERIOD * $floor($realtime / HCLK_PERIOD) < 1.6))
+      if (core_edge_at + core_period - $realtime > span &&
+          mem_edge_at + MEM_PERIOD - $realtime > span &&
+          hclk === 1'b0 && hclk_edge_at + HCLK_PERIOD - $realtime > span)
         break;
     end
   endtask
 
-  // Raise scan_en again after both pulse counters have seen it low, but
-  // before either pulse comes, so that the test muxes hold the pulses back
-  task automatic blocked_capture();
-    wait_aligned_edges(0);
-    #(0.1);
+  function automatic string controller_name(bit mem);
+    return mem ? "controller B" : "controller A";
+  endfunction
+
+  // The port that rises with the last pulse of a count: fib_ready at the end
+  // of the tag sweep, axi_rready at the end of the memory side's wait after a
+  // beat
+  function automatic logic count_ended(bit mem);
+    return mem ? axi_rready : fib_ready;
+  endfunction
+
+  // Drop scan_en a phase of a cycle after an edge of the controller under
+  // test, for the given cycles of its PLL clock; returns the pulses that the
+  // model gives for that window
+  task automatic window_capture(input bit mem, input real cycles, input real phase,
+                                input int pulses, output int expected);
+    real period;
+    period = mem ? MEM_PERIOD : core_period;
+    expected = capture_pulses(cycles, pulses);
+    if (expected < 0)
+      fail($sformatf("%s: scan_en low for %0.2f cycles lies within the margin of the specified pulses",
+                     controller_name(mem), cycles));
+    if (mem)
+      @(posedge mem_clk);
+    else
+      @(posedge core_clk);
+    #(phase * period);
     scan_en = 0;
-    #(3.1);
+    #(cycles * period);
     scan_en = 1;
-    #(CAPTURE_HIGH_NS);
+    #(capture_high_ns());
   endtask
 
-  // Drop test_mode for 300 ps between PLL edges and start a capture at once,
-  // which the cleared pulse counters must not answer
-  task automatic test_mode_dip();
-    wait_aligned_edges(1);
-    #(0.05);
+  // Drop test_mode for less than a cycle of either PLL clock, in shift with
+  // scan_clk and hclk low, then start a capture at once or after the time
+  // with scan_en high that the protocol gives; returns the pulses that the
+  // model gives for the edges of the controller under test in between
+  task automatic dip_capture(input bit mem, input bit settle, input int pulses,
+                             output int expected);
+    longint edges_before;
+    int edges;
+    wait_quiet(DIP_SPAN_CYCLES * fast_period());
+    #(DIP_LEAD_CYCLES * fast_period());
     test_mode = 0;
-    #(0.3);
+    #(DIP_CYCLES * fast_period());
     test_mode = 1;
-    #(0.05);
+    edges_before = mem ? mem_edges : core_edges;
+    if (settle)
+      #(capture_high_ns());
+    else
+      #(DIP_TO_CAPTURE_CYCLES * fast_period());
+    edges = int'((mem ? mem_edges : core_edges) - edges_before);
+    expected = pulses_after_dip(edges, pulses);
+    if (expected < 0)
+      fail($sformatf("%s: %0d edges with scan_en high after the test_mode dip, which the model leaves open",
+                     controller_name(mem), edges));
     capture();
+  endtask
+
+  // Compare the count's end with the pulses that the model gave
+  task automatic check_window(input bit mem, input int expected, input string what);
+    logic ended;
+    string outcome;
+    ended = count_ended(mem);
+    outcome = (ended === 1'b1) ? "taken" : "held back";
+    $display("test_mode: %s, pulse %s", what, outcome);
+    if (expected > 0 && ended !== 1'b1)
+      fail($sformatf("test mode: %s, the pulse did not reach the domain", what));
+    if (expected == 0 && ended !== 1'b0)
+      fail($sformatf("test mode: %s, a pulse reached the domain", what));
+  endtask
+
+  // With the last pulses of a count still due, give captures on each side of
+  // each window: scan_en high again before the earliest pulse at three phases,
+  // and a capture at once after a test_mode dip, which must leave the count
+  // open; then the last case, which must take the pulses and end the count
+  localparam int LAST_TAKEN = 0;
+  localparam int LAST_AFTER_DIP = 1;
+
+  // The held-back phases start at first, so that each phase comes first in
+  // some count.
+  task automatic window_cases(input bit mem, input int pulses, input int first, input int last,
+                              input real phase);
+    string name;
+    real held_phase;
+    real period;
+    int expected;
+    name = controller_name(mem);
+    period = mem ? MEM_PERIOD : core_period;
+    $display("test_mode: %s at a %0.3f ns PLL, scan_en low %0.3f ns to hold back and %0.3f ns to take",
+             name, period, HELD_BACK_CYCLES * period, (TAKEN_CYCLES + pulses - 1) * period);
+    if (count_ended(mem) !== 1'b0)
+      fail($sformatf("test mode: %s count ended before its last pulse", name));
+    for (int k = 0; k < 3 && count_ended(mem) !== 1'b1; k++) begin
+      held_phase = FALL_PHASES[(first + k) % 3];
+      window_capture(mem, HELD_BACK_CYCLES, held_phase, pulses, expected);
+      check_window(mem, expected, $sformatf("%s, scan_en low %0.2f cycles from %0.2f of a cycle", name,
+                                            HELD_BACK_CYCLES, held_phase));
+    end
+    if (count_ended(mem) !== 1'b1) begin
+      dip_capture(mem, 0, pulses, expected);
+      check_window(mem, expected, $sformatf("%s, capture at once after a test_mode dip", name));
+    end
+
+    // A case that failed has taken the last pulse, and the rest of the count
+    // can't be judged
+    if (count_ended(mem) === 1'b1)
+      $display("test_mode: %s, the count ended early, its last case not judged", name);
+    else if (last == LAST_TAKEN) begin
+      window_capture(mem, TAKEN_CYCLES + pulses - 1, phase, pulses, expected);
+      check_window(mem, expected, $sformatf("%s, scan_en low %0.2f cycles from %0.2f of a cycle, count input %0d",
+                                            name, TAKEN_CYCLES + pulses - 1, phase, pulses - 1));
+    end else begin
+      dip_capture(mem, 1, pulses, expected);
+      check_window(mem, expected, $sformatf("%s, capture after a test_mode dip and scan_en high", name));
+    end
+  endtask
+
+  // Count the captures over a tag sweep of the core, with the window cases
+  // before its last pulse
+  task automatic sweep_with_windows(input int pulses, input int expected, input int first,
+                                    input int last, input real phase, output int count);
+    count = 0;
+    while (fib_ready !== 1'b1 && count < expected - 1 && count <= 2 * SWEEP_CYCLES) begin
+      capture();
+      count++;
+    end
+    window_cases(0, pulses, first, last, phase);
+    count++;
+    while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
+      capture();
+      count++;
+    end
   endtask
 
   // Enter test mode with every domain in reset, and reset them again on capture clocks
@@ -3208,18 +3763,82 @@ module adj_resolver_tb;
     hrst_n = 0;
     model.core_reset();
     hub_abandon();
-    #(MODE_SETTLE_NS);
+    #(mode_settle_ns());
     enter_test_mode();
     test_core_pulses = 0;
     test_mem_pulses = 0;
     scan_en = 0;
-    #(CAPTURE_LOW_NS);
+    #(CAPTURE_LOW_CYCLES * slow_period());
     repeat (2) scan_pulse();
     scan_en = 1;
-    #(CAPTURE_HIGH_NS);
+    #(capture_high_ns());
     capture();
     mem_rst_n = 1;
     hrst_n = 1;
+    regs_in_test_core_reset();
+  endtask
+
+  // One AHB transfer clocked by scan_clk in capture, which clocks the hclk
+  // domain in test mode, after two idle cycles
+  task automatic capture_transfer(input logic [11:0] address, input bit write,
+                                  input logic [31:0] wdata, output bit error,
+                                  output logic [31:0] rdata);
+    bit error_first;
+    int cycles;
+    scan_en = 0;
+    #(CAPTURE_LOW_CYCLES * slow_period());
+    repeat (2) scan_pulse();
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    scan_pulse();
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    ahb_hwdata = wdata;
+    ahb_data_phase = 1;
+    error = 0;
+    error_first = 0;
+    rdata = '0;
+    for (cycles = 0; cycles < 20; cycles++) begin
+      if (ahb_hreadyout === 1'b1) begin
+        error = ahb_hresp === 1'b1;
+        rdata = ahb_hrdata;
+        break;
+      end
+      if (ahb_hresp === 1'b1)
+        error_first = 1;
+      scan_pulse();
+    end
+    if (cycles == 20)
+      fail($sformatf("test mode: data phase of %h still waiting after 20 scan_clk cycles", address));
+    if (error && !error_first)
+      fail($sformatf("test mode: ERROR response to %h without its first cycle", address));
+    scan_pulse();
+    ahb_data_phase = 0;
+    scan_en = 1;
+    #(capture_high_ns());
+  endtask
+
+  // The reset bypass gives the register file core_rst_n itself in test mode,
+  // so INVAL and a _LO read are answered ERROR while the port is low
+  task automatic regs_in_test_core_reset();
+    logic [31:0] rdata;
+    bit error;
+    $display("test_mode: INVAL, HIT_LO and STATUS on scan_clk with core_rst_n low");
+    if (core_rst_n !== 1'b0 || hrst_n !== 1'b1)
+      fail("test mode setup: the register file is not running beside a core reset");
+    capture_transfer(REG_INVAL, 1, {12'h000, fresh_index()}, error, rdata);
+    if (!error)
+      fail("test mode: INVAL written with core_rst_n low answered OKAY");
+    capture_transfer(REG_HIT_LO, 0, '0, error, rdata);
+    if (!error)
+      fail("test mode: HIT_LO read with core_rst_n low answered OKAY");
+    capture_transfer(REG_STATUS, 0, '0, error, rdata);
+    if (error || rdata[1] !== 1'b0)
+      fail($sformatf("test mode: STATUS %h, error %b with core_rst_n low", rdata, error));
   endtask
 
   // Leave test mode through a reset of every domain, optionally after two scan_clk pulses
@@ -3228,9 +3847,9 @@ module adj_resolver_tb;
     int count;
     int waits;
     int polls;
-    #(MODE_SETTLE_NS);
+    #(mode_settle_ns());
     test_mode = 0;
-    #(MODE_SETTLE_NS);
+    #(mode_settle_ns());
     if (pulses)
       repeat (2) scan_pulse();
     core_rst_n = 0;
@@ -3290,7 +3909,7 @@ module adj_resolver_tb;
     capture();
     core_rst_n = 1;
     count = 0;
-    while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
+    while (fib_ready !== 1'b1 && count < sweep_edges - 1 && count <= 2 * SWEEP_CYCLES) begin
       capture();
       count++;
       if (axi_arvalid !== 1'b0 || rw_valid !== 1'b0) begin
@@ -3298,6 +3917,12 @@ module adj_resolver_tb;
                        axi_arvalid, rw_valid, count));
         break;
       end
+    end
+    window_cases(0, 1, 1, LAST_TAKEN, FALL_PHASES[0]);
+    count++;
+    while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
+      capture();
+      count++;
     end
     $display("test_mode: fib_ready %0d captures after a one-edge core reset", count);
     if (count != sweep_edges)
@@ -3342,8 +3967,11 @@ module adj_resolver_tb;
     model.lookups_counted++;
   endtask
 
-  // One lookup served in capture mode, with the test as the FIB, rewrite stage and hub
-  task automatic capture_lookup(input bit two, output logic [19:0] index);
+  // One lookup served in capture mode, with the test as the FIB, rewrite stage
+  // and hub, and the window cases of controller B before the last pulse of
+  // the memory side's wait after the beat
+  task automatic capture_lookup(input bit two, input int first, input int last, input real phase,
+                                output logic [19:0] index);
     logic [63:0] handle;
     logic [127:0] data;
     int count;
@@ -3391,13 +4019,18 @@ module adj_resolver_tb;
     axi_rvalid = 0;
     if (axi_rready !== 1'b0)
       fail("test mode: beat not taken");
-    blocked_capture();
+    expected = two ? rready_gap_min / 2 : rready_gap_min;
     count = 0;
+    while (axi_rready !== 1'b1 && count < expected - 1 && count < 20) begin
+      capture();
+      count++;
+    end
+    window_cases(1, two ? 2 : 1, first, last, phase);
+    count++;
     while (axi_rready !== 1'b1 && count < 20) begin
       capture();
       count++;
     end
-    expected = two ? rready_gap_min / 2 : rready_gap_min;
     $display("test_mode: axi_rready high again %0d captures after the beat", count);
     if (count != expected)
       fail($sformatf("test mode: axi_rready high %0d captures after the beat with test_mem_pulses %0d, expected %0d (%0d edges in functional mode)",
@@ -3449,12 +4082,9 @@ module adj_resolver_tb;
       core_rst_n = 0;
       repeat (2) capture();
       core_rst_n = 1;
-      count = 0;
-      while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
-        capture();
-        count++;
-      end
       expected = two ? (sweep_edges + 1) / 2 : sweep_edges;
+      sweep_with_windows(two ? 2 : 1, expected, two ? 1 : 2, LAST_TAKEN, FALL_PHASES[two ? 1 : 2],
+                         count);
       $display("core_reset: fib_ready after %0d captures with test_core_pulses %0d", count, two);
       if (count != expected)
         fail($sformatf("fib_ready after %0d captures with test_core_pulses %0d, expected %0d (%0d core edges)",
@@ -3498,21 +4128,13 @@ module adj_resolver_tb;
 
     // Run the block on capture clocks alone until it leaves test mode through
     // a reset, because shift clocks move the scan chains of a netlist instead
-    $display("test_mode: sweep on capture pulses, one held back by scan_en and one after a test_mode dip");
+    $display("test_mode: sweep on capture pulses, with captures on each side of each window before its last pulse");
     enter_test_mode_in_reset();
     test_core_pulses = 0;
     core_rst_n = 0;
     repeat (2) capture();
     core_rst_n = 1;
-    count = 0;
-    while (fib_ready !== 1'b1 && count <= 2 * SWEEP_CYCLES) begin
-      if (count == 100)
-        blocked_capture();
-      if (count == 200)
-        test_mode_dip();
-      capture();
-      count++;
-    end
+    sweep_with_windows(1, sweep_edges, 0, LAST_AFTER_DIP, 0.0, count);
     $display("test_mode: fib_ready after %0d captures", count);
     if (count != sweep_edges)
       fail($sformatf("test mode: fib_ready after %0d captures, expected %0d", count, sweep_edges));
@@ -3521,10 +4143,14 @@ module adj_resolver_tb;
     one_edge_reset(sweep_edges);
 
     $display("test_mode: lookups in capture mode");
-    for (int two = 0; two < 2; two++) begin
-      capture_lookup(two, index);
-      captured.push_back(index);
-    end
+    capture_lookup(0, 0, LAST_TAKEN, FALL_PHASES[1], index);
+    captured.push_back(index);
+    capture_lookup(1, 1, LAST_TAKEN, FALL_PHASES[0], index);
+    captured.push_back(index);
+    capture_lookup(0, 2, LAST_AFTER_DIP, 0.0, index);
+    captured.push_back(index);
+    capture_lookup(0, 1, LAST_TAKEN, FALL_PHASES[2], index);
+    captured.push_back(index);
     capture_hit(captured[0]);
 
     $display("test_mode: leave with two scan_clk pulses and a reset");
@@ -3640,6 +4266,12 @@ module adj_resolver_tb;
     test_done = 1;
   end
 
+  initial begin : run_reset_triples
+    wait (test_number == 18);
+    test_reset_triples();
+    test_done = 1;
+  end
+
   initial begin : run_hclk_inval
     wait (test_number == 15);
     test_hclk_inval();
@@ -3707,6 +4339,7 @@ module adj_resolver_tb;
         "rob_full": number = 14;
         "hclk_inval": number = 15;
         "mem_reset_pairs": number = 16;
+        "reset_triples": number = 18;
         default: number = 0;
       endcase
       if (number == 0) begin

@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# Bench against bad inputs
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BENCH_BAD_BUILD:-$root/build/bench_bad}
+cd "$root"
+
+# Each case changes one file of release 1.1 with a sed script from
+# tests/cases and must see every expected failure in the runs it names. A
+# case gives its name, the file, the script, the runs as period:run,run (with
+# spaces between periods) and the failures, with semicolons between them.
+cases=(
+"occ_pulse_early|rtl/occ.v|occ_pulse_early.sed|0.889:test_mode,core_reset 0.8:test_mode|\
+controller A, scan_en low 2.50 cycles from 0.20 of a cycle, a pulse reached the domain;\
+controller A, scan_en low 2.50 cycles from 0.45 of a cycle, a pulse reached the domain;\
+controller A, scan_en low 2.50 cycles from 0.80 of a cycle, a pulse reached the domain;\
+controller B, scan_en low 2.50 cycles from 0.20 of a cycle, a pulse reached the domain;\
+controller B, scan_en low 2.50 cycles from 0.45 of a cycle, a pulse reached the domain;\
+controller B, scan_en low 2.50 cycles from 0.80 of a cycle, a pulse reached the domain"
+"occ_pulse_late|rtl/occ.v|occ_pulse_late.sed|0.889:test_mode,core_reset|\
+controller A, scan_en low 6.50 cycles from 0.20 of a cycle, count input 0, the pulse did not reach the domain;\
+controller A, scan_en low 6.50 cycles from 0.80 of a cycle, count input 0, the pulse did not reach the domain;\
+controller A, scan_en low 7.50 cycles from 0.45 of a cycle, count input 1, the pulse did not reach the domain;\
+controller B, scan_en low 6.50 cycles from 0.45 of a cycle, count input 0, the pulse did not reach the domain;\
+controller B, scan_en low 6.50 cycles from 0.80 of a cycle, count input 0, the pulse did not reach the domain;\
+controller B, scan_en low 7.50 cycles from 0.20 of a cycle, count input 1, the pulse did not reach the domain"
+"occ_dip_no_clear|rtl/occ.v|occ_dip_no_clear.sed|0.889:test_mode|\
+controller A, capture at once after a test_mode dip, a pulse reached the domain;\
+controller B, capture at once after a test_mode dip, a pulse reached the domain"
+"occ_dip_capture_lost|rtl/occ.v|occ_dip_capture_lost.sed|0.889:test_mode|\
+controller A, capture after a test_mode dip and scan_en high, the pulse did not reach the domain;\
+controller B, capture after a test_mode dip and scan_en high, the pulse did not reach the domain"
+"bench_held_back_3ns|tb/adj_resolver_tb.sv|bench_held_back_3ns.sed|0.8:test_mode|\
+controller A: scan_en low for 3.88 cycles lies within the margin of the specified pulses;\
+controller B: scan_en low for 3.10 cycles lies within the margin of the specified pulses"
+"seq_core_ready_early|rtl/ingress_seq.v|seq_core_ready_early.sed|0.889:core_reset,reset_triples|\
+before the tag sweep ended"
+"regs_core_reset_bypass_high|rtl/adj_resolver.v|regs_core_reset_bypass_high.sed|0.889:test_mode|\
+INVAL written with core_rst_n low answered OKAY"
+)
+
+echo "building the sources of release 1.1"
+make --no-print-directory eco-src > /dev/null || { echo "make eco-src failed"; exit 1; }
+src=build/eco/src
+
+missed=0
+for entry in "${cases[@]}"; do
+  IFS='|' read -r name file script plan expected <<< "$entry"
+  copy=$build/$name
+  echo "case $name: tests/cases/$script on $file"
+
+  # Copy the sources, change one file, and let the bench report every error
+  # rather than stop at the first 20
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r "$src/rtl" "$src/tb" "$copy/"
+  sed -f "tests/cases/$script" "$src/$file" > "$copy/$file"
+  if cmp -s "$src/$file" "$copy/$file"; then
+    echo "  MISSED: the sed script changed nothing"
+    missed=$((missed + 1))
+    continue
+  fi
+  sed -i 's/localparam int ERROR_LIMIT = 20;/localparam int ERROR_LIMIT = 1000;/' "$copy/tb/adj_resolver_tb.sv"
+  files=$(python3 -c '
+import json, sys
+d = json.load(open(sys.argv[1] + "/design.json"))
+print(" ".join(sys.argv[2] + "/" + f for f in d["files"] + d["bench"]["files"]))' "$src" "$copy")
+
+  # Build
+  if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module adj_resolver_tb \
+       -Mdir "$copy/obj" $files > "$copy/build.log" 2>&1; then
+    echo "  MISSED: the build failed, see $copy/build.log"
+    missed=$((missed + 1))
+    continue
+  fi
+
+  # Run, and look for each expected failure
+  : > "$copy/runs.log"
+  for step in $plan; do
+    period=${step%%:*}
+    runs=${step#*:}
+    for run in ${runs//,/ }; do
+      log="$copy/$run.p$period.log"
+      timeout 300 "$copy/obj/Vadj_resolver_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1
+      last=$(grep -v '^- ' "$log" | tail -n 1)
+      echo "  run $run at $period ns: $last, $(grep -c 'BENCH ERROR' "$log") errors"
+      cat "$log" >> "$copy/runs.log"
+    done
+  done
+  IFS=';' read -ra lines <<< "$expected"
+  for line in "${lines[@]}"; do
+    if grep -qF -- "$line" "$copy/runs.log"; then
+      echo "  caught: $line"
+    else
+      echo "  MISSED: $line"
+      missed=$((missed + 1))
+    fi
+  done
+done
+
+# Fail when any bad input passed unseen
+if [ $missed -gt 0 ]; then
+  echo "$missed expected failures not seen"
+  exit 1
+fi
+echo "every bad input caught"
