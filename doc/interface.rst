@@ -240,8 +240,12 @@ response too. Writes done with ERROR have no effect. At all other times
 ahb_hreadyout is high except in the wait cycles named above.
 
 While the core domain is in reset, an INVAL write and a _LO read are answered
-with ERROR. An invalidate that is pending when the core reset asserts is
-reported done, because the tag sweep after the reset clears the whole cache.
+with ERROR. The register file sees the core reset through two hclk flops, so
+the ERROR answers and STATUS.CORE_READY follow the core reset's assertion and
+release by up to two hclk cycles: an address phase up to about 4 ns after
+core_rst_n rises can still get ERROR. An invalidate that is pending when the
+core reset asserts is reported done, because the tag sweep after the reset
+clears the whole cache.
 
 Test port
 ---------
@@ -311,7 +315,8 @@ its clock, even for less than one                clock after the port rises, wit
 core_rst_n low for one capture pulse, with the   The core domain is reset in full: lookups in flight are lost
 synchronizers bypassed                           without a memory read, and the tag sweep runs
 scan_en high again before the capture pulses     A pulse whose PLL edge comes while scan_en is high does not
-                                                 reach its domain
+                                                 reach its domain; one whose edge comes while scan_en is
+                                                 still low does
 test_mode low for less than one PLL cycle in     No domain is clocked, and both pulse counters are cleared,
 shift, with scan_clk and hclk low                so a capture that starts before they have seen scan_en high
                                                  again gives no pulse

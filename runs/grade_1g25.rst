@@ -130,3 +130,51 @@ and its worst hold path the request FIFO's write pointer into its
 synchronizer. The locked bench passes every run on G6's RTL but the one that
 fails on release 1.1's RTL at this period (design review GR-5), and the
 crossings check passes with the new flags named in the grade's configuration.
+
+The reset views (G7 to G10)
+---------------------------
+
+Release 1.3 replaces the grade's FIFO flush with the counted reset views
+(*1.25 GHz grade* in the specification), which the flush and message models
+decide with resets of either domain in any state. Synthesis gave 25,118
+cells (5,933 registers), and the placement (G7) closed with +23.2 ps at SS
+and no failing endpoint, so the views cost nothing at placement.
+
+After the tree, two things failed in the mode stage, neither of them a path
+of the plan review:
+
+* The AXI R channel. With the new placement, RVALID's path through the beat
+  enable to the 137 capture flops was the worst functional path (+1.9 ps at
+  SS, -5.0 ps in capture), and the hold buffers of the data bits (three
+  BUFx4 after the capture mux, from the tree stage's repair of the data
+  inputs' hold) sat on it. The test-mode hold repair then padded shift hold
+  to the flow's 15 ps and buffered RVALID at its input, which took 37 ps
+  from func (1.9 to -35.0 ps), and the capture setup repair that followed
+  resized 20,142 cells and left func at -189.3 ps, so the stage stopped.
+  Two changes followed. The capture registers now load at every edge with
+  RREADY high (``grade/41_axi_capture.patch``), so RVALID reaches the valid
+  flop alone; and the tree stage pads test-mode hold to 5 ps, the routed
+  repair's margin (``TREE_TEST_HOLD_MARGIN``). After both, the tree stage
+  read +24.7 ps in func and +17.7 ps in capture at SS.
+* The routed hold repair swapped the buffer between scan_in[0] and the first
+  flop of its chain, 90 um away, for a delay cell (HB1xp67), and the sign-off
+  read 0.446 ns of slew there against the 0.32 ns limit (G8, G9). A routed
+  hold repair with -skip_size_down still made the swap, so the routed repair
+  now keeps every cell of the routed layout and pads with new cells only
+  (``ROUTED_HOLD_KEEP_SIZES``). G10 added two hold buffers and passed the
+  slew check.
+
+G8 held and cleared the FIFO sides from flops of their own clocks alone, for
+the fresh review's finding on a reset that asserts at a push edge (design
+review RC-1). That version let a word move at the first edge of the own
+reset, which the FIFO unit bench's rule forbids and neither model covers, so
+G9 went back to the decided views and the finding stays open.
+
+==============================  =========  =========  =========
+Flow figure (mode stage, ps)    G7 tree    G9 routed  G10 routed
+==============================  =========  =========  =========
+setup at SS, func               +24.7      +34.0      +34.0
+setup at SS, capture            +17.7      +30.0      +30.0
+hold at FF, shift               +9.9       +7.7       +7.7
+hold at FF, func                +15.0      +10.9      +10.9
+==============================  =========  =========  =========
