@@ -382,6 +382,11 @@ RS-4   Release 1.2 was named by two commits, and its     minor     A release is 
        whole run was made across a pull                            whole run is made from it
 =====  ================================================  ========  ==================================================  =========================================
 
+RS-1 closes row GR-5: every bench run passes on the grade at 0.800 ns, and
+its pending rows are gone. The survivors of row RV-13 have their tests or
+stated reasons in *Bench for release 1.3* of the run records, where the
+seed 13 draw on release 1.1 now catches 28 of 30 and 20 of 20 control.
+
 Review of the release 1.3 FIFO reset candidate
 ----------------------------------------------
 

@@ -749,6 +749,13 @@ view after the release                  24           settled, then the far side'
                                                      it still stands
 ======================================  ===========  =================================================
 
+The view's asynchronous set comes from the domain's synchronized reset, so
+its recovery and removal are timed in the domain's own clock, as the
+sign-off does. The view's path into the far synchronizer is bounded by the
+clock pairs' existing maximum delay of one core period, and the pointer
+synchronizers' clear names the views and the far view's registers in the
+sign-off's crossing table. No exception is added.
+
 The ports, the reset rules of *Resets of one domain*, the memory side's drain
 after a core reset (whose count the far view does not clear), the PMT's
 reissue after a memory reset and the AR register, which keeps an offered

@@ -32,6 +32,10 @@ G4   1.1         routing    +25.3      --         0           +3.2   25        0
 G5   1.1         placement  -20.5      +144.1     -30.6       --     19        --   50%    18,230       grade_1g25.rst
 G5   1.1         routing    +30.5      --         0           +2.7   25        0    --     18,281       grade_1g25.rst
 G6   FIFO fix    routing    +28.6      --         0           +9.1   11        0    --     18,306       release_1_2.rst
+G7   views       placement  +23.2      --         0           --     26        --   --     --           grade_1g25.rst
+G8   held views  routing    +22.8      --         0           +7.2   --        0    --     --           grade_1g25.rst
+G9   views       routing    +34.0      --         0           +7.7   --        0    --     --           grade_1g25.rst
+G10  views       routing    +40.5      --         0           +10.4  --        0    --     --           release_1_3.rst
 ===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
 
 Overflow is that of a trial global route after placement, or of the global
@@ -83,3 +87,13 @@ worst functional setup at SS and worst hold at FF (shift). Overflow of the
 routed runs is that of their global route. G6 is the grade's release layout:
 release 1.1 with the grade's FIFO flush (``grade/40_async_fifo.patch``),
 rebuilt from a clean checkout to the same DEF.
+
+Runs G7 to G10 are the grade with the counted reset views of release 1.3
+(*The reset views* in the grade's record). G7 was stopped by the mode stage
+after the tree, which led to the AXI capture change and the tree stage's
+test-mode hold margin; its row gives the placement. G8 held the FIFOs from
+flops of their own clocks and was taken back. G8 and G9 give the mode
+stage's figures; both failed the sign-off's slew limit at one scan-in net,
+which G10's routed hold repair no longer makes. G10 is the grade's release
+layout, with the sign-off's worst functional setup at SS and worst hold at
+FF.

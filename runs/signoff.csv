@@ -21,20 +21,20 @@ adj_resolver_1g25,bench_hit_latency_cycles,8
 adj_resolver_1g25,bench_hit_window_cycles,2000
 adj_resolver_1g25,bench_hit_window_lookups,2000
 adj_resolver_1g25,bench_miss_rate_mps,114
-adj_resolver_1g25,cell_area_um2,4606.49
+adj_resolver_1g25,cell_area_um2,4607.31
 adj_resolver_1g25,core_area_um2,36209.7
 adj_resolver_1g25,die_area_um2,37324.8
-adj_resolver_1g25,excepted_endpoints,3148
+adj_resolver_1g25,excepted_endpoints,2924
 adj_resolver_1g25,exceptions,58
 adj_resolver_1g25,hit_lookups_per_cycle,1
-adj_resolver_1g25,hold_slack_ns,0.009134
+adj_resolver_1g25,hold_slack_ns,0.010386
 adj_resolver_1g25,max_delays_ns,0.8
 adj_resolver_1g25,period_ns,0.8
-adj_resolver_1g25,power_mw,114.082
-adj_resolver_1g25,setup_slack_ns,0.028598
-adj_resolver_1g25,synth_cells,25644
-adj_resolver_1g25,timed_endpoints,40701
-adj_resolver_1g25,wire_length_um,353311
+adj_resolver_1g25,power_mw,114.122
+adj_resolver_1g25,setup_slack_ns,0.040459
+adj_resolver_1g25,synth_cells,25450
+adj_resolver_1g25,timed_endpoints,40549
+adj_resolver_1g25,wire_length_um,372454
 adj_resolver_eco,bench_hit_latency_cycles,8
 adj_resolver_eco,bench_hit_window_cycles,2000
 adj_resolver_eco,bench_hit_window_lookups,2000
