@@ -22,7 +22,10 @@ ns, and its FIB and rewrite budgets are 320 ps (40% of the period), so its
 constraints and timing models are those of a faster chip clock; every other
 clock, budget and port is unchanged. Its cells, macros and grid below M8 are
 its own, so its GDS, netlist, parasitics and timing models replace those of
-release 1.1 as a set.
+release 1.1 as a set. From release 1.3 on, the grade takes a reset of the
+core or memory domain at any time, in any sequence, where releases 1.0 and
+1.1 need STATUS to show CORE_READY and MEM_READY before either reset asserts
+again (*Interface*).
 
 ===============================  ==============================================================
 File                             Contents
@@ -136,11 +139,11 @@ hclk      ``u_hclk_mux.u_cell``             158    263.9 to 265.6  1.6    153.5 
 All figures are in ps (func mode). In release 1.1 (run 13) core_clk has
 4864 sinks, 187.5 to 231.3 ps at SS with 43.8 ps of skew, mem_clk 917 sinks
 with the figures above, and hclk 180 sinks, 265.3 to 274.4 ps at SS with 9.1
-ps of skew (6.4 ps at FF). In the 1.25 GHz grade (run G5) core_clk has 4864
-sinks, 174.9 to 210.2 ps at SS with 35.3 ps of skew (107.4 to 140.8 ps and
-33.4 ps at FF), mem_clk 917 sinks, 209.1 to 222.5 ps with 13.5 ps (120.7 to
-134.0 ps and 13.3 ps at FF), and hclk 180 sinks, 254.7 to 258.4 ps with 3.7
-ps (150.9 to 154.5 ps and 3.6 ps at FF). The memory and hclk roots are delayed so
+ps of skew (6.4 ps at FF). In the 1.25 GHz grade (run G10, release 1.3) core_clk
+has 4849 sinks, 209.4 to 244.6 ps at SS with 35.2 ps of skew (127.7 to 155.2
+ps and 27.5 ps at FF), mem_clk 902 sinks, 244.4 to 259.2 ps with 14.7 ps
+(135.6 to 151.7 ps and 16.2 ps at FF), and hclk 180 sinks, 273.0 to 278.2 ps
+with 5.2 ps (162.0 to 166.4 ps and 4.4 ps at FF). The memory and hclk roots are delayed so
 that, at FF, their trees reach their registers within 5 ps of the core tree
 on average, which scan shift needs. The timing models carry the latency from
 each clock pin to its sinks as ``max_clock_tree_path``, which a clock tree
@@ -193,7 +196,7 @@ The models differ from flat timing in three ways that you must allow for:
   capacitance. Your driver then sees the whole wire at once and reads slower
   than into the real wire, so setup at the FIB inputs reads up to 13 ps worse
   than flat timing (fib_handle[63], at SS with the BUFx4 driver of the
-  budgets, in the release run's hand-off check, and 14 ps at fib_handle[58]
+  budgets, in the release run's hand-off check, and 13.1 ps at fib_handle[60]
   in the grade's), and hold better by about as
   much (12 ps in the check's first trial, on an earlier layout). Keep 15 ps of hold margin at the FIB inputs, or
   time those paths flat with the netlist and SPEF.
