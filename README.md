@@ -13,90 +13,105 @@ clock controllers for scan shift and at-speed capture.
 
 It comes in two speed grades that drop into the same slice floorplan: the
 base grade with the core at 1.125 GHz (releases 1.0 and 1.1), and the
-1.25 GHz grade, `adj_resolver_1g25` (release 1.2), which is the function of
-release 1.1 with the core at 0.800 ns.
+1.25 GHz grade, `adj_resolver_1g25` (releases 1.2 and 1.3), which is the
+function of release 1.1 with the core at 0.800 ns and a FIFO reset that holds
+through any sequence of resets.
 
 ![Routed layout of the 1.25 GHz grade](doc/images/layout_1g25.png)
 
-*The routed layout of the 1.25 GHz grade (run G6), drawn from its GDS by
-`make grade-picture` with `scripts/routed_picture.py`; the image is generated
-and committed with that script. The 12 macros are outlined: data and tag
-macros upright along the north edge, the context file at the centre and the
-ROB register files at the east end.*
+*The routed layout of the 1.25 GHz grade (run G10, release 1.3), drawn from
+its GDS by `make grade-picture` with `scripts/routed_picture.py`; the image is
+generated and committed with that script. The 12 macros are outlined: data
+and tag macros upright along the north edge, the context file at the centre
+and the ROB register files at the east end.*
 
 ## Releases
 
 | Release | Commit | What it is | Verdict |
 |---|---|---|---|
 | 1.0 | dfacc5f | the base grade at 1.125 GHz | SIGNOFF OPEN with the bench of release 1.1: two runs that its RTL fails stand in `signoff/pending` (`runs/release_1_1.rst`) |
-| 1.1 | 478fe89 | release 1.0 plus the LAST_ERR ECO and two reset fixes, on its routed layout | SIGNOFF PASS under `--release` (30 checks); its whole sign-off ran again for release 1.2 on the rebuilt layout, SIGNOFF PASS (29 checks), and its record was written from that run |
-| 1.2 | 35ed41f, with the grade at 62b8d91 | release 1.1 plus the 1.25 GHz grade | the grade is SIGNOFF OPEN: 25 checks pass, and the locked bench's run `regs,test_mode,last_err` fails at 0.800 ns, with coverage, mutants and gate simulation behind it (below) |
+| 1.1 | 478fe89 | release 1.0 plus the LAST_ERR ECO and two reset fixes, on its routed layout | SIGNOFF PASS under `--release` (30 checks); renewed at releases 1.2 and 1.3 on the rebuilt layout (SIGNOFF PASS, 30 checks) |
+| 1.2 | 35ed41f, with the grade at 62b8d91 | release 1.1 plus the 1.25 GHz grade | the grade was SIGNOFF OPEN on the locked bench's run `regs,test_mode,last_err` at 0.800 ns |
+| 1.3 | ca18531 | release 1.1 with the bench of release 1.3, and the 1.25 GHz grade with counted reset views | the grade is SIGNOFF PASS under `--release` (30 checks); release 1.1 SIGNOFF PASS (30 checks); release 1.0 SIGNOFF OPEN on its two listed runs |
 
-Release 1.2's record is `runs/release_1_2.rst`, the grade's closure record
-`runs/grade_1g25.rst`. A clean checkout of 35ed41f rebuilt releases 1.0 and
-1.1 to their released DEFs, and `make signoff` gave release 1.0 SIGNOFF OPEN
-(25 passed, open only on the runs its RTL fails) and release 1.1 SIGNOFF PASS
-(30 passed, record included). The same checkout then pulled 62b8d91, which
-changes only the grade, rebuilt the grade and ran its sign-off and own checks.
+Release 1.3 is the one commit ca18531. A clean checkout of it with an empty
+build folder rebuilt release 1.0 and release 1.1 to their released DEFs and
+the grade to the DEF of development run G10. `make signoff` then gave release
+1.0 SIGNOFF OPEN (25 passed, open only on the two runs that its RTL fails)
+and release 1.1 SIGNOFF PASS (30 checks), with the own checks of both
+passing. The grade's part of that call asked for `--release --record`
+together, which the sign-off refuses (SIGNOFF ERROR: a release compares its
+figures with the record, which a run of its own writes). The same checkout
+therefore ran `make grade-signoff GRADE_SIGNOFF_FLAGS=--record` (SIGNOFF
+PASS, 29 checks, with every own check passing), which wrote the grade's rows
+of `runs/signoff.csv`, the one file that changed in the checkout, and then
+`signoff run signoff/adj_resolver_1g25.toml --release`, which ended
+SIGNOFF PASS with 30 checks passed (record and goals among them). The rows are committed after the release. Its record is
+`runs/release_1_3.rst`; the grade's closure record is `runs/grade_1g25.rst`,
+and the bench's record `runs/bench_1_3.rst`.
 
-The grade is built from the sources of release 1.1 with one patch,
-`grade/40_async_fifo.patch`: the FIFO flush as a four-phase request and
-acknowledge, which fixes a fault of release 1.1 that the cut-down flush model
-found (a second reset during a flush, with a crossing that resolves late,
-reads a request twice). No timing path needed an RTL change. Its constraints
-are written from the base grade's by `scripts/grade_sdc.py`, its pins are
-those of release 1.1 (`flow/pins_release_1_1.tsv`), and it uses RVT and LVT
-cells only.
+The grade is built from the sources of release 1.1 with two patches in
+`grade/`:
 
-**The grade is not signed off.** Its sign-off passes every layout, timing,
-logic and deck check, but the bench of release 1.1, locked while the grade is
-built, fails one run at the grade's period. That run's capture held back by
-scan_en raises scan_en 3.1 ns after it falls. With an 889 ps PLL the clock
-controller's pulse comes 4 PLL edges after the fall and is held back; with an
-800 ps PLL it comes at 2.99 ns, within the 3 to 5 PLL cycles that the clock
-controller note specifies, reaches the core, and the tag sweep ends one
-capture early (255 captures, expected 256). The run passes from 0.82 ns up.
-The design behaves as specified, so the miss stands in `signoff/pending`
-(design review GR-5) until the bench lock lifts and the window is set in PLL
-cycles. `signoff run signoff/adj_resolver_1g25.toml --release` can't pass
-while it stands, and was not run.
+* `40_async_fifo.patch`, the FIFO reset. Each of the core and memory domains
+  exports a view of its own reset, held 24 of its edges after the reset
+  ends, which the far domain takes through one two-flop synchronizer for
+  both FIFOs and the units. A FIFO side held by its own reset keeps its
+  pointer until the far side certainly holds (12 edges after the release),
+  and one held by the far view clears it at once. No handshake state
+  outlives a reset. The flush model decides it on both FIFOs with resets of
+  either domain in any state and late crossings, and the message model with
+  the units (`make model`). It replaces the four-phase flush of release 1.2,
+  which failed three resets in a row, and fixes a fault of release 1.1.
+* `41_axi_capture.patch`, which loads the AXI capture registers at every
+  edge with RREADY high, so that RVALID reaches the capture valid flop alone;
+  after the FIFO change, RVALID's path to the 137 data flops had become the
+  worst functional path.
+
+Its constraints are written from the base grade's by `scripts/grade_sdc.py`,
+its pins are those of release 1.1 (`flow/pins_release_1_1.tsv`), and it uses
+RVT and LVT cells only. The bench of release 1.3 sets every test-mode window
+in PLL cycles of the controller under test, which closed the grade's open run
+of release 1.2, and adds the run `reset_triples` of three and four resets in
+a row. Release 1.1 passes every run of it.
 
 ## Targets and results
 
 Figures of the base grade come from release 1.1 (run 13 and its renewed
-sign-off); those of the 1.25 GHz grade from run G6 at 62b8d91, its sign-off
-and own checks in the release checkout.
+sign-off); those of the 1.25 GHz grade from run G10, the release checkout's
+sign-off and own checks of release 1.3 at ca18531.
 
 | Target | Limit | Release 1.1, 889 ps | 1.25 GHz grade, 800 ps | Source |
 |---|---|---|---|---|
-| Setup, func / capture / shift, SS | 0 ps | +62.5 / +62.5 / +236.5 ps | +28.6 / +28.6 / +189.5 ps | sign-off slack |
-| Setup, func, TT / FF | 0 ps | +202.3 / +267.0 ps | +171.9 / +233.3 ps | sign-off slack |
-| Hold, func, SS / TT / FF | 0 ps | +40.3 / +24.5 / +11.3 ps | +41.4 / +24.9 / +13.1 ps | sign-off slack |
-| Hold, shift, SS / TT / FF | 0 ps | +34.3 / +18.3 / +9.0 ps | +25.8 / +15.4 / +9.1 ps | sign-off slack |
-| Hold, capture, FF | 0 ps | +11.3 ps | +13.1 ps | sign-off slack |
+| Setup, func / capture / shift, SS | 0 ps | +62.5 / +62.5 / +236.5 ps | +40.5 / +40.5 / +192.3 ps | sign-off slack |
+| Setup, func, TT / FF | 0 ps | +202.3 / +267.0 ps | +186.6 / +248.2 ps | sign-off slack |
+| Hold, func, SS / TT / FF | 0 ps | +40.3 / +24.5 / +11.3 ps | +41.9 / +25.1 / +10.5 ps | sign-off slack |
+| Hold, shift, SS / TT / FF | 0 ps | +34.3 / +18.3 / +9.0 ps | +30.5 / +17.8 / +10.4 ps | sign-off slack |
+| Hold, capture, FF | 0 ps | +11.3 ps | +10.5 ps | sign-off slack |
+| Recovery / removal of the reset views, SS | 0 ps | (no such flop) | +402.9 / +141.4 ps | sign-off slack |
 | Hit latency | 9 cycles | 8 | 8 | bench `workload` |
 | Hit throughput | 1 lookup per cycle | 2,000 lookups in 2,000 cycles | 2,000 in 2,000 | bench `workload` |
 | Match-to-allocate | one cycle | back-to-back misses coalesce on every PMT entry | the same, at 0.800 ns | bench `coalesce` |
 | Lookups in flight | 128 | 128, the 129th waits | the same, at 0.800 ns | bench `rob_full` |
 | Distinct-miss rate at 400 ns | 80 M/s | 114 M/s | 114 M/s | bench `miss_rate`, `scripts/check_targets.py` |
-| Skew within core_clk / mem_clk | 80 ps | 43.8 / 6.6 ps SS, 37.4 / 6.2 ps FF | 34.0 / 18.2 ps SS, 32.2 / 17.4 ps FF | own clock report, every mode |
-| Insertion from each controller | 350 ps | at most 274.5 ps (hclk, SS) | at most 261.3 ps (hclk, SS) | own clock report, every mode |
-| SLVT share | 25% of the cells other than fill, decap and tap | 0% | 0% (LVT 16.0%) | `scripts/check_targets.py` |
-| Scan chains | at most 24, 700 flops, one domain each | 24 chains of 168 to 267 flops | 24 chains, 5,873 flops, every chain shifts in simulation | `scripts/check_scan.py`, `make scan-sim` |
-| Static IR drop | 3% per rail | 1.44% (estimate) | 1.52% (estimate) | sign-off ir |
+| Skew within core_clk / mem_clk | 80 ps | 43.8 / 6.6 ps SS, 37.4 / 6.2 ps FF | 35.2 / 14.7 ps SS, 27.5 / 16.2 ps FF | own clock report, every mode |
+| Insertion from each controller | 350 ps | at most 274.5 ps (hclk, SS) | at most 278.4 ps (hclk, SS) | own clock report, every mode |
+| SLVT share | 25% of the cells other than fill, decap and tap | 0% | 0% (LVT 12.4%) | `scripts/check_targets.py` |
+| Scan chains | at most 24, 700 flops, one domain each | 24 chains of 168 to 267 flops | 24 chains, 5,849 flops, every chain shifts in simulation | `scripts/check_scan.py`, `make scan-sim` |
+| Static IR drop | 3% per rail | 1.44% (estimate) | 1.37% (estimate) | sign-off ir |
 | Starting utilization | 54% | 47.8% at the floorplan (listed miss) | the same outline and macros (listed miss) | `scripts/check_floorplan.py` |
 | Outline, pins, pin order | as release 1.1 | die 432.00 x 86.40 um | unchanged (sign-off frozen: ports, pins, pin order, outline) | sign-off frozen |
 | Controller pulses and handover | exact count, no glitch | 1 and 2 pulses, no glitch, PLL 889 ps | 1 and 2 pulses, no glitch, PLL 800 ps | `make occ-netlist` |
+| Control outputs after the shortest resets | known | (not run) | none unknown; the release 1.2 grade left axi_arvalid and axi_rready unknown | `make xprop-minimum` |
 | DRC, LVS, routing | clean | pass | pass | sign-off drc, lvs, routing |
-| Coverage | 90% lines and branches | 99.7% / 99.7% | can't run while the listed run fails | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (default draw) | can't run while the listed run fails | sign-off mutants |
-| Synthesized cells | at most 51,000 | 24,815 | 25,644 | sign-off size |
-| Leakage, workload power | (reported) | 1.553 mW, 107.5 mW | 1.556 mW, 114.1 mW | sign-off power |
+| Coverage | 90% lines and branches | 99.7% / 99.7% | 99.7% / 99.7% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (default draw) | 27 of 30, 17 of 20 (default draw) | sign-off mutants |
+| Synthesized cells | at most 51,000 | 24,815 | 25,450 | sign-off size |
+| Leakage, workload power | (reported) | 1.553 mW, 107.5 mW | 1.555 mW, 114.1 mW | sign-off power |
 
 Figures that rest on the macros' timing, power or IR (the macros have only a
-typical view) are estimates. The grade's hand-off views (`make
-grade-handoff`) match the flat block within 3.85 ps at the FIB and rewrite
-ports.
+typical view) are estimates. The grade's hand-off views (`make grade-handoff`) match the flat block
+within 3.97 ps at the FIB and rewrite ports.
 
 ## What is closed and what is open
 
@@ -113,41 +128,70 @@ nets it touched; the power grid; the hand-off views of every release with
 the integration notes (`doc/integration.rst`) and the clock controller note
 (`doc/clock_controllers.rst`); the functional ECO of release 1.1 (`eco/`);
 the 1.25 GHz grade (`flow/grade.mk`, `flow/config_1g25.mk`,
-`signoff/adj_resolver_1g25.toml`).
+`signoff/adj_resolver_1g25.toml`) with its counted reset views, decided by
+the flush and message models and read by a reviewer with no part in them
+(`doc/design_review.rst`, rows RS, RB and RC).
 
 Open or weak, listed plainly:
 
-* The 1.25 GHz grade is SIGNOFF OPEN on the locked bench's run
-  `regs,test_mode,last_err` at 0.800 ns (above), and coverage, mutants and
-  gate simulation of the grade can't run or fail with it.
-* The grade's FIFO flush (`grade/40_async_fifo.patch`) was read by a
-  reviewer with no part in it, who covered only part of it
-  (`doc/design_review.rst`, RVF rows). Open: with both resets held for only
-  the interface minimum at power-up, its handshake flags stay unknown in
-  four-state simulation (RVF-1); the own four-state check, with longer
-  resets, passes. The flush model holds the grade for two resets under the
-  clock bound, but a core, a mem and a core reset in a row with a late
-  crossing still clear a pointer while the far side runs (RVF-3, the run
-  `fifo_request_core_mem_core` of `make model`, listed as open), and two
-  resets with free interleaving fail, as in release 1.1.
+* A memory reset that asserts within the setup window of an edge at which
+  the fill FIFO takes a word can split that word and its Gray pointer
+  across their bits, since the asynchronous reset reaches the push enable
+  of flops that it does not clear, and the core may take the mixed word by
+  its third edge (design review RC-1). Release 1.1 has the same path. A
+  version that held and cleared the FIFOs from flops alone (run G8) let a
+  word move at the first edge of the own reset, which the unit bench's rule
+  forbids and neither model covers, so it was taken back. The sign-off does
+  not judge reset-domain crossings; only the reviewer's setup-window model
+  shows the case.
+* The message model takes its timing facts (a view settles only after the
+  far FIFO sides hold, a drain lasts one edge, the flush outlasts the
+  install in flight) from the counts and the clock bound, derived by hand
+  and stated in `doc/models.rst`; the model does not check them. Both
+  models count edges, not time, and leave out power-up, which the unit
+  bench and `make xprop-minimum` cover.
+* The bench's `reset_triples` runs the RTL with plain synchronizers, so it
+  can't show a fault that needs a late crossing; only the FIFO unit bench
+  and the flush model do. It did not catch release 1.0's FIFO fault, whose
+  window only `mem_reset_pairs` meets.
 * Release 1.1 keeps the FIFO fault that the flush model found, listed as
-  known misses of `make model` and of the FIFO unit bench (58 passed, 3
-  failed, all three on release 1.1 and each passing on the grade). The unit
-  bench now runs the FIFOs of release 1.1 and of the grade, so release 1.0's
-  FIFO is no longer covered by it.
+  known misses of `make model` (24 passed, 4 failed, each failure a listed
+  miss of release 1.1 or of an earlier grade patch) and of the FIFO unit
+  bench (98 passed, 3 failed, all three on release 1.1 and each passing on
+  the grade). No run of the whole bench shows it, so release 1.1's verdict
+  stays.
+* Mutants that survive the grade's default draw (27 of 30 and 17 of 20
+  control caught): the CORR_HI read of the UNCORR high word and the context
+  memory written half a cycle early, as in release 1.1; the reset view's
+  settled count of the core domain stuck at 1 and that of the memory domain
+  inverted, which only a late-resolving synchronizer shows (the FIFO unit
+  bench's late runs fail with a settled count of 0, but the whole bench runs
+  plain synchronizers); the bank's CACHE_EN gate, as in release 1.1; and the
+  drain start taken one edge later, which drops the request of that edge with
+  the others. Seed 13 on the grade catches 28 of 30 and 20 of 20 control;
+  its survivors are the ROB read enable held high and bit 18 of the fill's
+  index in the PMT stuck at 0, which a failed read or a fill of an index
+  with bit 18 set that another index shares but for that bit would show. No
+  test for the last was added in this release (`runs/release_1_3.rst`).
+* The interface leaves points that the bench had to settle: the register
+  file answers INVAL and _LO reads with ERROR for up to two hclk cycles
+  after the core reset ends (now stated), and the new first-cycle access
+  after a core reset is therefore a STATUS read.
 * The starting utilization of 54%, in every release.
 * Release 1.0 fails two runs of the bench of release 1.1 (`hclk_inval`,
   `mem_reset_pairs`), which stand in `signoff/pending`; release 1.1 fixes both.
 * The flush model (`model/fifo_flush.m`, run by `make model` outside CI) is
-  cut down to one FIFO with two words, two-bit pointers and at most three
-  resets, and both releases hold only under a clock bound of two edges of one
-  clock between two of the other, which every ratio below 2 meets
-  (`doc/models.rst` says what the model leaves out).
-* Mutants: the default draw of each base release misses 2 of 30 and 2 of 20
-  control; seed 11 on the frozen RTL catches 24 of 30 (80%) and seed 13 on
-  release 1.1 catches 26 of 30 and 20 of 20 control, with four survivors whose
-  tests wait for the bench lock to lift (`runs/bench_capacity_mutants.rst`).
-  Only the default draw counts at a release.
+  cut down to one FIFO with two words and two-bit pointers. Rules 1 and 2
+  (release 1.1 and the first grade patch) run with at most three resets, and
+  the grade's reset views with resets in any state. All hold only under the
+  clock bound of at most two core_clk edges in a row and never two mem_clk
+  edges in a row, which both grades' clocks meet (`doc/models.rst` says what
+  the models leave out).
+* Mutants: the default draw of release 1.1 misses 2 of 30 and 2 of 20
+  control, and seed 13 on release 1.1 now catches 28 of 30 and 20 of 20
+  control (`runs/bench_1_3.rst`, with a reason for every survivor); seed 11
+  on the frozen RTL caught 24 of 30 (80%). Only the default draw counts at a
+  release.
 * The sign-off's RTL equivalence rests about 130 compare points on 20,000
   random cycles rather than a proof; its DRC ran the deck on 80 of the die's
   396 windows; the kit has no LVS deck, so LVS traced metal and vias to the
@@ -171,7 +215,7 @@ the ASAP7 platform, Verilator, Icarus Verilog, KLayout) and the installed
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command: sign-off of lock, design, bench, coverage and mutants for both base releases, and of lock, design and bench for the grade; synthesis, the ECO's cones and placement of the base grade and of the 1.25 GHz grade; equivalence; early sign-off; floorplan and scan checks; netlist simulations. It leaves out routing, the whole sign-off and the grade's coverage and mutants |
+| `bash .ci/run` | the CI test command: sign-off of lock, design, bench, coverage and mutants for both base releases, and of lock, design and bench for the grade; the FIFO unit bench; synthesis, the ECO's cones and placement of the base grade and of the 1.25 GHz grade; equivalence; early sign-off; floorplan and scan checks; netlist simulations. It leaves out routing, the whole sign-off, the grade's coverage and mutants, the SEC-DED unit bench, the protocol models and the bench's bad inputs |
 | `make synth` | synthesis into `build/synth/` |
 | `make place placed-def` | floorplan, grid, scan swap, placement, stitching; DEF and netlist |
 | `make cts route final` | clock trees, the mode stage, routing with its ECO stage, GDS, DEF and netlist for sign-off (about 5 minutes) |
@@ -182,12 +226,15 @@ the ASAP7 platform, Verilator, Icarus Verilog, KLayout) and the installed
 | `make eco-signoff` | the ECO's whole sign-off (`signoff/adj_resolver_eco.toml`), its frozen table check and its own checks |
 | `make eco-handoff eco-picture` | the hand-off views of release 1.1 in `build/eco/handoff/`, and the picture of the ECO's cells |
 | `make grade` | the 1.25 GHz grade from its sources through GDS into `build/grade/` (about 5 minutes after synthesis) |
-| `make grade-signoff` | the grade's whole sign-off (`signoff/adj_resolver_1g25.toml`) and its own checks; `GRADE_SIGNOFF_FLAGS=--release` adds the release bars |
+| `make grade-signoff` | the grade's whole sign-off (`signoff/adj_resolver_1g25.toml`) and its own checks; `GRADE_SIGNOFF_FLAGS=--record` writes its figures into `runs/signoff.csv`, and `GRADE_SIGNOFF_FLAGS=--release` adds the release bars, in a run of its own after the record |
 | `make grade-handoff grade-picture` | the grade's hand-off views in `build/grade/handoff/` and its routed picture |
 | `make grade-placed-path-classes grade-path-classes` | slack of the grade review's path classes at placement and on the routed layout |
 | `make grade-pin-table` | checks the committed pin table against the rebuilt release 1.1 |
 | `make eq-synth eq-layout` | equivalence of the netlists with the RTL (`grade-eq-synth grade-eq-layout` for the grade) |
-| `make model` | the protocol models (outside CI) |
+| `make model` | the protocol models (outside CI, about 26 minutes) |
+| `bash tests/units/run.sh` | the FIFO and SEC-DED unit benches (`UNIT_SELECT=fifo` for the FIFO alone, as in CI) |
+| `bash tests/bench/bad_inputs.sh` | the bench against its bad inputs in `tests/cases` (about 9 minutes) |
+| `make xprop-minimum SIM_NETLIST=...` | the four-state check from the shortest resets; `make grade-own-checks` runs it on the grade |
 | `make picture routed-picture` | the layout pictures |
 
 `build/` holds every result and is never committed; link it to a folder of
@@ -201,7 +248,7 @@ when the content of its inputs changes.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level bench, its reference model, macro and cell models |
 | `eco/` | the ECO of release 1.1: its note, the RTL patches and the bench patch |
-| `grade/` | the 1.25 GHz grade's RTL patch on top of release 1.1 |
+| `grade/` | the 1.25 GHz grade's RTL patches on top of release 1.1 |
 | `flow/grade.mk`, `flow/config_1g25.mk` | the 1.25 GHz grade's build and its layout settings |
 | `tests/` | the controller, unit, scan and reset benches and the checks' bad cases |
 | `model/` | the protocol models, the FIFO flush model among them |
