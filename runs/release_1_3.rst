@@ -175,6 +175,26 @@ recovery, func, SS   (none)                                                    `
                                                                                (set), +402.9 ps
 ===================  ========================================================  ========================================================
 
+The path classes of the grade plan's review on the routed layout, at SS on
+the sign-off's extracted wires (``make grade-path-classes`` in the release
+checkout), all meet without an RTL change of their own:
+
+=====================================  ==========  ====================================
+Path class                             Slack (ps)  Worst endpoint
+=====================================  ==========  ====================================
+rw_ready into the output buffer        +40.2       ``u_rob.out0_q[129]``
+fib_valid into the skid buffer         +47.6       ``u_seq.skid0_index_q[1]``
+FIB handshake register into the skid   +252.0      ``u_seq.skid0_index_q[1]``
+fib_ready output                       +117.7      ``fib_ready``
+rw_valid and rewrite data outputs      +128.8      ``rw_valid``
+counter carries                        +57.8       ``u_stats.low_q[3][23]``
+PMT issue arbiter into the request     +40.2       ``u_pmt.req_index_q[1]``
+ROB head loop                          +107.0      ``u_rob.head_q[6]``
+fill word across the crossing          +93.1       ``u_pmt.fill_buffer[2]``
+PMT match to allocate                  +77.6       ``u_pmt.match_q[35]``
+way mux into the resolve register      +114.4      ``u_rob.resolve_data_q[91]``
+=====================================  ==========  ====================================
+
 Bench
 -----
 
