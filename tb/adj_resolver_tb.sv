@@ -1207,7 +1207,75 @@ module adj_resolver_tb;
       if (reads_of(served[k]) != 1)
         fail($sformatf("index %h read again after its fill", served[k]));
     expect_counters("coalesce", hits, misses, coalesced);
+    tag_every_entry(hits, misses);
+    expect_counters("coalesce", hits, misses, coalesced);
+    tag_bit_pairs(hits, misses);
+    expect_counters("coalesce", hits, misses, coalesced);
     check_counters("coalesce");
+  endtask
+
+  // Each PMT entry fills an index whose tag is all ones, and then one whose
+  // tag is all zeros, each in a row of its own, and each must then hit: a
+  // fill that one entry installs under a tag with a bit stuck reads again.
+  // The rows from FRESH_ROWS on hold no fresh index, and the fresh indices
+  // of the run have tags from 10'h200 on, so these indices meet no other.
+  task automatic tag_every_entry(inout longint hits, inout longint misses);
+    logic [19:0] indices[$];
+    for (int ones = 1; ones >= 0; ones--) begin
+      $display("coalesce: tags of all %s filled through PMT entries 0 to 47", ones ? "ones" : "zeros");
+      indices.delete();
+      for (int entry = 0; entry < 48; entry++) begin
+        indices.push_back(row_index(FRESH_ROWS + entry, ones ? 10'h3FF : 10'h000));
+        hold_index[int'(indices[entry])] = 1;
+        void'(lookup(indices[entry]));
+      end
+      foreach (indices[entry])
+        wait_reads(indices[entry], 1, 4000);
+      wait_core_cycles(50);
+      foreach (indices[entry])
+        if (last_arid[int'(indices[entry])] != entry)
+          fail($sformatf("index %h read with ARID %0d, expected PMT entry %0d", indices[entry],
+                         last_arid[int'(indices[entry])], entry));
+      foreach (indices[entry])
+        mem_release(indices[entry]);
+      wait_idle("tags filled", 8000);
+      misses += 48;
+      foreach (indices[entry])
+        void'(lookup(indices[entry]));
+      wait_idle("tags looked up again", 8000);
+      hits += 48;
+      foreach (indices[entry])
+        if (reads_of(indices[entry]) != 1)
+          fail($sformatf("index %h filled through PMT entry %0d: %0d reads, expected one",
+                         indices[entry], entry, reads_of(indices[entry])));
+    end
+  endtask
+
+  // For each bit of the tag and each of its two values, fill an index and
+  // then the index that differs from it only in that bit, in one row that no
+  // fresh index uses. Each must hit only after its own fill, and the second
+  // must return its own data, so that a fill installed under a tag with one
+  // bit wrong is seen. The tags 10'h2AA and 10'h155 give each bit both
+  // values and meet neither a fresh index (tags from 10'h200 on, rows below
+  // FRESH_ROWS) nor the lines of tag_every_entry, which these fills evict.
+  task automatic tag_bit_pairs(inout longint hits, inout longint misses);
+    logic [19:0] first;
+    logic [19:0] second;
+    string where;
+    $display("coalesce: indices that differ in one tag bit, filled one after the other");
+    for (int bit_number = 10; bit_number < 20; bit_number++)
+      for (int ones = 0; ones < 2; ones++) begin
+        first = row_index(FRESH_ROWS + 2 * (bit_number - 10) + ones, ones ? 10'h2AA : 10'h155);
+        second = first ^ (20'd1 << bit_number);
+        where = $sformatf("tag bit %0d of tag %h", bit_number - 10, first[19:10]);
+        check_alone(first, 0, where);
+        check_alone(first, 1, where);
+        check_alone(second, 0, where);
+        check_alone(second, 1, where);
+        check_alone(first, 1, where);
+        misses += 2;
+        hits += 3;
+      end
   endtask
 
   // Allocate a held read in each PMT entry from first to last, the entries

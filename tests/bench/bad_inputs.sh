@@ -38,6 +38,11 @@ controller B: scan_en low for 3.10 cycles lies within the margin of the specifie
 before the tag sweep ended"
 "regs_core_reset_bypass_high|rtl/adj_resolver.v|regs_core_reset_bypass_high.sed|0.889:test_mode|\
 INVAL written with core_rst_n low answered OKAY"
+"pmt_fill_index_bit18|rtl/pmt.v|pmt_fill_index_bit18.sed|0.889:coalesce 0.8:coalesce|\
+index fffc0 filled through PMT entry 0: 2 reads, expected one;\
+index fffef filled through PMT entry 47: 2 reads, expected one;\
+tag bit 8 of tag 155: index 557d0 missed, expected a;\
+index 157d0: adjacency 40557d0ac7e306d0585f558e6e3b4fef is none of versions 0 to 0"
 )
 
 echo "building the sources of release 1.1"
