@@ -82,10 +82,12 @@ grade: $(GRADE_NETLIST)
 	$(GRADE_MAKE) final
 
 # Sign-off of the grade, then its own checks. A release run adds
-# GRADE_SIGNOFF_FLAGS=--release, so that nothing may be open.
+# GRADE_SIGNOFF_FLAGS=--release, so that nothing may be open. The sign-off's
+# frozen check compares the grade with the routed layout of release 1.1,
+# which is therefore built first.
 GRADE_SIGNOFF_FLAGS ?=
 
-grade-signoff: grade
+grade-signoff: grade $(ECO_WORK)/adj_resolver.def
 	signoff run signoff/adj_resolver_1g25.toml -j $(NUM_CORES) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF)
 	$(MAKE) grade-own-checks
 
