@@ -97,3 +97,7 @@ stage's figures; both failed the sign-off's slew limit at one scan-in net,
 which G10's routed hold repair no longer makes. G10 is the grade's release
 layout, with the sign-off's worst functional setup at SS and worst hold at
 FF.
+
+After release 1.3, ``make grade-signoff`` rebuilt G10 from an empty build
+folder on a replaced machine with the bench of commit 18bdc2e, to the same
+sign-off figures (``after_release_1_3.rst``).

@@ -50,6 +50,16 @@ SIGNOFF PASS with 30 checks passed (record and goals among them). The rows are c
 `runs/release_1_3.rst`; the grade's closure record is `runs/grade_1g25.rst`,
 and the bench's record `runs/bench_1_3.rst`.
 
+After release 1.3 the main line adds, with no change to the RTL, the flow
+or the constraints: a bench test that fills tags of all ones and all zeros
+through each of the 48 PMT entries and index pairs that differ in one tag
+bit, which catches the grade's last seed-13 survivor without a test
+(18bdc2e, `runs/after_release_1_3.rst`); CI's grade steps and FIFO unit bench
+in a second chain beside the base releases' (77b98d4); and the grade's
+sign-off target building release 1.1's routed layout, which its frozen
+check compares with (a2d1e93). On a replaced machine, `make grade-signoff`
+at these commits rebuilt the grade to the figures of run G10.
+
 The grade is built from the sources of release 1.1 with two patches in
 `grade/`:
 
@@ -168,11 +178,13 @@ Open or weak, listed plainly:
   bench's late runs fail with a settled count of 0, but the whole bench runs
   plain synchronizers); the bank's CACHE_EN gate, as in release 1.1; and the
   drain start taken one edge later, which drops the request of that edge with
-  the others. Seed 13 on the grade catches 28 of 30 and 20 of 20 control;
-  its survivors are the ROB read enable held high and bit 18 of the fill's
-  index in the PMT stuck at 0, which a failed read or a fill of an index
-  with bit 18 set that another index shares but for that bit would show. No
-  test for the last was added in this release (`runs/release_1_3.rst`).
+  the others. Seed 13 on the grade caught 28 of 30 and 20 of 20 control at
+  release 1.3, with survivors the ROB read enable held high and bit 18 of one
+  PMT entry's fill index stuck at 0. The bench after the release has a test
+  for the second (tags through every PMT entry), and seed 13 on the grade now
+  catches 29 of 30 and 20 of 20; the ROB read enable stays, since the word is
+  used only after a read that has the enable high anyway
+  (`runs/after_release_1_3.rst`).
 * The interface leaves points that the bench had to settle: the register
   file answers INVAL and _LO reads with ERROR for up to two hclk cycles
   after the core reset ends (now stated), and the new first-cycle access
@@ -215,7 +227,7 @@ the ASAP7 platform, Verilator, Icarus Verilog, KLayout) and the installed
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command: sign-off of lock, design, bench, coverage and mutants for both base releases, and of lock, design and bench for the grade; the FIFO unit bench; synthesis, the ECO's cones and placement of the base grade and of the 1.25 GHz grade; equivalence; early sign-off; floorplan and scan checks; netlist simulations. It leaves out routing, the whole sign-off, the grade's coverage and mutants, the SEC-DED unit bench, the protocol models and the bench's bad inputs |
+| `bash .ci/run` | the CI test command: sign-off of lock, design, bench, coverage and mutants for both base releases, and of lock, design and bench for the grade; the FIFO unit bench; synthesis, the ECO's cones and placement of the base grade and of the 1.25 GHz grade; equivalence; early sign-off; floorplan and scan checks; netlist simulations. The FIFO unit bench and the grade's steps run in a second chain beside the rest; a clean clone of a2d1e93 passed all 32 steps in 878 s. It leaves out routing, the whole sign-off, the grade's coverage and mutants, the SEC-DED unit bench, the protocol models and the bench's bad inputs |
 | `make synth` | synthesis into `build/synth/` |
 | `make place placed-def` | floorplan, grid, scan swap, placement, stitching; DEF and netlist |
 | `make cts route final` | clock trees, the mode stage, routing with its ECO stage, GDS, DEF and netlist for sign-off (about 5 minutes) |
