@@ -95,8 +95,20 @@ with the new test, and 29 checks passed in all.
 The run ended SIGNOFF FAIL on one check, ``frozen``, which found no routed
 layout of release 1.1 to compare with: ``make grade-signoff`` did not build
 it, and the release checkout had built it only because ``make signoff`` runs
-release 1.1 first. Commit a2d1e93 makes the target build it. See the next
-section for the frozen check and the own checks after that.
+release 1.1 first. Commit a2d1e93 makes the target build it.
+
+With release 1.1's layout then built (``make place placed-def``, ``make cts
+route final``, ``make eco``), ``make grade-signoff`` at a2d1e93 ended
+SIGNOFF PASS with 30 checks passed (antenna, rebuilt, levels and faults not
+applicable), with the same figures as above, and every own check passed:
+clock reports in every mode at SS and FF (core skew 35.2 ps at SS and 27.5
+ps at FF, mem 14.7 and 16.2 ps, insertion at most 350 ps), scan (24 chains,
+5,849 flops, all shifting in simulation), the floorplan check with its one
+listed miss (50.9% routed against the 54% start), four-state reset and
+``xprop-minimum``, controller pulses on the netlist at a 0.800 ns PLL, SLVT
+0 of 30,897 cells (LVT 12.4%) and the distinct-miss rate of 114 M/s. This
+run was not made with ``--release``; the release verdict stays that of the
+release checkout of ca18531.
 
 CI in two chains
 ----------------
@@ -123,3 +135,14 @@ in 878 s; the second chain had ended before the first (joined 0 s after it).
 What CI leaves out is unchanged: routing, the whole sign-off, the grade's
 coverage and mutants, the SEC-DED unit bench, the protocol models and the
 bench's bad inputs.
+
+Release 1.1 on this bench
+-------------------------
+
+``make eco-signoff`` at a2d1e93, on release 1.1 rebuilt from an empty build
+folder on the same machine, ended SIGNOFF PASS with 30 checks passed (the
+frozen table check and every own check passing too), with the figures of
+release 1.1's record: setup slack +62.5 ps (0.062512 ns), hold slack +9.0 ps
+(0.008954 ns), 24,815 synthesized cells, 107.48 mW. Its bench, coverage,
+mutants and gate simulation ran with the new test. Not a ``--release`` run.
+Release 1.0's whole sign-off was not run again at these commits.

@@ -50,7 +50,7 @@ SIGNOFF PASS with 30 checks passed (record and goals among them). The rows are c
 `runs/release_1_3.rst`; the grade's closure record is `runs/grade_1g25.rst`,
 and the bench's record `runs/bench_1_3.rst`.
 
-After release 1.3 the main line adds, with no change to the RTL, the flow
+After release 1.3 the main line adds, with no change to the RTL, the layout steps
 or the constraints: a bench test that fills tags of all ones and all zeros
 through each of the 48 PMT entries and index pairs that differ in one tag
 bit, which catches the grade's last seed-13 survivor without a test
@@ -58,7 +58,11 @@ bit, which catches the grade's last seed-13 survivor without a test
 in a second chain beside the base releases' (77b98d4); and the grade's
 sign-off target building release 1.1's routed layout, which its frozen
 check compares with (a2d1e93). On a replaced machine, `make grade-signoff`
-at these commits rebuilt the grade to the figures of run G10.
+at a2d1e93 rebuilt the grade from an empty build folder to the figures of
+run G10 and ended SIGNOFF PASS (30 checks) with every own check passing, and
+`make eco-signoff` there gave release 1.1 SIGNOFF PASS (30 checks) at its
+released figures. Neither was a `--release` run, so the release verdicts
+stay those of ca18531; release 1.0's sign-off was not run again.
 
 The grade is built from the sources of release 1.1 with two patches in
 `grade/`:
