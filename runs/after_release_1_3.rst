@@ -132,8 +132,10 @@ without its counts" when the chain exited before writing them.
 
 A clean clone of a2d1e93 with an empty HOME then ended 32 passed, 0 failed
 in 878 s; the second chain had ended before the first (joined 0 s after it).
-A clean clone of 24887d0, run with no other work on the machine, ended 32
-passed, 0 failed in 612 s.
+A clean clone of 24887d0 ended 32 passed, 0 failed in 612 s. Every step,
+single-threaded ones such as synthesis among them, took about a third
+longer in the run of a2d1e93, so the machine's speed, not the change,
+makes the difference between the two.
 What CI leaves out is unchanged: routing, the whole sign-off, the grade's
 coverage and mutants, the SEC-DED unit bench, the protocol models and the
 bench's bad inputs.

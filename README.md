@@ -231,7 +231,7 @@ the ASAP7 platform, Verilator, Icarus Verilog, KLayout) and the installed
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command: sign-off of lock, design, bench, coverage and mutants for both base releases, and of lock, design and bench for the grade; the FIFO unit bench; synthesis, the ECO's cones and placement of the base grade and of the 1.25 GHz grade; equivalence; early sign-off; floorplan and scan checks; netlist simulations. The FIFO unit bench and the grade's steps run in a second chain beside the rest; a clean clone of 24887d0 passed all 32 steps in 612 s with the machine otherwise idle (878 s at a2d1e93 beside other runs). It leaves out routing, the whole sign-off, the grade's coverage and mutants, the SEC-DED unit bench, the protocol models and the bench's bad inputs |
+| `bash .ci/run` | the CI test command: sign-off of lock, design, bench, coverage and mutants for both base releases, and of lock, design and bench for the grade; the FIFO unit bench; synthesis, the ECO's cones and placement of the base grade and of the 1.25 GHz grade; equivalence; early sign-off; floorplan and scan checks; netlist simulations. The FIFO unit bench and the grade's steps run in a second chain beside the rest; a clean clone of 24887d0 passed all 32 steps in 612 s, and one of a2d1e93 in 878 s, every step about a third slower in that run. It leaves out routing, the whole sign-off, the grade's coverage and mutants, the SEC-DED unit bench, the protocol models and the bench's bad inputs |
 | `make synth` | synthesis into `build/synth/` |
 | `make place placed-def` | floorplan, grid, scan swap, placement, stitching; DEF and netlist |
 | `make cts route final` | clock trees, the mode stage, routing with its ECO stage, GDS, DEF and netlist for sign-off (about 5 minutes) |
