@@ -16,3 +16,8 @@ eq-synth eq-layout:
 
 # The router's tree builder trades skew for slack unless it is bounded.
 export CTS_TREE_LIMITS = -max_skew 50
+
+# The router's setup repair before routing sizes every cell together unless
+# it is asked to change only the cells of the failing paths, which a layout
+# that sets TREE_SETUP_FEW_CELLS asks for in its tree stage.
+export SETUP_FEW_CELLS_ARGS = -few_cells
