@@ -48,6 +48,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+# The scan swap reads the synchronizer stages of the level's RTL from this
+# list, which the make file writes before the floorplan.
+export SCAN_SYNC_STAGES     = $(WORK_HOME)/sync_stages.tsv
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACE_HALO     = 2 2

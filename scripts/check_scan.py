@@ -2,6 +2,9 @@
 """Scan chain check."""
 
 import argparse
+import glob
+import gzip
+import os
 import re
 import sys
 from collections import defaultdict
@@ -9,14 +12,30 @@ from collections import defaultdict
 MAX_CHAINS = 24
 MAX_LENGTH = 700
 DOMAIN_ROOTS = (("u_occ_core.", "core"), ("u_occ_mem.", "mem"), ("u_hclk_mux.", "hclk"))
-EXCLUDED = (("u_occ_", "controller"), ("u_rsync_", "reset synchronizer"), ("u_sync_", "data synchronizer"))
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 AND_GATE = re.compile(r"^AND2")
 CLOCK_GATE = re.compile(r"^ICG")
-FLOP = re.compile(r"^(DFF|SDF)")
 SCAN_FLOP = re.compile(r"^SDF")
+
+# Cell functions come from the kit's slow-corner views
+LIBERTY_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
+LIBERTY = [os.path.join(LIBERTY_DIR, name) for name in (
+    "asap7sc7p5t_*_RVT_SS_nldm_*.lib*", "asap7sc7p5t_*_LVT_SS_nldm_*.lib*", "asap7sc7p5t_*_SLVT_SS_nldm_*.lib*",
+    "fakeram7_256x256.lib", "fakeram7_256x32.lib", "fakeregfile_128x64.lib")]
+STAGE_HEADER = ["flop", "wrapper", "width", "stage"]
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z]+_[A-Z0-9]+_$")
+
+# Reasons for a plain flop, in the order in which they are tested. A clock
+# control flop drives the clock network through logic, and an unchained
+# clock still passes a clock selector before any chain's root.
+REASONS = (
+    ("asynchronous_set_clear", "asynchronous set or clear"),
+    ("synchronizer_stage", "synchronizer stage"),
+    ("clock_control", "clock control"),
+    ("unchained_clock", "unchained clock"),
+)
 
 
 def plain(name):
@@ -138,12 +157,180 @@ def domain_of(netlist, inst):
     return "cell " + driver[0]
 
 
-def exclusion(inst):
-    for level in inst.split("."):
-        for prefix, reason in EXCLUDED:
-            if level.startswith(prefix):
-                return reason
-    return None
+class Cell:
+    def __init__(self, kind, clock=None, asynchronous=(), inputs=()):
+        self.kind = kind
+        self.clock = clock
+        self.asynchronous = tuple(asynchronous)
+        self.inputs = tuple(inputs)
+
+
+CELL_GROUP = re.compile(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', re.M)
+PIN_GROUP = re.compile(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{([^{}]*)')
+STORAGE_GROUP = re.compile(r'\b(ff|latch)\s*\([^)]*\)\s*\{([^{}]*)\}')
+MEMORY_GROUP = re.compile(r'\bmemory\s*\(\s*\)')
+ATTRIBUTE = re.compile(r'(\w+)\s*:\s*"?([^";]*?)"?\s*;')
+
+
+def classify(text):
+    """Kind, clock pin, asynchronous pins and inputs of one Liberty cell group."""
+    pins = {name: dict(ATTRIBUTE.findall(body)) for name, body in PIN_GROUP.findall(text)}
+    inputs = sorted(name for name, attributes in pins.items() if attributes.get("direction") == "input")
+    outputs = [attributes for attributes in pins.values() if attributes.get("direction") == "output"]
+    if MEMORY_GROUP.search(text):
+        return Cell("macro", inputs=inputs)
+    storage = STORAGE_GROUP.search(text)
+    if storage and storage.group(1) == "ff":
+        attributes = dict(ATTRIBUTE.findall(storage.group(2)))
+        clock = re.findall(r"\w+", attributes.get("clocked_on", ""))
+        asynchronous = sorted(set(re.findall(r"\w+", attributes.get("clear", "") + " " + attributes.get("preset", ""))))
+        return Cell("flop", clock[0] if clock else None, asynchronous, inputs)
+    if storage:
+        return Cell("latch", inputs=inputs)
+    if "clock_gating_integrated_cell" in text:
+        clock = [name for name, attributes in pins.items() if attributes.get("clock_gate_clock_pin") == "true"]
+        return Cell("gate", clock[0] if clock else None, inputs=inputs)
+    if len(inputs) == 1 and len(outputs) == 1:
+        function = re.sub(r"[\s()]", "", outputs[0].get("function", ""))
+        if function == inputs[0]:
+            return Cell("buffer", inputs=inputs)
+        if function == "!" + inputs[0]:
+            return Cell("inverter", inputs=inputs)
+    return Cell("logic", inputs=inputs)
+
+
+def read_liberty(patterns, wanted):
+    """Cells of the wanted masters, from the first view that holds each."""
+    paths = []
+    for pattern in patterns:
+        found = sorted(glob.glob(pattern))
+        if not found:
+            raise OSError(f"no Liberty view matches {pattern}")
+        paths.extend(found)
+    cells = {}
+    for path in paths:
+        if wanted <= cells.keys():
+            break
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        starts = [(match.start(), match.group(1)) for match in CELL_GROUP.finditer(text)]
+        for index, (start, name) in enumerate(starts):
+            if name in wanted and name not in cells:
+                end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+                cells[name] = classify(text[start:end])
+    return cells
+
+
+def read_stages(path):
+    """Synchronizer stage flops, by register name."""
+    stages = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != STAGE_HEADER:
+            raise ValueError(f"{path} does not start with the header {' '.join(STAGE_HEADER)}")
+        for number, line in enumerate(handle, start=2):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(STAGE_HEADER):
+                raise ValueError(f"{path}:{number}: unparsed line")
+            stages[fields[0]] = fields[1:]
+    if not stages:
+        raise ValueError(f"{path} lists no synchronizer stage")
+    return stages
+
+
+def register_name(inst):
+    return REGISTER_SUFFIX.sub("", inst)
+
+
+def clock_rule(netlist, cells):
+    """Flops whose output reaches the clock network, and flops whose clock passes a clock selector."""
+    def cell(inst):
+        return cells.get(netlist.masters.get(inst, ""))
+
+    roots = {}
+
+    def root(net):
+        start = net
+        if start not in roots:
+            for _ in range(256):
+                driver = netlist.drivers.get(net)
+                through = cell(driver[0]) if driver and driver[0] != "PIN" else None
+                if through and through.kind in ("buffer", "inverter"):
+                    pin = through.inputs[0]
+                elif through and through.kind == "gate":
+                    pin = through.clock
+                else:
+                    break
+                source_net = netlist.pins[driver[0]].get(pin)
+                if source_net is None:
+                    break
+                net = source_net
+            roots[start] = net
+        return roots[start]
+
+    # Walk the clock network back from every clock pin of a flop or clock gate
+    work = []
+    for inst in netlist.masters:
+        found = cell(inst)
+        if found and found.kind in ("flop", "gate") and found.clock:
+            work.append(netlist.pins[inst].get(found.clock))
+    seen = set()
+    control = set()
+    feeding = set()
+    while work:
+        net = work.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.drivers.get(net)
+        if driver is None or driver[0] == "PIN":
+            continue
+        found = cell(driver[0])
+        if found is None:
+            continue
+        if found.kind == "flop":
+            control.add(driver[0])
+            continue
+        if found.kind not in ("gate", "logic", "buffer", "inverter"):
+            continue
+        for pin in found.inputs:
+            source_net = netlist.pins[driver[0]].get(pin)
+            if source_net is None:
+                continue
+            work.append(source_net)
+            if found.kind == "logic":
+                feeding.add(root(source_net))
+
+    unchained = set()
+    for inst in netlist.masters:
+        found = cell(inst)
+        if found and found.kind == "flop":
+            clock_net = netlist.pins[inst].get(found.clock)
+            if clock_net is not None and root(clock_net) in feeding:
+                unchained.add(inst)
+    return control, unchained
+
+
+def exclusions(netlist, cells, stages):
+    """Reason of every flop that stays off the chains."""
+    control, unchained = clock_rule(netlist, cells)
+    reasons = {}
+    for inst, master in netlist.masters.items():
+        found = cells.get(master)
+        if not found or found.kind != "flop":
+            continue
+        if found.asynchronous:
+            reasons[inst] = "asynchronous_set_clear"
+        elif register_name(inst) in stages:
+            reasons[inst] = "synchronizer_stage"
+        elif inst in control:
+            reasons[inst] = "clock_control"
+        elif inst in unchained:
+            reasons[inst] = "unchained_clock"
+    return reasons
 
 
 def read_chains(path):
@@ -205,13 +392,30 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="stitched design, as DEF or flat Verilog")
     parser.add_argument("chains", help="chain list written by the stitcher")
+    parser.add_argument("--sync-stages", default=os.environ.get("SCAN_SYNC_STAGES"),
+                        help="synchronizer stage list of the level's RTL (default: $SCAN_SYNC_STAGES)")
+    parser.add_argument("--liberty", nargs="+", default=LIBERTY, help="Liberty views or globs of the cells")
     args = parser.parse_args()
 
     print(f"check_scan: reading {args.layout}")
-    netlist = read_def(args.layout) if args.layout.endswith(".def") else read_verilog(args.layout)
-    listed, listed_domains = read_chains(args.chains)
+    try:
+        netlist = read_def(args.layout) if args.layout.endswith(".def") else read_verilog(args.layout)
+        listed, listed_domains = read_chains(args.chains)
+        if not args.sync_stages:
+            raise ValueError("no synchronizer stage list, by --sync-stages or SCAN_SYNC_STAGES")
+        stages = read_stages(args.sync_stages)
+        cells = read_liberty(args.liberty, set(netlist.masters.values()))
+    except (OSError, ValueError, KeyError) as error:
+        print(f"check_scan: FAIL, the check cannot run: {error}")
+        return 1
     print(f"check_scan: {len(netlist.masters)} instances, {len(listed)} chains listed")
+    print(f"check_scan: {len(stages)} synchronizer stages listed in {args.sync_stages}")
     faults = []
+
+    # Every master that drives a net needs its function
+    for master in sorted({master for inst, master in netlist.masters.items()
+                          if master not in cells and netlist.pins.get(inst)}):
+        faults.append(f"master {master} has no Liberty view, so its function is unknown")
 
     if not listed:
         faults.append("no chain is listed")
@@ -246,23 +450,33 @@ def main():
         per_domain[domain][1] += len(order)
         print(f"check_scan: chain {index:2d}  {domain:<5} {len(order):4d} flops")
 
-    # Every functional flop on a chain, every listed plain flop off them
+    # Every plain flop by its function off the chains, every other flop on them
+    reasons = exclusions(netlist, cells, stages)
     excluded = defaultdict(list)
+    flops = 0
     for inst, master in sorted(netlist.masters.items()):
-        if not FLOP.match(master):
+        if master not in cells or cells[master].kind != "flop":
             continue
-        reason = exclusion(inst)
+        flops += 1
+        reason = reasons.get(inst)
         if reason:
             excluded[reason].append((inst, master))
             if inst in chained:
-                faults.append(f"{reason} flop {inst} is on chain {chained[inst]}")
+                faults.append(f"{dict(REASONS)[reason]} flop {inst} is on chain {chained[inst]}")
         elif inst not in chained:
             faults.append(f"functional flop {inst} ({master}) is on no chain")
+    registers = {register_name(inst) for inst, master in netlist.masters.items()
+                 if master in cells and cells[master].kind == "flop"}
+    missing = sorted(stage for stage in stages if stage not in registers)
+    if missing:
+        faults.append(f"{len(missing)} listed synchronizer stages are no flops of the layout, such as {missing[0]}")
 
-    for domain, (chains, flops) in sorted(per_domain.items()):
-        print(f"check_scan: domain {domain:<5} {chains:2d} chains, {flops:5d} flops")
-    for reason, members in sorted(excluded.items()):
-        print(f"check_scan: {len(members)} {reason} flops, to be kept off the chains")
+    for domain, (chains, members) in sorted(per_domain.items()):
+        print(f"check_scan: domain {domain:<5} {chains:2d} chains, {members:5d} flops")
+    print(f"check_scan: {flops} flops, {len(chained)} on chains, {len(reasons)} to be kept off them by function")
+    for reason, text in REASONS:
+        members = excluded.get(reason, [])
+        print(f"check_scan: {len(members)} {text} flops, to be kept off the chains")
         for inst, master in members:
             print(f"check_scan:   {inst}  {master}")
 
