@@ -5,3 +5,10 @@ grade-eq-synth: grade-synth
 
 grade-eq-layout: grade-place
 	$(MAKE) --no-print-directory -f tools/synth.mk -f tools/eqcheck.mk $@
+
+# Equivalence targets of release 1.4's base grade
+eco2-eq-synth: eco2-synth
+	$(MAKE) --no-print-directory -f tools/synth.mk -f tools/eqcheck.mk $@
+
+eco2-eq-layout: eco2
+	$(MAKE) --no-print-directory -f tools/synth.mk -f tools/eqcheck.mk $@
