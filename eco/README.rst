@@ -192,3 +192,71 @@ nets rerouted            2,500  the nets of every added and removed cell, the
                                 clock leaves and scan-enable nets they join,
                                 and neighbours that the router moves
 =======================  =====  ===========================================
+
+The second ECO: release 1.4 of the base grade
+=============================================
+
+Release 1.4 of the base grade, level ``adj_resolver_eco2``, is release 1.1
+with two changes, made as a second ECO on release 1.1's routed layout in
+``build/eco2/`` (``make eco2``). The outline, ports, pins, pin order, macros,
+supply grid and the placement of every cell that the ECO does not remove stay
+as in release 1.1.
+
+* The FIFO reset of the 1.25 GHz grade (``grade/40_async_fifo.patch``): each
+  of the core and memory domains exports a reset view, held 24 of its edges
+  after its reset ends, which the far domain takes through one two-flop
+  synchronizer for both FIFOs and the units. It replaces the stop, done and
+  armed flags of release 1.1, whose flush the flush model fails.
+* The reset-domain fix (``reset_domains.patch``), which the grade takes too.
+  Each reset synchronizer now feeds its domain's logic through a two-flop
+  synchronizer of its own output (``u_assert``), so the reset reaches every
+  flop that it does not clear asynchronously only just after a local edge,
+  never inside a setup window. The asynchronous form drives only the gates
+  of fib_ready, rw_valid, axi_arvalid and axi_rready, which still fall as
+  the port asserts. The units are unchanged; the net that carried each
+  domain's reset keeps its loads and takes the new register as its driver.
+
+The patches apply in this order to a copy of the sources and bench of
+release 1.1: ``rtl.patch``, ``fix_inval.patch``, ``fix_fifo.patch``,
+``bench.patch``, ``grade/40_async_fifo.patch``, ``reset_domains.patch``.
+The grade applies the same list and then ``grade/41_axi_capture.patch``, so
+that both grades hold the same FIFO and the same resets.
+
+The stage is the one of release 1.1, with three additions that the first
+ECO did not need. Registers that the patch drops (the 48 flush flags and
+their synchronizers) are removed, taken out of their scan chains, and their
+fan-in swept; every net that they drove must have lost its readers by then,
+or the stage stops. Cells that the RTL places by name (the reset bypass
+``u_bypass``) may take a new input, here the ``u_assert`` output. And an
+output port whose function changes takes its new cone behind its port
+buffer. New flops are scan flops unless they have an asynchronous set or
+clear or are a stage of a synchronizer wrapper, which the wrapper list of
+the patched sources gives (``scripts/sync_stages.py``); the views' counts
+and held flops are therefore on the chains. The routed repair holds every
+placed cell in place while it repairs (``ROUTED_KEEP_PLACES``), since a
+resize shifted released neighbours by a site in the first trial.
+
+Budget of the second ECO
+------------------------
+
+The cone comparison before the layout run found 26 registers added, 48
+removed, 1,063 registers and the four reset bypasses with a new fan-in, and
+four output ports changed, for 5,178 copied gates. Most are in the FIFO
+storage (648 flops, whose push enable now comes from the views) and in the
+pending-miss table, whose flush term now reads the views instead of the
+removed flags, which changes the fan-in of its 48 entries. The goals were
+set from that count before the run.
+
+=======================  ======  ============================================
+Figure                   Goal    Derivation
+=======================  ======  ============================================
+cells added              6,000   26 flops, 5,178 copied gates, and repair
+                                 buffers
+cells removed            5,000   48 flops and the old cones that the copies
+                                 replace, which are about as large
+cells resized            300     repair of the paths that the copies slow
+cells moved              0       every cell that the ECO keeps is locked
+nets rerouted            15,000  8,232 nets of the copied cones, the nets of
+                                 removed cells, clock leaves, scan enables
+                                 and the chains' links
+=======================  ======  ============================================

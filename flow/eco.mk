@@ -50,10 +50,17 @@ $(ECO)/cones.tcl: $(ECO_NETLIST) $(NETLIST) scripts/eco_cones.py
 	$(PYTHON) scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --lef $(ECO_LEFS) --lib "$(ECO_LIBS)" \
 	  --out $@ --report $(ECO)/cones.rpt
 
+# Synchronizer stages of the patched sources, which stay off the chains.
+# The list is replaced only when its content changes.
+$(ECO)/sync_stages.tsv: $(ECO_SRC)/inputs.$(ECO_SRC_HASH) scripts/sync_stages.py
+	$(PYTHON) scripts/sync_stages.py --rtl $$(ls $(ECO_SRC)/rtl/*.v | sort) --top adj_resolver --out $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Patch of the routed layout: cones, placement, scan, clock, incremental route
-$(ECO_RESULTS)/5_3_eco_patch.odb: $(ECO)/cones.tcl $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_route.tcl
+$(ECO_RESULTS)/5_3_eco_patch.odb: $(ECO)/cones.tcl $(ECO)/sync_stages.tsv $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_route.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	$(ECO_ORFS) ECO_DB_IN=$(RESULTS)/6_final.odb ECO_CONES=$(abspath $(ECO)/cones.tcl) \
+	  ECO_SYNC_STAGES=$(abspath $(ECO)/sync_stages.tsv) \
 	  ECO_CHAINS_IN=$(RESULTS)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv \
 	  ECO_DB_OUT=$@.new RUN_LOG_NAME_STEM=eco_patch run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  2>&1 | tee $(ECO_REPORTS)/eco_patch.log

@@ -16,10 +16,32 @@ proc eco_layout_name { name } {
   string map {[ \\[ ] \\]} $name
 }
 
+# A register of an earlier ECO keeps the name that synthesis gave it then,
+# whose cell-type suffix can differ from today's, so registers are also
+# found by their RTL name alone.
+proc eco_short_name { name } {
+  regsub {\$_[A-Z0-9_]+_$} [string map {\\ ""} $name] "" short
+  return $short
+}
+
 proc eco_find_inst { block name } {
   set inst [$block findInst [eco_layout_name $name]]
   if { $inst eq "NULL" } {
     set inst [$block findInst $name]
+  }
+  if { $inst eq "NULL" } {
+    if { ![info exists ::eco_short_names] } {
+      set ::eco_short_names [dict create]
+      foreach candidate [$block getInsts] {
+        if { [regexp {^(DFF|SDF|ASYNC)} [[$candidate getMaster] getName]] } {
+          dict set ::eco_short_names [eco_short_name [$candidate getName]] $candidate
+        }
+      }
+    }
+    set short [eco_short_name $name]
+    if { [dict exists $::eco_short_names $short] } {
+      set inst [dict get $::eco_short_names $short]
+    }
   }
   if { $inst eq "NULL" } {
     utl::error FLW 970 "ECO: no cell $name in the layout."
@@ -118,22 +140,30 @@ foreach entry $eco_gates {
 }
 
 # New registers, as scan flops like every functional flop of the release
-# Synchronizer, reset synchronizer and controller flops stay plain and off
-# the chains, as the scan swap of the release leaves them.
-proc eco_plain_flop { name } {
-  foreach level [split $name "./"] {
-    if { [string match u_occ_* $level] || [string match u_rsync_* $level] || [string match u_sync_* $level] } {
-      return 1
-    }
+# Flops with an asynchronous set or clear and the stages of synchronizer
+# wrappers stay plain and off the chains, as the scan swap leaves them. The
+# stages come from the wrapper list of the patched RTL.
+set sync_stages [dict create]
+set channel [open $::env(ECO_SYNC_STAGES)]
+gets $channel
+while { [gets $channel line] >= 0 } {
+  dict set sync_stages [lindex [split $line "\t"] 0] 1
+}
+close $channel
+
+proc eco_plain_flop { name master_name } {
+  if { [regexp {^(ASYNC|DFFASR)} $master_name] } {
+    return 1
   }
-  return 0
+  return [dict exists $::sync_stages [eco_short_name $name]]
 }
 
 set new_registers {}
 set plain_registers {}
 foreach entry $eco_registers {
   lassign $entry name master_name group pins
-  if { [eco_plain_flop $name] } {
+  set plain [eco_plain_flop $name $master_name]
+  if { $plain } {
     set master [$db findMaster $master_name]
   } elseif { [regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> size vt] } {
     set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
@@ -145,7 +175,7 @@ foreach entry $eco_registers {
     [$inst findITerm $pin] connect [dict get $nets $id]
   }
   lappend new_insts $inst
-  if { [eco_plain_flop $name] } {
+  if { $plain } {
     lappend plain_registers [list $inst $name $group]
   } else {
     lappend new_registers [list $inst $name $group]
@@ -154,9 +184,12 @@ foreach entry $eco_registers {
 
 # Changed registers take their new next state
 set old_inputs {}
+set removed_outputs {}
 foreach entry $eco_changed {
   lassign $entry name pins
   set inst [eco_find_inst $block $name]
+  set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   foreach {pin id} $pins {
     set iterm [$inst findITerm $pin]
     set old_net [$iterm getNet]
@@ -166,7 +199,68 @@ foreach entry $eco_changed {
       lappend old_inputs $old_net
     }
   }
+  $inst setDoNotTouch $dont_touch
 }
+
+# Output ports take their new cones behind their port buffers
+foreach entry $eco_ports {
+  lassign $entry port id
+  set bterm [$block findBTerm $port]
+  if { $bterm eq "NULL" } {
+    utl::error FLW 979 "ECO: no port $port in the layout."
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    utl::error FLW 980 "ECO: port $port has no port buffer."
+  }
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend old_inputs [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [dict get $nets $id]
+    }
+  }
+}
+
+# Remove the registers that the patch drops, taking each out of its chain
+set chain_links [dict create]
+foreach entry $eco_removed {
+  set inst [eco_find_inst $block $entry]
+  set scan_in [$inst findITerm SI]
+  if { $scan_in ne "NULL" } {
+    set link_in [$scan_in getNet]
+    foreach sink [[[$inst findITerm QN] getNet] getITerms] {
+      if { [[$sink getMTerm] getName] eq "SI" } {
+        $sink disconnect
+        $sink connect $link_in
+      }
+    }
+    foreach bterm [[[$inst findITerm QN] getNet] getBTerms] {
+      utl::error FLW 981 "ECO: removed flop $entry drives the scan output [$bterm getName]."
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    if { $pin eq "D" } {
+      lappend old_inputs $net
+    } elseif { [$iterm isOutputSignal] } {
+      lappend removed_outputs [$net getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  dict set chain_links [eco_short_name $entry] 1
+}
+puts "eco: [llength $eco_removed] registers removed"
 
 # Sweep the old cones where nothing reads them any more
 proc eco_sinks { net } {
@@ -179,12 +273,18 @@ proc eco_sinks { net } {
   return $count
 }
 
+# The work list holds net names, since a net met twice may be gone by then
 set swept 0
-set work $old_inputs
+set work {}
+foreach net $old_inputs {
+  if { [lsearch -exact $work [$net getName]] < 0 } {
+    lappend work [$net getName]
+  }
+}
 while { [llength $work] } {
-  set net [lindex $work 0]
+  set net [$block findNet [lindex $work 0]]
   set work [lrange $work 1 end]
-  if { [eco_sinks $net] > 0 } {
+  if { $net eq "NULL" || [eco_sinks $net] > 0 } {
     continue
   }
   set driver ""
@@ -227,16 +327,33 @@ while { [llength $work] } {
   odb::dbInst_destroy $driver
   incr swept
   foreach input_net $inputs {
-    if { [lsearch -exact $work $input_net] < 0 } {
-      lappend work $input_net
+    set input_name [$input_net getName]
+    if { [lsearch -exact $work $input_name] < 0 } {
+      lappend work $input_name
     }
   }
 }
 puts "eco: $created_nets nets and [llength $new_insts] cells created, $swept cells swept"
 
+# Every net that a removed register drove must have lost its readers
+foreach name $removed_outputs {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  if { [eco_sinks $net] > 0 } {
+    set readers [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]} }]
+    utl::error FLW 982 "ECO: a removed register still has readers: [lrange $readers 0 4]"
+  }
+  odb::dbNet_destroy $net
+}
+
 # Place each new cell beside the cells it connects to
-# Nets of more than 32 pins (clocks, resets, enables) say little about place.
+# Nets of more than 32 pins (clocks, resets, enables) say little about place,
+# so they count only for a cell that has no other placed neighbour, such as
+# a new high-fanout inverter.
 set unplaced $new_insts
+set pin_limit 32
 while { [llength $unplaced] } {
   set waiting {}
   foreach inst $unplaced {
@@ -244,7 +361,7 @@ while { [llength $unplaced] } {
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net eq "NULL" || [llength [$net getITerms]] > 32 } {
+      if { $net eq "NULL" || [llength [$net getITerms]] > $pin_limit } {
         continue
       }
       foreach other [$net getITerms] {
@@ -273,15 +390,24 @@ while { [llength $unplaced] } {
     $inst setPlacementStatus PLACED
   }
   if { [llength $waiting] == [llength $unplaced] } {
-    utl::error FLW 975 "ECO: [llength $waiting] new cells connect to nothing placed."
+    if { $pin_limit > 32 } {
+      utl::error FLW 975 "ECO: [llength $waiting] new cells connect to nothing placed: [lmap inst $waiting { $inst getName }]"
+    }
+    set pin_limit 1000000
+  } else {
+    set pin_limit 32
   }
   set unplaced $waiting
 }
 
 # Legalize the new cells with every other cell locked
 set locked {}
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new $inst 1
+}
 foreach inst [$block getInsts] {
-  if { [lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
+  if { ![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -347,6 +473,9 @@ set chains [dict create]
 set domains [dict create]
 while { [gets $channel line] >= 0 } {
   lassign [split $line "\t"] chain domain scan_in scan_out position name
+  if { [dict exists $chain_links [eco_short_name $name]] } {
+    continue
+  }
   dict lappend chains $chain [list $domain $scan_in $scan_out $name]
   dict set domains $name $domain
 }

@@ -86,6 +86,26 @@ proc repair_mode { kind routed } {
   }
   set before_cells [cell_snapshot $block]
 
+  # Where the settings name a list of released cells, hold those in place
+  # through the repair itself, since a resize can otherwise shift its
+  # neighbours by a site. A released cell that the repair resizes may move
+  # again in the legalization; the ECO's own cells stay free.
+  set held {}
+  if { $routed && [info exists ::env(ROUTED_KEEP_PLACES)] && $::env(ROUTED_KEEP_PLACES) ne "" } {
+    set released [dict create]
+    set channel [open $::env(ROUTED_KEEP_PLACES)]
+    while { [gets $channel name] >= 0 } {
+      dict set released $name 1
+    }
+    close $channel
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $released [$inst getName]] } {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+  }
+
   # On a routed layout the repair moves no cell it keeps, resizes a cell only
   # within its footprint, so that it stays in place, and pads only the ends
   # that miss
@@ -111,7 +131,14 @@ proc repair_mode { kind routed } {
   } elseif { $kind == "design" } {
     repair_design -slew_margin 20 -cap_margin 20 {*}[expr {$routed ? {-match_cell_footprint} : {}}] -verbose
   } else {
-    repair_timing -setup -setup_margin 0 {*}$routed_args -verbose
+    set few_args {}
+    if { !$routed && [info exists ::env(TREE_SETUP_FEW_CELLS)] && $::env(TREE_SETUP_FEW_CELLS) } {
+      set few_args $::env(SETUP_FEW_CELLS_ARGS)
+    }
+    repair_timing -setup -setup_margin 0 {*}$routed_args {*}$few_args -verbose
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
   if { $routed } {
     set locked {}

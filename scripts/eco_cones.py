@@ -288,6 +288,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files or globs")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files or globs, for the cell functions")
     parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--prefix", default="eco", help="name prefix of the new gates and nets, unique to each ECO")
     parser.add_argument("--out", required=True, help="Tcl data file for the layout ECO")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -307,8 +308,7 @@ def main():
     old_registers = old.registers()
     new_registers = new.registers()
     removed = sorted(old_registers - new_registers)
-    if removed:
-        raise SystemExit(f"eco_cones: registers removed by the patch are not handled: {removed[:5]}")
+    removed_set = set(removed)
     added = sorted(new_registers - old_registers)
     added_set = set(added)
 
@@ -332,28 +332,48 @@ def main():
     old_memo = {}
     new_memo = {}
     changed = []
+    changed_pins = {}
     restructured = 0
-    for name in sorted(old_registers):
+
+    def reads_removed(support):
+        return any(leaf[0] == "register" and leaf[1] in removed_set for leaf in support)
+
+    def reads_added(support):
+        return any(leaf[0] == "register" and leaf[1] in added_set for leaf in support)
+
+    def differs(old_net, new_net):
+        nonlocal restructured
+        old_support = old.support(old_net)
+        new_support = new.support(new_net)
+        if reads_added(new_support) or reads_removed(old_support):
+            return True
+        if old_support == new_support:
+            return False
+        restructured += 1
+        return old.simulate(old_net, values, functions, mask, old_memo) != \
+            new.simulate(new_net, values, functions, mask, new_memo)
+
+    # Registers kept by the patch, then the cells that the RTL places by
+    # name, whose inputs the patch may move to other nets
+    kept_cells = sorted(name for name in old_named & set(new.instances)
+                        if old.kind(name) == "gate" and new.kind(name) == "gate")
+    for name in sorted(old_registers - removed_set) + kept_cells:
         old_pins = data_pins(old, name)
         new_pins = data_pins(new, name)
+        if old.instances[name][0] != new.instances[name][0] and name in kept_cells:
+            raise SystemExit(f"eco_cones: cell {name} changed its master, which is not handled")
         if set(old_pins) != set(new_pins):
             changed.append(name)
             continue
-        for pin in new_pins:
-            new_support = new.support(new_pins[pin])
-            if any(leaf[0] == "register" and leaf[1] in added_set for leaf in new_support):
-                changed.append(name)
-                break
-            if old.support(old_pins[pin]) == new_support:
-                continue
-            restructured += 1
-            if old.simulate(old_pins[pin], values, functions, mask, old_memo) != \
-                    new.simulate(new_pins[pin], values, functions, mask, new_memo):
-                changed.append(name)
-                break
+        moved = [pin for pin in sorted(new_pins) if differs(old_pins[pin], new_pins[pin])]
+        if moved:
+            changed.append(name)
+            if name in kept_cells:
+                changed_pins[name] = moved
     print(f"eco_cones: {restructured} register inputs restructured by synthesis with the same function "
           f"on {args.patterns} random patterns")
-    print(f"eco_cones: {len(added)} registers added, {len(changed)} with a changed fan-in")
+    print(f"eco_cones: {len(added)} registers added, {len(removed)} removed, {len(changed)} registers and placed cells "
+          f"with a changed fan-in")
 
     # Macros and ports must keep their inputs
     for name, (master, connections) in new.instances.items():
@@ -365,17 +385,23 @@ def main():
             old_net = old.instances[name][1].get(pin)
             if old_net is None or old.support(old_net) != new.support(net):
                 raise SystemExit(f"eco_cones: input {pin} of macro {name} changed, which is not handled")
-    for port, direction in new.ports.items():
+    changed_ports = []
+    for port, direction in sorted(new.ports.items()):
         if direction == "output" and port in new.driver:
-            if old.support(port) != new.support(port):
-                raise SystemExit(f"eco_cones: output port {port} changed, which is not handled")
+            if old.ports.get(port) != "output" or port not in old.driver:
+                raise SystemExit(f"eco_cones: output port {port} is new, which is not handled")
+            if differs(port, port):
+                changed_ports.append(port)
 
     # Collect the cones
     targets = added + changed
     gates = set()
     for name in targets:
-        for net in data_pins(new, name).values():
-            new.cone(net, gates)
+        for pin, net in data_pins(new, name).items():
+            if name not in changed_pins or pin in changed_pins[name]:
+                new.cone(net, gates)
+    for port in changed_ports:
+        new.cone(port, gates)
 
     # Every reader of an added register must be copied too
     copied = gates | set(targets)
@@ -397,13 +423,13 @@ def main():
         leaf = new.leaf(net)
         number = len(nets)
         if leaf is None:
-            entry = (f"eco_net_{number}", "new", "", "")
+            entry = (f"{args.prefix}_net_{number}", "new", "", "")
         elif leaf[0] == "register" and leaf[1] in added_set:
-            entry = (f"eco_net_{number}", "new", "", "")
+            entry = (f"{args.prefix}_net_{number}", "new", "", "")
         elif leaf[0] == "port":
-            entry = (f"eco_net_{number}", "port", leaf[1], "")
+            entry = (f"{args.prefix}_net_{number}", "port", leaf[1], "")
         else:
-            entry = (f"eco_net_{number}", "pin", old.full.get(leaf[1], leaf[1]), leaf[2])
+            entry = (f"{args.prefix}_net_{number}", "pin", old.full.get(leaf[1], leaf[1]), leaf[2])
         nets[net] = entry
         return entry[0]
 
@@ -411,12 +437,12 @@ def main():
     for number, gate in enumerate(sorted(gates)):
         master, connections = new.instances[gate]
         pins = " ".join(f"{pin} {net_id(net)}" for pin, net in sorted(connections.items()))
-        gate_lines.append(f"  {{eco_gate_{number} {master} {{{pins}}}}}")
+        gate_lines.append(f"  {{{args.prefix}_gate_{number} {master} {{{pins}}}}}")
 
     # A new register keeps its name and takes its clock from the released
     # registers that share its clock net in the patched netlist.
     clock_peers = {}
-    for name in sorted(old_registers):
+    for name in sorted(old_registers - removed_set):
         clock = new.instances[name][1].get("CLK")
         if clock is not None:
             clock_peers.setdefault(clock, []).append(old.full[name])
@@ -434,8 +460,11 @@ def main():
                    for clock, group in clock_groups.items()]
     changed_lines = []
     for name in changed:
-        pins = " ".join(f"{pin} {net_id(net)}" for pin, net in sorted(data_pins(new, name).items()))
+        pins = " ".join(f"{pin} {net_id(net)}" for pin, net in sorted(data_pins(new, name).items())
+                        if name not in changed_pins or pin in changed_pins[name])
         changed_lines.append(f"  {{{tcl_word(old.full[name])} {{{pins}}}}}")
+    port_lines = [f"  {{{tcl_word(port)} {net_id(port)}}}" for port in changed_ports]
+    removed_lines = [f"  {tcl_word(old.full[name])}" for name in removed]
     net_lines = [f"  {{{entry[0]} {entry[1]} {tcl_word(entry[2])} {tcl_word(entry[3])}}}"
                  for entry in sorted(nets.values(), key=lambda item: int(item[0].rsplit('_', 1)[1]))]
 
@@ -447,19 +476,27 @@ def main():
         handle.write("set eco_registers {\n" + "\n".join(register_lines) + "\n}\n")
         handle.write("set eco_clock_groups {\n" + "\n".join(group_lines) + "\n}\n")
         handle.write("set eco_changed {\n" + "\n".join(changed_lines) + "\n}\n")
+        handle.write("set eco_ports {\n" + "\n".join(port_lines) + "\n}\n")
+        handle.write("set eco_removed {\n" + "\n".join(removed_lines) + "\n}\n")
 
     masters = {}
     for gate in gates:
         masters[new.instances[gate][0]] = masters.get(new.instances[gate][0], 0) + 1
     with open(args.report, "w") as handle:
         handle.write(f"registers added\t{len(added)}\n")
-        handle.write(f"registers changed\t{len(changed)}\n")
+        handle.write(f"registers removed\t{len(removed)}\n")
+        handle.write(f"registers and placed cells changed\t{len(changed)}\n")
+        handle.write(f"output ports changed\t{len(changed_ports)}\n")
         handle.write(f"gates copied\t{len(gates)}\n")
         handle.write(f"nets named\t{len(nets)}\n")
         for name in added:
             handle.write(f"added\t{new.full[name]}\n")
         for name in changed:
             handle.write(f"changed\t{old.full[name]}\n")
+        for name in removed:
+            handle.write(f"removed\t{old.full[name]}\n")
+        for port in changed_ports:
+            handle.write(f"port\t{port}\n")
         for master in sorted(masters):
             handle.write(f"master\t{master}\t{masters[master]}\n")
     print(f"eco_cones: {len(gates)} gates copied, {len(nets)} nets named; {args.out}")
