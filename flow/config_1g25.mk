@@ -21,6 +21,11 @@ export ASAP7_USE_VT = RVT LVT
 # routing takes back.
 export TREE_TEST_HOLD_MARGIN = 5
 
+# A setup repair at the tree stage changes only the cells of the failing
+# paths. Sized all together for a 5 ps miss at one FIB port flop, the cells
+# of the first layout of release 1.4 lost up to 27 ps of hold in every mode.
+export TREE_SETUP_FEW_CELLS = 1
+
 # Routed repair
 # The mode stage's extraction reads shift hold about 5 ps more optimistic
 # than the sign-off's, so the routed repair pads every end that has less.

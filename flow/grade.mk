@@ -7,7 +7,7 @@ GRADE_WORK     = $(GRADE)/flow
 GRADE_SDC_DIR  = $(GRADE)/constraints
 GRADE_CONFIG   = flow/config_1g25.mk
 GRADE_SIGNOFF  = build/signoff/grade
-GRADE_PATCHES  = $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_PATCHES  = $(ECO2_PATCHES) grade/41_axi_capture.patch
 GRADE_RESULTS := $(abspath $(GRADE_WORK))/results/asap7/adj_resolver/base
 GRADE_REPORTS := $(abspath $(GRADE_WORK))/reports/asap7/adj_resolver/base
 GRADE_FINAL    = $(GRADE_WORK)/adj_resolver.gds $(GRADE_WORK)/adj_resolver.def $(GRADE_WORK)/adj_resolver.v
@@ -17,7 +17,7 @@ GRADE_FINAL    = $(GRADE_WORK)/adj_resolver.gds $(GRADE_WORK)/adj_resolver.def $
 GRADE_MAKE = $(MAKE) --no-print-directory WORK=$(GRADE_WORK) NETLIST=$(GRADE_NETLIST) SDC=$(GRADE_SDC_DIR)/func.sdc \
   CONSTRAINTS=$(GRADE_SDC_DIR) FLOW_CONFIG=$(GRADE_CONFIG) GRADE_INNER=1 \
   FLOORPLAN_EXTRA_FILES="flow/pins_1g25.tcl $(GRADE_PIN_TABLE)" ROUTE_EXTRA_SETTINGS="ROUTED_HOLD_MARGIN ROUTED_HOLD_KEEP_SIZES" \
-  CTS_EXTRA_SETTINGS=TREE_TEST_HOLD_MARGIN
+  CTS_EXTRA_SETTINGS="TREE_TEST_HOLD_MARGIN TREE_SETUP_FEW_CELLS"
 
 # The pins of release 1.1, which the grade's floorplan takes
 GRADE_PIN_TABLE = flow/pins_release_1_1.tsv
