@@ -24,8 +24,15 @@ DR-3   The walk frees an entry at the edge at which a    serious   An entry is f
        written and the ROB head stalls                             lookup that read the set before the tag write has
                                                                    resolved
 DR-4   fib_ready, rw_valid or ARVALID stays high for an  serious   Ready and valid outputs are gated by the            bench ``core_reset``, ``mem_reset``,
-       edge after a synchronous reset asserts; an AHB              synchronized reset; AHB answers ERROR during the    ``hclk_reset``
-       address phase during reset cannot be refused                reset and its release cycles
+       edge after a synchronous reset asserts; an AHB              synchronized reset; AHB answers ERROR during the    ``hclk_reset``; from release 1.4 the
+       address phase during reset cannot be refused                reset and its release cycles. Amended at release    integration notes' neighbour table
+                                                                   1.4 (row RD-3): fib_ready, rw_valid, axi_arvalid
+                                                                   and axi_rready fall with the asynchronous form of
+                                                                   the reset port, the logic behind them takes the
+                                                                   reset at the third edge of its clock, the register
+                                                                   file answers ERROR from its third hclk edge of
+                                                                   hrst_n on, and the neighbours clear the flops that
+                                                                   read these ports with the same reset
 DR-5   A FIFO side keeps its pointer through the far     serious   Both FIFO sides stop, clear and resume together;    bench ``core_reset``, ``mem_reset``;
        domain's reset; reads issued before a core reset            the memory side drains reads issued before a core   model messages.m
        return under a reused entry number                          reset

@@ -232,6 +232,33 @@ alone, in mid-traffic, and the other two keep running.
 * In scan shift and capture the reset synchronizers are bypassed, so hold
   every reset port high throughout a test.
 
+From release 1.4 the ports stop as a reset port falls, and the logic behind
+them takes the reset at the third edge of its own clock (*Interface*, "Reset
+edges from release 1.4"). A handshake in between can be taken on one side
+and refused on the other, and a port that falls within a neighbour's setup
+window can leave that neighbour's flops split. Each neighbour must therefore
+clear, asynchronously and from the same reset, every flop that reads one of
+these ports or decides whether a transfer happened:
+
+================  ===========  ==============================================================
+Neighbour         Reset        Flops to clear
+================  ===========  ==============================================================
+FIB stage         core_rst_n   the flops that read fib_ready: its read pointer or the valid
+                               flag of the descriptor that it offers
+Rewrite stage     core_rst_n   the flops that read rw_valid: its valid flag and whatever
+                               counts or steers the results it takes. Its data flops may
+                               then hold any value, since nothing reads them while invalid
+Memory hub        mem_rst_n    its AXI read channel state (ARESETn): the flops that read
+                               axi_arvalid and axi_rready. Its R channel data (RDATA, RID,
+                               RRESP, RUSER) must not change as ARESETn asserts, so that a
+                               beat that the block takes at that edge is whole
+AHB master        hrst_n       HRESETn of the master or the interconnect that drives the
+                               register file's address and data phases
+================  ===========  ==============================================================
+
+A neighbour on another reset, or one that clears these flops synchronously,
+can take half of a transfer when the reset falls within its setup window.
+
 Test protocol
 -------------
 

@@ -28,6 +28,37 @@ own clock. A domain is *in reset* from the falling edge of its reset port until
 the second rising edge of its clock after the port rises. Hold each reset low
 for at least two cycles of its own clock while that clock runs.
 
+Reset edges from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 (``adj_resolver_eco2`` and the 1.25 GHz grade) the logic of
+each domain takes its reset only at an edge of its own clock. Call E1, E2 and
+E3 the first three rising edges of the domain's clock after the reset port
+falls.
+
+* The ports stop as the reset port falls: fib_ready and rw_valid fall with
+  core_rst_n, axi_arvalid and axi_rready with mem_rst_n. No transfer takes
+  place at these ports from then on.
+* The logic behind the ports, the FIFO sides of the domain and its reset view
+  take the reset at E3. Where the port falls within the setup window of E1,
+  they take it at E3 or at E4. Every transfer inside the block at E1 and E2
+  (and E3 in that case) completes whole, in both domains alike, and a
+  transfer at the edge in whose setup window the reset falls completes whole
+  or not at all. No flop of the block other than the reset synchronizers
+  takes the reset port's fall inside a setup window.
+* The register file takes hrst_n at E3 of hclk in the same way, so an AHB
+  transfer whose address phase is at E1 or E2 is answered as if no reset had
+  come. It sees core_rst_n through the same two stages behind its own two.
+* A domain is in reset until the fourth rising edge of its clock after its
+  port rises. The ports open at that edge, never earlier than the logic
+  behind them.
+
+Between the fall of a port and E3, the ports and the logic behind them
+disagree: the block can take a descriptor, a beat or a result handshake that
+the port showed as refused. Each neighbour must therefore be cleared by the
+same reset (*Integration*, "Resets"), so that neither side keeps what the
+other lost.
+
 FIB input (west, core_clk)
 --------------------------
 
@@ -298,7 +329,9 @@ Memory reset while read data waits in the block  Data that the core takes by the
                                                  the fourth edge may be delivered too. The core takes waiting
                                                  data one edge before the last result of the fill ahead can
                                                  leave, and the result of a lone waiter can leave four edges
-                                                 after the take
+                                                 after the take. From release 1.4 the edges count from the
+                                                 memory domain's E2 (*Reset edges from release 1.4*), after
+                                                 which the memory view rises
 ===============================================  ============================================================
 
 Outside the protocols

@@ -417,9 +417,13 @@ Scan
 
 Every functional flop becomes a scan flop (SDFH) after the floorplan, and is
 stitched by location after global placement into at most 24 chains of at most
-700 flops, each in one domain. The controllers' flops and every synchronizer flop
-(reset and data) are not scan flops; they are listed in the scan check. The scan ports stand in the RTL, with scan_out driven low, and the
-flow connects them.
+700 flops, each in one domain. A flop stays plain by its function: it has an
+asynchronous set or clear, it is a stage of a synchronizer wrapper, or it
+drives a clock (the controllers' flops). The wrapper stages are found from
+the RTL hierarchy by wrapper and width (``scripts/sync_stages.py``), not by
+instance name. The scan check lists the plain flops with their reason and
+fails on any other flop off the chains. The scan ports stand in the RTL, with
+scan_out driven low, and the flow connects them.
 
 Floorplan
 ---------
@@ -858,9 +862,10 @@ snap_data          in   5 x 48 bits, held while snap_ack is high
 (synchronized), and ``snap_req`` (synchronized), and returns ``snap_ack`` and
 ``snap_data`` in the order HIT, MISS, COAL, CORR, UNCORR from bit 0.
 
-Wrappers. Every data synchronizer instance is named ``u_sync_*`` and every
-reset synchronizer ``u_rsync_*``, so that the scan and crossing scripts find
-them by name.
+Wrappers. Every data synchronizer is a ``sync_2ff`` and every reset
+synchronizer a ``reset_sync``. The scan flow and the reset-crossing check find
+their stages by wrapper and width; the names ``u_sync_*`` and ``u_rsync_*``
+are kept only for reading.
 
 ============  ===========================================================
 Module        Ports
@@ -871,7 +876,8 @@ sram_2p       parameters WORDS, BITS; clk, ren, raddr, rdata, wen, waddr,
 clock_gate    clk, enable, test_enable, gclk (ICGx1 cell)
 clock_mux     clk0, clk1, sel, clk_out (sel 1 gives clk1)
 sync_2ff      parameters WIDTH, RESET_VALUE; clk, rst_n_s (synchronous), d, q
-reset_sync    clk, rst_n (raw), test_mode, rst_n_s (bypassed in test_mode)
+reset_sync    clk, rst_n (raw), test_mode, rst_n_s (bypassed in test_mode);
+              from release 1.4 also rst_n_a and parameter ASYNC_FORM
 ============  ===========================================================
 
 Top-level instances
@@ -902,3 +908,47 @@ u_regs                 ahb_regs
 Inside ``occ`` the output cell is ``u_out_mux/u_cell`` (a ``clock_mux``), and the
 pulse gate is ``u_pulse_gate/u_cell``. Inside every wrapper the kit cell or
 macro is ``u_cell`` or ``u_macro``.
+
+Release 1.4: resets at local edges
+----------------------------------
+
+A reset port asserts asynchronously. In releases 1.0 to 1.3 each domain's
+logic took its synchronous reset straight from the asynchronously cleared
+second flop of its reset synchronizer, so the reset reached the data and
+enable inputs of thousands of flops that it does not clear asynchronously.
+Falling within the setup window of an edge, it could leave each such flop
+old, new or metastable, bit by bit: a memory reset at a push edge of the fill
+FIFO could split the word while its Gray pointer published it, and the core
+could read the mixed word (design review RC-1). Release 1.4 removes that
+class in both grades.
+
+* Each ``reset_sync`` takes its own asynchronous output through a two-flop
+  synchronizer (``u_assert``) and drives the domain's logic (``rst_n_s``)
+  from it, through the test-mode bypass as before. The logic therefore takes
+  the reset just after a local edge, at the third edge after the port falls,
+  or the fourth where the fall lands in the setup window of the first. It
+  leaves the reset two edges later than before.
+* The asynchronous form (``rst_n_a``) gates only the block's ports: fib_ready
+  and rw_valid in the core domain, axi_arvalid and axi_rready in the memory
+  domain. They fall as the port asserts, as in every earlier release. The
+  units read their own handshakes without it, so no flop of the block but
+  the reset synchronizers sees it. The register file's ports come from flops
+  and have no such gate.
+* The reset views of the 1.25 GHz grade set asynchronously from ``rst_n_s``,
+  which now changes only after a local edge, so their relative timing, their
+  counts and the flush and message models' proofs of release 1.3 hold with
+  every edge shifted by the two stages.
+
+The structural reset-crossing check (``make rdc-check-eco2``,
+``rdc-check-grade``; *Reset crossing check*) lists every flop whose data
+input holds a source of a reset that does not clear that flop
+asynchronously. On both grades of release 1.4 it lists only the four
+``u_assert`` first stages, which are the accepted ends of the crossings. On
+release 1.1 and the release 1.3 grade it lists about 3,000 flops, the fill
+FIFO's storage and write pointers among them.
+
+The base grade takes the change as a second functional ECO on release 1.1's
+routed layout, together with the grade's FIFO reset, as level
+``adj_resolver_eco2`` (*Last-failure index ECO*, "The second ECO"). The
+1.25 GHz grade takes the same patch and is laid out again with its flow.
+
