@@ -197,7 +197,7 @@ The second ECO: release 1.4 of the base grade
 =============================================
 
 Release 1.4 of the base grade, level ``adj_resolver_eco2``, is release 1.1
-with two changes, made as a second ECO on release 1.1's routed layout in
+with three changes, made as a second ECO on release 1.1's routed layout in
 ``build/eco2/`` (``make eco2``). The outline, ports, pins, pin order, macros,
 supply grid and the placement of every cell that the ECO does not remove stay
 as in release 1.1.
@@ -216,11 +216,19 @@ as in release 1.1.
   the port asserts. The units are unchanged; the net that carried each
   domain's reset keeps its loads and takes the new register as its driver.
 
+* The grade's AXI capture (``grade/41_axi_capture.patch``): the capture
+  registers load at every edge with RREADY high, so that RVALID reaches only
+  the capture valid flag. With the reset fix, a hub that clears RVALID with
+  mem_rst_n can drop it within the setup window of a capture edge while the
+  block's memory logic still runs; if RVALID enabled the 137 data flops, as
+  in release 1.1, their bits could take old and new data apart and the
+  mixed beat could be delivered.
+
 The patches apply in this order to a copy of the sources and bench of
 release 1.1: ``rtl.patch``, ``fix_inval.patch``, ``fix_fifo.patch``,
-``bench.patch``, ``grade/40_async_fifo.patch``, ``reset_domains.patch``.
-The grade applies the same list and then ``grade/41_axi_capture.patch``, so
-that both grades hold the same FIFO and the same resets.
+``bench.patch``, ``grade/40_async_fifo.patch``, ``reset_domains.patch``,
+``grade/41_axi_capture.patch``. The grade applies the same list, so both
+grades hold the same RTL and differ only in their constraints and layout.
 
 The stage is the one of release 1.1, with three additions that the first
 ECO did not need. Registers that the patch drops (the 48 flush flags and
@@ -240,23 +248,26 @@ Budget of the second ECO
 ------------------------
 
 The cone comparison before the layout run found 26 registers added, 48
-removed, 1,063 registers and the four reset bypasses with a new fan-in, and
-four output ports changed, for 5,178 copied gates. Most are in the FIFO
-storage (648 flops, whose push enable now comes from the views) and in the
-pending-miss table, whose flush term now reads the views instead of the
-removed flags, which changes the fan-in of its 48 entries. The goals were
-set from that count before the run.
+removed, 1,207 registers and the four reset bypasses with a new fan-in, and
+four output ports changed, for 5,496 copied gates and 8,834 named nets. Most
+are in the FIFO storage (648 flops, whose push enable now comes from the
+views), in the pending-miss table, whose flush term now reads the views
+instead of the removed flags, which changes the fan-in of its 48 entries,
+and in the AXI capture registers (137 flops), which load at every edge with
+RREADY high, as in the grade. A first trial without the capture change
+(5,178 copied gates) rerouted 14,052 nets, 5,820 more than its cones named;
+the goals were set from these counts before the run.
 
 =======================  ======  ============================================
 Figure                   Goal    Derivation
 =======================  ======  ============================================
-cells added              6,000   26 flops, 5,178 copied gates, and repair
+cells added              6,000   26 flops, 5,496 copied gates, and repair
                                  buffers
 cells removed            5,000   48 flops and the old cones that the copies
                                  replace, which are about as large
 cells resized            300     repair of the paths that the copies slow
-cells moved              0       every cell that the ECO keeps is locked
-nets rerouted            15,000  8,232 nets of the copied cones, the nets of
-                                 removed cells, clock leaves, scan enables
-                                 and the chains' links
+cells moved              0       every released cell is held in place
+nets rerouted            16,000  8,834 nets of the copied cones and about
+                                 5,800 of removed cells, clock leaves, scan
+                                 enables and the chains' links
 =======================  ======  ============================================

@@ -119,3 +119,14 @@ eco-picture: $(ECO_WORK)/layout_eco.png
 $(ECO_WORK)/layout_eco.png: $(ECO_WORK)/adj_resolver.gds scripts/eco_picture.py
 	klayout -zz -r scripts/eco_picture.py -rd gds=$< -rd def=$(ECO_WORK)/adj_resolver.def \
 	  -rd start=$(WORK)/adj_resolver.def -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef -rd png=$@
+
+# The cone comparison must find a register whose function changed over the
+# same inputs (here an AND turned into an OR) and copy its cone
+.PHONY: eco-cones-bad
+eco-cones-bad:
+	mkdir -p build/eco_cones_bad
+	$(PYTHON) scripts/eco_cones.py --old tests/cases/eco_cones_and.v --new tests/cases/eco_cones_or.v \
+	  --lef $(ECO_LEFS) --lib "$(ECO_LIBS)" --out build/eco_cones_bad/cones.tcl --report build/eco_cones_bad/cones.rpt
+	grep -qP '^registers and placed cells changed\t1$$' build/eco_cones_bad/cones.rpt
+	grep -qP '^changed\tr\$$_DFF_P_$$' build/eco_cones_bad/cones.rpt
+	@echo "eco_cones: the changed AND is found"

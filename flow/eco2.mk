@@ -7,7 +7,7 @@ ECO2_WORK     = $(ECO2)/flow
 ECO2_RESULTS := $(abspath $(ECO2_WORK))/results/asap7/adj_resolver/base
 ECO2_REPORTS := $(abspath $(ECO2_WORK))/reports/asap7/adj_resolver/base
 ECO2_NETLIST  = $(ECO2)/synth/adj_resolver.v
-ECO2_PATCHES  = $(ECO_PATCHES) grade/40_async_fifo.patch eco/reset_domains.patch
+ECO2_PATCHES  = $(ECO_PATCHES) grade/40_async_fifo.patch eco/reset_domains.patch grade/41_axi_capture.patch
 ECO2_FINAL    = $(ECO2_WORK)/adj_resolver.gds $(ECO2_WORK)/adj_resolver.def $(ECO2_WORK)/adj_resolver.v
 ECO2_SIGNOFF  = build/signoff/eco2
 
@@ -53,7 +53,7 @@ $(ECO2)/cones.tcl: $(ECO2_NETLIST) $(ECO_NETLIST) scripts/eco_cones.py
 	  --prefix eco2 --out $@ --report $(ECO2)/cones.rpt
 
 # Patch of release 1.1's routed layout
-$(ECO2_RESULTS)/5_3_eco_patch.odb: $(ECO2)/cones.tcl $(ECO2)/sync_stages.tsv $(ECO_RESULTS)/6_final.odb flow/eco.tcl flow/eco_route.tcl
+$(ECO2_RESULTS)/5_3_eco_patch.odb: $(ECO2)/cones.tcl $(ECO2)/sync_stages.tsv $(ECO_WORK)/adj_resolver.def flow/eco.tcl flow/eco_route.tcl
 	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
 	$(ECO2_ORFS) ECO_DB_IN=$(ECO_RESULTS)/6_final.odb ECO_CONES=$(abspath $(ECO2)/cones.tcl) \
 	  ECO_SYNC_STAGES=$(abspath $(ECO2)/sync_stages.tsv) \
@@ -95,7 +95,8 @@ $(ECO2_FINAL) &: $(ECO2_RESULTS)/6_final.gds
 # matches it.
 eco2-frozen: $(ECO2_FINAL)
 	$(PYTHON) scripts/eco_frozen.py $(ECO2_REPORTS)/eco_patch_cells.txt $(wildcard $(ECO2_REPORTS)/modes_eco_*_cells.txt) \
-	  --start $(ECO_WORK)/adj_resolver.def --start-name $(ECO_WORK)/adj_resolver.def --out $(ECO2)/adj_resolver_eco2.frozen.toml
+	  --start $(ECO_WORK)/adj_resolver.def --start-name $(ECO_WORK)/adj_resolver.def --hold-resized \
+	  --out $(ECO2)/adj_resolver_eco2.frozen.toml
 	diff signoff/adj_resolver_eco2.frozen.toml $(ECO2)/adj_resolver_eco2.frozen.toml
 
 # Sign-off of the ECO layout, then its own checks

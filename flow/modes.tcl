@@ -87,9 +87,8 @@ proc repair_mode { kind routed } {
   set before_cells [cell_snapshot $block]
 
   # Where the settings name a list of released cells, hold those in place
-  # through the repair itself, since a resize can otherwise shift its
-  # neighbours by a site. A released cell that the repair resizes may move
-  # again in the legalization; the ECO's own cells stay free.
+  # through the repair and the legalization, since a resize can otherwise
+  # shift its neighbours by a site. The ECO's own cells stay free.
   set held {}
   if { $routed && [info exists ::env(ROUTED_KEEP_PLACES)] && $::env(ROUTED_KEEP_PLACES) ne "" } {
     set released [dict create]
@@ -137,9 +136,6 @@ proc repair_mode { kind routed } {
     }
     repair_timing -setup -setup_margin 0 {*}$routed_args {*}$few_args -verbose
   }
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
   if { $routed } {
     set locked {}
     foreach inst [$block getInsts] {
@@ -151,7 +147,7 @@ proc repair_mode { kind routed } {
       }
     }
     detailed_placement
-    foreach inst $locked {
+    foreach inst [concat $locked $held] {
       $inst setPlacementStatus PLACED
     }
   } else {

@@ -347,9 +347,8 @@ def main():
         new_support = new.support(new_net)
         if reads_added(new_support) or reads_removed(old_support):
             return True
-        if old_support == new_support:
-            return False
-        restructured += 1
+        if old_support != new_support:
+            restructured += 1
         return old.simulate(old_net, values, functions, mask, old_memo) != \
             new.simulate(new_net, values, functions, mask, new_memo)
 

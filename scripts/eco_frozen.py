@@ -12,6 +12,8 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the released layout")
     parser.add_argument("--start-name", default="build/flow/adj_resolver.def",
                         help="the released DEF as the sign-off configuration names it")
+    parser.add_argument("--hold-resized", action="store_true",
+                        help="a resized released cell may not move either")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -39,8 +41,11 @@ def main():
                 kind, name = fields[0], fields[1].replace("\\", "")
                 if kind in ("removed", "resized", "moved") and name in released:
                     changed.setdefault(kind, set()).add(name)
-    # A resized cell may move to a free site; no other released cell may
-    moved = changed.get("moved", set()) - changed.get("resized", set())
+    # A resized cell may move to a free site unless the ECO holds every
+    # released cell in place; no other released cell may move
+    moved = changed.get("moved", set())
+    if not args.hold_resized:
+        moved = moved - changed.get("resized", set())
     if moved:
         raise SystemExit(f"eco_frozen: the ECO moved released cells: {sorted(moved)[:5]}")
 

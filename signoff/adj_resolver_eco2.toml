@@ -56,7 +56,7 @@ reason = "EXOKAY counts as OKAY and RLAST is ignored because every read has one 
 scheme = "reset"
 from = ["core_rst_n", "mem_rst_n", "hrst_n"]
 modes = ["func"]
-reason = "each reset port asserts asynchronously and is released through the two-flop reset synchronizer of every domain that takes it"
+reason = "each reset port asserts asynchronously into the two-flop reset synchronizer of every domain that takes it, whose output reaches the domain's logic only through a further two-flop stage of that clock, at assertion and at release"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -125,4 +125,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 15000
+max = 16000
