@@ -23,9 +23,13 @@ constraints and timing models are those of a faster chip clock; every other
 clock, budget and port is unchanged. Its cells, macros and grid below M8 are
 its own, so its GDS, netlist, parasitics and timing models replace those of
 release 1.1 as a set. From release 1.3 on, the grade takes a reset of the
-core or memory domain at any time, in any sequence, where releases 1.0 and
-1.1 need STATUS to show CORE_READY and MEM_READY before either reset asserts
-again (*Interface*).
+core or memory domain at any time, in any sequence, and so does release 1.4
+of the base grade (``adj_resolver_eco2``), where releases 1.0 and 1.1 need
+STATUS to show CORE_READY and MEM_READY before either reset asserts again
+(*Interface*). Release 1.4 of the base grade keeps the outline, pins, pin
+order, macros, grid and the placement of every cell of release 1.1 that its
+ECO keeps; ``make eco2-handoff`` writes its views into
+``build/eco2/handoff/``.
 
 ===============================  ==============================================================
 File                             Contents
@@ -224,9 +228,10 @@ alone, in mid-traffic, and the other two keep running.
 * mem_rst_n is also ARESETn of the AXI link. Drive the hub's reset of that
   link from the same signal, so that both ends abandon outstanding reads
   together.
-* Do not assert core_rst_n or mem_rst_n again until STATUS shows CORE_READY
-  and MEM_READY high, because the FIFOs between the two domains are still
-  flushing until then.
+* In releases 1.0 and 1.1, do not assert core_rst_n or mem_rst_n again
+  until STATUS shows CORE_READY and MEM_READY high, because the FIFOs between
+  the two domains are still flushing until then. Release 1.4 and the grade
+  have no such rule.
 * Hold each reset low for at least two cycles of its own clock while that
   clock runs.
 * In scan shift and capture the reset synchronizers are bypassed, so hold

@@ -24,8 +24,9 @@ hrst_n         in     register file reset, active low
 =============  =====  ==========================================================
 
 Each reset is asserted asynchronously and released through two flops of its
-own clock. A domain is *in reset* from the falling edge of its reset port until
-the second rising edge of its clock after the port rises. Hold each reset low
+own clock. In releases 1.0 to 1.3 a domain is *in reset* from the falling edge
+of its reset port until the second rising edge of its clock after the port
+rises; release 1.4 adds two edges at each end (below). Hold each reset low
 for at least two cycles of its own clock while that clock runs.
 
 Reset edges from release 1.4
@@ -44,14 +45,33 @@ falls.
   they take it at E3 or at E4. Every transfer inside the block at E1 and E2
   (and E3 in that case) completes whole, in both domains alike, and a
   transfer at the edge in whose setup window the reset falls completes whole
-  or not at all. No flop of the block other than the reset synchronizers
-  takes the reset port's fall inside a setup window.
-* The register file takes hrst_n at E3 of hclk in the same way, so an AHB
-  transfer whose address phase is at E1 or E2 is answered as if no reset had
-  come. It sees core_rst_n through the same two stages behind its own two.
+  or not at all. No flop of the block other than the first flop of each
+  reset synchronizer takes a reset port's own fall inside a setup window.
+* Inputs that a neighbour clears with the same reset (fib_valid, rw_ready,
+  axi_arready, axi_rvalid and the AHB inputs) can still fall inside a setup
+  window. The flops that they reach are reset at E3 with the rest of their
+  domain, and nothing that they took leaves the block. axi_rvalid reaches
+  only the capture valid flag, since the capture registers load at every
+  edge with axi_rready high, so a beat is taken whole or not at all.
+* The register file takes hrst_n at its E3 in the same way. A transfer whose
+  address phase is at E1 or E2 is answered as if no reset had come, and a
+  waiting data phase that completes at E1 or E2 ends OKAY. A write whose
+  data phase ends at E1 or E2 commits the write data on ahb_hwdata at that
+  edge, so the AHB master must hold the data of a write in flight through
+  those edges. Otherwise CTRL can take the master's reset-time data (for
+  example 00, which stops the counters) until the register file's reset
+  sets it to 11 at E3.
+* The register file sees core_rst_n through four hclk flops (its own
+  synchronizer and the assertion stages). Its ERROR answers, STATUS.CORE_READY
+  and the clearing of LAST_ERR follow the core reset's assertion and release
+  by up to four hclk cycles: LAST_ERR reads 0 from the fourth hclk edge
+  after core_rst_n falls (the fifth where the fall lands in a setup window), and an address phase up to about 16 ns after core_rst_n rises
+  can still get ERROR. A core reset shorter than that is still seen, later.
 * A domain is in reset until the fourth rising edge of its clock after its
   port rises. The ports open at that edge, never earlier than the logic
   behind them.
+* Release 1.4 of the base grade has the FIFO reset of the 1.25 GHz grade, so
+  either reset may assert again at any time, as in the grade.
 
 Between the fall of a port and E3, the ports and the logic behind them
 disagree: the block can take a descriptor, a beat or a result handshake that
@@ -255,8 +275,8 @@ sweep has ended. STATUS.MEM_READY is high when the memory domain is out of
 reset and the FIFOs have been flushed.
 
 In releases 1.0 and 1.1, do not assert the core or memory reset again until
-STATUS shows both CORE_READY and MEM_READY. The 1.25 GHz grade has no such
-rule: either reset may assert at any time, in any sequence, with the outcomes
+STATUS shows both CORE_READY and MEM_READY. The 1.25 GHz grade and release 1.4
+of the base grade have no such rule: either reset may assert at any time, in any sequence, with the outcomes
 of *Where requests meet*. In the grade the FIFOs run again 24 edges of the
 reset domain's clock after its reset releases, and MEM_READY rises after
 that.
@@ -313,7 +333,8 @@ INVAL of an index that is being installed        The line is not valid once INVA
 INVAL of an index not in the cache               No effect on the cache; a pending read is detached
 Lookup and INVAL of one index in one cycle       The order is free: the lookup may hit the old line
 INVAL while the core is in reset                 ERROR response, no effect
-Register access while hclk domain is in reset    ERROR response, no effect
+Register access while hclk domain is in reset    ERROR response, no effect (from release 1.4, from the
+                                                 register file's E3 of hrst_n on)
 A read returns SLVERR, DECERR or two bit errors  Every lookup that joined it gets zero; not installed, and
                                                  the next lookup of the index reads again
 A failed read and a snapshot at one core edge    From release 1.1: the snapshot holds neither the failure's
@@ -330,8 +351,9 @@ Memory reset while read data waits in the block  Data that the core takes by the
                                                  data one edge before the last result of the fill ahead can
                                                  leave, and the result of a lone waiter can leave four edges
                                                  after the take. From release 1.4 the edges count from the
-                                                 memory domain's E2 (*Reset edges from release 1.4*), after
-                                                 which the memory view rises
+                                                 memory domain's E2 (*Reset edges from release 1.4*), or its
+                                                 E3 where the memory side's assertion stage resolves late,
+                                                 after which the memory view rises
 ===============================================  ============================================================
 
 Outside the protocols
@@ -344,7 +366,8 @@ in them as the table gives.
 Case                                             Outcome
 ===============================================  ============================================================
 A reset port low for less than two cycles of     The domain is in reset until the second rising edge of its
-its clock, even for less than one                clock after the port rises, with the full effect of a reset
+its clock, even for less than one                clock after the port rises (the fourth from release 1.4),
+                                                 with the full effect of a reset
 core_rst_n low for one capture pulse, with the   The core domain is reset in full: lookups in flight are lost
 synchronizers bypassed                           without a memory read, and the tag sweep runs
 scan_en high again before the capture pulses     A pulse whose PLL edge comes while scan_en is high does not

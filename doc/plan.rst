@@ -948,7 +948,7 @@ release 1.1 and the release 1.3 grade it lists about 3,000 flops, the fill
 FIFO's storage and write pointers among them.
 
 The base grade takes the change as a second functional ECO on release 1.1's
-routed layout, together with the grade's FIFO reset, as level
+routed layout, together with the grade's FIFO reset and AXI capture, as level
 ``adj_resolver_eco2`` (*Last-failure index ECO*, "The second ECO"). The
 1.25 GHz grade takes the same patch and is laid out again with its flow.
 
