@@ -110,7 +110,7 @@
        clear_counters();
 --- a/tb/adj_resolver_tb.sv
 +++ b/tb/adj_resolver_tb.sv
-@@ -22,6 +22,8 @@
+@@ -36,6 +36,8 @@
    localparam logic [11:0] REG_INVAL = 12'h004;
    localparam logic [11:0] REG_STATUS = 12'h008;
    localparam logic [11:0] REG_HIT_LO = 12'h010;
@@ -119,7 +119,7 @@
  
    // Ports
  
-@@ -3499,7 +3501,7 @@
+@@ -3602,7 +3604,7 @@
    task automatic test_regs();
      logic [19:0] warm[$];
      logic [31:0] rdata;
@@ -128,7 +128,7 @@
      longint held[5];
      bit error;
      int waits;
-@@ -3514,6 +3516,7 @@
+@@ -3617,6 +3619,7 @@
          fail($sformatf("%s %0d after reset", counter_name[k], counter_value[k]));
      foreach (unmapped[k])
        reg_expect(unmapped[k], 32'h0);
@@ -136,7 +136,7 @@
  
      $display("regs: CTRL writes, sizes, selects and address bits");
      reg_write(REG_CTRL, 32'h1);
-@@ -3581,6 +3584,377 @@
+@@ -3684,6 +3687,377 @@
      check_counters("regs");
    endtask
  
@@ -514,7 +514,7 @@
    // Test modes
  
    // Times of the test protocol, in cycles of the slower PLL clock: scan_en low
-@@ -4346,6 +4720,12 @@
+@@ -4449,6 +4823,12 @@
      test_done = 1;
    end
  
@@ -527,7 +527,7 @@
    // Run
  
    // Each test of a run gets its own time limit
-@@ -4402,6 +4782,7 @@
+@@ -4515,6 +4895,7 @@
          "core_reset": number = 9;
          "mem_reset": number = 10;
          "hclk_reset": number = 11;

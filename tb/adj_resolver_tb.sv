@@ -2,6 +2,20 @@
 
 `timescale 1ns/1ps
 
+// Settings of the reset-window models, which a build of the bench may bind
+// into the design's synchronizers and FIFOs. The sign-off builds the bench
+// without them.
+package reset_window_pkg;
+  localparam real WINDOW_NS = 0.030;
+  int late_percent = 0;
+  int split_percent = 0;
+  int unsigned seed = 1;
+  realtime late_at[string];
+  int late_changes = 0;
+  int late_assertions = 0;
+  int split_edges = 0;
+endpackage
+
 module adj_resolver_tb;
 
   import adj_ref_pkg::*;
@@ -224,6 +238,7 @@ module adj_resolver_tb;
   int rw_ready_percent = 100;
   bit rw_hold_low = 0;
   bit checks_on = 0;
+  bit reset_windows = 0;
   bit core_reset_seen = 0;
   bit latency_probe = 0;
   int hit_latency_max = -1;
@@ -306,6 +321,12 @@ module adj_resolver_tb;
 
       @(posedge core_clk);
       core_cycle++;
+
+      // A core reset that falls after the sample point stops both ports before the edge
+      if (!core_rst_n) begin
+        fib_take = 0;
+        rw_take = 0;
+      end
 
       // Retire before taking, so that an exit at the same edge counts as no older lookup
       if (rw_take) begin
@@ -599,6 +620,12 @@ module adj_resolver_tb;
 
       @(posedge mem_clk);
       mem_cycle++;
+
+      // A memory reset that falls after the sample point stops the read ports before the edge
+      if (!mem_rst_n) begin
+        ar_take = 0;
+        r_take = 0;
+      end
       if (ar_take) begin
         hub_accept(ar_id, ar_address);
         if (first_ar_cycle < 0)
@@ -862,8 +889,12 @@ module adj_resolver_tb;
   // Resets
 
   task automatic core_reset_assert();
-    @(posedge core_clk);
-    #(core_period * 0.4);
+    if (reset_windows) begin
+      before_edge(0, window_lead());
+    end else begin
+      @(posedge core_clk);
+      #(core_period * 0.4);
+    end
     core_rst_n = 0;
     core_reset_seen = 1;
     model.core_reset();
@@ -896,8 +927,12 @@ module adj_resolver_tb;
   endtask
 
   task automatic mem_reset_assert();
-    @(posedge mem_clk);
-    #(MEM_PERIOD * 0.4);
+    if (reset_windows) begin
+      before_edge(1, window_lead());
+    end else begin
+      @(posedge mem_clk);
+      #(MEM_PERIOD * 0.4);
+    end
     mem_rst_n = 0;
     mem_reset_seen = 1;
     hub_abandon();
@@ -2449,6 +2484,39 @@ module adj_resolver_tb;
     mem_edges++;
   end
 
+  // Leads of a reset's fall in the setup window of an edge, 5 to 30 ps in
+  // turn. The lead of 21 ps keeps the fall off the agents' sample point, where
+  // an agent would see the port low before the outputs fall.
+  localparam real WINDOW_LEADS[6] = '{0.005, 0.010, 0.015, 0.021, 0.025, 0.030};
+  int window_step = 0;
+  int window_falls = 0;
+
+  function automatic real window_lead();
+    window_falls++;
+    window_step = (window_step + 1) % 6;
+    return WINDOW_LEADS[window_step];
+  endfunction
+
+  // Whether a synchronizer whose path holds part has resolved a change late
+  // since the given time
+  function automatic bit resolved_late(string part, realtime since);
+    foreach (reset_window_pkg::late_at[name])
+      if (reset_window_pkg::late_at[name] >= since)
+        for (int k = 0; k + part.len() <= name.len(); k++)
+          if (name.substr(k, k + part.len() - 1) == part)
+            return 1;
+    return 0;
+  endfunction
+
+  // Wait until lead ns before the next rising edge of core_clk or mem_clk
+  task automatic before_edge(input bit mem, input real lead);
+    realtime next;
+    next = mem ? mem_edge_at + MEM_PERIOD : core_edge_at + core_period;
+    while (next - lead <= $realtime)
+      next += mem ? MEM_PERIOD : core_period;
+    #(next - lead - $realtime);
+  endtask
+
   function automatic bit near_edge(realtime at);
     return core_edge_at + core_period - at < 0.05 && core_edge_at + core_period - at > -0.05 ||
            mem_edge_at + MEM_PERIOD - at < 0.05 && mem_edge_at + MEM_PERIOD - at > -0.05;
@@ -2638,6 +2706,8 @@ module adj_resolver_tb;
     int first_cycle_trials;
     int left;
     bit flushed;
+    bit late;
+    realtime fell;
     string outcome;
 
     $display("mem_reset: fill data waiting behind a walk as mem_rst_n asserts");
@@ -2680,17 +2750,22 @@ module adj_resolver_tb;
         if (to_edge < 0.05 || to_edge > core_period - 0.05)
           target += 0.1;
         // Keep the fall off the memory edges and the memory agent's sample
-        // point too, where the agent would see the port low before RREADY
-        // falls
+        // point in even trials, and put it in the setup window of a memory
+        // edge in odd ones, always away from core edges
         for (int tries = 0; tries < 8; tries++) begin
           real core_phase;
           real mem_phase;
-          core_phase = target - core_edge_at - core_period * $floor((target - core_edge_at) / core_period);
+          real lead;
           mem_phase = target - MEM_PERIOD / 2 - MEM_PERIOD * $floor((target - MEM_PERIOD / 2) / MEM_PERIOD);
+          if (trial % 2 == 1) begin
+            lead = window_lead();
+            target += MEM_PERIOD - lead - mem_phase;
+          end
+          core_phase = target - core_edge_at - core_period * $floor((target - core_edge_at) / core_period);
           if (core_phase >= 0.05 && core_phase <= core_period - 0.05 &&
-              mem_phase >= 0.05 && mem_phase <= MEM_PERIOD - SAMPLE_LEAD - 0.05)
+              (trial % 2 == 1 || mem_phase >= 0.05 && mem_phase <= MEM_PERIOD - SAMPLE_LEAD - 0.05))
             break;
-          target += 0.03;
+          target += (trial % 2 == 1) ? lead + 0.01 : 0.03;
         end
         if (target > $realtime)
           #(target - $realtime);
@@ -2698,6 +2773,7 @@ module adj_resolver_tb;
         mem_reset_seen = 1;
         hub_abandon();
         reset_edge = core_cycle + 1;
+        fell = $realtime;
         #(20);
         mem_reset_release();
         polls = 0;
@@ -2710,12 +2786,20 @@ module adj_resolver_tb;
         wait_idle("fill stop", 5000);
 
         // Check that data the core can take by the third core edge after the
-        // assertion is delivered, and that later data is flushed
+        // assertion is delivered, and that later data is flushed. Where the
+        // memory reset reaches the core through a synchronizer that resolved
+        // late, data taken at the fourth edge may be delivered too.
         take_edge = exit_cycle[last] - 1;
         lag = int'(take_edge - reset_edge) + 1;
         left = int'(exit_cycle[waiting] - reset_edge) + 1;
         flushed = reads_of(second) == 2;
         outcome = flushed ? "flushed and read again" : "delivered";
+        late = resolved_late("u_fill_fifo.u_sync_wr_reset", fell) ||
+               resolved_late("u_fill_fifo.u_sync_wr_stop", fell) ||
+               resolved_late("u_rsync_core_view.u_sync_far", fell) ||
+               resolved_late("u_rsync_mem.u_assert", fell);
+        if (late)
+          outcome = {outcome, " after a late crossing"};
         $display("mem_reset: waiting fill can be taken at core edge %0d of the reset, %s, its waiter left at edge %0d",
                  lag, outcome, left);
         if (lag == 4)
@@ -2723,7 +2807,7 @@ module adj_resolver_tb;
         if (lag <= 3 && (flushed || left != lag + 4))
           fail($sformatf("fill ready at core edge %0d of the memory reset: %s, its waiter left at edge %0d",
                          lag, outcome, left));
-        if (lag >= 4 && !flushed)
+        if (lag >= (late ? 5 : 4) && !flushed)
           fail($sformatf("fill ready at core edge %0d of the memory reset was delivered, its waiter left at edge %0d",
                          lag, left));
         if (reads_of(second) < 1 || reads_of(second) > 2 || reads_of(first) != 1)
@@ -2788,13 +2872,18 @@ module adj_resolver_tb;
       round_trip_of.delete(int'(issued[k]));
   endtask
 
-  // Drop mem_rst_n for width ns, lead ns after a mem_clk edge. The hub takes
-  // the same reset and abandons its reads, which the table then changes behind.
+  // Drop mem_rst_n for width ns, lead ns after a mem_clk edge, or in the
+  // setup window of the next edge with a lead below zero. The hub takes the
+  // same reset and abandons its reads, which the table then changes behind.
   int abandoned_reads[int];
 
   task automatic mem_pulse(input real lead, input real width);
-    @(posedge mem_clk);
-    #(lead);
+    if (lead < 0) begin
+      before_edge(1, window_lead());
+    end else begin
+      @(posedge mem_clk);
+      #(lead);
+    end
     mem_pulse_now(width);
   endtask
 
@@ -2949,15 +3038,17 @@ module adj_resolver_tb;
   endtask
 
   task automatic mem_reset_pulses();
-    real shapes[4][2] = '{'{0.3, 0.4}, '{0.7, 0.6}, '{0.6, 1.6}, '{0.85, 0.1}};
+    real shapes[5][2] = '{'{0.3, 0.4}, '{0.7, 0.6}, '{0.6, 1.6}, '{0.85, 0.1}, '{-1.0, 0.4}};
     int edges;
 
     $display("mem_reset: short mem_rst_n pulses with both FIFOs loaded and misses waiting for reads");
     foreach (shapes[s])
       for (int hold = -1; hold <= 3; hold += 4) begin
         mem_pulse_trial(shapes[s][0], shapes[s][1], -1, hold, -1.0, edges);
-        $display("mem_reset: low %0.1f ns from %0.1f ns after an edge, axi_arready %s: first read address %0d edges after the release",
-                 shapes[s][1], shapes[s][0], (hold < 0) ? "high" : "held 3 edges", edges);
+        $display("mem_reset: low %0.1f ns from %s, axi_arready %s: first read address %0d edges after the release",
+                 shapes[s][1], (shapes[s][0] < 0) ? "the setup window of an edge" :
+                 $sformatf("%0.1f ns after an edge", shapes[s][0]), (hold < 0) ? "high" : "held 3 edges",
+                 edges);
       end
     check_counters("short memory reset");
   endtask
@@ -2965,13 +3056,14 @@ module adj_resolver_tb;
   // A second short pulse at each point of the stop and done exchange that the
   // first one started, and of the reissue after it. Every other pair is 100 ps
   // wide and ends 50 ps before a memory edge, so that the memory side leaves
-  // its reset before the core side has seen the stop.
+  // its reset before the core side has seen the stop, and every fourth pair
+  // falls in the setup window of a memory edge.
   task automatic mem_reset_stages();
     int edges;
 
     $display("mem_reset_pairs: a second short pulse 0 to 24 memory edges after the first");
     for (int gap = 0; gap <= 24; gap++) begin
-      mem_pulse_trial((gap % 2 == 0) ? 0.3 : 0.85, (gap % 2 == 0) ? 0.4 : 0.1, gap,
+      mem_pulse_trial((gap % 4 == 2) ? -1.0 : (gap % 2 == 0) ? 0.3 : 0.85, (gap % 2 == 0) ? 0.4 : 0.1, gap,
                       (gap % 3 == 0) ? 2 : -1, -1.0, edges);
       if (gap % 6 == 0)
         $display("mem_reset_pairs: second pulse %0d edges after the first, first read address %0d edges after it",
@@ -3095,17 +3187,28 @@ module adj_resolver_tb;
   endfunction
 
   // Drop the reset port of one domain or of both for width ns, moved in 30 ps
-  // steps until neither edge of the pulse is next to a clock edge. The hub
-  // takes the memory reset with the block and abandons its reads, which the
-  // table then changes behind. A lookup in flight whose read has returned may
-  // have its data waiting in the block, where the memory reset drops it, so
-  // its index may be read once more.
+  // steps until neither edge of the pulse is next to a clock edge. Every other
+  // fall comes in the setup window of an edge of its domain instead, and only
+  // the release is kept off the edges. The hub takes the memory reset with the
+  // block and abandons its reads, which the table then changes behind. A
+  // lookup in flight whose read has returned may have its data waiting in the
+  // block, where the memory reset drops it, so its index may be read once
+  // more.
+  int window_resets = 0;
+
   task automatic reset_domains(input int domains, input real width);
     bit counted[int];
     bit outstanding;
     logic [19:0] index;
-    while (near_any_edge($realtime) || near_any_edge($realtime + width))
-      #(0.03);
+    window_resets++;
+    if (window_resets % 2 == 0) begin
+      before_edge(domains == RESET_MEM || domains == RESET_BOTH && window_resets % 4 == 2, window_lead());
+      while (near_any_edge($realtime + width))
+        width += 0.03;
+    end else begin
+      while (near_any_edge($realtime) || near_any_edge($realtime + width))
+        #(0.03);
+    end
     if (domains != RESET_CORE) begin
       foreach (model.inflight[k]) begin
         index = model.inflight[k].index;
@@ -4368,12 +4471,22 @@ module adj_resolver_tb;
     int start;
     int number;
     int seed;
+    int late_percent;
+    int split_percent;
     $timeformat(-9, 3, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 32'h1;
+    // Share of changes that the reset runs' models resolve late or split
+    if (!$value$plusargs("late_percent=%d", late_percent))
+      late_percent = 50;
+    if (!$value$plusargs("split_percent=%d", split_percent))
+      split_percent = 50;
+    reset_window_pkg::seed = random_state;
+    foreach (test_name[k])
+      reset_window_pkg::seed = (reset_window_pkg::seed ^ 32'(test_name[k])) * 32'h0100_0193;
     $display("test %s, core_clk %0.3f ns", test_name, core_period);
 
     bring_up();
@@ -4414,6 +4527,11 @@ module adj_resolver_tb;
         fail($sformatf("unknown test %s", names[n]));
         break;
       end
+      // The reset runs let synchronizers resolve late and split the FIFO
+      // flops of a reset that falls in a setup window
+      reset_windows = number inside {9, 10, 16, 18};
+      reset_window_pkg::late_percent = reset_windows ? late_percent : 0;
+      reset_window_pkg::split_percent = reset_windows ? split_percent : 0;
       test_done = 0;
       deadline = $realtime + watchdog_ns;
       test_number = number;
@@ -4421,6 +4539,10 @@ module adj_resolver_tb;
     end
 
     wait_idle("end of test", 20000);
+    if (reset_window_pkg::late_changes > 0 || reset_window_pkg::split_edges > 0 || window_falls > 0)
+      $display("%s: %0d resets fell in a setup window, %0d FIFO sides split at one, %0d synchronizer changes resolved late, %0d of them reset assertions",
+               test_name, window_falls, reset_window_pkg::split_edges, reset_window_pkg::late_changes,
+               reset_window_pkg::late_assertions);
     if (model.inflight.size() != 0)
       fail($sformatf("%0d lookups never served", model.inflight.size()));
     $display("%s: %0d lookups served, %0d memory reads, %0d errors", test_name, rw_takes,

@@ -43,6 +43,9 @@ index fffc0 filled through PMT entry 0: 2 reads, expected one;\
 index fffef filled through PMT entry 47: 2 reads, expected one;\
 tag bit 8 of tag 155: index 557d0 missed, expected a;\
 index 157d0: adjacency 40557d0ac7e306d0585f558e6e3b4fef is none of versions 0 to 0"
+"fifo_far_reset_own_sync|rtl/async_fifo.v|fifo_far_reset_own_sync.sed|0.889:core_reset|\
+reused while outstanding;\
+from before the core reset is outstanding"
 )
 
 echo "building the sources of release 1.1"
@@ -71,6 +74,10 @@ for entry in "${cases[@]}"; do
 import json, sys
 d = json.load(open(sys.argv[1] + "/design.json"))
 print(" ".join(sys.argv[2] + "/" + f for f in d["files"] + d["bench"]["files"]))' "$src" "$copy")
+
+  # Bind the reset-window models too, which let synchronizers resolve late
+  # in the reset runs
+  files="$files $copy/tb/reset_window_models.sv"
 
   # Build
   if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module adj_resolver_tb \

@@ -13,6 +13,11 @@ module fifo_tb;
   // low for less than one cycle of its clock, and then runs traffic. Case 5
   // gives the resets that SEQUENCE lists ("0" write, "1" read, "b" both at
   // once, at most eight), each 1.5 to 34 ns after the last.
+  // Case 6 drops the reset of one side 5 to 30 ps before an edge of its own
+  // clock at which EVENT happens (0 a push, 1 a pop, 2 a clear of that
+  // side), and case 7 is design review RC-1: the write reset falls 10 ps
+  // before a push edge, half the word's bits take the new data and the
+  // pointers advance. OFFSET fixes the lead of the fall in ps.
   // Built with SKEWED_SYNC, the synchronizer instances SKEWED_A and
   // SKEWED_B (paths below fifo_tb) take their inputs SKEW_A and SKEW_B ps
   // late. With RANDOM_LATE set, every synchronizer takes each change of its
@@ -28,6 +33,8 @@ module fifo_tb;
   parameter integer SKEW_B = 0;
   parameter integer RANDOM_LATE = 0;
   parameter integer TRIALS = 600;
+  parameter integer EVENT = 0;
+  parameter integer OFFSET = 0;
 
   reg wr_clk = 0, rd_clk = 0;
   always #(WR_PERIOD/2) wr_clk = ~wr_clk;
@@ -138,6 +145,32 @@ module fifo_tb;
     if (!rd_rst_n_s && rd_valid) begin $display("%0t ERROR rd_valid in reset", $time); errors = errors + 1; end
   end
 
+`ifdef LOCAL_ASSERT
+  // A side takes its own reset at a local edge: the third after the port
+  // falls, the fourth when the first stage of the assertion synchronizer
+  // resolves the fall late, and it leaves the reset two edges after the
+  // release synchronizer. Words move whole at the edges before.
+  reg wr_split = 0, rd_split = 0;
+
+  own_reset_edges u_edges_wr (
+    .clk          (wr_clk),
+    .release_n    (u_rsync_wr.stage2_q),
+    .rst_n_s      (wr_rst_n_s),
+    .moved        (wr_valid && wr_ready),
+    .first_stage  (u_rsync_wr.u_assert.stage1_q),
+    .late_allowed (wr_split)
+  );
+
+  own_reset_edges u_edges_rd (
+    .clk          (rd_clk),
+    .release_n    (u_rsync_rd.stage2_q),
+    .rst_n_s      (rd_rst_n_s),
+    .moved        (rd_valid && rd_ready),
+    .first_stage  (u_rsync_rd.u_assert.stage1_q),
+    .late_allowed (rd_split)
+  );
+`endif
+
   // No control output may be unknown once both power-up resets have ended.
   always @(posedge wr_rst_n_s or posedge rd_rst_n_s) begin
     if (wr_rst_n_s === 1'b1 && rd_rst_n_s === 1'b1 && !released) begin
@@ -161,6 +194,213 @@ module fifo_tb;
       if (wr_stop !== 1'b0 || rd_stop !== 1'b0) begin $display("%0t ERROR flush %0d did not finish", $time, label); errors = errors + 1; end
       else $display("%0t flush %0d finished, %0d reads before it", $time, label, reads_since);
       reads_since = 0;
+    end
+  endtask
+
+  // Resets in the setup window of an own edge. Every flop of the side whose
+  // next state depends on the falling reset takes, bit by bit, the value it
+  // would have had without the reset or the one with it. The bits are drawn
+  // from the seed. Case 7 keeps every other bit of the word and every pointer
+  // bit as without the reset, and the other flops as with it.
+`ifdef SKEWED_SYNC
+  `define SYNC_IN(path) path.taken
+`else
+  `define SYNC_IN(path) path.d
+`endif
+
+  integer window_hits = 0;
+  integer late_assertions = 0;
+
+  function automatic [63:0] split(input [63:0] with_reset, input [63:0] without_reset, input integer part);
+    reg [63:0] mask;
+    begin
+      mask = {$random(seed), $random(seed)};
+      if (CASE == 7 && part == 1) mask = {32{2'b01}};
+      if (CASE == 7 && part == 2) mask = {64{1'b1}};
+      if (CASE == 7 && part == 0) mask = 64'd0;
+      split = with_reset ^ ((with_reset ^ without_reset) & mask);
+    end
+  endfunction
+
+  // values without the reset
+  reg pre_push, pre_clear, pre_held, pre_cause, pre_reset, pre_stage;
+  reg [7:0] pre_next;
+  reg [39:0] word_free;
+  reg [7:0] bin_free, gray_free, count_free, ptr1_free, ptr2_free;
+  reg held_free, far1_free, far2_free, stop_free, armed_free, done_free, sync1_free, sync2_free;
+  reg [7:0] gray_old;
+  integer address;
+
+  // Take the inputs that the fall changes before it
+  task automatic split_before(input integer side);
+    begin
+      if (side == 0) begin
+        pre_push = dut.wr_push;
+        pre_clear = dut.wr_clear;
+        pre_next = dut.wr_bin_next;
+`ifdef LOCAL_ASSERT
+        pre_stage = u_rsync_wr.stage2_q;
+`elsif RESET_VIEW
+        pre_held = dut.wr_held;
+`else
+        pre_cause = dut.wr_cause;
+        pre_reset = dut.wr_reset;
+`endif
+      end else begin
+        pre_push = dut.rd_pop;
+        pre_clear = dut.rd_clear;
+        pre_next = dut.rd_bin_next;
+`ifdef LOCAL_ASSERT
+        pre_stage = u_rsync_rd.stage2_q;
+`elsif RESET_VIEW
+        pre_held = dut.rd_held;
+`else
+        pre_cause = dut.rd_cause;
+        pre_reset = dut.rd_reset;
+`endif
+      end
+    end
+  endtask
+
+  // At the side's edge, work out each listed flop without the reset, then
+  // mix it into the value that the flop took with the reset
+  task automatic split_edge(input integer side);
+    begin
+      if (side == 0) begin
+`ifdef LOCAL_ASSERT
+        wr_split = 1;
+`endif
+        @(posedge wr_clk);
+        address = dut.wr_bin_q[1:0];
+        gray_old = dut.wr_gray_q;
+        word_free = pre_push ? wr_data : dut.storage[address];
+        bin_free = pre_clear ? 0 : pre_push ? pre_next : dut.wr_bin_q;
+        gray_free = pre_clear ? 0 : pre_push ? pre_next ^ (pre_next >> 1) : dut.wr_gray_q;
+`ifdef LOCAL_ASSERT
+`elsif RESET_VIEW
+        count_free = u_view_wr.count_q != u_view_wr.LAST_COUNT ? u_view_wr.count_q + 1 : u_view_wr.count_q;
+        held_free = u_view_wr.far_seen;
+        far1_free = `SYNC_IN(u_view_wr.u_sync_far);
+        far2_free = u_view_wr.u_sync_far.stage1_q;
+        ptr1_free = pre_held ? 0 : `SYNC_IN(dut.u_sync_rd_ptr);
+        ptr2_free = pre_held ? 0 : dut.u_sync_rd_ptr.stage1_q;
+`else
+        stop_free = pre_cause ? 1 : dut.rd_done_seen && dut.wr_armed_q ? 0 : dut.wr_stop_q;
+        armed_free = pre_reset && dut.rd_done_seen ? 0 : !dut.rd_done_seen ? 1 : dut.wr_armed_q;
+        done_free = pre_reset || (pre_cause && !dut.wr_stop_q) ? 0 : pre_clear && dut.wr_cleared_q ? 1 :
+                    !dut.rd_stop_seen ? 0 : dut.wr_done_q;
+        sync1_free = `SYNC_IN(dut.u_sync_rd_reset);
+        sync2_free = dut.u_sync_rd_reset.stage1_q;
+`endif
+        #1;
+`ifdef LOCAL_ASSERT
+        u_rsync_wr.u_assert.stage1_q = split(u_rsync_wr.u_assert.stage1_q, pre_stage, 3);
+        #2 wr_split = 0;
+`else
+        dut.storage[address] = split(dut.storage[address], word_free, 1);
+        dut.wr_bin_q = split(dut.wr_bin_q, bin_free, 2);
+        dut.wr_gray_q = split(dut.wr_gray_q, gray_free, 2);
+  `ifdef RESET_VIEW
+        u_view_wr.count_q = split(u_view_wr.count_q, count_free, 0);
+        u_view_wr.far_held_q = split(u_view_wr.far_held_q, held_free, 0);
+        u_view_wr.u_sync_far.stage1_q = split(u_view_wr.u_sync_far.stage1_q, far1_free, 0);
+        u_view_wr.u_sync_far.stage2_q = split(u_view_wr.u_sync_far.stage2_q, far2_free, 0);
+        dut.u_sync_rd_ptr.stage1_q = split(dut.u_sync_rd_ptr.stage1_q, ptr1_free, 0);
+        dut.u_sync_rd_ptr.stage2_q = split(dut.u_sync_rd_ptr.stage2_q, ptr2_free, 0);
+  `else
+        dut.wr_stop_q = split(dut.wr_stop_q, stop_free, 0);
+        dut.wr_armed_q = split(dut.wr_armed_q, armed_free, 0);
+        dut.wr_done_q = split(dut.wr_done_q, done_free, 0);
+        dut.u_sync_rd_reset.stage1_q = split(dut.u_sync_rd_reset.stage1_q, sync1_free, 0);
+        dut.u_sync_rd_reset.stage2_q = split(dut.u_sync_rd_reset.stage2_q, sync2_free, 0);
+  `endif
+        // a word behind an advanced pointer was written, whole or not
+        if (pre_push && dut.wr_gray_q != gray_old) begin
+          seq = seq + 1;
+          if (droppable < seq) droppable = seq;
+        end
+`endif
+      end else begin
+`ifdef LOCAL_ASSERT
+        rd_split = 1;
+`endif
+        @(posedge rd_clk);
+        bin_free = pre_clear ? 0 : pre_push ? pre_next : dut.rd_bin_q;
+        gray_free = pre_clear ? 0 : pre_push ? pre_next ^ (pre_next >> 1) : dut.rd_gray_q;
+`ifdef LOCAL_ASSERT
+`elsif RESET_VIEW
+        count_free = u_view_rd.count_q != u_view_rd.LAST_COUNT ? u_view_rd.count_q + 1 : u_view_rd.count_q;
+        held_free = u_view_rd.far_seen;
+        far1_free = `SYNC_IN(u_view_rd.u_sync_far);
+        far2_free = u_view_rd.u_sync_far.stage1_q;
+        ptr1_free = pre_held ? 0 : `SYNC_IN(dut.u_sync_wr_ptr);
+        ptr2_free = pre_held ? 0 : dut.u_sync_wr_ptr.stage1_q;
+`else
+        stop_free = pre_cause ? 1 : dut.wr_done_seen && dut.rd_armed_q ? 0 : dut.rd_stop_q;
+        armed_free = pre_reset && dut.wr_done_seen ? 0 : !dut.wr_done_seen ? 1 : dut.rd_armed_q;
+        done_free = pre_reset || (pre_cause && !dut.rd_stop_q) ? 0 : pre_clear && dut.rd_cleared_q ? 1 :
+                    !dut.wr_stop_seen ? 0 : dut.rd_done_q;
+        sync1_free = `SYNC_IN(dut.u_sync_wr_reset);
+        sync2_free = dut.u_sync_wr_reset.stage1_q;
+`endif
+        #1;
+`ifdef LOCAL_ASSERT
+        u_rsync_rd.u_assert.stage1_q = split(u_rsync_rd.u_assert.stage1_q, pre_stage, 3);
+        #2 rd_split = 0;
+`else
+        dut.rd_bin_q = split(dut.rd_bin_q, bin_free, 2);
+        dut.rd_gray_q = split(dut.rd_gray_q, gray_free, 2);
+  `ifdef RESET_VIEW
+        u_view_rd.count_q = split(u_view_rd.count_q, count_free, 0);
+        u_view_rd.far_held_q = split(u_view_rd.far_held_q, held_free, 0);
+        u_view_rd.u_sync_far.stage1_q = split(u_view_rd.u_sync_far.stage1_q, far1_free, 0);
+        u_view_rd.u_sync_far.stage2_q = split(u_view_rd.u_sync_far.stage2_q, far2_free, 0);
+        dut.u_sync_wr_ptr.stage1_q = split(dut.u_sync_wr_ptr.stage1_q, ptr1_free, 0);
+        dut.u_sync_wr_ptr.stage2_q = split(dut.u_sync_wr_ptr.stage2_q, ptr2_free, 0);
+  `else
+        dut.rd_stop_q = split(dut.rd_stop_q, stop_free, 0);
+        dut.rd_armed_q = split(dut.rd_armed_q, armed_free, 0);
+        dut.rd_done_q = split(dut.rd_done_q, done_free, 0);
+        dut.u_sync_wr_reset.stage1_q = split(dut.u_sync_wr_reset.stage1_q, sync1_free, 0);
+        dut.u_sync_wr_reset.stage2_q = split(dut.u_sync_wr_reset.stage2_q, sync2_free, 0);
+  `endif
+`endif
+      end
+    end
+  endtask
+
+  // Wait until offset ps before an edge of the side at which the event
+  // comes, with the side out of reset
+  task automatic window_wait(input integer side, input integer kind, input integer offset, output integer found);
+    integer tries;
+    begin
+      found = 0;
+      for (tries = 0; tries < 400 && found == 0; tries = tries + 1) begin
+        if (side == 0) begin
+          @(negedge wr_clk);
+          #(WR_PERIOD/2 - offset);
+          found = wr_rst_n === 1'b1 && wr_rst_n_s === 1'b1 &&
+                  (kind == 0 ? dut.wr_push === 1'b1 : kind == 2 ? dut.wr_clear === 1'b1 : 1'b0);
+        end else begin
+          @(negedge rd_clk);
+          #(RD_PERIOD/2 - offset);
+          found = rd_rst_n === 1'b1 && rd_rst_n_s === 1'b1 &&
+                  (kind == 1 ? dut.rd_pop === 1'b1 : kind == 2 ? dut.rd_clear === 1'b1 : 1'b0);
+        end
+      end
+    end
+  endtask
+
+  // Drop the side's reset now, for width ps, and split its flops at the edge
+  task automatic window_drop(input integer side, input integer width);
+    begin
+      split_before(side);
+      if (side == 0) wr_rst_n = 0; else rd_rst_n = 0;
+      fork
+        begin #(width); if (side == 0) wr_rst_n = 1; else rd_rst_n = 1; end
+      join_none
+      split_edge(side);
+      window_hits = window_hits + 1;
     end
   endtask
 
@@ -191,7 +431,7 @@ module fifo_tb;
     end
   endtask
 
-  integer k, j, r, width, delay, at, wr_low, rd_low;
+  integer k, j, r, width, delay, at, wr_low, rd_low, side, offset, found;
   initial begin
     // power-up resets: each port low for less than one cycle of its clock
     if (CASE == 4) begin
@@ -287,6 +527,25 @@ module fifo_tb;
       end
     end
 
+    // one reset in the setup window of a push, pop or clear edge
+    if (CASE == 6 || CASE == 7) begin
+      for (k = 1; k <= TRIALS; k = k + 1) begin
+        repeat (40 + ($random(seed) & 31)) @(posedge wr_clk);
+        side = CASE == 7 ? 0 : EVENT == 2 ? k % 2 : EVENT;
+        offset = CASE == 7 ? 10 : OFFSET > 0 ? OFFSET : 5 + 5 * (k % 6);
+        width = k % 4 == 0 ? 3 * (side == 0 ? WR_PERIOD : RD_PERIOD) : 200 + ($random(seed) & 1023);
+        if (EVENT == 2 && CASE == 6) pulse(($random(seed) & 1) ? side : 1 - side, 200 + ($random(seed) & 1023));
+        window_wait(side, CASE == 7 ? 0 : EVENT, offset, found);
+        if (found) window_drop(side, width);
+        settle(k);
+      end
+      $display("fifo_tb: %0d of %0d resets fell in the setup window of their edge", window_hits, TRIALS);
+`ifdef LOCAL_ASSERT
+      $display("fifo_tb: %0d of them taken one edge late by the assertion synchronizer", late_assertions);
+`endif
+      if (window_hits < TRIALS / 2) begin $display("ERROR the window cases met too few edges"); errors = errors + 1; end
+    end
+
     #(300*(WR_PERIOD > RD_PERIOD ? WR_PERIOD : RD_PERIOD));
     if (reads_since < 100) begin $display("ERROR traffic did not resume: %0d reads", reads_since); errors = errors + 1; end
     if (unknown > 0) $display("fifo_tb: %0d edges with a control output unknown", unknown);
@@ -317,6 +576,7 @@ module sync_2ff #(
   integer            seed;
   time               due;
   time               arrival = 0;
+  wire   [WIDTH-1:0] taken = (skew == 0 && spread == 0) ? d : late;
 
   function automatic bit has(input string text, input string part);
     integer i;
@@ -337,6 +597,12 @@ module sync_2ff #(
     if (fifo_tb.RANDOM_LATE != 0) begin
       spread = (has(name, ".u_sync_rd") || has(name, "u_view_wr.")) ? fifo_tb.WR_PERIOD : fifo_tb.RD_PERIOD;
     end
+
+    // The assertion synchronizer of a reset has no crossing wire to skew.
+    // The window cases draw its first stage instead.
+    if (has(name, ".u_assert")) begin
+      spread = 0;
+    end
   end
 
   // Keep the order of the changes when their delays differ.
@@ -353,12 +619,59 @@ module sync_2ff #(
       stage1_q <= RESET_VALUE;
       stage2_q <= RESET_VALUE;
     end else begin
-      stage1_q <= (skew == 0 && spread == 0) ? d : late;
+      stage1_q <= taken;
       stage2_q <= stage1_q;
     end
   end
 
   assign q = stage2_q;
+
+endmodule
+`endif
+
+`ifdef LOCAL_ASSERT
+// Edges of a side's own reset. The release synchronizer's second flop clears
+// with the port, and the assertion synchronizer passes its value on to the
+// side two edges later, three when its first stage resolves late, so that
+// the first stage then holds the value of one edge before.
+module own_reset_edges (
+  input wire clk,
+  input wire release_n,
+  input wire rst_n_s,
+  input wire moved,
+  input wire first_stage,
+  input wire late_allowed
+);
+
+  reg assert1 = 1'bx;
+  reg assert2 = 1'bx;
+  reg earlier = 1'bx;
+  reg sampled = 1'bx;
+
+  always @(posedge clk) begin
+    if (assert2 === 1'b0 && moved === 1'b1) begin
+      $display("%0t ERROR %m: a word moved at an edge of the own reset", $time);
+      fifo_tb.errors = fifo_tb.errors + 1;
+    end
+    if (assert2 !== 1'bx && rst_n_s !== assert2) begin
+      $display("%0t ERROR %m: own reset %b at this edge, expected %b", $time, !rst_n_s, !assert2);
+      fifo_tb.errors = fifo_tb.errors + 1;
+    end
+    assert2 = assert1;
+    earlier = sampled;
+    sampled = release_n;
+    assert1 = release_n;
+    #2;
+    if (assert1 !== 1'bx && first_stage !== assert1) begin
+      if (late_allowed && first_stage === earlier) begin
+        assert1 = earlier;
+        fifo_tb.late_assertions = fifo_tb.late_assertions + 1;
+      end else begin
+        $display("%0t ERROR %m: assertion synchronizer took %b, expected %b", $time, first_stage, assert1);
+        fifo_tb.errors = fifo_tb.errors + 1;
+      end
+    end
+  end
 
 endmodule
 `endif

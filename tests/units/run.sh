@@ -19,6 +19,14 @@ declare -A known=(
   [fifo_1v1_late_pairs_request_mem_core]="known miss of release 1.1: a request read twice"
   [fifo_1v1_late_triples_request]="known miss of release 1.1: a request read twice"
   [fifo_1v1_skewed_read_resets]="known miss of release 1.1: E-12"
+  [fifo_1v1_window_push_request]="known miss of release 1.1: RC-1, a word split at a push edge"
+  [fifo_1v1_window_push_fill]="known miss of release 1.1: RC-1, a word split at a push edge"
+  [fifo_1v1_late_window_push_fill]="known miss of release 1.1: RC-1, a word split at a push edge"
+  [fifo_1v1_window_rc1_fill]="known miss of release 1.1: RC-1"
+  [fifo_1g25_window_push_request]="known miss of the release 1.3 grade: RC-1, a word split at a push edge"
+  [fifo_1g25_window_push_fill]="known miss of the release 1.3 grade: RC-1, a word split at a push edge"
+  [fifo_1g25_late_window_push_fill]="known miss of the release 1.3 grade: RC-1, a word split at a push edge"
+  [fifo_1g25_window_rc1_fill]="known miss of the release 1.3 grade: RC-1"
 )
 
 # Run one bench and judge it by its last line
@@ -73,7 +81,7 @@ fifo_source() {
     done
 }
 
-cells="rtl/reset_sync.v tb/cells/AO22x2_ASAP7_75t_R.v tb/cells/INVx2_ASAP7_75t_R.v"
+cells="tb/cells/AO22x2_ASAP7_75t_R.v tb/cells/INVx2_ASAP7_75t_R.v"
 
 # Each release at its core period against mem_clk at 1.000 ns
 fifo_runs() {
@@ -82,13 +90,19 @@ fifo_runs() {
     local source="$build/$3/rtl"
     local unit="$source/async_fifo.v"
     local view=""
-    local ratio seed sides first flag order
+    local ratio seed sides first flag order event
 
     # the grade's unit is the FIFO with the two reset views beside it
     if [ -f "$source/reset_view.v" ]; then
         unit="-DRESET_VIEW $source/async_fifo.v $source/reset_view.v"
         view=1
     fi
+
+    # a reset synchronizer that takes the assertion at a local edge
+    if grep -q "u_assert" "$source/reset_sync.v"; then
+        unit="-DLOCAL_ASSERT $unit"
+    fi
+    unit="$unit $source/reset_sync.v"
     local plain="tests/units/async_fifo_tb.sv $unit rtl/sync_2ff.v $cells"
     local skewed="-DSKEWED_SYNC tests/units/async_fifo_tb.sv $unit $cells"
 
@@ -160,6 +174,24 @@ fifo_runs() {
     run "fifo_${release}_skewed_read_resets" -P fifo_tb.CASE=2 -P fifo_tb.FIRST=1 \
         -P fifo_tb.WR_PERIOD=1316 -P fifo_tb.RD_PERIOD=2966 -Pfifo_tb.SKEWED_A=\"$flag\" -P fifo_tb.SKEW_A=2900 $skewed
 
+    # One reset in the setup window of a push, pop or clear edge of its own
+    # side, with the flops that depend on it taking either value bit by bit;
+    # plain and late synchronizers
+    local kinds=(push pop clear)
+    for event in 0 1 2; do
+        run "fifo_${release}_window_${kinds[$event]}_request" -P fifo_tb.CASE=6 -P fifo_tb.EVENT=$event \
+            -P fifo_tb.WR_PERIOD=$core -P fifo_tb.RD_PERIOD=1000 -P fifo_tb.TRIALS=300 $plain
+        run "fifo_${release}_window_${kinds[$event]}_fill" -P fifo_tb.CASE=6 -P fifo_tb.EVENT=$event \
+            -P fifo_tb.WR_PERIOD=1000 -P fifo_tb.RD_PERIOD=$core -P fifo_tb.TRIALS=300 $plain
+        run "fifo_${release}_late_window_${kinds[$event]}_fill" -P fifo_tb.CASE=6 -P fifo_tb.EVENT=$event \
+            -P fifo_tb.WR_PERIOD=1000 -P fifo_tb.RD_PERIOD=$core -P fifo_tb.TRIALS=300 -P fifo_tb.RANDOM_LATE=1 $skewed
+    done
+
+    # design review RC-1: the memory reset 10 ps before a push edge of the
+    # fill FIFO, half the word new and the pointers advanced
+    run "fifo_${release}_window_rc1_fill" -P fifo_tb.CASE=7 \
+        -P fifo_tb.WR_PERIOD=1000 -P fifo_tb.RD_PERIOD=$core -P fifo_tb.TRIALS=100 $plain
+
     # Write side resets with the far reset view into the read side 4 ns
     # late and the pointer on time, so that the read side can see the
     # pointer move before it sees the reset (the flush model's late view)
@@ -179,6 +211,16 @@ if fifo_source release_1_1 eco/fix_fifo.patch; then
 fi
 if fifo_source grade_1g25 $(ls eco/rtl.patch eco/fix_inval.patch eco/fix_fifo.patch eco/bench.patch 2> /dev/null) grade/*.patch; then
     fifo_runs 1g25 800 grade_1g25
+fi
+
+# Release 1.4 and the 1.25 GHz grade after it, whose resets reach the logic
+# at a local edge
+eco="eco/rtl.patch eco/fix_inval.patch eco/fix_fifo.patch eco/bench.patch"
+if fifo_source release_1_4 $eco grade/40_async_fifo.patch eco/reset_domains.patch; then
+    fifo_runs 1v4 889 release_1_4
+fi
+if fifo_source grade_1g25_1_4 $eco grade/40_async_fifo.patch eco/reset_domains.patch grade/41_axi_capture.patch; then
+    fifo_runs 1g25v4 800 grade_1g25_1_4
 fi
 
 # SEC-DED decoder, left out with UNIT_SELECT=fifo
