@@ -11,8 +11,11 @@ follows the core pipeline edge by edge, with every table it reads and writes.
 A third model (``model/fifo_flush.m``) follows the flush of one FIFO after a
 reset, edge by edge on both clocks. It was written after release 1.1 and
 holds the flush rules of release 1.1, the request and acknowledge of the
-first grade patch, and the reset views that the 1.25 GHz grade takes now.
-All three are checked with the model checker rumur.
+first grade patch, the reset views of the release 1.3 grade, and the same
+views with the resets of release 1.4, which reach the logic only at edges of
+its own clock. The flush model and the message model can also place a reset
+within the setup window of an edge (see Setup-window rule). All three are
+checked with the model checker rumur.
 
 Both models are as small as they can be while requests still collide: one
 index or one set, two PMT entries and a few order numbers. A state that a
@@ -28,27 +31,32 @@ verifier of each run with rumur, compiles it with ``cc -O2 -mcx16`` and runs
 it on four threads with a limit of five minutes. Its work files and logs go to
 ``build/model/``. The script prints a line per step and per result, and ends
 with ``N passed, N failed``. It fails when rumur or cc is missing, when a
-model does not compile, when a run finds an error or a deadlock, and when a
-run passes the time limit. The trace of a failing run is in
+model lacks a constant that a run sets, when a model does not compile, when
+a run finds an error or a deadlock, and when a run passes the time limit. The trace of a failing run is in
 ``build/model/NAME.log``.
 
-The message model is run three times, one case each. The constant
+The message model is run eight times. The script sets three constants:
 ``RUN_CASE`` picks the case (0 lookups with a core reset first, 1 lookups
 with a mem reset first, 2 lookups and invalidates with a reset of either
-domain first), and the script sets it. In every case a reset of either
-domain can assert in any state, with no bound on their number.
+domain first), ``RULES`` the resets (3 the release 1.3 grade, 4 release
+1.4) and ``WINDOW`` the setup-window rule. In every case a reset of either
+domain can assert in any state, with no bound on their number. The three
+cases run once with the rules of release 1.3 and once with those of release
+1.4 and the setup-window rule. Two more runs put the setup-window rule on
+release 1.3, and both find a counterexample.
 
-The FIFO flush model is run 24 times, and the script sets its constants for
-each run: ``RULES`` (1 release 1.1, 2 the first grade patch, 3 the grade's
-reset views), the clock order (``WR_RUN``, ``RD_RUN``, ``PAIR_GAP``),
-``LATE``, the resets of each domain (``WR_RESETS``, ``RD_RESETS``, or
-``ANY_RESETS`` for resets in any state without a count), and for rules 3
-the counts ``HOLD`` and ``SETTLE``, ``HELD_STAGE`` and ``FAR_RESET``. Two
-runs of release
-1.1 and one of each earlier grade patch find a counterexample. The script
-marks them as known misses of release 1.1 or as misses of the earlier
-patches, and they count as failed, so ``make model`` ends with ``24
-passed, 4 failed``.
+The FIFO flush model is run 30 times, and the script sets its constants for
+each run: ``RULES`` (1 release 1.1, 2 the first grade patch, 3 the reset
+views of release 1.3, 4 those of release 1.4), the clock order
+(``WR_RUN``, ``RD_RUN``, ``PAIR_GAP``), ``LATE``, the resets of each domain
+(``WR_RESETS``, ``RD_RESETS``, or ``ANY_RESETS`` for resets in any state
+without a count), for rules 3 and 4 the counts ``HOLD`` and ``SETTLE``,
+``HELD_STAGE`` and ``FAR_RESET``, and ``WINDOW``. Two runs of release 1.1
+and one of each earlier grade patch find a counterexample, and so do the
+setup-window runs of release 1.1 and of the release 1.3 grade, two each.
+The script marks every one of them as a known miss of its release or as a
+miss of an earlier patch, and they count as failed, so ``make model`` ends
+with ``29 passed, 10 failed``.
 
 Message model
 -------------
@@ -123,6 +131,28 @@ edges in a row, never two mem_clk edges in a row):
   for at least 26 edges of its clock. A later flush edge then clears the bit,
   so the model keeps it for the walk alone.
 
+With ``RULES`` 4 (release 1.4) a reset asserts at the port first. From then
+on the port gates hold fib_ready and rw_valid low in the core domain, or
+ARVALID and RREADY in the memory domain, and the hub, which takes the same
+reset, drops its reads. The rest of the domain runs until its logic takes
+the reset, which the model lets happen at any later point. That step then
+does what the port's assertion does with rules 3. In release 1.4 a reset
+that falls in the setup window of an edge can hold the logic for one edge
+alone, so a view settles at least 14 own edges after it rose. The view rises
+just after an own edge, so those 14 core_clk edges still hold at least
+seven mem_clk edges.
+
+With ``WINDOW`` set and ``RULES`` 3, a reset can also assert within the
+setup window of an edge at which a FIFO side of its domain moves: a request
+write or a fill read for a core reset, a fill write or a request read for a
+mem reset. The word being written is then written, left as it was or mixed,
+and the binary pointer and its Gray register each step or stay. A word read
+at that edge goes to a unit that the reset clears, so it is never
+delivered. With rules 4 only the first flop of the assertion synchronizer
+can take the port within a setup window, which moves the edge at which the
+logic takes the reset and nothing else. This model lets that edge come at
+any time already, so the rule adds no step there.
+
 With ``HELD_STAGE`` false and ``FAR_RESET_VALUE`` true, the model takes the
 first patch with reset views, in which the FIFOs and the units read
 ``far_seen`` and the own reset sets it (counts 16 and 8, whose spans of 11
@@ -155,6 +185,8 @@ failed read not installed     the zero word never enters the cache
 no append to a failed entry   a lookup never joins an entry whose fill failed
 FIFO read                     a side never reads a word that it has read, or
                               that a clear of both pointers has dropped
+no mixed word                 no unit takes a FIFO word whose write a reset
+                              split
 FIFO depth                    a FIFO never holds more words than its depth
                               while both sides run
 deadlock                      once inputs and resets stop, every state that is
@@ -240,6 +272,8 @@ no word overwritten                    the write side never writes a slot whose
 no word read twice                     the read side takes only a slot that holds
                                        a word written since the last flush and not
                                        yet read, and takes the older of two first
+no mixed word delivered                the read side never takes a word whose write
+                                       a reset split
 no dropped word read                   a word that the read side had not taken when
                                        its stop rose or its domain reset, and a word
                                        that a running write side wrote after a read
@@ -332,6 +366,92 @@ falls for ``HOLD`` 8. ``HOLD`` must therefore be at least 9 with
 ``far_held``, and 7 without. The RTL's ``SETTLE`` of 12 is twice its bound,
 and its ``HOLD`` of 24 is 11 edges above the 13 that ``SETTLE`` 12 needs.
 
+Resets at local edges (rules 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rules 4 take the views and the FIFO of rules 3 with the reset synchronizer
+of release 1.4. The port clears the two flops of ``reset_sync`` at once, and
+the assertion synchronizer (``u_assert``) takes their output at the next two
+edges. The FIFO sides, the view and its count therefore take the reset just
+after an own edge, the second after the port falls (the third where its
+first flop takes the fall late), and leave it two edges later than in rules
+3. Nothing in the FIFO or the view sees the port between edges. The view
+still sets from the domain's reset, which now changes only just after an
+edge, so it rises together with the reset that the side's registers take.
+
+The model does not follow the port through the four flops. A port that falls
+between two edges holds the logic for at least two edges. One that falls
+within the setup window of an edge, where the first flop of ``u_assert``
+keeps its old value, and rises again before that edge holds it for one edge
+alone. With ``WINDOW`` set, the reset that the logic takes can therefore be
+any sequence over the own edges, and the model chooses it afresh at every
+edge. This gives exactly the sequences that the four flops can give, and it
+keeps the state space as small as that of rules 3. Without ``WINDOW`` the
+model keeps each reset for at least two edges.
+
+``make model`` runs both FIFOs with rules 4, the setup-window rule, the
+counts of the RTL, late crossings and resets in any state
+(``fifo_fix_request_any_resets``, ``fifo_fix_fill_any_resets``), and both
+decide. After a one-edge reset, ``settled`` clears the pointer one edge
+sooner after the view rises than in rules 3. The view now rises just after
+an own edge, though, so the worst case of rules 3, a view that rises just
+before two core_clk edges in a row, cannot occur, and the smallest counts
+are those of rules 3. They were run by hand on both FIFOs with resets in
+any state, late crossings and the setup-window rule:
+
+======  ======  ============================================  =====================
+HOLD    SETTLE  Result                                        States, request/fill
+======  ======  ============================================  =====================
+24      12      holds (the RTL)                               500,142 / 523,584
+24      6       holds                                         423,014 / 428,172
+24      5       a clear while the far side runs               (fails)
+13      12      holds                                         392,310 / 415,922
+12      12      a side resumes without clearing its pointer   (fails)
+9       6       holds                                         279,822 / 285,488
+8       6       a clear while the far side runs               (fails)
+======  ======  ============================================  =====================
+
+Setup-window rule
+~~~~~~~~~~~~~~~~~
+
+A reset port asserts asynchronously. In release 1.1 and the release 1.3
+grade the logic takes it straight from the asynchronously cleared flop of
+the reset synchronizer, so it reaches the enable or synchronous clear of
+registers that it does not clear asynchronously. Falling within the setup
+window of an edge, it leaves each such register old (the value without the
+reset), new (the value with it) or, bit by bit, a mix of both.
+
+With ``WINDOW`` set, a reset of either side may assert within the setup
+window of an own edge, as one step with that edge. The port's asynchronous
+effects (the reset synchronizer, and with rules 3 the view) take hold as
+before. At the edge, each register group of the FIFO and the views that the
+reset crossing check (*Reset crossing check*) lists for that reset takes its
+old or its new value on its own, and the storage word being written is
+written, left as it was, or mixed. A word left mixed is marked, and a read
+of it fails the check ``no mixed word delivered``.
+
+==============================  =================================================
+Rules                           Register groups that resolve on their own
+==============================  =================================================
+1 (release 1.1)                 the storage word, the binary pointer, the Gray
+                                pointer, ``stop``, ``done``, ``armed``, and the
+                                synchronizer of the far reset in the own clock
+3 (release 1.3 grade)           the storage word, the binary pointer, the Gray
+                                pointer, the view's count, the far view
+                                synchronizer, ``far_held``, and the pointer
+                                synchronizer
+4 (release 1.4)                 the first flop of ``u_assert``
+==============================  =================================================
+
+The cleared flag of release 1.1 takes no reset term, so it resolves the same
+either way. The two flops of each synchronizer form one group, because the
+reset clears both again at the next edge, before either is read. The Gray
+pointer changes one bit per step, so old and new are its only values. A
+binary pointer is taken as old or new as a whole, although its bits could
+part. With rules 3 the side that takes the reset is held from then on and
+clears that pointer before it moves again. Rules 2 take no setup-window
+rule.
+
 What the models leave out
 -------------------------
 
@@ -369,8 +489,26 @@ What the models leave out
   ``far_seen`` (the message model covers them). It counts edges, not time,
   so a late view may lag across several edges of the sending clock as long
   as the receiving side misses only one edge. The runs with free
-  interleaving give one reset only, and rules 3 are not run with them,
+  interleaving give one reset only, and rules 3 and 4 are not run with them,
   because their counts rest on the clock order.
+* The setup-window rule covers the FIFO and the views. In the message model
+  it covers the FIFO words and pointers, and the units of the resetting
+  domain, which the reset clears at the next edge, are dropped with it. A
+  unit register that the reset splits and that a far unit reads before that
+  edge is not modelled. The release 1.1 setup-window runs use plain
+  synchronizers and one reset of the write side. With a reset of the read
+  side they hold on both FIFOs (by hand, 28,304 and 27,830 states).
+* Rules 4 take the port gates as the interface states them. Between the fall
+  of a port and the edge at which the logic takes the reset, a unit can take
+  a descriptor, a beat or a result that the port showed as refused. The
+  message model blocks those handshakes and has the hub drop its reads as
+  the port falls, which holds only while every neighbour takes the same
+  reset (*Adjacency resolver integration*, "Resets"). A hub output that
+  changes with its own reset inside the block's setup window is not
+  modelled. The flush model has no ports.
+* Whether the view's asynchronous set, which now follows an edge of
+  ``u_assert``, reaches the FIFO registers before their next edge is a
+  timing question that neither model covers.
 
 Decisions
 ---------
@@ -549,13 +687,51 @@ state, late crossings and the counts of the RTL. No handshake state
 outlives a reset, so the cases of the first grade patch above cannot
 happen. The margins of the counts are given in Reset views above.
 
-Known misses of release 1.1: ``fifo_1v1_request_late_core_mem`` and
-``fifo_1v1_free_read_reset`` in ``make model``, and the unit bench runs
+**A reset in the setup window of a push** (design review RC-1, runs
+``fifo_views_window_fill``, ``fifo_views_window_request``,
+``messages_window_fill`` and ``messages_window_request`` on the release 1.3
+grade, ``fifo_1v1_window_fill`` and ``fifo_1v1_window_request`` on release
+1.1). In the release 1.3 grade, a memory reset asserts within the setup
+window of the memory edge at which the fill FIFO takes its first word. The
+storage word ends mixed while the binary and Gray pointers step. The core
+side takes the new Gray pointer through its synchronizer at its first two
+edges, and at its third, one edge before ``far_held`` holds it, it reads the
+mixed word (``mixed word delivered``, 64,442 states). On the request FIFO a
+core reset splits a request in the same way, and the memory side reads it
+at its third edge (150,373 states). With the word left unwritten instead,
+the read side takes the stale content of the slot. In the message model a
+lookup misses, its read returns, and the memory reset splits the fill as it
+is written. The core takes it into the fill engine, which would install it
+and give it to the waiting lookup (419 states). A request split by a core
+reset enters the AR register and goes to the hub with a mixed ARID and
+address (121 states). Release 1.1 fails in the same way with plain
+synchronizers and one reset of the write side, because its read side runs
+until its synchronizer of the far reset has passed the reset, and it reads
+the mixed word at its third edge (4,570 states on the fill FIFO, 5,482 on
+the request FIFO).
+
+**Resets at local edges** (release 1.4, runs ``fifo_fix_request_any_resets``,
+``fifo_fix_fill_any_resets``, ``messages_fix_core``, ``messages_fix_mem``
+and ``messages_fix_inval``). With the reset taken from ``u_assert``, no word
+or pointer of a FIFO can split, and the setup-window rule leaves only the
+edge at which the logic takes the reset, one edge late or held for one edge
+alone. The flush model decides both FIFOs with resets in any state, late
+crossings and the counts of the RTL, and the message model decides its three
+cases with the port gates closing as the port falls. The counts of release
+1.3 hold unchanged, with the same margins (see Resets at local edges
+above).
+
+Known misses of release 1.1: ``fifo_1v1_request_late_core_mem``,
+``fifo_1v1_free_read_reset``, ``fifo_1v1_window_fill`` and
+``fifo_1v1_window_request`` in ``make model``, and the unit bench runs
 ``fifo_1v1_late_pairs_request_mem_core``, ``fifo_1v1_late_triples_request``
-and ``fifo_1v1_skewed_read_resets``. Release 1.1 stays as released, and the
-grade carries the fix. The runs ``fifo_request_core_mem_core`` and
-``fifo_views_far_set_request`` keep the counterexamples of the two earlier
-grade patches, and fail as listed. Nothing is open in the grade.
+and ``fifo_1v1_skewed_read_resets``. Release 1.1 stays as released, and
+release 1.4 carries the fixes. Known misses of the release 1.3 grade:
+``fifo_views_window_fill``, ``fifo_views_window_request``,
+``messages_window_fill`` and ``messages_window_request``. The runs
+``fifo_request_core_mem_core`` and ``fifo_views_far_set_request`` keep the
+counterexamples of the two earlier grade patches, and fail as listed.
+Nothing is open in release 1.4.
 
 Directed tests
 --------------
@@ -564,7 +740,10 @@ Each counterexample above becomes a bench test: the install sequence on one
 set with an INVAL between the fill and the install (check that a lookup of X
 after INVAL_BUSY reads 0 gets the new data), a mem reset while a request is
 being written into the request FIFO (check one read per entry), and a core
-reset right after the FIFOs resume.
+reset right after the FIFOs resume. The setup-window counterexamples have no
+bench test, because a simulation without delays cannot place a reset within
+a setup window. The reset crossing check shows their structure instead
+(*Reset crossing check*).
 
 The FIFO unit bench (``tests/units/run.sh``) runs each case on the FIFO of
 release 1.1 (the release's patch on the frozen RTL) at a core period of
@@ -630,43 +809,54 @@ patch with reset views, which set the far view in the own reset,
 Last run
 --------
 
-``make model`` on four threads took 1,571 s in all, with every model as it
-stands now.
-A failing run stops at its first error, and the states that it explored
-before then vary from run to run with the order of the threads.
+``model/run_models.sh`` on four threads took 2,242 s in all, with every
+model as it stands now, on a machine that other jobs loaded at the same
+time. A failing run stops at its first error, and the states that it
+explored before then vary from run to run with the order of the threads.
 
-====================================  ===========  ============  ======  ==================================
-Run                                   States       Rules fired   Time    Result
-====================================  ===========  ============  ======  ==================================
-pipeline                              5,559,021    20,275,380    63 s    pass
-messages_core                         110,114      440,638       1 s     pass
-messages_mem                          192,487      784,080       2 s     pass
-messages_inval                        1,967,046    8,415,555     17 s    pass
-fifo_views_request_any_resets         1,357,848    9,919,108     86 s    pass
-fifo_views_fill_any_resets            1,413,376    10,305,992    79 s    pass
-fifo_views_far_set_request            3,128        12,288        0 s     fail, miss of the first reset view patch
-fifo_request_two_core                 461,826      3,045,784     52 s    pass
-fifo_request_two_mem                  472,578      3,169,992     55 s    pass
-fifo_request_core_mem                 1,115,318    7,391,328     138 s   pass
-fifo_fill_two_mem                     367,716      2,460,378     51 s    pass
-fifo_fill_two_core                    551,088      3,643,932     81 s    pass
-fifo_fill_mem_core                    1,103,752    7,300,616     130 s   pass
-fifo_free_write_reset                 42,714       390,714       6 s     pass
-fifo_free_read_reset                  46,474       424,194       6 s     pass
-fifo_request_core_mem_core            7,346,168    45,698,784    98 s    fail, miss of the first grade patch
-fifo_1v1_request_plain_two_core       123,270      192,006       5 s     pass
-fifo_1v1_request_plain_two_mem        117,262      183,438       5 s     pass
-fifo_1v1_request_plain_core_mem       274,962      444,602       15 s    pass
-fifo_1v1_fill_plain_two_mem           110,262      172,780       6 s     pass
-fifo_1v1_fill_plain_two_core          126,158      196,634       7 s     pass
-fifo_1v1_fill_plain_mem_core          269,868      435,792       13 s    pass
-fifo_1v1_request_late_core            152,866      1,014,368     12 s    pass
-fifo_1v1_request_late_mem             150,452      989,846       13 s    pass
-fifo_1v1_fill_late_mem                142,592      945,926       10 s    pass
-fifo_1v1_fill_late_core               150,588      994,148       13 s    pass
-fifo_1v1_request_late_core_mem        2,353,063    13,431,610    38 s    fail, known miss
-fifo_1v1_free_read_reset              17,038       156,108       1 s     fail, known miss (E-12)
-====================================  ===========  ============  ======  ==================================
+======================================  ===========  ============  ======  =====================================
+Run                                     States       Rules fired   Time    Result
+======================================  ===========  ============  ======  =====================================
+pipeline                                5,559,021    20,275,380    66 s    pass
+messages_core                           110,114      440,638       1 s     pass
+messages_mem                            192,487      784,080       2 s     pass
+messages_inval                          1,967,046    8,415,555     24 s    pass
+messages_fix_core                       327,400      1,354,596     4 s     pass
+messages_fix_mem                        456,425      1,909,846     5 s     pass
+messages_fix_inval                      4,596,148    20,131,929    49 s    pass
+messages_window_fill                    419          890           0 s     fail, known miss of release 1.3, RC-1
+messages_window_request                 121          178           0 s     fail, known miss of release 1.3
+fifo_views_request_any_resets           1,357,848    9,919,108     72 s    pass
+fifo_views_fill_any_resets              1,413,376    10,305,992    76 s    pass
+fifo_fix_request_any_resets             500,142      3,661,010     49 s    pass
+fifo_fix_fill_any_resets                523,584      3,831,878     53 s    pass
+fifo_views_window_fill                  64,442       1,550,647     19 s    fail, known miss of release 1.3, RC-1
+fifo_views_window_request               150,373      3,789,421     50 s    fail, known miss of release 1.3
+fifo_views_far_set_request              910          2,828         0 s     fail, miss of the first reset view patch
+fifo_request_two_core                   461,826      3,045,784     55 s    pass
+fifo_request_two_mem                    472,578      3,169,992     47 s    pass
+fifo_request_core_mem                   1,115,318    7,391,328     137 s   pass
+fifo_fill_two_mem                       367,716      2,460,378     47 s    pass
+fifo_fill_two_core                      551,088      3,643,932     79 s    pass
+fifo_fill_mem_core                      1,103,752    7,300,616     140 s   pass
+fifo_free_write_reset                   42,714       390,714       6 s     pass
+fifo_free_read_reset                    46,474       424,194       5 s     pass
+fifo_request_core_mem_core              7,689,540    48,237,058    122 s   fail, miss of the first grade patch
+fifo_1v1_request_plain_two_core         123,270      192,006       7 s     pass
+fifo_1v1_request_plain_two_mem          117,262      183,438       6 s     pass
+fifo_1v1_request_plain_core_mem         274,962      444,602       17 s    pass
+fifo_1v1_fill_plain_two_mem             110,262      172,780       6 s     pass
+fifo_1v1_fill_plain_two_core            126,158      196,634       7 s     pass
+fifo_1v1_fill_plain_mem_core            269,868      435,792       15 s    pass
+fifo_1v1_request_late_core              152,866      1,014,368     12 s    pass
+fifo_1v1_request_late_mem               150,452      989,846       12 s    pass
+fifo_1v1_fill_late_mem                  142,592      945,926       10 s    pass
+fifo_1v1_fill_late_core                 150,588      994,148       12 s    pass
+fifo_1v1_request_late_core_mem          2,612,606    14,827,574    40 s    fail, known miss of release 1.1
+fifo_1v1_free_read_reset                14,708       137,904       0 s     fail, known miss of release 1.1, E-12
+fifo_1v1_window_fill                    4,570        9,482         0 s     fail, known miss of release 1.1
+fifo_1v1_window_request                 5,482        10,690        0 s     fail, known miss of release 1.1
+======================================  ===========  ============  ======  =====================================
 
 The runs of the grades use any clock ratio below 2 (``PAIR_GAP`` 0) except
 ``fifo_request_core_mem_core`` (3, 800 ps), and those of release 1.1 use
@@ -674,8 +864,14 @@ The runs of the grades use any clock ratio below 2 (``PAIR_GAP`` 0) except
 
 The script was seen to fail on a copy of the cycle model in which the walk
 frees its entry while an append matches it (``invariant "waiter with no entry
-busy" failed`` after 15 edges), on a missing model file and with rumur
-missing. The message model was seen to fail on a copy in which the memory
-side's drain start can miss the far view that its FIFO sides take (``fill
-for an entry that did not ask``, 15,299 states), and with the first patch
-with reset views (``FIFO read of a word already read or flushed``).
+busy" failed`` after 15 edges), on a missing model file, on a flush model
+without the constant ``WINDOW`` and with rumur missing. The message model
+was seen to fail on a copy in which the memory side's drain start can miss
+the far view that its FIFO sides take (``fill for an entry that did not
+ask``, 15,299 states), and with the first patch with reset views (``FIFO
+read of a word already read or flushed``), also with the rules of release
+1.4 (2,002 states). The flush model with the rules
+of release 1.4 was seen to fail with a view of 12 edges (``side resumes
+without clearing its pointer``, 10,003 states). The check ``mixed word
+delivered`` fails in every setup-window run of release 1.1 and of the
+release 1.3 grade.

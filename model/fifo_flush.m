@@ -3,8 +3,17 @@
 const
   -- Flush rules: 1 those of release 1.1 (stop, done and armed flags), 2 the
   -- request and acknowledge of the first grade patch, 3 the reset views of
-  -- the 1.25 GHz grade.
+  -- the 1.25 GHz grade, 4 the reset views with each domain's reset taken
+  -- at its own edges through the assertion synchronizer.
   RULES: 3;
+
+  -- A reset may assert within the setup window of an own edge. Rules 1 and
+  -- 3 then let each register group that takes the reset without an
+  -- asynchronous clear or set resolve old or new at that edge, and the word
+  -- being written end mixed. Rules 4 let the assertion synchronizer's first
+  -- stage resolve old or new, so that the logic may be reset for one edge
+  -- alone. Not for rules 2.
+  WINDOW: false;
 
   -- Clock order: the most edges of one clock in a row, 0 for no limit. With
   -- both at 0 the clocks interleave freely. 2 and 1 hold for every ratio
@@ -20,23 +29,23 @@ const
   WORDS: 2;
 
   -- Reset pulses of each domain in one run, at most 4. With ANY_RESETS set
-  -- (rules 3 only), resets assert in any state and are not counted.
+  -- (rules 3 and 4), resets assert in any state and are not counted.
   WR_RESETS: 1;
   RD_RESETS: 1;
   ANY_RESETS: true;
 
-  -- Rules 3: edges of the own clock after the release for which the view
-  -- is held, and after which the far side has certainly seen it.
+  -- Rules 3 and 4: edges of the own clock after the release for which the
+  -- view is held, and after which the far side has certainly seen it.
   HOLD: 24;
   SETTLE: 12;
 
-  -- Rules 3: the FIFO takes the far view from a register one edge after the
-  -- two-flop synchronizer that the units read.
+  -- Rules 3 and 4: the FIFO takes the far view from a register one edge
+  -- after the two-flop synchronizer that the units read.
   HELD_STAGE: true;
 
-  -- Rules 3: the value to which the own reset sets the far view and that
-  -- register, false as in the RTL. The first patch with reset views set
-  -- them true.
+  -- Rules 3 and 4: the value to which the own reset sets the far view and
+  -- that register, false as in the RTL. The first patch with reset views
+  -- set them true.
   FAR_RESET: false;
 
   -- One crossing into each side at a time may reach its first flop one
@@ -44,9 +53,22 @@ const
   -- synchronizers.
   LATE: true;
 
+  -- Choices at an edge with a reset in its setup window: the lagging
+  -- crossing, the word and one bit per register group. With the rule off
+  -- one choice is left, which keeps the other runs as fast as before.
+  LAGS: LATE ? 9 : 1;
+  PICKS_1V1: (WINDOW & RULES = 1) ? LAGS * 3 * 64 - 1 : 0;
+  PICKS_VIEWS: (WINDOW & RULES = 3) ? LAGS * 3 * 64 - 1 : 0;
+  RESET_CHOICE: (RULES = 4) ? 1 : 0;
+
 type
   Side: enum { WR, RD };
   Lag: enum { NONE, RST, PTR, STOP, DONE, ARMED, REQUEST, ACK, VIEW };
+  Store: enum { WRITTEN, MIXED, UNWRITTEN };
+  Pick1v1: 0..PICKS_1V1;
+  PickViews: 0..PICKS_VIEWS;
+  ResetChoice: 0..RESET_CHOICE;
+  Group: 0..5;
   Ptr: 0..3;
   Slot: 0..1;
   Parity: 0..1;
@@ -79,7 +101,14 @@ type
     rst_n_s: boolean;
     resets: Count;
 
+    -- rules 4: the reset that the logic takes from the assertion
+    -- synchronizer, and a reset taken at one edge so far
+    logic_rst_n: boolean;
+    short: boolean;
+
+    -- binary pointer, and the Gray register that the far side samples
     ptr: Ptr;
+    code: Ptr;
     stop: boolean;
     cleared: boolean;
 
@@ -115,6 +144,7 @@ type
   Word: record
     seq: Parity;
     doomed: boolean;
+    mixed: boolean;
   end;
 
 var
@@ -148,11 +178,58 @@ begin
 end;
 
 
+-- window choices
+
+function pick_lag(pick: 0..LAGS * 3 * 64 - 1): Lag;
+var
+  i: 0..9;
+begin
+  i := 0;
+  for l: Lag do
+    if i = pick % LAGS then return l; endif;
+    i := i + 1;
+  endfor;
+  return NONE;
+end;
+
+function pick_word(pick: 0..LAGS * 3 * 64 - 1): Store;
+begin
+  switch (pick / LAGS) % 3
+    case 0: return WRITTEN;
+    case 1: return MIXED;
+    else return UNWRITTEN;
+  endswitch;
+end;
+
+-- a group that takes its value with the reset
+function takes_new(pick: 0..LAGS * 3 * 64 - 1; group: Group): boolean;
+var
+  rest: 0..63;
+begin
+  rest := pick / (LAGS * 3);
+  for i: Group do
+    if i < group then rest := rest / 2; endif;
+  endfor;
+  return rest % 2 = 1;
+end;
+
+function views(): boolean;
+begin
+  return RULES >= 3;
+end;
+
+-- the reset that the side's logic takes
+function logic_n(s: Side): boolean;
+begin
+  if RULES = 4 then return side[s].logic_rst_n; else return side[s].rst_n_s; endif;
+end;
+
+
 -- flow
 
 function running(s: Side): boolean;
 begin
-  return side[s].rst_n_s & !side[s].stop;
+  return logic_n(s) & !side[s].stop;
 end;
 
 function can_push(): boolean;
@@ -163,7 +240,7 @@ end;
 
 function can_pop(): boolean;
 begin
-  return running(RD) & gray(side[RD].ptr) != side[RD].far_ptr.second;
+  return running(RD) & side[RD].code != side[RD].far_ptr.second;
 end;
 
 
@@ -173,12 +250,12 @@ procedure settle_except(s: Side; keep: Lag);
 begin
   alias h: side[s] do
     alias f: side[other(s)] do
-      if RULES != 3 & keep != RST then
+      if !views() & keep != RST then
         h.far_rst.wire := f.rst_n_s;
         h.far_rst.missed := false;
       endif;
       if keep != PTR then
-        h.far_ptr.wire := gray(f.ptr);
+        h.far_ptr.wire := f.code;
         h.far_ptr.missed := false;
       endif;
       if RULES = 1 then
@@ -222,24 +299,24 @@ function lag_allowed(keep: Lag): boolean;
 begin
   return keep = NONE
        | (LATE & (keep = PTR
-                  | (RULES != 3 & keep = RST)
+                  | (!views() & keep = RST)
                   | (RULES = 1 & (keep = STOP | keep = DONE | keep = ARMED))
                   | (RULES = 2 & (keep = REQUEST | keep = ACK))
-                  | (RULES = 3 & keep = VIEW)));
+                  | (views() & keep = VIEW)));
 end;
 
 function unsettled(s: Side): boolean;
 begin
   alias h: side[s] do
     alias f: side[other(s)] do
-      return (RULES != 3 & h.far_rst.wire != f.rst_n_s)
-           | h.far_ptr.wire != gray(f.ptr)
+      return (!views() & h.far_rst.wire != f.rst_n_s)
+           | h.far_ptr.wire != f.code
            | (RULES = 1
               & (h.far_stop.wire != f.stop | h.far_done.wire != f.done
                  | h.far_armed.wire != f.armed))
            | (RULES = 2
               & (h.far_request.wire != f.request | h.far_ack.wire != f.ack))
-           | (RULES = 3 & h.far_view.wire != f.view);
+           | (views() & h.far_view.wire != f.view);
     endalias;
   endalias;
 end;
@@ -249,10 +326,10 @@ function settling(s: Side): boolean;
 begin
   alias h: side[s] do
     return unsettled(s)
-         & ((RULES != 3 & h.far_rst.missed) | h.far_ptr.missed
+         & ((!views() & h.far_rst.missed) | h.far_ptr.missed
             | (RULES = 1 & (h.far_stop.missed | h.far_done.missed | h.far_armed.missed))
             | (RULES = 2 & (h.far_request.missed | h.far_ack.missed))
-            | (RULES = 3 & h.far_view.missed));
+            | (views() & h.far_view.missed));
   endalias;
 end;
 
@@ -273,7 +350,7 @@ begin
 
       h.far_ptr.second := h.far_ptr.first;
       h.far_ptr.first := h.far_ptr.wire;
-      h.far_ptr.missed := h.far_ptr.wire != gray(f.ptr);
+      h.far_ptr.missed := h.far_ptr.wire != f.code;
 
       if RULES = 1 then
         h.far_stop.second := h.far_stop.first;
@@ -311,7 +388,10 @@ begin
       h.rst_first := true;
       h.rst_n_s := true;
       h.resets := 0;
+      h.logic_rst_n := true;
+      h.short := false;
       h.ptr := 0;
+      h.code := 0;
       h.stop := false;
       h.cleared := false;
       h.own_clear := false;
@@ -320,7 +400,7 @@ begin
       h.far_ptr.second := 0;
       h.far_ptr.missed := false;
 
-      if RULES = 3 then
+      if views() then
         undefine h.far_rst;
       else
         h.far_rst.first := true;
@@ -381,7 +461,7 @@ begin
         undefine h.far_request;
         undefine h.far_ack;
       endif;
-      if RULES != 3 then
+      if !views() then
         undefine h.view;
         undefine h.count;
         undefine h.far_view;
@@ -417,6 +497,7 @@ begin
   assert isundefined(slot[i].seq) "word overwritten before it was read";
   slot[i].seq := next_word;
   slot[i].doomed := reader_reset;
+  slot[i].mixed := false;
   next_word := 1 - next_word;
   offered := offered + 1;
 end;
@@ -426,6 +507,7 @@ var i: Slot;
 begin
   i := side[s].ptr % 2;
   assert !isundefined(slot[i].seq) "word read twice or after its flush";
+  assert !slot[i].mixed "mixed word delivered";
   assert !slot[i].doomed "word read after a reset that drops it";
   if !isundefined(slot[1 - i].seq) then
     assert slot[i].seq = next_word "words read out of order";
@@ -437,8 +519,10 @@ end;
 -- pointer that is already 0 changes nothing.
 procedure clear_pointer(s: Side);
 begin
-  assert side[s].ptr = 0 | side[other(s)].stop "pointer cleared while the far side runs";
+  assert (side[s].ptr = 0 & side[s].code = 0) | side[other(s)].stop
+    "pointer cleared while the far side runs";
   side[s].ptr := 0;
+  side[s].code := 0;
   side[s].own_clear := true;
   if side[other(s)].stop then
     side[other(s)].far_clear := true;
@@ -453,6 +537,32 @@ procedure move(s: Side);
 begin
   if s = WR then push(s); else pop(s); endif;
   side[s].ptr := (side[s].ptr + 1) % 4;
+  side[s].code := gray(side[s].ptr);
+end;
+
+-- A move at an edge whose setup window holds a reset. The old value of a
+-- group is that of the move, the new one that of no move. The write enable
+-- of the word resolves bit by bit, so the word is written, left as it was,
+-- or mixed.
+procedure move_in_window(s: Side; word: Store; bin_new: boolean; code_new: boolean);
+var
+  next: Ptr;
+begin
+  alias h: side[s] do
+    next := (h.ptr + 1) % 4;
+    if s = RD then
+      pop(s);
+    elsif word = UNWRITTEN then
+      offered := offered + 1;
+    else
+      push(s);
+      if word = MIXED then
+        slot[h.ptr % 2].mixed := true;
+      endif;
+    endif;
+    if !bin_new then h.ptr := next; endif;
+    if !code_new then h.code := gray(next); endif;
+  endalias;
 end;
 
 -- A side that resumes after the far side cleared its pointer must have
@@ -480,6 +590,72 @@ begin
     if h.rst_n then
       h.rst_n_s := h.rst_first;
       h.rst_first := true;
+    endif;
+  endalias;
+end;
+
+-- The port asserts: the reset synchronizer clears at once.
+procedure assert_port(s: Side);
+begin
+  alias h: side[s] do
+    h.rst_n := false;
+    h.rst_first := false;
+    h.rst_n_s := false;
+    if !ANY_RESETS then
+      h.resets := h.resets + 1;
+    endif;
+  endalias;
+end;
+
+-- The side's logic takes the reset. The view sets and holds the side at
+-- once.
+procedure reset_logic(s: Side);
+begin
+  if s = RD then
+    doom_all();
+    reader_reset := !side[WR].stop;
+  endif;
+  if views() then
+    side[s].view := true;
+    set_stop(s, true);
+  endif;
+end;
+
+-- Rules 4: the logic's reset just after an edge. The port reaches the
+-- logic through the two flops of the reset synchronizer and the two of the
+-- assertion synchronizer, so the reset asserts and releases only at own
+-- edges. A port that asserts between two edges gives a reset of at least
+-- two edges. One that asserts in the setup window of an edge, where the
+-- first assertion flop keeps its old value, and releases before that edge
+-- gives a reset of one edge. With the window rule any sequence of reset
+-- and run at the own edges can therefore occur, and the model takes the
+-- next value freely rather than follow the port through the four flops.
+function reset_allowed(s: Side; next: ResetChoice): boolean;
+begin
+  alias h: side[s] do
+    if next = 1 then
+      return !h.logic_rst_n | ANY_RESETS | h.resets < resets_allowed(s);
+    else
+      return h.logic_rst_n | WINDOW | !h.short;
+    endif;
+  endalias;
+end;
+
+procedure take_logic_reset(s: Side; next: ResetChoice);
+begin
+  alias h: side[s] do
+    if next = 0 then
+      h.logic_rst_n := true;
+      h.short := false;
+    elsif h.logic_rst_n then
+      if !ANY_RESETS then
+        h.resets := h.resets + 1;
+      endif;
+      h.logic_rst_n := false;
+      h.short := !WINDOW;
+      reset_logic(s);
+    else
+      h.short := false;
     endif;
   endalias;
 end;
@@ -520,10 +696,11 @@ end;
 -- resets: the raw input, asserted and released at any time
 
 -- A reset after the first asserts before the FIFO is quiet again, because
--- one on a quiet FIFO repeats the first. Rules 3 take resets in any state.
+-- one on a quiet FIFO repeats the first. Rules 3 and 4 take resets in any
+-- state.
 function quiet(): boolean;
 begin
-  if RULES = 3 then return false; endif;
+  if views() then return false; endif;
   return running(WR) & running(RD) & !unsettled(WR) & !unsettled(RD)
        & forall s: Side do
            side[s].far_rst.first & side[s].far_rst.second
@@ -544,33 +721,25 @@ begin
          endforall;
 end;
 
+function may_assert(s: Side): boolean;
+begin
+  return side[s].rst_n & (ANY_RESETS | side[s].resets < resets_allowed(s))
+       & (side[WR].resets + side[RD].resets = 0 | !quiet());
+end;
+
+-- The logic takes the reset as the port asserts. Rules 4 take it at an
+-- edge instead.
 ruleset s: Side; keep: boolean do
   rule "reset asserts"
-    side[s].rst_n & (ANY_RESETS | side[s].resets < resets_allowed(s))
-    & (side[WR].resets + side[RD].resets = 0 | !quiet())
-    & (keep -> LATE)
+    RULES != 4 & may_assert(s) & (keep -> LATE)
   ==>
   begin
-    side[s].rst_n := false;
-    side[s].rst_first := false;
-    side[s].rst_n_s := false;
-    if !ANY_RESETS then
-      side[s].resets := side[s].resets + 1;
-    endif;
-    if s = RD then
-      doom_all();
-      reader_reset := !side[WR].stop;
-    endif;
-
-    -- the view sets with the synchronized reset, and holds the side at once
-    if RULES = 3 then
-      side[s].view := true;
-      set_stop(s, true);
-    endif;
+    assert_port(s);
+    reset_logic(s);
 
     if !keep then
       settle_wires(other(s));
-    elsif RULES = 3 then
+    elsif views() then
       settle_except(other(s), VIEW);
     else
       settle_except(other(s), RST);
@@ -599,6 +768,49 @@ ruleset s: Side do
   end;
 end;
 
+-- release 1.1: the flush flags at an edge, with the own synchronized
+-- reset as given
+
+procedure flags_1v1(s: Side; own_n: boolean; var clearing: boolean;
+                    var next_stop: boolean; var next_done: boolean;
+                    var next_armed: boolean);
+var
+  reset: boolean;
+  cause: boolean;
+begin
+  alias h: side[s] do
+    reset := !own_n | !h.far_rst.second | !h.far_armed.second;
+    cause := reset | (h.far_stop.second & !h.done);
+    clearing := h.stop & h.far_stop.second & h.armed;
+
+    if cause then
+      next_stop := true;
+    elsif h.far_done.second & h.armed then
+      next_stop := false;
+    else
+      next_stop := h.stop;
+    endif;
+
+    if reset & h.far_done.second then
+      next_armed := false;
+    elsif !h.far_done.second then
+      next_armed := true;
+    else
+      next_armed := h.armed;
+    endif;
+
+    if reset | (cause & !h.stop) then
+      next_done := false;
+    elsif clearing & h.cleared then
+      next_done := true;
+    elsif !h.far_stop.second then
+      next_done := false;
+    else
+      next_done := h.done;
+    endif;
+  endalias;
+end;
+
 -- release 1.1: one rising edge of one side's clock
 
 ruleset s: Side; moving: boolean; keep: Lag do
@@ -606,8 +818,6 @@ ruleset s: Side; moving: boolean; keep: Lag do
     RULES = 1 & lag_allowed(keep) & edge_allowed(s) & (moving -> move_allowed(s))
   ==>
   var
-    reset: boolean;
-    cause: boolean;
     clearing: boolean;
     next_stop: boolean;
     next_done: boolean;
@@ -616,35 +826,7 @@ ruleset s: Side; moving: boolean; keep: Lag do
     alias h: side[s] do
 
       -- flush control
-      reset := !h.rst_n_s | !h.far_rst.second | !h.far_armed.second;
-      cause := reset | (h.far_stop.second & !h.done);
-      clearing := h.stop & h.far_stop.second & h.armed;
-
-      if cause then
-        next_stop := true;
-      elsif h.far_done.second & h.armed then
-        next_stop := false;
-      else
-        next_stop := h.stop;
-      endif;
-
-      if reset & h.far_done.second then
-        next_armed := false;
-      elsif !h.far_done.second then
-        next_armed := true;
-      else
-        next_armed := h.armed;
-      endif;
-
-      if reset | (cause & !h.stop) then
-        next_done := false;
-      elsif clearing & h.cleared then
-        next_done := true;
-      elsif !h.far_stop.second then
-        next_done := false;
-      else
-        next_done := h.done;
-      endif;
+      flags_1v1(s, h.rst_n_s, clearing, next_stop, next_done, next_armed);
 
       -- pointer and words
       if clearing then
@@ -662,6 +844,60 @@ ruleset s: Side; moving: boolean; keep: Lag do
       take_reset(s);
     endalias;
     end_edge(s, keep);
+  end;
+end;
+
+-- release 1.1: an edge with the reset asserting in its setup window. The
+-- reset reaches the push and pop enables, the stop, done and armed flags
+-- and the far reset synchronizer, each of which takes the value that it
+-- would have without the reset (old) or with it (new). The clear term and
+-- so the cleared flag hold no reset term.
+
+ruleset s: Side; moving: boolean; pick: Pick1v1 do
+  rule "clock edge with a reset in its setup window, release 1.1"
+    RULES = 1 & WINDOW & side[s].rst_n_s
+    & (pick_word(pick) != WRITTEN -> (moving & s = WR))
+    & ((takes_new(pick, 0) | takes_new(pick, 1)) -> moving)
+    & lag_allowed(pick_lag(pick)) & edge_allowed(s) & (moving -> move_allowed(s))
+    & may_assert(s)
+  ==>
+  var
+    clearing: boolean;
+    old_stop: boolean;
+    old_done: boolean;
+    old_armed: boolean;
+    new_stop: boolean;
+    new_done: boolean;
+    new_armed: boolean;
+  begin
+    alias h: side[s] do
+
+      -- flush control without and with the reset
+      flags_1v1(s, true, clearing, old_stop, old_done, old_armed);
+      flags_1v1(s, false, clearing, new_stop, new_done, new_armed);
+
+      -- pointer and words
+      if clearing then
+        clear_pointer(s);
+      elsif moving then
+        move_in_window(s, pick_word(pick), takes_new(pick, 0), takes_new(pick, 1));
+      endif;
+
+      set_stop(s, takes_new(pick, 2) ? new_stop : old_stop);
+      h.done := takes_new(pick, 3) ? new_done : old_done;
+      h.armed := takes_new(pick, 4) ? new_armed : old_armed;
+      h.cleared := clearing;
+
+      take_wires(s);
+      if takes_new(pick, 5) then
+        h.far_rst.first := false;
+        h.far_rst.second := false;
+      endif;
+
+      assert_port(s);
+      reset_logic(s);
+    endalias;
+    end_edge(s, pick_lag(pick));
   end;
 end;
 
@@ -760,11 +996,13 @@ end;
 
 -- the grade: one rising edge of one side's clock, with reset views
 
-ruleset s: Side; moving: boolean; keep: Lag do
+ruleset s: Side; moving: boolean; keep: Lag; next_reset: ResetChoice do
   rule "clock edge, reset views"
-    RULES = 3 & lag_allowed(keep) & edge_allowed(s) & (moving -> move_allowed(s))
+    views() & lag_allowed(keep) & edge_allowed(s) & (moving -> move_allowed(s))
+    & (RULES = 4 -> reset_allowed(s, next_reset))
   ==>
   var
+    own_n: boolean;
     far: boolean;
     held: boolean;
     settled: boolean;
@@ -773,9 +1011,10 @@ ruleset s: Side; moving: boolean; keep: Lag do
       alias f: side[other(s)] do
 
         -- held by either view, and cleared once the far side is held too
+        own_n := logic_n(s);
         if HELD_STAGE then far := h.far_held; else far := h.far_view.second; endif;
         held := h.view | far;
-        settled := h.rst_n_s & h.count >= SETTLE;
+        settled := own_n & h.count >= SETTLE;
         if held & (far | settled) then
           clear_pointer(s);
         elsif moving then
@@ -783,7 +1022,7 @@ ruleset s: Side; moving: boolean; keep: Lag do
         endif;
 
         -- view and its count, and the far view in the own reset
-        if !h.rst_n_s then
+        if !own_n then
           h.view := true;
           h.count := 0;
           if HELD_STAGE then h.far_held := FAR_RESET; endif;
@@ -808,14 +1047,101 @@ ruleset s: Side; moving: boolean; keep: Lag do
           h.far_ptr.second := h.far_ptr.first;
           h.far_ptr.first := h.far_ptr.wire;
         endif;
-        h.far_ptr.missed := h.far_ptr.wire != gray(f.ptr);
+        h.far_ptr.missed := h.far_ptr.wire != f.code;
 
         if HELD_STAGE then far := h.far_held; else far := h.far_view.second; endif;
         set_stop(s, h.view | far);
+
+        if RULES = 4 then
+          take_logic_reset(s, next_reset);
+        endif;
         take_reset(s);
       endalias;
     endalias;
     end_edge(s, keep);
+  end;
+end;
+
+-- the grade: an edge with the reset asserting in its setup window. The view
+-- sets asynchronously and holds the side, so the push and pop enables fall.
+-- The pointer and its Gray register, the count, the far view synchronizer,
+-- the held stage and the pointer synchronizer each take the value that they
+-- would have without the reset (old) or with it (new).
+
+ruleset s: Side; moving: boolean; pick: PickViews do
+  rule "clock edge with a reset in its setup window, reset views"
+    RULES = 3 & WINDOW & side[s].rst_n_s
+    & (pick_word(pick) != WRITTEN -> (moving & s = WR))
+    & (takes_new(pick, 4) -> HELD_STAGE)
+    & lag_allowed(pick_lag(pick)) & edge_allowed(s) & (moving -> move_allowed(s))
+    & may_assert(s)
+  ==>
+  var
+    bin_new: boolean;
+    code_new: boolean;
+    far: boolean;
+    held: boolean;
+    settled: boolean;
+    second: boolean;
+    old_ptr: Ptr;
+    old_code: Ptr;
+  begin
+    bin_new := takes_new(pick, 0);
+    code_new := takes_new(pick, 1);
+    alias h: side[s] do
+      alias f: side[other(s)] do
+
+        -- The old value clears while held as before, the new one for the
+        -- far view alone, since the reset clears the settled term.
+        if HELD_STAGE then far := h.far_held; else far := h.far_view.second; endif;
+        held := h.view | far;
+        settled := h.count >= SETTLE;
+        if far then
+          clear_pointer(s);
+        elsif held & settled then
+          old_ptr := h.ptr;
+          old_code := h.code;
+          clear_pointer(s);
+          if bin_new then h.ptr := old_ptr; endif;
+          if code_new then h.code := old_code; endif;
+        elsif moving then
+          move_in_window(s, pick_word(pick), bin_new, code_new);
+        endif;
+
+        -- count, far view synchronizer and held stage
+        if takes_new(pick, 2) then
+          h.count := 0;
+        elsif h.count != HOLD - 1 then
+          h.count := h.count + 1;
+        endif;
+        second := h.far_view.second;
+        if takes_new(pick, 3) then
+          h.far_view.second := FAR_RESET;
+          h.far_view.first := FAR_RESET;
+        else
+          h.far_view.second := h.far_view.first;
+          h.far_view.first := h.far_view.wire;
+        endif;
+        if HELD_STAGE then
+          h.far_held := takes_new(pick, 4) ? FAR_RESET : second;
+        endif;
+        h.far_view.missed := h.far_view.wire != f.view;
+
+        -- pointer synchronizer, cleared by the old hold or the new one
+        if held | takes_new(pick, 5) then
+          h.far_ptr.second := 0;
+          h.far_ptr.first := 0;
+        else
+          h.far_ptr.second := h.far_ptr.first;
+          h.far_ptr.first := h.far_ptr.wire;
+        endif;
+        h.far_ptr.missed := h.far_ptr.wire != f.code;
+
+        assert_port(s);
+        reset_logic(s);
+      endalias;
+    endalias;
+    end_edge(s, pick_lag(pick));
   end;
 end;
 

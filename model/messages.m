@@ -27,6 +27,20 @@ const
   HELD_STAGE: true;
   FAR_RESET_VALUE: false;
 
+  -- Reset rules: 3 the grade, whose logic takes each reset as the port
+  -- asserts, 4 the logic takes it at an own edge through the assertion
+  -- synchronizer, while the port gates close at once.
+  RULES: 3;
+
+  -- Rules 3: a reset may assert within the setup window of an own edge at
+  -- which a FIFO side of its domain moves. The word being written is then
+  -- written, left as it was or mixed, and the binary pointer and its Gray
+  -- register each step or hold. Rules 4 need no such rule here, because
+  -- only the assertion synchronizer's first stage takes the reset in its
+  -- setup window, which moves the edge at which the logic takes it, and
+  -- this model lets that come at any time after the port.
+  WINDOW: false;
+
 
 type
   Entry: 0..ENTRIES-1;
@@ -41,6 +55,7 @@ type
   Domain: enum { CORE, MEM };
   Phase: enum { V_OFF, V_RESET, V_EARLY, V_SETTLED };
   Resets: 0..3;
+  Store: enum { WRITTEN, MIXED, UNWRITTEN };
 
   -- Gen 2 marks a message of an allocation that a core reset has dropped.
   Gen: 0..2;
@@ -49,10 +64,14 @@ type
     entry: Entry;
     gen: Gen;
     data: Data;
+    mixed: boolean;
   end;
 
+  -- the binary pointer, the pointer that the Gray register gives the far
+  -- side, and the far pointer as seen here
   FifoSide: record
     ptr: Ptr;
+    code: Ptr;
     far_ptr: Ptr;
   end;
 
@@ -92,6 +111,9 @@ var
   owed: array [Domain] of boolean;
   resets: array [Domain] of Resets;
   core_sweep: boolean;
+
+  -- rules 4: the port has asserted and the logic has not yet taken it
+  pending: array [Domain] of boolean;
 
   fifo: array [Fifo] of FifoState;
 
@@ -199,25 +221,32 @@ end;
 
 function can_read(f: Fifo): boolean;
 begin
-  return running(f, RD) & fifo[f].side[RD].ptr != fifo[f].side[RD].far_ptr;
+  return running(f, RD) & fifo[f].side[RD].code != fifo[f].side[RD].far_ptr;
 end;
 
 -- A running far side whose view is up to date takes a step of the Gray
 -- pointer at once. Any other change reaches it through "sync far pointer".
-procedure step_ptr(f: Fifo; s: Side);
+procedure step_code(f: Fifo; s: Side; next: Ptr);
 var
   old: Ptr;
 begin
-  old := fifo[f].side[s].ptr;
-  fifo[f].side[s].ptr := (old + 1) % (2*DEPTH);
+  old := fifo[f].side[s].code;
+  fifo[f].side[s].code := next;
   if running(f, other(s)) & fifo[f].side[other(s)].far_ptr = old then
-    fifo[f].side[other(s)].far_ptr := fifo[f].side[s].ptr;
+    fifo[f].side[other(s)].far_ptr := next;
   endif;
+end;
+
+procedure step_ptr(f: Fifo; s: Side);
+begin
+  fifo[f].side[s].ptr := (fifo[f].side[s].ptr + 1) % (2*DEPTH);
+  step_code(f, s, fifo[f].side[s].ptr);
 end;
 
 procedure push(f: Fifo; w: Word);
 begin
   fifo[f].slot[fifo[f].side[WR].ptr % DEPTH] := w;
+  fifo[f].slot[fifo[f].side[WR].ptr % DEPTH].mixed := false;
   step_ptr(f, WR);
 end;
 
@@ -225,8 +254,30 @@ procedure pop(f: Fifo; var w: Word);
 begin
   w := fifo[f].slot[fifo[f].side[RD].ptr % DEPTH];
   assert !isundefined(w.entry) "FIFO read of a word already read or flushed";
+  assert !w.mixed "mixed word delivered";
   undefine fifo[f].slot[fifo[f].side[RD].ptr % DEPTH];
   step_ptr(f, RD);
+end;
+
+-- A move at an edge whose setup window holds a reset of the side's domain.
+-- The word is written, left as it was or mixed, as the write enable
+-- resolves bit by bit, and the pointer and its Gray register each step or
+-- hold. A word read here goes to a unit that the reset clears, so it is
+-- never delivered.
+procedure move_in_window(f: Fifo; s: Side; var w: Word; word: Store;
+                         bin_new: boolean; code_new: boolean);
+var
+  next: Ptr;
+  i: Slot;
+begin
+  i := fifo[f].side[s].ptr % DEPTH;
+  next := (fifo[f].side[s].ptr + 1) % (2*DEPTH);
+  if s = WR & word != UNWRITTEN then
+    fifo[f].slot[i] := w;
+    fifo[f].slot[i].mixed := word = MIXED;
+  endif;
+  if !bin_new then fifo[f].side[s].ptr := next; endif;
+  if !code_new then step_code(f, s, next); endif;
 end;
 
 -- A word left behind once both pointers and both views of them are 0 can't
@@ -235,7 +286,8 @@ end;
 procedure tidy(f: Fifo);
 begin
   if forall s: Side do
-       fifo[f].side[s].ptr = 0 & fifo[f].side[s].far_ptr = 0
+       fifo[f].side[s].ptr = 0 & fifo[f].side[s].code = 0
+       & fifo[f].side[s].far_ptr = 0
      endforall then
     undefine fifo[f].slot;
   endif;
@@ -244,6 +296,7 @@ end;
 procedure clear_side(f: Fifo; s: Side);
 begin
   fifo[f].side[s].ptr := 0;
+  fifo[f].side[s].code := 0;
   tidy(f);
 end;
 
@@ -365,11 +418,13 @@ begin
     lagging[d] := false;
     undefine owed[d];
     resets[d] := 0;
+    pending[d] := false;
   endfor;
   core_sweep := false;
   for f: Fifo do
     for s: Side do
       fifo[f].side[s].ptr := 0;
+      fifo[f].side[s].code := 0;
       fifo[f].side[s].far_ptr := 0;
     endfor;
     undefine fifo[f].slot;
@@ -436,20 +491,22 @@ end;
 -- cases 0 and 1 the first reset is of the domain that the case names.
 function may_reset(d: Domain): boolean;
 begin
-  return !quiet & !in_reset(d)
+  return !quiet & !in_reset(d) & !pending[d]
        & (reset_limit(d) = 0 | resets[d] < reset_limit(d))
        & (RUN_CASE = 2
           | (RUN_CASE = 0 & (d = CORE | resets[CORE] > 0))
           | (RUN_CASE = 1 & (d = MEM | resets[MEM] > 0)));
 end;
 
-rule "core reset asserts"
-  may_reset(CORE)
-==>
+procedure count_reset(d: Domain);
 begin
-  if CORE_RESETS > 0 | resets[CORE] = 0 then
-    resets[CORE] := resets[CORE] + 1;
+  if reset_limit(d) > 0 | resets[d] = 0 then
+    resets[d] := resets[d] + 1;
   endif;
+end;
+
+procedure core_reset();
+begin
   if !view(CORE) then far_view_changes(MEM); endif;
   phase[CORE] := V_RESET;
   seen[CORE] := FAR_RESET_VALUE;
@@ -492,13 +549,14 @@ begin
   endif;
 end;
 
-rule "mem reset asserts"
-  may_reset(MEM)
-==>
+-- the hub takes the memory reset from the port
+procedure hub_reset();
 begin
-  if MEM_RESETS > 0 | resets[MEM] = 0 then
-    resets[MEM] := resets[MEM] + 1;
-  endif;
+  for e: Entry do clear_read(e); endfor;
+end;
+
+procedure mem_reset();
+begin
   if !view(MEM) then far_view_changes(CORE); endif;
   phase[MEM] := V_RESET;
   seen[MEM] := FAR_RESET_VALUE;
@@ -506,11 +564,121 @@ begin
   lagging[MEM] := false;
   undefine owed[MEM];
   hold_domain(MEM);
-
-  -- the hub takes the same reset
   clear_ar();
-  for e: Entry do clear_read(e); endfor;
   draining := false;
+end;
+
+rule "core reset asserts"
+  may_reset(CORE)
+==>
+begin
+  count_reset(CORE);
+  if RULES = 4 then
+    pending[CORE] := true;
+  else
+    core_reset();
+  endif;
+end;
+
+rule "mem reset asserts"
+  may_reset(MEM)
+==>
+begin
+  count_reset(MEM);
+  hub_reset();
+  if RULES = 4 then
+    pending[MEM] := true;
+  else
+    mem_reset();
+  endif;
+end;
+
+-- Rules 4: the logic takes the reset two or three own edges after the
+-- port. Until then the port gates hold fib_ready, rw_valid, ARVALID and
+-- RREADY low, and the rest of the domain runs.
+ruleset d: Domain do
+  rule "reset reaches the logic"
+    pending[d]
+  ==>
+  begin
+    pending[d] := false;
+    if d = CORE then core_reset(); else mem_reset(); endif;
+  end;
+end;
+
+-- Rules 3: a reset asserts within the setup window of an edge at which a
+-- FIFO side of its domain moves.
+
+function issue_ready(e: Entry): boolean;
+begin
+  return core_ready() & pmt[e].busy & !pmt[e].issued
+       & (forall i: Entry do i < e -> !(pmt[i].busy & !pmt[i].issued) endforall)
+       & can_write(REQ);
+end;
+
+function beat_ready(e: Entry; v: Data): boolean;
+begin
+  return !in_reset(MEM) & !pending[MEM] & hub[e].busy
+       & (draining | can_write(FILL))
+       & (v = VERSIONS | (v >= hub[e].version & v <= version));
+end;
+
+ruleset e: Entry; word: Store; bin_new: boolean; code_new: boolean do
+  rule "core reset asserts in the setup window of a request write"
+    RULES = 3 & WINDOW & may_reset(CORE) & issue_ready(e)
+  ==>
+  var w: Word;
+  begin
+    w.entry := e;
+    w.gen := pmt[e].gen;
+    undefine w.data;
+    w.mixed := false;
+    move_in_window(REQ, WR, w, word, bin_new, code_new);
+    count_reset(CORE);
+    core_reset();
+  end;
+end;
+
+ruleset e: Entry; v: Data; word: Store; bin_new: boolean; code_new: boolean do
+  rule "mem reset asserts in the setup window of a fill write"
+    RULES = 3 & WINDOW & may_reset(MEM) & beat_ready(e, v) & !draining
+  ==>
+  var w: Word;
+  begin
+    w.entry := e;
+    w.gen := hub[e].gen;
+    w.data := v;
+    w.mixed := false;
+    move_in_window(FILL, WR, w, word, bin_new, code_new);
+    count_reset(MEM);
+    hub_reset();
+    mem_reset();
+  end;
+end;
+
+ruleset bin_new: boolean; code_new: boolean do
+  rule "core reset asserts in the setup window of a fill read"
+    RULES = 3 & WINDOW & may_reset(CORE)
+    & core_ready() & !engine_busy & can_read(FILL)
+  ==>
+  var w: Word;
+  begin
+    move_in_window(FILL, RD, w, WRITTEN, bin_new, code_new);
+    count_reset(CORE);
+    core_reset();
+  end;
+
+  rule "mem reset asserts in the setup window of a request read"
+    RULES = 3 & WINDOW & may_reset(MEM)
+    & !in_reset(MEM) & !draining & !ar_valid & can_read(REQ)
+  ==>
+  var w: Word;
+  begin
+    move_in_window(REQ, RD, w, WRITTEN, bin_new, code_new);
+    count_reset(MEM);
+    hub_reset();
+    mem_reset();
+  end;
 end;
 
 ruleset d: Domain do
@@ -596,10 +764,10 @@ ruleset f: Fifo; s: Side do
   end;
 
   rule "sync far pointer"
-    running(f, s) & fifo[f].side[s].far_ptr != fifo[f].side[other(s)].ptr
+    running(f, s) & fifo[f].side[s].far_ptr != fifo[f].side[other(s)].code
   ==>
   begin
-    fifo[f].side[s].far_ptr := fifo[f].side[other(s)].ptr;
+    fifo[f].side[s].far_ptr := fifo[f].side[other(s)].code;
     tidy(f);
   end;
 end;
@@ -622,7 +790,7 @@ end;
 -- lookups
 
 rule "lookup"
-  !quiet & core_ready() & used < LOOKUPS
+  !quiet & core_ready() & !pending[CORE] & used < LOOKUPS
   & (cache_valid | pmt_match() | pmt_free())
 ==>
 var
@@ -660,7 +828,7 @@ begin
 end;
 
 rule "result taken"
-  rob[head].state = L_READY
+  rob[head].state = L_READY & !pending[CORE]
 ==>
 begin
   assert rob[head].data = VERSIONS | rob[head].data >= rob[head].need
@@ -702,15 +870,14 @@ end;
 -- clears as well.
 ruleset e: Entry do
   rule "issue"
-    core_ready() & pmt[e].busy & !pmt[e].issued
-    & (forall i: Entry do i < e -> !(pmt[i].busy & !pmt[i].issued) endforall)
-    & can_write(REQ)
+    issue_ready(e)
   ==>
   var w: Word;
   begin
     w.entry := e;
     w.gen := pmt[e].gen;
     undefine w.data;
+    w.mixed := false;
     push(REQ, w);
     pmt[e].issued := true;
   end;
@@ -729,7 +896,7 @@ end;
 
 -- An address already offered stays on ARVALID until ARREADY.
 rule "ARREADY"
-  !in_reset(MEM) & ar_valid
+  !in_reset(MEM) & !pending[MEM] & ar_valid
 ==>
 begin
   assert !hub[ar_entry].busy "second read in flight for one entry";
@@ -744,8 +911,7 @@ end;
 -- Capture and check registers are folded into the write of the fill FIFO.
 ruleset e: Entry; v: Data do
   rule "R beat"
-    !in_reset(MEM) & hub[e].busy & (draining | can_write(FILL))
-    & (v = VERSIONS | (v >= hub[e].version & v <= version))
+    beat_ready(e, v)
   ==>
   var w: Word;
   begin
@@ -753,6 +919,7 @@ ruleset e: Entry; v: Data do
       w.entry := e;
       w.gen := hub[e].gen;
       w.data := v;
+      w.mixed := false;
       push(FILL, w);
     endif;
     clear_read(e);
@@ -860,7 +1027,7 @@ end;
 
 rule "rest"
   quiet & !outstanding() & core_ready()
-  & forall d: Domain do !held(d) endforall
+  & forall d: Domain do !held(d) & !pending[d] endforall
 ==>
 begin
   rested := !rested;

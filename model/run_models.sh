@@ -37,6 +37,16 @@ check() {
     fi
     sed "$pick" "$source" > "$build/$name.m"
 
+    # check that every constant the case sets is in the model
+    printf '%s\n' "$pick" | grep -o '/  [A-Z_]*: [^/]*;/' | tr -d '/' | while IFS= read -r line; do
+        grep -qxF "$line" "$build/$name.m" || echo "$line"
+    done > "$build/$name.unset"
+    if [ -s "$build/$name.unset" ]; then
+        echo "model: $name: FAIL, no constant $(head -1 "$build/$name.unset" | sed 's/^ *//; s/:.*//') in $source"
+        failed=$((failed + 1))
+        return
+    fi
+
     if ! rumur --threads "$threads" --deadlock-detection stuttering \
             --output "$build/$name.c" "$build/$name.m" > "$build/$name.rumur.log" 2>&1; then
         echo "model: $name: FAIL, rumur rejected the model"
@@ -76,24 +86,51 @@ check() {
 
 # run one case of the FIFO flush model: name, then rules, write and read run
 # limits, pair gap, late crossings, write and read resets, resets in any
-# state, hold and settle counts, the extra far view stage and the far view
-# in the own reset, and a note
+# state, hold and settle counts, the extra far view stage, the far view in
+# the own reset and the setup-window rule, and a note
 fifo() {
     name=$1
     note=${3:-}
     set -- $2
-    check "$name" "$root/model/fifo_flush.m" "s/^  RULES: .*/  RULES: $1;/; s/^  WR_RUN: .*/  WR_RUN: $2;/; s/^  RD_RUN: .*/  RD_RUN: $3;/; s/^  PAIR_GAP: .*/  PAIR_GAP: $4;/; s/^  LATE: .*/  LATE: $5;/; s/^  WR_RESETS: .*/  WR_RESETS: $6;/; s/^  RD_RESETS: .*/  RD_RESETS: $7;/; s/^  ANY_RESETS: .*/  ANY_RESETS: ${8:-false};/; s/^  HOLD: .*/  HOLD: ${9:-24};/; s/^  SETTLE: .*/  SETTLE: ${10:-12};/; s/^  HELD_STAGE: .*/  HELD_STAGE: ${11:-true};/; s/^  FAR_RESET: .*/  FAR_RESET: ${12:-false};/" "$note"
+    check "$name" "$root/model/fifo_flush.m" "s/^  RULES: .*/  RULES: $1;/; s/^  WR_RUN: .*/  WR_RUN: $2;/; s/^  RD_RUN: .*/  RD_RUN: $3;/; s/^  PAIR_GAP: .*/  PAIR_GAP: $4;/; s/^  LATE: .*/  LATE: $5;/; s/^  WR_RESETS: .*/  WR_RESETS: $6;/; s/^  RD_RESETS: .*/  RD_RESETS: $7;/; s/^  ANY_RESETS: .*/  ANY_RESETS: ${8:-false};/; s/^  HOLD: .*/  HOLD: ${9:-24};/; s/^  SETTLE: .*/  SETTLE: ${10:-12};/; s/^  HELD_STAGE: .*/  HELD_STAGE: ${11:-true};/; s/^  FAR_RESET: .*/  FAR_RESET: ${12:-false};/; s/^  WINDOW: .*/  WINDOW: ${13:-false};/" "$note"
+}
+
+# run one case of the message model: name, then the case, the reset rules
+# and the setup-window rule, and a note
+messages() {
+    name=$1
+    note=${3:-}
+    set -- $2
+    check "$name" "$root/model/messages.m" "s/^  RUN_CASE: .*/  RUN_CASE: $1;/; s/^  RULES: .*/  RULES: $2;/; s/^  WINDOW: .*/  WINDOW: $3;/" "$note"
 }
 
 check pipeline        "$root/model/pipeline.m" 's/^  FREE_AFTER_INSTALL: .*/  FREE_AFTER_INSTALL: true;/'
-check messages_core   "$root/model/messages.m" 's/^  RUN_CASE: .*/  RUN_CASE: 0;/'
-check messages_mem    "$root/model/messages.m" 's/^  RUN_CASE: .*/  RUN_CASE: 1;/'
-check messages_inval  "$root/model/messages.m" 's/^  RUN_CASE: .*/  RUN_CASE: 2;/'
+messages messages_core   "0 3 false"
+messages messages_mem    "1 3 false"
+messages messages_inval  "2 3 false"
+
+# the reset fix: each domain's logic takes its reset at an own edge, with
+# the assertion in the setup window of any edge
+messages messages_fix_core  "0 4 true"
+messages messages_fix_mem   "1 4 true"
+messages messages_fix_inval "2 4 true"
+
+# the 1.25 GHz grade with a reset in the setup window of a FIFO edge
+messages messages_window_fill    "1 3 true" "known miss of release 1.3, RC-1"
+messages messages_window_request "0 3 true" "known miss of release 1.3"
 
 # FIFO reset views of the 1.25 GHz grade: resets in any state, any clock
 # ratio below 2, late crossings, the counts of the RTL
 fifo fifo_views_request_any_resets "3 2 1 0 true 0 0 true 24 12 true false"
 fifo fifo_views_fill_any_resets    "3 1 2 0 true 0 0 true 24 12 true false"
+
+# the reset fix on the same views, with the setup-window rule
+fifo fifo_fix_request_any_resets "4 2 1 0 true 0 0 true 24 12 true false true"
+fifo fifo_fix_fill_any_resets    "4 1 2 0 true 0 0 true 24 12 true false true"
+
+# the grade with a reset in the setup window of an edge
+fifo fifo_views_window_fill    "3 1 2 0 true 0 0 true 24 12 true false true" "known miss of release 1.3, RC-1"
+fifo fifo_views_window_request "3 2 1 0 true 0 0 true 24 12 true false true" "known miss of release 1.3"
 
 # the first patch with reset views, which set the far view in the own reset
 fifo fifo_views_far_set_request "3 2 1 0 true 0 0 true 16 8 false true" "miss of the first reset view patch"
@@ -123,6 +160,11 @@ fifo fifo_1v1_fill_late_mem           "1 1 2 7 true 1 0"
 fifo fifo_1v1_fill_late_core          "1 1 2 7 true 0 1"
 fifo fifo_1v1_request_late_core_mem   "1 2 1 7 true 1 1" "known miss of release 1.1"
 fifo fifo_1v1_free_read_reset         "1 0 0 0 true 0 1" "known miss of release 1.1, E-12"
+
+# release 1.1 with a reset in the setup window of an edge, plain
+# synchronizers
+fifo fifo_1v1_window_fill    "1 1 2 7 false 1 0 false 24 12 true false true" "known miss of release 1.1"
+fifo fifo_1v1_window_request "1 2 1 7 false 1 0 false 24 12 true false true" "known miss of release 1.1"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
