@@ -444,9 +444,12 @@ for one pulse, or a return from test mode with one clock starting late.
 =====  ================================================  ========  ==================================================  =========================================
 Id     Failing case                                      Severity  Fix                                                 Covered by
 =====  ================================================  ========  ==================================================  =========================================
-RC-1   A memory reset that asserts within the setup      serious   None in this release. The fix, holding and          open; the reviewer's setup-window model
-       window of an edge at which the fill FIFO takes a  (rare)    clearing each side from flops of its own clock      only. Listed as a weakness of the grade
-       word can split that word and the Gray pointer               alone, was built and routed (run G8), but it lets   and of release 1.1
+RC-1   A memory reset that asserts within the setup      serious   None in release 1.3. The fix, holding and           closed in release 1.4 (rows RW-1, RR-1);
+       window of an edge at which the fill FIFO takes a  (rare)    clearing each side from flops of its own clock      release 1.1 and the release 1.3 grade
+       word can split that word and the Gray pointer               alone, was built and routed (run G8), but it lets   keep it: models ``fifo_views_window_fill``
+                                                                                                                       and ``fifo_1v1_window_fill``, the FIFO
+                                                                                                                       unit bench's ``window_rc1`` runs and
+                                                                                                                       ``make rdc-check-grade-1-3`` fail on them
        across their bits, because the asynchronous                 a word move at the first edge of the own reset,
        reset reaches the push enable of flops that it              which the FIFO unit bench's rule forbids and
        does not clear. The core can then take a mixed              neither model covers, so it was taken back. The
@@ -571,8 +574,8 @@ RR-7   The view's asynchronous set reaches the PMT's     note      None: the flo
 RR-8   The two view flops (asynchronous set) stay off    note      None in this release; the project runs no pattern   not run
        the chains, so a pattern generator may take their           generator
        cones as unknown in capture
-RR-9   The check runs by make on synthesized netlists    note      None in this release; the reviewer's runs on both   the reviewer's runs
-       only and takes no input port as a source                    routed netlists passed
+RR-9   The check runs by make on synthesized netlists    note      The own checks of both levels run it on the routed  ``make rdc-check-eco2-final``,
+       only and takes no input port as a source                    netlist too; input ports as sources stay a note     ``rdc-check-grade-final`` (pass)
 RR-10  A resized released cell could move in the ECO's   note      The routed repair now holds every released cell     ``make eco2-frozen`` with
        routed repair without failing the frozen table              through its legalization too, and the frozen        ``--hold-resized``
                                                                    table fails on any released cell that moved

@@ -57,7 +57,7 @@ $(ECO)/sync_stages.tsv: $(ECO_SRC)/inputs.$(ECO_SRC_HASH) scripts/sync_stages.py
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Patch of the routed layout: cones, placement, scan, clock, incremental route
-$(ECO_RESULTS)/5_3_eco_patch.odb: $(ECO)/cones.tcl $(ECO)/sync_stages.tsv $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_route.tcl
+$(ECO_RESULTS)/5_3_eco_patch.odb: $(ECO)/cones.tcl $(ECO)/sync_stages.tsv $(WORK)/adj_resolver.def flow/eco.tcl flow/eco_route.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	$(ECO_ORFS) ECO_DB_IN=$(RESULTS)/6_final.odb ECO_CONES=$(abspath $(ECO)/cones.tcl) \
 	  ECO_SYNC_STAGES=$(abspath $(ECO)/sync_stages.tsv) \

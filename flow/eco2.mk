@@ -109,6 +109,8 @@ eco2-signoff: $(ECO2_FINAL) $(ECO_FINAL)
 eco2-own-checks: $(ECO2_FINAL)
 	$(MAKE) own-checks-on LAYOUT_WORK=$(ECO2_WORK) LAYOUT_RESULTS=$(ECO2_RESULTS) LAYOUT_REPORTS=$(ECO2_REPORTS) \
 	  LAYOUT_SIGNOFF=$(ECO2_SIGNOFF) SIM_BUILD=build/netsim/eco2
+	$(MAKE) xprop-minimum SIM_NETLIST=$(ECO2_WORK)/adj_resolver.v SIM_BUILD=build/netsim/eco2
+	$(MAKE) rdc-check-eco2 rdc-check-eco2-final
 
 # Hand-off views of the ECO layout
 eco2-handoff: $(ECO2_FINAL)

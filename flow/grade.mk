@@ -95,6 +95,7 @@ grade-own-checks: grade
 	$(GRADE_MAKE) own-checks-on LAYOUT_WORK=$(GRADE_WORK) LAYOUT_RESULTS=$(GRADE_RESULTS) LAYOUT_REPORTS=$(GRADE_REPORTS) \
 	  LAYOUT_SIGNOFF=$(GRADE_SIGNOFF) SIM_BUILD=build/netsim/grade OCC_CORE_PERIOD=800
 	$(GRADE_MAKE) xprop-minimum SIM_NETLIST=$(GRADE_WORK)/adj_resolver.v SIM_BUILD=build/netsim/grade OCC_CORE_PERIOD=800
+	$(MAKE) rdc-check-grade rdc-check-grade-final
 
 # The pin table is committed, so that the grade's placement needs no
 # routed layout. This target fails if the rebuilt release 1.1 no longer

@@ -6,7 +6,7 @@ RDC_WATCH   = u_fill_fifo.storage u_fill_fifo.wr_bin_q u_fill_fifo.wr_gray_q
 RDC_CHECK   = $(PYTHON) scripts/check_rdc.py --reasons $(RDC_REASONS) --watch $(RDC_WATCH)
 RDC_SCRIPTS = scripts/check_rdc.py scripts/sync_stages.py $(RDC_REASONS)
 
-.PHONY: rdc-check-eco2 rdc-check-grade rdc-check-release-1-1 rdc-check-bad
+.PHONY: rdc-check-eco2 rdc-check-grade rdc-check-release-1-1 rdc-check-bad rdc-check-eco2-final rdc-check-grade-final
 
 # Release 1.4 of the base grade, which takes each reset at a local edge
 rdc-check-eco2: $(ECO2_NETLIST) $(RDC_SCRIPTS)
@@ -15,6 +15,14 @@ rdc-check-eco2: $(ECO2_NETLIST) $(RDC_SCRIPTS)
 # The 1.25 GHz grade as its sources stand
 rdc-check-grade: $(GRADE_NETLIST) $(RDC_SCRIPTS)
 	$(RDC_CHECK) --level grade --netlist $(GRADE_NETLIST) --rtl '$(GRADE_SRC)/rtl/*.v' --out $(RDC)/grade
+
+# The routed netlists, whose repairs and ECO cones could add a path that the
+# synthesized netlist lacks
+rdc-check-eco2-final: $(ECO2_FINAL) $(RDC_SCRIPTS)
+	$(RDC_CHECK) --level eco2 --netlist $(ECO2_WORK)/adj_resolver.v --rtl '$(ECO2_SRC)/rtl/*.v' --out $(RDC)/eco2-final
+
+rdc-check-grade-final: $(GRADE_FINAL) $(RDC_SCRIPTS)
+	$(RDC_CHECK) --level grade --netlist $(GRADE_WORK)/adj_resolver.v --rtl '$(GRADE_SRC)/rtl/*.v' --out $(RDC)/grade-final
 
 # Release 1.1 must fail, with the fill FIFO's write side among the failing
 # flops (design review RC-1). A run that ends without its table fails here.

@@ -36,6 +36,11 @@ G7   views       placement  +23.2      --         0           --     26        -
 G8   held views  routing    +22.8      --         0           +7.2   --        0    --     --           grade_1g25.rst
 G9   views       routing    +34.0      --         0           +7.7   --        0    --     --           grade_1g25.rst
 G10  views       routing    +40.5      --         0           +10.4  --        0    --     --           release_1_3.rst
+14   1.4 ECO    routing    +9.8       --         0           +2.8   --        0    51.0%  --           release_1_4.rst
+15   1.4 ECO    routing    +4.7       --         0           +9.5   --        0    51.0%  --           release_1_4.rst
+16   1.4 ECO    routing    +11.0      --         0           +10.1  --        0    51.0%  --           release_1_4.rst
+G11  1.4        placement  --         --         --          --     --        --   --     --           release_1_4.rst
+G12  1.4        routing    +48.5      --         0           +6.5   --        0    --     --           release_1_4.rst
 ===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
 
 Overflow is that of a trial global route after placement, or of the global
@@ -101,3 +106,15 @@ FF.
 After release 1.3, ``make grade-signoff`` rebuilt G10 from an empty build
 folder on a replaced machine with the bench of commit 18bdc2e, to the same
 sign-off figures (``after_release_1_3.rst``).
+
+Runs 14 to 16 are release 1.4 of the base grade, the second ECO on run 13's
+layout, and G11 and G12 the 1.25 GHz grade with the same RTL; their WNS and
+hold are the sign-off's worst functional setup at SS and worst hold at FF.
+Run 14 left out the AXI capture patch and let the routed repair shift five
+released cells by a site, which the frozen table refused. Run 15 held the
+released cells through the repair. Run 16 added the AXI capture patch after
+the fix's review (row RR-1) and is the release layout. G11 stopped at the
+tree stage, where a setup repair sized every cell for a 5 ps miss and lost
+up to 27 ps of hold in every mode; G12, with that repair held to the cells
+of the failing paths, is the grade's release layout (``release_1_4.rst``).
+
