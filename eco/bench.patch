@@ -110,7 +110,7 @@
        clear_counters();
 --- a/tb/adj_resolver_tb.sv
 +++ b/tb/adj_resolver_tb.sv
-@@ -36,6 +36,8 @@
+@@ -43,6 +43,8 @@
    localparam logic [11:0] REG_INVAL = 12'h004;
    localparam logic [11:0] REG_STATUS = 12'h008;
    localparam logic [11:0] REG_HIT_LO = 12'h010;
@@ -119,7 +119,7 @@
  
    // Ports
  
-@@ -3602,7 +3604,7 @@
+@@ -3645,7 +3647,7 @@
    task automatic test_regs();
      logic [19:0] warm[$];
      logic [31:0] rdata;
@@ -128,7 +128,7 @@
      longint held[5];
      bit error;
      int waits;
-@@ -3617,6 +3619,7 @@
+@@ -3660,6 +3662,7 @@
          fail($sformatf("%s %0d after reset", counter_name[k], counter_value[k]));
      foreach (unmapped[k])
        reg_expect(unmapped[k], 32'h0);
@@ -136,7 +136,7 @@
  
      $display("regs: CTRL writes, sizes, selects and address bits");
      reg_write(REG_CTRL, 32'h1);
-@@ -3684,6 +3687,377 @@
+@@ -3727,6 +3730,376 @@
      check_counters("regs");
    endtask
  
@@ -427,8 +427,7 @@
 +    repeat (4) @(posedge hclk);
 +    #(DRIVE_DELAY);
 +    hrst_n = 1;
-+    hclk_align();
-+    hclk_align();
++    repeat (RELEASE_EDGES) hclk_align();
 +    ahb_access(REG_LAST_ERR, 0, '0, 3'd2, 2'b10, 1, value, error, waits);
 +    if (error || value !== 32'h0)
 +      fail($sformatf("LAST_ERR read in the first cycle after hrst_n: %h, error %b", value, error));
@@ -514,7 +513,7 @@
    // Test modes
  
    // Times of the test protocol, in cycles of the slower PLL clock: scan_en low
-@@ -4449,6 +4823,12 @@
+@@ -4492,6 +4865,12 @@
      test_done = 1;
    end
  
@@ -527,7 +526,7 @@
    // Run
  
    // Each test of a run gets its own time limit
-@@ -4515,6 +4895,7 @@
+@@ -4558,6 +4937,7 @@
          "core_reset": number = 9;
          "mem_reset": number = 10;
          "hclk_reset": number = 11;

@@ -1,3 +1,14 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -48,6 +48,7 @@
+     "data": [],
+     "seconds": 40,
+     "timescale": "1ns/1ps",
++    "defines": ["RESET_EDGES_1_4"],
+     "plusargs": [
+       "+test=workload",
+       "+test=coalesce",
 diff -ruN a/rtl/adj_resolver.v b/rtl/adj_resolver.v
 --- a/rtl/adj_resolver.v
 +++ b/rtl/adj_resolver.v

@@ -26,6 +26,13 @@ module adj_resolver_tb;
   localparam real DRIVE_DELAY = 0.1;
   localparam real RESET_HOLD_NS = 100.0;
   localparam int SWEEP_CYCLES = 256;
+
+  // Release edges of each reset synchronizer, which test mode bypasses
+`ifdef RESET_EDGES_1_4
+  localparam int RELEASE_EDGES = 4;
+`else
+  localparam int RELEASE_EDGES = 2;
+`endif
   localparam int HIT_WINDOW_CYCLES = 2000;
   localparam int SNAPSHOT_WAIT_LIMIT = 12;
   localparam int AHB_WAIT_LIMIT = 250;
@@ -2707,7 +2714,11 @@ module adj_resolver_tb;
     int left;
     bit flushed;
     bit late;
+    bit held;
     realtime fell;
+    realtime core_edge_fell;
+    realtime mem_edge_fell;
+    realtime counted_from;
     string outcome;
 
     $display("mem_reset: fill data waiting behind a walk as mem_rst_n asserts");
@@ -2746,6 +2757,11 @@ module adj_resolver_tb;
       end else begin
         // Assert mem_rst_n 1.6 to 4.6 core cycles ahead of the take, away from core edges
         target = released + offset - core_period * (1.6 + 0.2 * (trial - 1));
+`ifdef RESET_EDGES_1_4
+        // Move the fall earlier by the mean wait for the memory domain's E2,
+        // from which the stop counts
+        target -= 1.5 * MEM_PERIOD;
+`endif
         to_edge = target - core_edge_at - core_period * $floor((target - core_edge_at) / core_period);
         if (to_edge < 0.05 || to_edge > core_period - 0.05)
           target += 0.1;
@@ -2774,6 +2790,8 @@ module adj_resolver_tb;
         hub_abandon();
         reset_edge = core_cycle + 1;
         fell = $realtime;
+        core_edge_fell = core_edge_at;
+        mem_edge_fell = mem_edge_at;
         #(20);
         mem_reset_release();
         polls = 0;
@@ -2790,14 +2808,28 @@ module adj_resolver_tb;
         // memory reset reaches the core through a synchronizer that resolved
         // late, data taken at the fourth edge may be delivered too.
         take_edge = exit_cycle[last] - 1;
+`ifdef RESET_EDGES_1_4
+        // Count core edges after the memory domain's E2 instead, or its E3
+        // where its assertion stage resolved the fall late. A core edge at
+        // the same instant as that edge is not after it.
+        held = resolved_late("u_rsync_mem.u_assert", fell);
+        counted_from = mem_edge_fell + (held ? 3 : 2) * MEM_PERIOD;
+        reset_edge += longint'($floor((counted_from - core_edge_fell) / core_period + 0.0005 / core_period));
+`endif
         lag = int'(take_edge - reset_edge) + 1;
         left = int'(exit_cycle[waiting] - reset_edge) + 1;
         flushed = reads_of(second) == 2;
         outcome = flushed ? "flushed and read again" : "delivered";
+`ifdef RESET_EDGES_1_4
+        late = resolved_late("u_rsync_core_view.u_sync_far", fell);
+        if (held)
+          outcome = {outcome, " after a late assertion"};
+`else
         late = resolved_late("u_fill_fifo.u_sync_wr_reset", fell) ||
                resolved_late("u_fill_fifo.u_sync_wr_stop", fell) ||
                resolved_late("u_rsync_core_view.u_sync_far", fell) ||
                resolved_late("u_rsync_mem.u_assert", fell);
+`endif
         if (late)
           outcome = {outcome, " after a late crossing"};
         $display("mem_reset: waiting fill can be taken at core edge %0d of the reset, %s, its waiter left at edge %0d",
@@ -3074,14 +3106,16 @@ module adj_resolver_tb;
 
   // Drop hrst_n for width ns, lead ns after an hclk edge, with CTRL at 2 so
   // that the reset shows, and start a transfer of CTRL whose address phase
-  // falls at the given hclk edge after hrst_n rises. The first two edges are
-  // release cycles, which answer ERROR. The write sets CTRL to 2 again, which
-  // keeps COUNT_EN high under the background traffic.
+  // falls at the given hclk edge after hrst_n rises. Transfers at the release
+  // edges answer ERROR. The write sets CTRL to 2 again, which keeps COUNT_EN
+  // high under the background traffic.
   task automatic hclk_pulse_transfer(input real lead, input real width, input int edge_after,
                                      input bit write);
     logic [31:0] rdata;
     bit error;
     bit in_reset;
+    bit committed;
+    int edges_low;
     int waits;
 
     reg_write(REG_CTRL, 32'h2);
@@ -3098,14 +3132,23 @@ module adj_resolver_tb;
       #(DRIVE_DELAY);
     end
     ahb_access(REG_CTRL, write, 32'h2, 3'd2, 2'b10, 1, rdata, error, waits);
+`ifdef RESET_EDGES_1_4
+    // The register file takes the reset at E3, so a transfer at E1 or E2
+    // is answered as if no reset had come and the reset then sets CTRL to 3
+    edges_low = int'($floor((lead + width) / HCLK_PERIOD));
+    in_reset = edges_low + edge_after >= 3 && edge_after <= RELEASE_EDGES;
+`else
     in_reset = edge_after <= 2;
+`endif
+    committed = edge_after > RELEASE_EDGES;
     if (error != in_reset)
       fail($sformatf("%s of CTRL at hclk edge %0d after a %0.1f ns hrst_n pulse answered %s",
                      write ? "write" : "read", edge_after, width, error ? "ERROR" : "OKAY"));
-    if (!write && !error && rdata !== 32'h3)
+    if (!write && !error && rdata !== (committed ? 32'h3 : 32'h2))
       fail($sformatf("CTRL reads %h after a %0.1f ns hrst_n pulse", rdata, width));
-    reg_expect(REG_CTRL, (write && !in_reset) ? 32'h2 : 32'h3);
-    if (write && !in_reset) begin
+    repeat (RELEASE_EDGES - 2) hclk_align();
+    reg_expect(REG_CTRL, (write && committed) ? 32'h2 : 32'h3);
+    if (write && committed) begin
       model.cache_en = 0;
       reg_write(REG_CTRL, 32'h3);
       model.cache_en = 1;
@@ -3118,12 +3161,13 @@ module adj_resolver_tb;
     bit error;
     int waits;
 
-    $display("hclk_reset: short hrst_n pulses, a transfer at each of the three hclk edges after the rise");
+    $display("hclk_reset: short hrst_n pulses, a transfer at each of the %0d hclk edges after the rise",
+             RELEASE_EDGES + 1);
     foreach (shapes[s])
-      for (int edge_after = 1; edge_after <= 3; edge_after++)
+      for (int edge_after = 1; edge_after <= RELEASE_EDGES + 1; edge_after++)
         hclk_pulse_transfer(shapes[s][0], shapes[s][1], edge_after, 1);
     hclk_pulse_transfer(1.0, 1.0, 1, 0);
-    hclk_pulse_transfer(1.0, 1.0, 3, 0);
+    hclk_pulse_transfer(1.0, 1.0, RELEASE_EDGES + 1, 0);
 
     $display("hclk_reset: short hrst_n pulse while a HIT_LO read waits for its snapshot");
     hclk_align();
@@ -3510,10 +3554,10 @@ module adj_resolver_tb;
     repeat (4) @(posedge hclk);
     #(DRIVE_DELAY);
     hrst_n = 1;
-    hclk_align();
+    repeat (RELEASE_EDGES - 1) hclk_align();
     ahb_access(REG_CTRL, 1, 32'h0, 3'd2, 2'b10, 1, rdata, error, waits);
     if (!error)
-      fail("transfer at the second release edge answered OKAY");
+      fail("transfer at the last release edge answered OKAY");
     reg_expect(REG_CTRL, 32'h3);
 
     hclk_align();
@@ -3521,8 +3565,7 @@ module adj_resolver_tb;
     repeat (4) @(posedge hclk);
     #(DRIVE_DELAY);
     hrst_n = 1;
-    hclk_align();
-    hclk_align();
+    repeat (RELEASE_EDGES) hclk_align();
     ahb_access(REG_CTRL, 1, 32'h2, 3'd2, 2'b10, 1, rdata, error, waits);
     if (error)
       fail("write in the first cycle after the hclk reset answered ERROR");
@@ -4243,7 +4286,7 @@ module adj_resolver_tb;
     wait_core_cycles(4);
     void'(lookup(fresh_index()));
     core_reset_release(functional_edges, first_after);
-    sweep_edges = functional_edges - 2;
+    sweep_edges = functional_edges - RELEASE_EDGES;
 
     enter_test_mode_in_reset();
 
@@ -4288,8 +4331,8 @@ module adj_resolver_tb;
     void'(lookup(fresh_index()));
     core_reset_release(functional_edges, first_after);
     wait_idle("after the functional reset", 5000);
-    // The bypass takes away the synchronizer's two release edges
-    sweep_edges = functional_edges - 2;
+    // The bypass takes away the synchronizers' release edges
+    sweep_edges = functional_edges - RELEASE_EDGES;
     $display("test_mode: fib_ready %0d core edges after the release, axi_rready %0d memory edges after a beat",
              functional_edges, rready_gap_min);
     if (functional_edges < SWEEP_CYCLES + 2)

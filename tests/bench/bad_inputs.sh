@@ -10,6 +10,9 @@ cd "$root"
 # tests/cases and must see every expected failure in the runs it names. A
 # case gives its name, the file, the script, the runs as period:run,run (with
 # spaces between periods) and the failures, with semicolons between them.
+# An optional sixth field names bench defines. A case with defines and no
+# script builds release 1.1 unchanged under them, so that the bench's rules
+# of a later release meet the reset edges of release 1.1.
 cases=(
 "occ_pulse_early|rtl/occ.v|occ_pulse_early.sed|0.889:test_mode,core_reset 0.8:test_mode|\
 controller A, scan_en low 2.50 cycles from 0.20 of a cycle, a pulse reached the domain;\
@@ -46,6 +49,8 @@ index 157d0: adjacency 40557d0ac7e306d0585f558e6e3b4fef is none of versions 0 to
 "fifo_far_reset_own_sync|rtl/async_fifo.v|fifo_far_reset_own_sync.sed|0.889:core_reset|\
 reused while outstanding;\
 from before the core reset is outstanding"
+"edges_1_1_under_1_4|||0.889:core_reset,mem_reset,hclk_reset,test_mode|\
+EXPECTED|RESET_EDGES_1_4"
 )
 
 echo "building the sources of release 1.1"
@@ -54,18 +59,30 @@ src=build/eco/src
 
 missed=0
 for entry in "${cases[@]}"; do
-  IFS='|' read -r name file script plan expected <<< "$entry"
+  IFS='|' read -r name file script plan expected defines <<< "$entry"
   copy=$build/$name
-  echo "case $name: tests/cases/$script on $file"
+  flags=""
+  for define in $defines; do
+    flags="$flags -D$define"
+  done
 
   # Copy the sources, change one file, and let the bench report every error
   # rather than stop at the first 20
   rm -rf "$copy"
   mkdir -p "$copy"
   cp -r "$src/rtl" "$src/tb" "$copy/"
-  sed -f "tests/cases/$script" "$src/$file" > "$copy/$file"
-  if cmp -s "$src/$file" "$copy/$file"; then
-    echo "  MISSED: the sed script changed nothing"
+  if [ -n "$script" ]; then
+    echo "case $name: tests/cases/$script on $file"
+    sed -f "tests/cases/$script" "$src/$file" > "$copy/$file"
+    if cmp -s "$src/$file" "$copy/$file"; then
+      echo "  MISSED: the sed script changed nothing"
+      missed=$((missed + 1))
+      continue
+    fi
+  elif [ -n "$flags" ]; then
+    echo "case $name: release 1.1 with$flags"
+  else
+    echo "  MISSED: case $name changes nothing"
     missed=$((missed + 1))
     continue
   fi
@@ -80,7 +97,7 @@ print(" ".join(sys.argv[2] + "/" + f for f in d["files"] + d["bench"]["files"]))
   files="$files $copy/tb/reset_window_models.sv"
 
   # Build
-  if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module adj_resolver_tb \
+  if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module adj_resolver_tb $flags \
        -Mdir "$copy/obj" $files > "$copy/build.log" 2>&1; then
     echo "  MISSED: the build failed, see $copy/build.log"
     missed=$((missed + 1))
