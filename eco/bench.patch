@@ -119,7 +119,7 @@
  
    // Ports
  
-@@ -3645,7 +3647,7 @@
+@@ -3648,7 +3650,7 @@
    task automatic test_regs();
      logic [19:0] warm[$];
      logic [31:0] rdata;
@@ -128,7 +128,7 @@
      longint held[5];
      bit error;
      int waits;
-@@ -3660,6 +3662,7 @@
+@@ -3663,6 +3665,7 @@
          fail($sformatf("%s %0d after reset", counter_name[k], counter_value[k]));
      foreach (unmapped[k])
        reg_expect(unmapped[k], 32'h0);
@@ -136,7 +136,7 @@
  
      $display("regs: CTRL writes, sizes, selects and address bits");
      reg_write(REG_CTRL, 32'h1);
-@@ -3727,6 +3730,376 @@
+@@ -3730,6 +3733,376 @@
      check_counters("regs");
    endtask
  
@@ -513,7 +513,7 @@
    // Test modes
  
    // Times of the test protocol, in cycles of the slower PLL clock: scan_en low
-@@ -4492,6 +4865,12 @@
+@@ -4495,6 +4868,12 @@
      test_done = 1;
    end
  
@@ -526,7 +526,7 @@
    // Run
  
    // Each test of a run gets its own time limit
-@@ -4558,6 +4937,7 @@
+@@ -4561,6 +4940,7 @@
          "core_reset": number = 9;
          "mem_reset": number = 10;
          "hclk_reset": number = 11;

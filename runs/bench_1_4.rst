@@ -188,22 +188,23 @@ Sign-off bench check
 ~~~~~~~~~~~~~~~~~~~~
 
 Each run is ``make eco-src eco2-src grade-src``, then ``signoff run CONFIG
---only lock,design,bench -j 4 --out build/bench_rdc/NAME``. Processor time is
-the sum of the runs' time, against the 40 s that the bench may take; it
-varies by about a fifth with the load of the machine.
+--only lock,design,bench -j 4 --out build/bench_rdc2/NAME``, one at a time.
+Processor time is the sum of the runs' time, against the 40 s that the bench
+may take. It varies by about a fifth with the load of the machine.
 
-=========================  ==================  ======================================  ==========
-Level                      Output              Result                                  Processor
-=========================  ==================  ======================================  ==========
-release 1.0                ``bench_rel10``     OPEN, 16 of 18: ``hclk_inval`` and      21.7 s
-                                               ``mem_reset_pairs``, as listed
-release 1.1                ``bench_rel11``     PASS, 18 of 18                          24.3 s
-release 1.4 base grade     ``bench_eco2``      FAIL, 14 of 18                          28.3 s
-1.25 GHz grade             ``bench_grade``     FAIL, 14 of 18                          23.7 s
-=========================  ==================  ======================================  ==========
+=========================  ===============  =====================================  ================  ==========  ==========
+Level                      Output           Before the release 1.4 edges           After             Processor   Processor
+                                            (``build/bench_rdc/NAME``)                               before      after
+=========================  ===============  =====================================  ================  ==========  ==========
+release 1.0                ``bench_rel10``  OPEN, 16 of 18: ``hclk_inval`` and     the same          21.7 s      22.1 s
+                                            ``mem_reset_pairs``, as listed
+release 1.1                ``bench_rel11``  PASS, 18 of 18                         PASS, 18 of 18    24.3 s      27.0 s
+release 1.4 base grade     ``bench_eco2``   FAIL, 14 of 18                         PASS, 18 of 18    28.3 s      31.0 s
+1.25 GHz grade             ``bench_grade``  FAIL, 14 of 18                         PASS, 18 of 18    23.7 s      31.6 s
+=========================  ===============  =====================================  ================  ==========  ==========
 
-Both levels of release 1.4 failed the same four runs with the same first
-messages before this change (``eco2_before``, ``grade_before``):
+Before the change both levels of release 1.4 failed the same four runs with
+the same first messages (``eco2_before``, ``grade_before``):
 
 ======================================  =================================================================
 Run and first message                   Cause
@@ -220,26 +221,121 @@ controller A count ended before its     1.4 (fib_ready after 257 captures, expec
 last pulse
 ======================================  =================================================================
 
-The bench of release 1.1 and later is one bench with one list of runs for
-release 1.1, release 1.4 and the grade, so it cannot tell which rules
-apply. Nothing in it was relaxed for them.
+The first messages hid three more checks on the old edges. Once the first
+check of each run held the new edge, the short hrst_n pulses of
+``hclk_reset`` answered ERROR and OKAY at the release 1.1 edges, the LAST_ERR
+read in the first cycle after hrst_n in ``last_err`` answered ERROR, and
+``mem_reset`` failed with ``the memory reset never met the first cycle of the
+fill FIFO stop``, because counted from E2 no trial took its data later than
+the third core edge.
+
+Reset edges of release 1.4 in the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench learns the release from a define, not from the design.
+``eco/reset_domains.patch`` has a new first hunk that adds the bench define
+to ``design.json`` (``"defines": ["RESET_EDGES_1_4"]``, after
+``"timescale"``), and its RTL hunks are unchanged byte for byte. So the
+builds of release 1.4 and of the 1.25 GHz grade carry it
+(``build/eco2/design.json``, ``build/grade/design.json``) and that of release
+1.1 does not. The sign-off passes it to Verilator as ``-DRESET_EDGES_1_4``.
+
+Without the define every check holds the release 1.1 edge as before, and
+the four runs on release 1.1 print the same lines as before this change
+apart from one progress line. With it, ``RELEASE_EDGES`` is 4 in place of 2
+and the checks below hold the edges of *Reset edges from release 1.4* in
+the interface, each on both sides of the edge. The hunks, in
+``tb/adj_resolver_tb.sv`` unless named:
+
+=========================================  ================================================================
+Hunk                                       Change and reason
+=========================================  ================================================================
+parameters, after ``SWEEP_CYCLES``         ``RELEASE_EDGES``, the release edges of each reset synchronizer:
+                                           2, or 4 with the define
+``hclk_pulse_transfer``                    With the define a transfer at hclk edge k after the rise of a
+                                           short hrst_n pulse answers ERROR only when it is at E3 or later
+                                           (the edges while hrst_n was low plus k reach 3) and k is at most
+                                           4. A read at E1 or E2 returns CTRL as it was (2), and a write
+                                           there ends OKAY but CTRL is 3 once the reset has come. CTRL is
+                                           read back ``RELEASE_EDGES - 2`` cycles later, after the longer
+                                           release. Without the define ERROR stays at edges 1 and 2
+``hclk_reset_pulses``                      The writes run through edges 1 to ``RELEASE_EDGES + 1``, so the
+                                           last release edge and the first edge after it are both tried,
+                                           and the second read moves to edge ``RELEASE_EDGES + 1``
+``mem_reset_fill_stop``, the fall          With the define the fall comes 1.5 memory periods earlier, the
+                                           mean wait for the memory domain's E2, so that trials still
+                                           reach the fourth core edge from which data is flushed. The core
+                                           and memory edge times at the fall are kept
+``mem_reset_fill_stop``, before the        With the define the late resolutions of this fall are taken
+release                                    20 ns after it, before the release and the view's later change
+                                           can add others: ``u_rsync_mem.u_assert`` holding the fall, and
+                                           ``u_rsync_core_view.u_sync_far``, the memory view's crossing
+                                           into the core (release 1.4 has no FIFO reset synchronizers)
+``mem_reset_fill_stop``, the check         With the define the edges count from the first core edge after
+                                           the memory domain's E2, or after its E3 where ``u_assert`` held
+                                           the fall. A core edge at the same instant as that edge is not
+                                           after it, since the memory view rises just after it. The rule
+                                           is the same as before: data taken by the third edge is
+                                           delivered, later data is flushed, and the fourth edge may
+                                           deliver after a late crossing
+``test_hclk_reset``                        The transfer at the last release edge (2, or 4 with the define)
+                                           must answer ERROR and the write one edge later OKAY
+``capture_sweep``, ``test_test_mode``      The test-mode sweep is the functional release minus
+                                           ``RELEASE_EDGES``, since the bypass skips every stage of the
+                                           synchronizer
+``test_last_err``, in ``eco/bench.patch``  The LAST_ERR read after hrst_n comes at the first edge after the
+                                           release, ``RELEASE_EDGES`` hclk cycles after the rise
+=========================================  ================================================================
+
+``eco/bench.patch`` changes only in that line; its other hunks have new
+line numbers and the same body. ``make eco2-src grade-src eco-src`` patched
+42 files without an offset or fuzz.
+
+=============================================  ==================  ==================  ==================
+Figure in the sign-off runs                    release 1.1         release 1.4 base    1.25 GHz grade
+=============================================  ==================  ==================  ==================
+fib_ready after the functional release         258 core edges      260                 260
+test-mode sweep, one and two pulses            256 and 128         256 and 128         256 and 128
+                                               captures
+fill stop trials delivered (edge 2 or 3) and   6 and 10            4 and 12            10 and 6
+flushed (edge 4 to 6)
+trials with the data ready at edge 4           5                   7                   6
+hrst_n release, ERROR and then OKAY            edges 2 and 3       edges 4 and 5       edges 4 and 5
+=============================================  ==================  ==================  ==================
+
+A build with ``tb/reset_window_models.sv`` added and the define passed
+``core_reset``, ``mem_reset``, ``hclk_reset,hclk_inval``,
+``regs,test_mode,last_err``, ``mem_reset_pairs`` and ``reset_triples`` on both
+levels of release 1.4. In ``mem_reset`` the assertion stage held the fall in
+3 of 16 trials on each level, and those counted from E3. On the base grade
+one trial delivered data taken at the fourth edge after a late crossing,
+and one on time flushed it.
 
 Mutants
 -------
 
 Each draw is ``signoff run CONFIG --only mutants -j 4`` with ``--out
-build/bench_rdc/NAME``, and ``--seed 13`` for the second.
+build/bench_rdc2/NAME`` (release 1.1 in ``build/bench_rdc``), and ``--seed
+13`` for the second.
 
-================  ======  ======================  ===================  ===================  ======================  =====
-Level             Draw    Output                  All modules          Control logic        Survivors               Time
-================  ======  ======================  ===================  ===================  ======================  =====
-release 1.1       default ``mut_rel11_default``   28 of 30 (93.3%)     18 of 20 (90%)       8, 12; control 93, 106  437 s
-release 1.1       13      ``mut_rel11_s13``       28 of 30 (93.3%)     20 of 20 (100%)      13, 31                  366 s
-release 1.4 base  default ``mut_eco2_default``    not run              not run              (the check refused)     80 s
-release 1.4 base  13      ``mut_eco2_s13``        not run              not run              (the check refused)     81 s
-1.25 GHz grade    default ``mut_grade_default``   not run              not run              (the check refused)     82 s
-1.25 GHz grade    13      ``mut_grade_s13``       not run              not run              (the check refused)     79 s
-================  ======  ======================  ===================  ===================  ======================  =====
+================  =======  =====================  ================  ===============  ================================  =====
+Level             Draw     Output                 All modules       Control logic    Survivors                         Time
+================  =======  =====================  ================  ===============  ================================  =====
+release 1.1       default  ``mut_rel11_default``  28 of 30 (93.3%)  18 of 20 (90%)   8, 12; control 93, 106            437 s
+release 1.1       13       ``mut_rel11_s13``      28 of 30 (93.3%)  20 of 20 (100%)  13, 31                            366 s
+release 1.4 base  default  ``mut_eco2_default``   27 of 30 (90%)    17 of 20 (85%)   7, 10, 13; control 103, 105, 108  444 s
+release 1.4 base  13       ``mut_eco2_s13``       29 of 30 (96.7%)  20 of 20 (100%)  14                                366 s
+1.25 GHz grade    default  ``mut_grade_default``  27 of 30 (90%)    17 of 20 (85%)   7, 10, 13; control 103, 105, 108  394 s
+1.25 GHz grade    13       ``mut_grade_s13``      29 of 30 (96.7%)  20 of 20 (100%)  14                                354 s
+================  =======  =====================  ================  ===============  ================================  =====
+
+Every draw passes its bars (26 of 30 and 14 of 20). Before the change the
+check refused to draw on both levels of release 1.4, because a run failed
+with no mutant on::
+
+    error run: with no mutant on, run test=core_reset of adj_resolver_tb does not pass on the RTL
+    as Yosys reads it: BENCH FAIL, after: [38964.830 ns] BENCH ERROR test mode: controller A count
+    ended before its last pulse
 
 The survivors of release 1.1 are those of release 1.3, for the reasons
 given in *Bench for release 1.3*, "Mutants": CORR_HI reading UNCORR_HI
@@ -249,32 +345,53 @@ memory side's stop held high (``sync_2ff.v:15``), the bank's CACHE_EN gate
 (``cache_bank.v:117``) and the request FIFO's write ready ignoring its reset
 and stop (``async_fifo.v:151``). None is a gap that a test can close.
 
-On release 1.4 and the grade the check refused to draw, because a run fails
-with no mutant on::
+Both levels of release 1.4 leave the same survivors. They are those of the
+release 1.3 grade (*Release 1.3*, "Mutants"), and none is a gap that a test
+can close:
 
-    error run: with no mutant on, run test=core_reset of adj_resolver_tb does not pass on the RTL
-    as Yosys reads it: BENCH FAIL, after: [38964.830 ns] BENCH ERROR test mode: controller A count
-    ended before its last pulse
+==============================================  ============================================================
+Survivor                                        Why it survives
+==============================================  ============================================================
+default 7, ``ahb_regs.v:290``, the case match   A count past 2^32, so that the two high words differ; out
+of CORR_HI stuck at 0, so that it reads         of reach of any run
+UNCORR_HI
+default 10, ``reset_view.v:48``, the core       The settled counts of the reset views, release 1.3's 10 and
+view's settled count stuck at 1, and control    105 at line 46, moved two lines by the comment that
+105, the same line, the memory view's           ``eco/reset_domains.patch`` adds above them. Out of reach at
+settled count inverted                          these clocks (below)
+default 13, ``sram_2p.v:17``, the context       A walk that reads the row an append writes at the same
+memory's write clock inverted, so that it is    edge, which the PMT never makes
+written half a cycle early
+control 103, ``cache_bank.v:117``, CACHE_EN     CACHE_EN falling between the take of a fill and its row
+stuck at 1 in the bank's row write              write, where the interface allows either outcome
+control 108, ``axi_rd_master.v:70``,            None at the ports: the drain starts one edge later, and a
+``far_reset_q`` inverted in ``drain_start``     request taken in that edge is counted and dropped with the
+                                                others (release 1.3's 109, the same line)
+seed 13, 14, ``sram_2p.v:17``, the ROB's read   The word is used only after a read that has the enable high
+enable held high                                anyway
+==============================================  ============================================================
 
 The grade's settled-count mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade's default draw of release 1.3 left two mutants of ``reset_view.v``
 line 46, the settled count stuck at 1 (core view) and inverted (memory
-view). No model of the bench can reach them in the sign-off: the mutant runs
-simulate a flat netlist that Yosys writes without attributes, whose
-registers have generated names, so no ``sync_2ff`` stands there to bind
-into. Copies of the grade with either mutation also passed
-``mem_reset_pairs`` and ``reset_triples`` with the models, the core one at
-50% and at 100% and with 80 more core pulses of 100 ps in setup windows. In
-release 1.4 they are out of reach at these clocks. A view rises just after a local edge, so
-a side cleared at its release clears at least three own edges after its view
-rose, or two where its own ``u_assert`` held the fall. The far side stops
-taking words at the edge after it sees the view through two flops (three
-when late), one edge before its FIFO side holds, and it needs two edges more
-to see a pointer change. At 800 ps against 1.000 ns that order never turns,
-and a probe of the request FIFO showed no pop while the far side was not yet
-held.
+view). The default draw of release 1.4 on both levels leaves the same two,
+numbers 10 and 105 at ``reset_view.v:48``
+(``assign settled = rst_n_s && count_q >= SETTLE_COUNT;``). No model of the
+bench can reach them in the sign-off: the mutant runs simulate a flat
+netlist that Yosys writes without attributes, whose registers have generated
+names, so no ``sync_2ff`` stands there to bind into. Copies of the grade
+with either mutation also passed ``mem_reset_pairs`` and ``reset_triples``
+with the models, the core one at 50% and at 100% and with 80 more core
+pulses of 100 ps in setup windows. In release 1.4 they are out of reach at
+these clocks. A view rises just after a local edge, so a side cleared at its
+release clears at least three own edges after its view rose, or two where
+its own ``u_assert`` held the fall. The far side stops taking words at the
+edge after it sees the view through two flops (three when late), one edge
+before its FIFO side holds, and it needs two edges more to see a pointer
+change. At 800 ps against 1.000 ns that order never turns, and a probe of
+the request FIFO showed no pop while the far side was not yet held.
 
 Bad input
 ---------
@@ -302,18 +419,50 @@ outstanding``. The same build fails ``core_reset`` at 0.800 ns too (19
 errors), and passes it with ``+late_percent=0``, where every synchronizer
 resolves on time and only the FIFO flops are split.
 
+The checks that hold the release 1.4 edges have a bad input of their own,
+the case ``edges_1_1_under_1_4``: release 1.1, whose resets reach the logic
+at the old edges, built unchanged with ``-DRESET_EDGES_1_4``. A case may now
+give bench defines in a sixth field, and a case with defines and no sed
+script builds release 1.1 as it is. Every check that changed fails on it
+except the LAST_ERR read after hrst_n, which only moves later::
+
+    case edges_1_1_under_1_4: release 1.1 with -DRESET_EDGES_1_4
+      run core_reset at 0.889 ns: BENCH FAIL, 4 errors
+      run mem_reset at 0.889 ns: BENCH FAIL, 3 errors
+      run hclk_reset at 0.889 ns: BENCH FAIL, 25 errors
+      run test_mode at 0.889 ns: BENCH FAIL, 4 errors
+      caught: fib_ready after 256 captures with test_core_pulses 0, expected 254
+      caught: fill ready at core edge 3 of the memory reset: flushed and read again
+      caught: transfer at the last release edge answered OKAY
+      caught: write of CTRL at hclk edge 1 after a 1.0 ns hrst_n pulse answered ERROR
+      caught: test mode: fib_ready after 256 captures, expected 254
+
+``BENCH_BAD_BUILD=build/bench_rdc2/bench_bad bash tests/bench/bad_inputs.sh``
+ran once at the end of this change and ended ``every bad input caught``,
+ten cases in 14 minutes.
+
 What failed or was not run
 --------------------------
 
-* The sign-off's bench check fails release 1.4 and the grade in four runs,
-  as it did before this change, and the mutant draws of both could not run.
-  The bench needs a way to know that a design is of release 1.4, such as a
-  define that only the release 1.4 patches add.
+* The release 1.4 mutant draws ran on the bench before its last hunk,
+  which takes the late resolutions of the fill stop 20 ns after the fall.
+  Without the models nothing resolves late, so the sign-off's runs are the
+  same. The bench checks above ran on the final bench.
+* The release 1.1 draws ran on the bench before the count of late reset
+  assertions was added to a printed line, and before the release 1.4 edges,
+  which change nothing without the define.
+* Two checks still hold the release 1.1 edge with the define, and pass on
+  release 1.4 as a looser bound: the port checks of every run take fib_ready,
+  rw_valid, axi_arvalid and axi_rready as closed for two edges after the
+  release (``core_edges_out``, ``mem_edges_out``), where release 1.4 opens
+  them at the fourth, and the LAST_ERR read after a core reset comes two
+  core edges after the release. No test reads a register at E1 or E2 of
+  hrst_n with a long reset. The HIT_LO read that waits through a short
+  hrst_n pulse expects ERROR, which release 1.4 gives only because the
+  read's snapshot has not completed by E3.
 * The sign-off runs the top-level bench without the models, in its bench
   check and in its gate-level, coverage and mutant runs. They run only where
   a build adds ``tb/reset_window_models.sv``.
-* The mutant draws ran on the bench before its last change, which only adds
-  the count of late reset assertions to a printed line.
 * The whole bench's window falls split only the FIFO words and pointers; the
   flags of release 1.1 and every flop of the other units that a reset in a
   window reaches (about 3,000 in release 1.1) are left to the unit bench and

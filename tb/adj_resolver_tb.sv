@@ -2793,6 +2793,11 @@ module adj_resolver_tb;
         core_edge_fell = core_edge_at;
         mem_edge_fell = mem_edge_at;
         #(20);
+`ifdef RESET_EDGES_1_4
+        // Take the late resolutions of this fall before the release adds others
+        held = resolved_late("u_rsync_mem.u_assert", fell);
+        late = resolved_late("u_rsync_core_view.u_sync_far", fell);
+`endif
         mem_reset_release();
         polls = 0;
         do begin
@@ -2812,7 +2817,6 @@ module adj_resolver_tb;
         // Count core edges after the memory domain's E2 instead, or its E3
         // where its assertion stage resolved the fall late. A core edge at
         // the same instant as that edge is not after it.
-        held = resolved_late("u_rsync_mem.u_assert", fell);
         counted_from = mem_edge_fell + (held ? 3 : 2) * MEM_PERIOD;
         reset_edge += longint'($floor((counted_from - core_edge_fell) / core_period + 0.0005 / core_period));
 `endif
@@ -2821,7 +2825,6 @@ module adj_resolver_tb;
         flushed = reads_of(second) == 2;
         outcome = flushed ? "flushed and read again" : "delivered";
 `ifdef RESET_EDGES_1_4
-        late = resolved_late("u_rsync_core_view.u_sync_far", fell);
         if (held)
           outcome = {outcome, " after a late assertion"};
 `else

@@ -50,7 +50,11 @@ index 157d0: adjacency 40557d0ac7e306d0585f558e6e3b4fef is none of versions 0 to
 reused while outstanding;\
 from before the core reset is outstanding"
 "edges_1_1_under_1_4|||0.889:core_reset,mem_reset,hclk_reset,test_mode|\
-EXPECTED|RESET_EDGES_1_4"
+fib_ready after 256 captures with test_core_pulses 0, expected 254;\
+fill ready at core edge 3 of the memory reset: flushed and read again;\
+transfer at the last release edge answered OKAY;\
+write of CTRL at hclk edge 1 after a 1.0 ns hrst_n pulse answered ERROR;\
+test mode: fib_ready after 256 captures, expected 254|RESET_EDGES_1_4"
 )
 
 echo "building the sources of release 1.1"
