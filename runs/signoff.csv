@@ -21,20 +21,20 @@ adj_resolver_1g25,bench_hit_latency_cycles,8
 adj_resolver_1g25,bench_hit_window_cycles,2000
 adj_resolver_1g25,bench_hit_window_lookups,2000
 adj_resolver_1g25,bench_miss_rate_mps,114
-adj_resolver_1g25,cell_area_um2,4607.31
+adj_resolver_1g25,cell_area_um2,4619.56
 adj_resolver_1g25,core_area_um2,36209.7
 adj_resolver_1g25,die_area_um2,37324.8
-adj_resolver_1g25,excepted_endpoints,2924
+adj_resolver_1g25,excepted_endpoints,2928
 adj_resolver_1g25,exceptions,58
 adj_resolver_1g25,hit_lookups_per_cycle,1
-adj_resolver_1g25,hold_slack_ns,0.010386
+adj_resolver_1g25,hold_slack_ns,0.006514
 adj_resolver_1g25,max_delays_ns,0.8
 adj_resolver_1g25,period_ns,0.8
-adj_resolver_1g25,power_mw,114.122
-adj_resolver_1g25,setup_slack_ns,0.040459
-adj_resolver_1g25,synth_cells,25450
-adj_resolver_1g25,timed_endpoints,40549
-adj_resolver_1g25,wire_length_um,372454
+adj_resolver_1g25,power_mw,114.138
+adj_resolver_1g25,setup_slack_ns,0.048475
+adj_resolver_1g25,synth_cells,25230
+adj_resolver_1g25,timed_endpoints,40611
+adj_resolver_1g25,wire_length_um,376099
 adj_resolver_eco,bench_hit_latency_cycles,8
 adj_resolver_eco,bench_hit_window_cycles,2000
 adj_resolver_eco,bench_hit_window_lookups,2000
@@ -53,3 +53,21 @@ adj_resolver_eco,setup_slack_ns,0.062512
 adj_resolver_eco,synth_cells,24815
 adj_resolver_eco,timed_endpoints,40677
 adj_resolver_eco,wire_length_um,392607
+adj_resolver_eco2,bench_hit_latency_cycles,8
+adj_resolver_eco2,bench_hit_window_cycles,2000
+adj_resolver_eco2,bench_hit_window_lookups,2000
+adj_resolver_eco2,bench_miss_rate_mps,114
+adj_resolver_eco2,cell_area_um2,4645.14
+adj_resolver_eco2,core_area_um2,36209.7
+adj_resolver_eco2,die_area_um2,37324.8
+adj_resolver_eco2,excepted_endpoints,3120
+adj_resolver_eco2,exceptions,58
+adj_resolver_eco2,hit_lookups_per_cycle,1
+adj_resolver_eco2,hold_slack_ns,0.010118
+adj_resolver_eco2,max_delays_ns,0.889
+adj_resolver_eco2,period_ns,0.889
+adj_resolver_eco2,power_mw,107.384
+adj_resolver_eco2,setup_slack_ns,0.010953
+adj_resolver_eco2,synth_cells,25925
+adj_resolver_eco2,timed_endpoints,40611
+adj_resolver_eco2,wire_length_um,426119

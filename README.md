@@ -31,7 +31,7 @@ ROB register files at the east end.*
 | 1.1 | 478fe89 | release 1.0 with the LAST_ERR register and two reset fixes, as an ECO on its routed layout | SIGNOFF PASS under `--release` (30 checks) |
 | 1.2 | 35ed41f | release 1.1 and the first 1.25 GHz grade | grade SIGNOFF OPEN on one bench run |
 | 1.3 | ca18531 | the 1.25 GHz grade with counted reset views | grade SIGNOFF PASS under `--release` (30 checks) |
-| 1.4 | (this commit) | both grades with resets taken at local edges: the base grade as a second ECO on release 1.1 (`adj_resolver_eco2`), the 1.25 GHz grade laid out again | (release run) |
+| 1.4 | 961fa73 | both grades with resets taken at local edges: the base grade as a second ECO on release 1.1 (`adj_resolver_eco2`), the 1.25 GHz grade laid out again | `adj_resolver_eco2` and the 1.25 GHz grade each SIGNOFF PASS under `--release` (30 checks) from a clean checkout; @OLDV@ |
 
 Each release has a record in `runs/` (`release.rst`, `release_1_1.rst`,
 `release_1_2.rst`, `release_1_3.rst`, `release_1_4.rst`) with its checkout's
@@ -39,8 +39,8 @@ runs, figures and what was left out. `runs/runs.rst` lists every layout run.
 
 ## Targets and results
 
-Figures of release 1.4, from the development runs 16 and G12 and, where a
-cell says so, from the release checkout's sign-off (`runs/release_1_4.rst`). Figures that rest on the
+Figures of release 1.4 (commit 961fa73), from the release checkout's sign-off
+runs and own checks of both levels (runs 16 and G12, `runs/release_1_4.rst`). Figures that rest on the
 macros' timing, power or IR are estimates, since the macros have only a
 typical view.
 
@@ -58,19 +58,26 @@ typical view.
 | SLVT share | 25% of the cells other than fill, decap and tap | 0% (LVT 7.6%) | 0% (LVT 14.6%) | `scripts/check_targets.py` |
 | Scan chains | at most 24, 700 flops, one domain each | 24 chains, 5,861 flops, every chain shifts | 24 chains, 5,861 flops, every chain shifts | `scripts/check_scan.py`, `make scan-sim` |
 | Reset crossings | every crossing ends at a synchronizer's first flop | 4 ends, all accepted (synthesized and routed netlists) | the same | `make rdc-check-eco2`, `rdc-check-grade` |
-| Static IR drop | 3% per rail | 1.43% (estimate) | (release run) | sign-off ir |
+| Static IR drop | 3% per rail | 1.43% (estimate) | 1.38% (estimate) | sign-off ir |
 | Starting utilization | 54% | 47.8% at the floorplan (listed miss) | the same outline and macros (listed miss) | `scripts/check_floorplan.py` |
 | Outline, pins, pin order | as release 1.1 | kept, with every released cell's placement (frozen) | kept (frozen) | sign-off frozen |
 | ECO size against its goals | 6,000 added, 5,000 removed, 0 moved, 16,000 nets | 5,755 added, 4,854 removed, 0 moved, 15,279 nets | (laid out again) | sign-off goals |
 | Controller pulses, shortest resets | exact count; outputs known | pass at 889 ps; none unknown | pass at 800 ps; none unknown | `make occ-netlist`, `make xprop-minimum` |
-| DRC, LVS, routing | clean | pass | (release run) | sign-off drc, lvs, routing |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 control | (release run); 27 of 30, 17 of 20 in a draw of the release bench | (release run) | sign-off coverage, mutants |
-| Synthesized cells | at most 51,000 | 25,925 | (release run) | sign-off size |
-| Leakage, workload power | (reported) | 1.553 mW, 107.4 mW | (release run) | sign-off power |
+| DRC, LVS, routing | clean | pass | pass | sign-off drc, lvs, routing |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.7% / 99.7%; 27 of 30, 17 of 20 (default draw) | 99.7% / 99.7%; 27 of 30, 17 of 20 | sign-off coverage, mutants |
+| Synthesized cells | at most 51,000 | 25,925 | 25,230 | sign-off size |
+| Leakage, workload power | (reported) | 1.553 mW, 107.4 mW | 1.555 mW, 114.1 mW | sign-off power |
 
-## What is open
+## What is closed and what is open
 
-Each item is listed with the record that gives its case and reason.
+Closed in release 1.4: every target above but the starting utilization, in
+both grades; the reset-domain crossings (design review RW-1 and RC-1), which
+the reset-crossing check passes on both levels and the protocol models decide
+with the setup-window rule; release 1.1's FIFO faults in the base grade
+(RW-5); scan exclusion by cell function (RD-5); and the review of the fix
+(rows RR, `doc/design_review.rst`).
+
+Open, each with the record that gives its case and reason:
 
 * The settled-count mutants of the reset views survive the whole bench: the sign-off's mutant runs simulate a flat netlist, to which no synchronizer model attaches, and the FIFO unit bench's late runs are what catch them (`runs/bench_1_4.rst`).
 * The late-synchronizer and FIFO-split models of the whole bench run outside the sign-off, which refuses a bench that binds into the design (`runs/bench_1_4.rst`).
@@ -95,7 +102,7 @@ every stage reruns when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command (about 20 minutes; see below) |
+| `bash .ci/run` | the CI test command (41 steps; see below) |
 | `make signoff` | builds every level and signs it off: release 1.0, release 1.1, and both levels of release 1.4, each with a record run and then a `--release` run, with the own checks (about three hours from an empty build folder) |
 | `make final`, `make eco`, `make eco2`, `make grade` | the routed layouts of release 1.0, 1.1, release 1.4's base grade and the 1.25 GHz grade |
 | `make eco2-signoff`, `make grade-signoff` | one level's sign-off and own checks (`ECO2_SIGNOFF_FLAGS`, `GRADE_SIGNOFF_FLAGS` take `--record` or `--release`) |
@@ -111,7 +118,9 @@ every level with coverage and mutants of release 1.0 and 1.1, synthesis, the
 ECO cones of both ECOs, placement of the base grade and of the 1.25 GHz
 grade with their equivalence, early sign-off, floorplan and scan checks, the
 reset-crossing checks, the FIFO unit bench and netlist simulations, each
-check beside its bad case. It leaves out routing, the whole sign-off,
+check beside its bad case. A clean clone of 961fa73 with an empty HOME
+passed all 41 steps in 1,872 s while the release checkout ran beside it. It
+leaves out routing, the whole sign-off,
 coverage and mutants of release 1.4, the SEC-DED unit bench, the protocol
 models and the bench's bad inputs, which `make signoff`, `make model` and
 the scripts above run.
