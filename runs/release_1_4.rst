@@ -104,7 +104,8 @@ The two record runs changed ``runs/signoff.csv`` (18 rows of the second ECO
 added, 8 rows of the grade renewed), the one file that changed in the
 checkout; the rows are committed after the release.
 
-@OLDREL@
+The checkout's sign-offs of release 1.0 and release 1.1 ran after these
+(``make signoff`` signs release 1.4 first).
 
 
 The reset-crossing check
