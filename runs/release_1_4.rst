@@ -104,8 +104,18 @@ The two record runs changed ``runs/signoff.csv`` (18 rows of the second ECO
 added, 8 rows of the grade renewed), the one file that changed in the
 checkout; the rows are committed after the release.
 
-The checkout's sign-offs of release 1.0 and release 1.1 ran after these
-(``make signoff`` signs release 1.4 first).
+The checkout then signed releases 1.0 and 1.1 with the same bench:
+
+    SIGNOFF OPEN adj_resolver (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS adj_resolver_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0 is open only on its two listed runs, as before, and every own
+check of both passed (release 1.0: ``check_scan: PASS, 5776 flops in 24
+chains``, ``scan_sim: PASS``, ``xprop: PASS``, ``occ_netlist: PASS``,
+``check_targets: PASS``). ``make signoff`` ended with exit 0 after
+10,858 s, 3 hours after the clone, with the layouts built in the first
+19 minutes.
 
 
 The reset-crossing check
@@ -309,5 +319,7 @@ What was not run
   which changes only where the fill check reads the late-resolution flags
   of the reset-window models; without the models the sign-off's runs behave
   the same.
-* The hand-off views of release 1.4 were not written in the release
-  checkout.
+* The hand-off views were written from the development layouts, whose DEFs
+  are byte for byte those of the checkout, not in the checkout itself. Their
+  check passed on both levels: the models match the flat block within
+  3.97 ps at the FIB and rewrite ports in every mode and corner.

@@ -31,7 +31,7 @@ ROB register files at the east end.*
 | 1.1 | 478fe89 | release 1.0 with the LAST_ERR register and two reset fixes, as an ECO on its routed layout | SIGNOFF PASS under `--release` (30 checks) |
 | 1.2 | 35ed41f | release 1.1 and the first 1.25 GHz grade | grade SIGNOFF OPEN on one bench run |
 | 1.3 | ca18531 | the 1.25 GHz grade with counted reset views | grade SIGNOFF PASS under `--release` (30 checks) |
-| 1.4 | 961fa73 | both grades with resets taken at local edges: the base grade as a second ECO on release 1.1 (`adj_resolver_eco2`), the 1.25 GHz grade laid out again | `adj_resolver_eco2` and the 1.25 GHz grade each SIGNOFF PASS under `--release` (30 checks) from a clean checkout; release 1.0 and 1.1 as their own rows give (`runs/release_1_4.rst`) |
+| 1.4 | 961fa73 | both grades with resets taken at local edges: the base grade as a second ECO on release 1.1 (`adj_resolver_eco2`), the 1.25 GHz grade laid out again | `adj_resolver_eco2` and the 1.25 GHz grade each SIGNOFF PASS under `--release` (30 checks) from a clean checkout; in the same checkout release 1.1 SIGNOFF PASS (30 checks) and release 1.0 SIGNOFF OPEN on its two listed runs |
 
 Each release has a record in `runs/` (`release.rst`, `release_1_1.rst`,
 `release_1_2.rst`, `release_1_3.rst`, `release_1_4.rst`) with its checkout's
