@@ -104,7 +104,7 @@ The two record runs changed ``runs/signoff.csv`` (18 rows of the second ECO
 added, 8 rows of the grade renewed), the one file that changed in the
 checkout; the rows are committed after the release.
 
-The checkout then signed releases 1.0 and 1.1 with the same bench:
+The checkout then signed releases 1.0 and 1.1 with the same bench::
 
     SIGNOFF OPEN adj_resolver (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
       not applicable: frozen, antenna, rebuilt, levels, faults
