@@ -118,3 +118,7 @@ tree stage, where a setup repair sized every cell for a 5 ps miss and lost
 up to 27 ps of hold in every mode; G12, with that repair held to the cells
 of the failing paths, is the grade's release layout (``release_1_4.rst``).
 
+After release 1.4, ``make signoff`` rebuilt runs 16 and G12 and both earlier
+releases from an empty build folder on a replaced machine at commit 328c812,
+byte for byte and to the same sign-off figures (``after_release_1_4.rst``).
+

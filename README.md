@@ -36,6 +36,9 @@ ROB register files at the east end.*
 Each release has a record in `runs/` (`release.rst`, `release_1_1.rst`,
 `release_1_2.rst`, `release_1_3.rst`, `release_1_4.rst`) with its checkout's
 runs, figures and what was left out. `runs/runs.rst` lists every layout run.
+On a replaced machine, `make signoff` at 328c812 rebuilt the four layouts
+byte for byte and gave the same verdicts and figures
+(`runs/after_release_1_4.rst`).
 
 ## Targets and results
 
@@ -118,8 +121,10 @@ every level with coverage and mutants of release 1.0 and 1.1, synthesis, the
 ECO cones of both ECOs, placement of the base grade and of the 1.25 GHz
 grade with their equivalence, early sign-off, floorplan and scan checks, the
 reset-crossing checks, the FIFO unit bench and netlist simulations, each
-check beside its bad case. A clean clone of 961fa73 with an empty HOME
-passed all 41 steps in 1,872 s while the release checkout ran beside it. It
+check beside its bad case. A clean clone of 328c812 with an empty HOME
+passed all 41 steps in 497 s on the current machine, beside a whole
+rebuild (`runs/after_release_1_4.rst`); one of 961fa73 took 1,872 s on the
+earlier machine. It
 leaves out routing, the whole sign-off,
 coverage and mutants of release 1.4, the SEC-DED unit bench, the protocol
 models and the bench's bad inputs, which `make signoff`, `make model` and
