@@ -483,50 +483,50 @@ and README were read against the requirements, and the plan of release 1.4
 was read before it was built (rows RW and RD). The plan changed as rows RD
 give.
 
-=====  ================================================  ========  ==================================================  =========================================
-Id     Failing case                                      Severity  Fix                                                 Covered by
-=====  ================================================  ========  ==================================================  =========================================
-RW-1   Reset-domain crossings have no check. mem_rst_n   serious   Each domain's logic takes its reset from a two-     ``make rdc-check-eco2``,
-       falls 10 ps before a mem_clk edge with the fill             flop assertion stage of its reset synchronizer,     ``rdc-check-grade`` (pass);
-       FIFO pushing; half of the word takes the new                so no flop but that stage's first takes the         ``rdc-check-release-1-1`` and
-       data, the Gray bit advances, and the core reads             port's fall in a setup window. A structural         ``rdc-check-grade-1-3`` (fail on the fill
-       the mixed word (RC-1); the LAST_ERR copy and the            reset-crossing check lists every other such flop    FIFO's word and pointers, as they must);
-       grade's pointer clear are the same class                    (*Reset crossing check*)                            the FIFO unit bench's ``window_rc1`` runs
-                                                                                                                       (fail on release 1.1 and the release 1.3
-                                                                                                                       grade, pass on both grades of release
-                                                                                                                       1.4); the models' window rule
-RW-2   The unit bench's rule (no word moves at any edge  serious   The interface gives the edge at which each reset    the FIFO unit bench's window runs at
-       of the own reset) ruled out every fix, since no             stops each port (at once) and the logic behind it   push, pop and clear edges, with the
-       design can both stop the transfer of an edge in             (E3, or E4 in the window case); transfers before    listed flops drawn old or new
-       whose setup window the reset falls and keep every           it complete whole in both domains; the unit
-       flop whole                                                  bench's rule follows with its reason
-RW-3   The whole bench can't show a late crossing or a   serious   The synchronizer wrapper's simulation model         the bench's reset runs; the mutant draws
-       reset near an edge: the settled-count mutants               resolves a changed input one edge late by seed,     of release 1.4 (*Bench of release 1.4*)
-       (default 10, control 105) survive                           and the reset runs draw the listed flops at the
-                                                                   asserting edge
-RW-4   The README is 20,000 characters of release        minor     A short README; the narratives in runs/             reading the README
+=====  ==================================================  ========  ==================================================  =========================================
+Id     Failing case                                        Severity  Fix                                                 Covered by
+=====  ==================================================  ========  ==================================================  =========================================
+RW-1   Reset-domain crossings have no check. mem_rst_n     serious   Each domain's logic takes its reset from a two-     ``make rdc-check-eco2``,
+       falls 10 ps before a mem_clk edge with the fill               flop assertion stage of its reset synchronizer,     ``rdc-check-grade`` (pass);
+       FIFO pushing; half of the word takes the new                  so no flop but that stage's first takes the         ``rdc-check-release-1-1`` and
+       data, the Gray bit advances, and the core reads               port's fall in a setup window. A structural         ``rdc-check-grade-1-3`` (fail on the fill
+       the mixed word (RC-1); the LAST_ERR copy and the              reset-crossing check lists every other such flop    FIFO's word and pointers, as they must);
+       grade's pointer clear are the same class                      (*Reset crossing check*)                            the FIFO unit bench's ``window_rc1`` runs
+                                                                                                                         (fail on release 1.1 and the release 1.3
+                                                                                                                         grade, pass on both grades of release
+                                                                                                                         1.4); the models' window rule
+RW-2   The unit bench's rule (no word moves at any edge    serious   The interface gives the edge at which each reset    the FIFO unit bench's window runs at
+       of the own reset) ruled out every fix, since no               stops each port (at once) and the logic behind it   push, pop and clear edges, with the
+       design can both stop the transfer of an edge in               (E3, or E4 in the window case); transfers before    listed flops drawn old or new
+       whose setup window the reset falls and keep every             it complete whole in both domains; the unit
+       flop whole                                                    bench's rule follows with its reason
+RW-3   The whole bench can't show a late crossing or a     serious   The synchronizer wrapper's simulation model         the bench's reset runs; the mutant draws
+       reset near an edge: the settled-count mutants                 resolves a changed input one edge late by seed,     of release 1.4 (*Bench of release 1.4*)
+       (default 10, control 105) survive                             and the reset runs draw the listed flops at the
+                                                                     asserting edge
+RW-4   The README is 20,000 characters of release          minor     A short README; the narratives in runs/             reading the README
        narrative
-RW-5   The base grade still ships release 1.1's FIFO     serious   Release 1.4 of the base grade takes the grade's     ``adj_resolver_eco2`` sign-off under
-       faults (a request read twice after a second                 FIFO reset and the reset fix as an ECO on release   ``--release``; the models and the FIFO
-       reset with a late crossing, and RC-1)                       1.1's routed layout                                 unit bench on its sources
-RD-1   The check had no place for the view's             serious   Sources are every flop whose asynchronous set or    the check's bad cases (a synchronizer
-       synchronizer, or missed the view                            clear the reset reaches; the first flop of a        without its second stage, a flop named
-                                                                   synchronizer wrapper, found by wrapper and width,   like a stage outside a wrapper)
-                                                                   is the accepted end
-RD-2   Exempting flops cleared by the same reset lets    serious   Only flops that the reset clears asynchronously     the check's bad case of a flop cleared
-       RC-1 return one edge later                                  are exempt; each domain's terms come from one       synchronously from the synchronizer
-                                                                   register with synchronous assertion                 (``rdc_sync_clear``)
-RD-3   Outputs that fall with the reset carry the        serious   fib_ready, rw_valid, axi_arvalid and axi_rready     the integration notes' neighbour table;
-       crossing into the neighbours                                fall at once, as before; the integration notes      the bench's port checks, unchanged; row
-                                                                   name the neighbour flops that the same reset must   DR-4 amended
-                                                                   clear
-RD-4   A written reason could be shown only in the FIFO  minor     A reason is shown by the bench that holds the       no reason is needed: on both grades of
-       unit bench, while ar_id_q and the register file's           flop; the ECO's estimate counts the cells changed   release 1.4 the check lists only the
-       copies lie outside it                                       outside the FIFOs                                   assertion stages
-RD-5   Scan exclusion goes by instance name, so the      serious   Exclusion by cell function (asynchronous set or     ``make check-scan`` and
-       views' counts and held flops stay off the chains            clear, synchronizer stage, clock control); the      ``check-scan-name-bad``; the shift
-                                                                   scan check lists the plain flops                    simulation of both grades
-=====  ================================================  ========  ==================================================  =========================================
+RW-5   The base grade still ships release 1.1's FIFO       serious   Release 1.4 of the base grade takes the grade's     ``adj_resolver_eco2`` sign-off under
+       faults (a request read twice after a second                   FIFO reset and the reset fix as an ECO on release   ``--release``; the models and the FIFO
+       reset with a late crossing, and RC-1)                         1.1's routed layout                                 unit bench on its sources
+RD-1   The check had no place for the view's               serious   Sources are every flop whose asynchronous set or    the check's bad cases (a synchronizer
+       synchronizer, or missed the view                              clear the reset reaches; the first flop of a        without its second stage, a flop named
+                                                                     synchronizer wrapper, found by wrapper and width,   like a stage outside a wrapper)
+                                                                     is the accepted end
+RD-2   Exempting flops cleared by the same reset lets      serious   Only flops that the reset clears asynchronously     the check's bad case of a flop cleared
+       RC-1 return one edge later                                    are exempt; each domain's terms come from one       synchronously from the synchronizer
+                                                                     register with synchronous assertion                 (``rdc_sync_clear``)
+RD-3   Outputs that fall with the reset carry the          serious   fib_ready, rw_valid, axi_arvalid and axi_rready     the integration notes' neighbour table;
+       crossing into the neighbours                                  fall at once, as before; the integration notes      the bench's port checks, unchanged; row
+                                                                     name the neighbour flops that the same reset must   DR-4 amended
+                                                                     clear
+RD-4   A written reason could be shown only in the FIFO    minor     A reason is shown by the bench that holds the       no reason is needed: on both grades of
+       unit bench, while ar_id_q and the register file's             flop; the ECO's estimate counts the cells changed   release 1.4 the check lists only the
+       copies lie outside it                                         outside the FIFOs                                   assertion stages
+RD-5   Scan exclusion goes by instance name, so the        serious   Exclusion by cell function (asynchronous set or     ``make check-scan`` and
+       views' counts and held flops stay off the chains              clear, synchronizer stage, clock control); the      ``check-scan-name-bad``; the shift
+                                                                     scan check lists the plain flops                    simulation of both grades
+=====  ==================================================  ========  ==================================================  =========================================
 
 Review of the release 1.4 fix
 -----------------------------
@@ -540,43 +540,43 @@ run from the shortest resets on both routed netlists, and small simulations
 of each case below. It did not run the protocol models, the top-level bench,
 a capture simulation or a pattern generator.
 
-=====  ================================================  ========  ==================================================  =========================================
-Id     Failing case                                      Severity  Fix                                                 Covered by
-=====  ================================================  ========  ==================================================  =========================================
-RR-1   In the base grade RVALID enabled the 146 capture  serious   Release 1.4 of the base grade takes the grade's     the reviewer's simulation of the case
-       flops. A hub that clears RVALID with mem_rst_n              AXI capture patch as well, so RVALID reaches only   (1,000 of 1,000 beats whole with the
-       can drop it in the setup window of a capture edge           the capture valid flag; both grades now hold the    patch); the check with input ports as
-       while the block's memory logic runs to E3; the              same RTL                                            sources (2 flops)
+=====  ==================================================  ========  ==================================================  =========================================
+Id     Failing case                                        Severity  Fix                                                 Covered by
+=====  ==================================================  ========  ==================================================  =========================================
+RR-1   In the base grade RVALID enabled the 146 capture    serious   Release 1.4 of the base grade takes the grade's     the reviewer's simulation of the case
+       flops. A hub that clears RVALID with mem_rst_n                AXI capture patch as well, so RVALID reaches only   (1,000 of 1,000 beats whole with the
+       can drop it in the setup window of a capture edge             the capture valid flag; both grades now hold the    patch); the check with input ports as
+       while the block's memory logic runs to E3; the                same RTL                                            sources (2 flops)
        bits split and a mixed beat marked OK or
        CORRECTED can be installed (246 of 1,000 trials)
-RR-2   The interface said that no flop but the reset     minor     The interface lists the inputs that a neighbour     reading; the check run with input ports
-       synchronizers takes a fall in a setup window,               clears with the same reset and what the block       as sources
-       while neighbours cleared by the same reset drive            does with them
+RR-2   The interface said that no flop but the reset       minor     The interface lists the inputs that a neighbour     reading; the check run with input ports
+       synchronizers takes a fall in a setup window,                 clears with the same reset and what the block       as sources
+       while neighbours cleared by the same reset drive              does with them
        inputs that fall at any time
-RR-3   A CTRL write whose data phase ends at the first   minor     The interface states that such a write commits the  the reviewer's simulation; no bench run
-       hclk edge after hrst_n falls commits the master's           data on ahb_hwdata and that the master must hold
-       reset-time write data: CTRL 00 for two cycles               it through those edges
-RR-4   The register file sees the core reset through     minor     The interface gives the new figures (LAST_ERR 0     the reviewer's simulation at eight hclk
-       four hclk flops: LAST_ERR can return the old                from the fourth hclk edge after the fall, ERROR up  phases; no bench run
-       failure up to the fourth edge, and ERROR answers            to about 16 ns after the rise)
+RR-3   A CTRL write whose data phase ends at the first     minor     The interface states that such a write commits the  the reviewer's simulation; no bench run
+       hclk edge after hrst_n falls commits the master's             data on ahb_hwdata and that the master must hold
+       reset-time write data: CTRL 00 for two cycles                 it through those edges
+RR-4   The register file sees the core reset through       minor     The interface gives the new figures (LAST_ERR 0     the reviewer's simulation at eight hclk
+       four hclk flops: LAST_ERR can return the old                  from the fourth hclk edge after the fall, ERROR up  phases; no bench run
+       failure up to the fourth edge, and ERROR answers              to about 16 ns after the rise)
        come up to about 16 ns after the rise
-RR-5   About a dozen statements of the interface, the    minor     Each rewritten for release 1.4. The RTL comment in  reading
-       integration notes, the sign-off's crossing                  ahb_regs that calls core_in_reset asynchronous
-       reason and this table were stale                            stays as in release 1.1, whose source that unit
-                                                                   keeps
-RR-6   The cone comparison took a register with the      minor     Every register input is simulated; the sign-off's   ``make eco-cones-bad`` (an AND turned
-       same fan-in leaves as unchanged without                     equivalence of the routed netlist with the          into an OR is found); sign-off equiv and
-       simulating it, and 4,096 random patterns can miss           synthesized one, which the equivalence checker      ``make eco2-eq-synth``
-       a change under a rare condition                             proves equal to the RTL, is the guard
-RR-7   The view's asynchronous set reaches the PMT's     note      None: the flops hold request data whose valid the   the reviewer's timing run with the arc on
-       request data through the set arc, 15.3 ps from              same reset clears
+RR-5   About a dozen statements of the interface, the      minor     Each rewritten for release 1.4. The RTL comment in  reading
+       integration notes, the sign-off's crossing                    ahb_regs that calls core_in_reset asynchronous
+       reason and this table were stale                              stays as in release 1.1, whose source that unit
+                                                                     keeps
+RR-6   The cone comparison took a register with the        minor     Every register input is simulated; the sign-off's   ``make eco-cones-bad`` (an AND turned
+       same fan-in leaves as unchanged without                       equivalence of the routed netlist with the          into an OR is found); sign-off equiv and
+       simulating it, and 4,096 random patterns can miss             synthesized one, which the equivalence checker      ``make eco2-eq-synth``
+       a change under a rare condition                               proves equal to the RTL, is the guard
+RR-7   The view's asynchronous set reaches the PMT's       note      None: the flops hold request data whose valid the   the reviewer's timing run with the arc on
+       request data through the set arc, 15.3 ps from                same reset clears
        failing when that arc is timed
-RR-8   The two view flops (asynchronous set) stay off    note      None in this release; the project runs no pattern   not run
-       the chains, so a pattern generator may take their           generator
+RR-8   The two view flops (asynchronous set) stay off      note      None in this release; the project runs no pattern   not run
+       the chains, so a pattern generator may take their             generator
        cones as unknown in capture
-RR-9   The check runs by make on synthesized netlists    note      The own checks of both levels run it on the routed  ``make rdc-check-eco2-final``,
-       only and takes no input port as a source                    netlist too; input ports as sources stay a note     ``rdc-check-grade-final`` (pass)
-RR-10  A resized released cell could move in the ECO's   note      The routed repair now holds every released cell     ``make eco2-frozen`` with
-       routed repair without failing the frozen table              through its legalization too, and the frozen        ``--hold-resized``
-                                                                   table fails on any released cell that moved
-=====  ================================================  ========  ==================================================  =========================================
+RR-9   The check runs by make on synthesized netlists      note      The own checks of both levels run it on the routed  ``make rdc-check-eco2-final``,
+       only and takes no input port as a source                      netlist too; input ports as sources stay a note     ``rdc-check-grade-final`` (pass)
+RR-10  A resized released cell could move in the ECO's     note      The routed repair now holds every released cell     ``make eco2-frozen`` with
+       routed repair without failing the frozen table                through its legalization too, and the frozen        ``--hold-resized``
+                                                                     table fails on any released cell that moved
+=====  ==================================================  ========  ==================================================  =========================================

@@ -46,32 +46,32 @@ Runs
 All on this machine, from the sources of commit 18bdc2e and later (the bench
 did not change after it).
 
-==============================================  =================================  =======================================
-Run                                             Command (output in build/)         Result
-==============================================  =================================  =======================================
-coalesce on the grade at 0.800 ns and on        the bench built with Verilator     BENCH PASS, 0 errors, both
-release 1.1 at 0.889 ns                         from ``build/grade/src`` and
-                                                ``build/eco/src``
-bad input ``pmt_fill_index_bit18.sed`` (bit 18  ``bash tests/bench/bad_inputs.sh`` BENCH FAIL at 0.889 and 0.800 ns, 85
-of the fill index held at 0 in every entry), on                                    errors each; every expected line seen
-release 1.1's sources                                                              (entry 0 and entry 47 read twice, the
-                                                                                   bit-8 pair's wrong adjacency); all 8
-                                                                                   bad inputs caught
-grade, seed 13                                  ``signoff run                      29 of 30 (96.7%), 20 of 20 control;
-                                                signoff/adj_resolver_1g25.toml     survivor 31 caught by test=coalesce;
-                                                --only mutants --seed 13 -j 4``,   survivor 14 stays
-                                                ``mut_grade_s13``
-grade, default draw                             ``make grade-signoff``,            27 of 30, 17 of 20 control, the
-                                                ``signoff/grade``                  survivors of release 1.3 (7, 10, 13;
-                                                                                   control 103, 105, 109)
-release 1.1, seed 13                            ``signoff run                      28 of 30, 20 of 20 control; survivors
-                                                signoff/adj_resolver_eco.toml      13 and 31, as in release 1.3
-                                                --only mutants --seed 13 -j 4``,
-                                                ``mut_rel11_s13``
-release 1.1, default draw                       the same without ``--seed``,       28 of 30, 18 of 20 control; survivors
-                                                ``mut_rel11_default``              8, 12; control 93, 106, as in release
-                                                                                   1.3
-==============================================  =================================  =======================================
+================================================  ===================================  =======================================
+Run                                               Command (output in build/)           Result
+================================================  ===================================  =======================================
+coalesce on the grade at 0.800 ns and on          the bench built with Verilator       BENCH PASS, 0 errors, both
+release 1.1 at 0.889 ns                           from ``build/grade/src`` and
+                                                  ``build/eco/src``
+bad input ``pmt_fill_index_bit18.sed`` (bit 18    ``bash tests/bench/bad_inputs.sh``   BENCH FAIL at 0.889 and 0.800 ns, 85
+of the fill index held at 0 in every entry), on                                        errors each; every expected line seen
+release 1.1's sources                                                                  (entry 0 and entry 47 read twice, the
+                                                                                       bit-8 pair's wrong adjacency); all 8
+                                                                                       bad inputs caught
+grade, seed 13                                    ``signoff run                        29 of 30 (96.7%), 20 of 20 control;
+                                                  signoff/adj_resolver_1g25.toml       survivor 31 caught by test=coalesce;
+                                                  --only mutants --seed 13 -j 4``,     survivor 14 stays
+                                                  ``mut_grade_s13``
+grade, default draw                               ``make grade-signoff``,              27 of 30, 17 of 20 control, the
+                                                  ``signoff/grade``                    survivors of release 1.3 (7, 10, 13;
+                                                                                       control 103, 105, 109)
+release 1.1, seed 13                              ``signoff run                        28 of 30, 20 of 20 control; survivors
+                                                  signoff/adj_resolver_eco.toml        13 and 31, as in release 1.3
+                                                  --only mutants --seed 13 -j 4``,
+                                                  ``mut_rel11_s13``
+release 1.1, default draw                         the same without ``--seed``,         28 of 30, 18 of 20 control; survivors
+                                                  ``mut_rel11_default``                8, 12; control 93, 106, as in release
+                                                                                       1.3
+================================================  ===================================  =======================================
 
 Before the test, the same seed-13 run on the grade gave 28 of 30 with
 survivors 14 and 31, as the release record says. The first version of the

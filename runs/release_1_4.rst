@@ -132,11 +132,11 @@ wrapper found by wrapper and width (*Reset crossing check*).
 ====================================  ==========  ==========  ==========  =================================
 Level                                 core_rst_n  mem_rst_n   hrst_n      Verdict
 ====================================  ==========  ==========  ==========  =================================
-release 1.1 (``rdc-check-release-1-1``)  2,120       755         150         fails, as it must; the fill FIFO's
-                                                                          storage (544 bits), ``wr_bin_q``
+release 1.1                           2,120       755         150         fails, as it must; the fill FIFO's
+(``rdc-check-release-1-1``)                                               storage (544 bits), ``wr_bin_q``
                                                                           and ``wr_gray_q`` among the flops
-release 1.3 grade (``rdc-check-grade-1-3``)  2,129   620         150         fails, as it must, on the same
-                                                                          flops
+release 1.3 grade                     2,129       620         150         fails, as it must, on the same
+(``rdc-check-grade-1-3``)                                                 flops
 ``adj_resolver_eco2``                 2           1           1           pass: the four ``u_assert`` first
                                                                           stages, each an accepted end, on
                                                                           the synthesized and the routed
@@ -224,7 +224,7 @@ cell area                                4,612.6 um2          4,645.1 um2       
 RVT / LVT / SLVT share of the logic      94.8 / 5.2 / 0%      92.3 / 7.6 / 0%      85.4 / 14.6 / 0%
 leakage                                  1.553 mW             1.553 mW             1.555 mW
 total power of the workload              107.5 mW             107.4 mW             114.1 mW
-of which macros                          94.1 mW              94.1 mW             99.5 mW
+of which macros                          94.1 mW              94.1 mW              99.5 mW
 wire length                              392,607 um           426,119 um           376,099 um
 static IR drop, worse rail               1.44%                1.43%                1.38%
 core_clk insertion at SS / FF            187.5 to 231.3 /     188.5 to 232.1 /     190.7 to 239.5 /

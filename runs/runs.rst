@@ -36,11 +36,11 @@ G7   views       placement  +23.2      --         0           --     26        -
 G8   held views  routing    +22.8      --         0           +7.2   --        0    --     --           grade_1g25.rst
 G9   views       routing    +34.0      --         0           +7.7   --        0    --     --           grade_1g25.rst
 G10  views       routing    +40.5      --         0           +10.4  --        0    --     --           release_1_3.rst
-14   1.4 ECO    routing    +9.8       --         0           +2.8   --        0    51.0%  --           release_1_4.rst
-15   1.4 ECO    routing    +4.7       --         0           +9.5   --        0    51.0%  --           release_1_4.rst
-16   1.4 ECO    routing    +11.0      --         0           +10.1  --        0    51.0%  --           release_1_4.rst
-G11  1.4        placement  --         --         --          --     --        --   --     --           release_1_4.rst
-G12  1.4        routing    +48.5      --         0           +6.5   --        0    --     --           release_1_4.rst
+14   1.4 ECO     routing    +9.8       --         0           +2.8   --        0    51.0%  --           release_1_4.rst
+15   1.4 ECO     routing    +4.7       --         0           +9.5   --        0    51.0%  --           release_1_4.rst
+16   1.4 ECO     routing    +11.0      --         0           +10.1  --        0    51.0%  --           release_1_4.rst
+G11  1.4         placement  --         --         --          --     --        --   --     --           release_1_4.rst
+G12  1.4         routing    +48.5      --         0           +6.5   --        0    --     --           release_1_4.rst
 ===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
 
 Overflow is that of a trial global route after placement, or of the global
