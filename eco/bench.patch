@@ -119,7 +119,7 @@
  
    // Ports
  
-@@ -3648,7 +3650,7 @@
+@@ -3671,7 +3673,7 @@
    task automatic test_regs();
      logic [19:0] warm[$];
      logic [31:0] rdata;
@@ -128,7 +128,7 @@
      longint held[5];
      bit error;
      int waits;
-@@ -3663,6 +3665,7 @@
+@@ -3686,6 +3688,7 @@
          fail($sformatf("%s %0d after reset", counter_name[k], counter_value[k]));
      foreach (unmapped[k])
        reg_expect(unmapped[k], 32'h0);
@@ -136,7 +136,7 @@
  
      $display("regs: CTRL writes, sizes, selects and address bits");
      reg_write(REG_CTRL, 32'h1);
-@@ -3730,6 +3733,376 @@
+@@ -3753,6 +3756,376 @@
      check_counters("regs");
    endtask
  
@@ -280,7 +280,7 @@
 +    forever begin
 +      @(posedge core_rst_n);
 +      if (last_err_probe_armed) begin
-+        repeat (2) @(posedge core_clk);
++        repeat (RELEASE_EDGES) @(posedge core_clk);
 +        last_err_probe_left = $realtime;
 +        #(0.01);
 +        ahb_start(REG_LAST_ERR, 0, '0, 3'd2, 2'b10, 1);
@@ -488,7 +488,7 @@
 +    #(200);
 +
 +    // Read LAST_ERR with its address phase at the first hclk edge after the
-+    // second core edge that follows the release
++    // last release edge of the core domain (RELEASE_EDGES core edges)
 +    last_err_probe_done = 0;
 +    last_err_probe_armed = 1;
 +    core_reset_release(cycles, first_after);
@@ -513,7 +513,7 @@
    // Test modes
  
    // Times of the test protocol, in cycles of the slower PLL clock: scan_en low
-@@ -4495,6 +4868,12 @@
+@@ -4518,6 +4891,12 @@
      test_done = 1;
    end
  
@@ -526,7 +526,7 @@
    // Run
  
    // Each test of a run gets its own time limit
-@@ -4561,6 +4940,7 @@
+@@ -4584,6 +4963,7 @@
          "core_reset": number = 9;
          "mem_reset": number = 10;
          "hclk_reset": number = 11;

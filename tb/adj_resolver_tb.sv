@@ -257,20 +257,21 @@ module adj_resolver_tb;
   int inflight_peak = 0;
   longint exit_cycle[logic [63:0]];
 
-  // A domain is in reset until the second rising edge of its clock after its reset port rises
-  int core_edges_out = 2;
-  int mem_edges_out = 2;
+  // A domain is in reset until the last release edge of its clock after its
+  // reset port rises: the second, or the fourth from release 1.4
+  int core_edges_out = RELEASE_EDGES;
+  int mem_edges_out = RELEASE_EDGES;
 
   always @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)
       core_edges_out = 0;
-    else if (core_edges_out < 2)
+    else if (core_edges_out < RELEASE_EDGES)
       core_edges_out++;
 
   always @(posedge mem_clk or negedge mem_rst_n)
     if (!mem_rst_n)
       mem_edges_out = 0;
-    else if (mem_edges_out < 2)
+    else if (mem_edges_out < RELEASE_EDGES)
       mem_edges_out++;
 
   function automatic logic [63:0] lookup(logic [19:0] index);
@@ -307,7 +308,7 @@ module adj_resolver_tb;
       fib_take = checks_on && fib_valid && fib_ready === 1'b1;
       rw_take = checks_on && rw_valid === 1'b1 && rw_ready;
       if (checks_on) begin
-        if ((!core_rst_n || core_edges_out < 2) && (fib_ready !== 1'b0 || rw_valid !== 1'b0))
+        if ((!core_rst_n || core_edges_out < RELEASE_EDGES) && (fib_ready !== 1'b0 || rw_valid !== 1'b0))
           fail("fib_ready or rw_valid high while the core domain is in reset");
         if (core_rst_n && ($isunknown(fib_ready) || $isunknown(rw_valid)))
           fail("fib_ready or rw_valid unknown");
@@ -607,7 +608,7 @@ module adj_resolver_tb;
       ar_take = checks_on && axi_arvalid === 1'b1 && axi_arready;
       r_take = checks_on && axi_rvalid && axi_rready === 1'b1;
       if (checks_on) begin
-        if ((!mem_rst_n || mem_edges_out < 2) && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
+        if ((!mem_rst_n || mem_edges_out < RELEASE_EDGES) && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
           fail("axi_arvalid or axi_rready high while the memory domain is in reset");
         if (mem_rst_n && ($isunknown(axi_arvalid) || $isunknown(axi_rready)))
           fail("axi_arvalid or axi_rready unknown");
@@ -2107,7 +2108,7 @@ module adj_resolver_tb;
       @(posedge core_rst_n);
       if (sweep_status_armed) begin
         sweep_status_armed = 0;
-        wait (core_edges_out == 2);
+        wait (core_edges_out == RELEASE_EDGES);
         status_through_sweep(sweep_status_asserted, "core_reset");
         sweep_status_done = 1;
       end
@@ -3428,9 +3429,9 @@ module adj_resolver_tb;
 
     // Access in the first cycle after the last reset ends
     if (last != RESET_MEM)
-      wait (core_edges_out == 2);
+      wait (core_edges_out == RELEASE_EDGES);
     if (last != RESET_CORE)
-      wait (mem_edges_out == 2);
+      wait (mem_edges_out == RELEASE_EDGES);
     first_index = fresh_index();
     first_handle = lookup_next(first_index);
     if (core_hit) begin
@@ -3536,6 +3537,29 @@ module adj_resolver_tb;
     reg_write(REG_CTRL, 32'h2);
     model.cache_en = 0;
     reg_expect(REG_CTRL, 32'h2);
+`ifdef RESET_EDGES_1_4
+    // The register file takes a long hrst_n reset at E3 too: a read whose
+    // address phase is at E1 or E2 is answered as if no reset had come
+    $display("hclk_reset: CTRL read at E1 and at E2 of a long hrst_n reset");
+    for (int address_edge = 1; address_edge <= 2; address_edge++) begin
+      hclk_align();
+      hrst_n = 0;
+      model.cache_en = 1;
+      repeat (address_edge - 1) hclk_align();
+      ahb_access(REG_CTRL, 0, 0, 3'd2, 2'b10, 1, rdata, error, waits);
+      if (error || rdata !== 32'h2)
+        fail($sformatf("read of CTRL at hclk edge %0d of a long hrst_n reset answered %s with %h",
+                       address_edge, error ? "ERROR" : "OKAY", rdata));
+      repeat (4) @(posedge hclk);
+      #(DRIVE_DELAY);
+      hrst_n = 1;
+      repeat (RELEASE_EDGES) hclk_align();
+      reg_expect(REG_CTRL, 32'h3);
+      reg_write(REG_CTRL, 32'h2);
+      model.cache_en = 0;
+      reg_expect(REG_CTRL, 32'h2);
+    end
+`endif
     hclk_align();
     hrst_n = 0;
     model.cache_en = 1;

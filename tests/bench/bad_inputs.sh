@@ -12,7 +12,9 @@ cd "$root"
 # spaces between periods) and the failures, with semicolons between them.
 # An optional sixth field names bench defines. A case with defines and no
 # script builds release 1.1 unchanged under them, so that the bench's rules
-# of a later release meet the reset edges of release 1.1.
+# of a later release meet the reset edges of release 1.1. An optional
+# seventh field, eco2, takes the sources of release 1.4 instead (whose bench
+# runs with RESET_EDGES_1_4, which the sixth field then names).
 cases=(
 "occ_pulse_early|rtl/occ.v|occ_pulse_early.sed|0.889:test_mode,core_reset 0.8:test_mode|\
 controller A, scan_en low 2.50 cycles from 0.20 of a cycle, a pulse reached the domain;\
@@ -54,16 +56,25 @@ fib_ready after 256 captures with test_core_pulses 0, expected 254;\
 fill ready at core edge 3 of the memory reset: flushed and read again;\
 transfer at the last release edge answered OKAY;\
 write of CTRL at hclk edge 1 after a 1.0 ns hrst_n pulse answered ERROR;\
+read of CTRL at hclk edge 1 of a long hrst_n reset answered ERROR;\
+read of CTRL at hclk edge 2 of a long hrst_n reset answered ERROR;\
 test mode: fib_ready after 256 captures, expected 254|RESET_EDGES_1_4"
+"axi_arvalid_held_through_reset|rtl/axi_rd_master.v|axi_arvalid_held_through_reset.sed|0.889:mem_reset|\
+axi_arvalid or axi_rready high while the memory domain is in reset|RESET_EDGES_1_4|eco2"
 )
 
-echo "building the sources of release 1.1"
-make --no-print-directory eco-src > /dev/null || { echo "make eco-src failed"; exit 1; }
-src=build/eco/src
+echo "building the sources of release 1.1 and release 1.4"
+make --no-print-directory eco-src eco2-src > /dev/null || { echo "make eco-src eco2-src failed"; exit 1; }
 
 missed=0
 for entry in "${cases[@]}"; do
-  IFS='|' read -r name file script plan expected defines <<< "$entry"
+  IFS='|' read -r name file script plan expected defines level <<< "$entry"
+  src=build/${level:-eco}/src
+  if [ ! -f "$src/design.json" ]; then
+    echo "  MISSED: case $name names sources $src that were not built"
+    missed=$((missed + 1))
+    continue
+  fi
   copy=$build/$name
   flags=""
   for define in $defines; do
