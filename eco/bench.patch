@@ -119,7 +119,7 @@
  
    // Ports
  
-@@ -3671,7 +3673,7 @@
+@@ -3672,7 +3674,7 @@
    task automatic test_regs();
      logic [19:0] warm[$];
      logic [31:0] rdata;
@@ -128,7 +128,7 @@
      longint held[5];
      bit error;
      int waits;
-@@ -3686,6 +3688,7 @@
+@@ -3687,6 +3689,7 @@
          fail($sformatf("%s %0d after reset", counter_name[k], counter_value[k]));
      foreach (unmapped[k])
        reg_expect(unmapped[k], 32'h0);
@@ -136,7 +136,7 @@
  
      $display("regs: CTRL writes, sizes, selects and address bits");
      reg_write(REG_CTRL, 32'h1);
-@@ -3753,6 +3756,376 @@
+@@ -3754,6 +3757,410 @@
      check_counters("regs");
    endtask
  
@@ -508,12 +508,46 @@
 +    check_last_err("after the core reset", 1);
 +    fail_alone(fresh_index(), FAULT_DOUBLE, "after the core reset");
 +    check_last_err("first failure after the core reset", 1);
++`ifdef RESET_EDGES_1_4
++
++    // The register file sees the core reset through four hclk flops and
++    // clears LAST_ERR at the fourth hclk edge after core_rst_n falls, so a
++    // read with its address phase at edge 1 to 4, which takes the value from
++    // before that edge, may still return the failure from before the reset,
++    // and one from edge 5 on reads 0. The fall comes just after an hclk edge.
++    $display("last_err: LAST_ERR read at each hclk edge after core_rst_n falls");
++    for (int address_edge = 1; address_edge <= 6; address_edge++) begin
++      logic [31:0] earlier;
++      fail_alone(fresh_index(), FAULT_DOUBLE, "before a core reset");
++      check_last_err("before a core reset", 1);
++      earlier = model.last_err_copy;
++      hclk_align();
++      core_rst_n = 0;
++      core_reset_seen = 1;
++      model.core_reset();
++      repeat (address_edge - 1) hclk_align();
++      ahb_access(REG_LAST_ERR, 0, '0, 3'd2, 2'b10, 1, value, error, waits);
++      $display("last_err: address phase at hclk edge %0d after the fall: LAST_ERR %h%s", address_edge,
++               value, error ? ", ERROR" : "");
++      if (error)
++        fail($sformatf("LAST_ERR read at hclk edge %0d after core_rst_n fell answered ERROR",
++                       address_edge));
++      else if (address_edge >= 5 ? value !== 32'h0 : value !== 32'h0 && value !== earlier)
++        fail($sformatf("LAST_ERR read at hclk edge %0d after core_rst_n fell: %h, expected %s",
++                       address_edge, value, address_edge >= 5 ? "0" : $sformatf("%h or 0", earlier)));
++      #(200);
++      void'(lookup(fresh_index()));
++      core_reset_release(cycles, first_after);
++      wait_idle("after a core reset of the LAST_ERR edges", 20000);
++      check_last_err("after a core reset of the LAST_ERR edges", 1);
++    end
++`endif
 +  endtask
 +
    // Test modes
  
    // Times of the test protocol, in cycles of the slower PLL clock: scan_en low
-@@ -4518,6 +4891,12 @@
+@@ -4519,6 +4926,12 @@
      test_done = 1;
    end
  
@@ -526,7 +560,7 @@
    // Run
  
    // Each test of a run gets its own time limit
-@@ -4584,6 +4963,7 @@
+@@ -4585,6 +4998,7 @@
          "core_reset": number = 9;
          "mem_reset": number = 10;
          "hclk_reset": number = 11;

@@ -61,6 +61,8 @@ read of CTRL at hclk edge 2 of a long hrst_n reset answered ERROR;\
 test mode: fib_ready after 256 captures, expected 254|RESET_EDGES_1_4"
 "axi_arvalid_held_through_reset|rtl/axi_rd_master.v|axi_arvalid_held_through_reset.sed|0.889:mem_reset|\
 axi_arvalid or axi_rready high while the memory domain is in reset|RESET_EDGES_1_4|eco2"
+"last_err_clear_late|rtl/ahb_regs.v|last_err_clear_late.sed|0.889:last_err|\
+LAST_ERR read at hclk edge 5 after core_rst_n fell|RESET_EDGES_1_4|eco2"
 )
 
 echo "building the sources of release 1.1 and release 1.4"
