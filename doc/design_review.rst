@@ -557,9 +557,11 @@ RR-3   A CTRL write whose data phase ends at the first     minor     The interfa
        hclk edge after hrst_n falls commits the master's             data on ahb_hwdata and that the master must hold
        reset-time write data: CTRL 00 for two cycles                 it through those edges
 RR-4   The register file sees the core reset through       minor     The interface gives the new figures (LAST_ERR 0     the reviewer's simulation at eight hclk
-       four hclk flops: LAST_ERR can return the old                  from the fourth hclk edge after the fall, ERROR up  phases; no bench run
-       failure up to the fourth edge, and ERROR answers              to about 16 ns after the rise)
-       come up to about 16 ns after the rise
+       four hclk flops: LAST_ERR can return the old                  from the fourth hclk edge after the fall, ERROR up  phases; after release 1.4, the bench's
+       failure up to the fourth edge, and ERROR answers              to about 16 ns after the rise)                      ``last_err`` run reads LAST_ERR at hclk
+       come up to about 16 ns after the rise                                                                             edges 1 to 6 after the fall (0 from edge 5,
+                                                                                                                         the first read after the clear); ERROR
+                                                                                                                         after the rise has no bench run
 RR-5   About a dozen statements of the interface, the      minor     Each rewritten for release 1.4. The RTL comment in  reading
        integration notes, the sign-off's crossing                    ahb_regs that calls core_in_reset asynchronous
        reason and this table were stale                              stays as in release 1.1, whose source that unit

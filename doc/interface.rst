@@ -65,8 +65,11 @@ falls.
   synchronizer and the assertion stages). Its ERROR answers, STATUS.CORE_READY
   and the clearing of LAST_ERR follow the core reset's assertion and release
   by up to four hclk cycles: LAST_ERR reads 0 from the fourth hclk edge
-  after core_rst_n falls (the fifth where the fall lands in a setup window), and an address phase up to about 16 ns after core_rst_n rises
-  can still get ERROR. A core reset shorter than that is still seen, later.
+  after core_rst_n falls (the fifth where the fall lands in a setup window).
+  A read returns the value from before the edge of its address phase, so a
+  read with its address phase at that edge can still return the earlier
+  failure, and every later one returns 0. An address phase up to about 16 ns
+  after core_rst_n rises can still get ERROR. A core reset shorter than that is still seen, later.
 * A domain is in reset until the fourth rising edge of its clock after its
   port rises. The ports open at that edge, never earlier than the logic
   behind them.

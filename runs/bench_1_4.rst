@@ -460,6 +460,9 @@ What failed or was not run
   hrst_n with a long reset. The HIT_LO read that waits through a short
   hrst_n pulse expects ERROR, which release 1.4 gives only because the
   read's snapshot has not completed by E3.
+  After the release, the bench holds the release 1.4 edges in both checks
+  and reads CTRL at E1 and E2 of a long hrst_n reset
+  (``after_release_1_4.rst``).
 * The sign-off runs the top-level bench without the models, in its bench
   check and in its gate-level, coverage and mutant runs. They run only where
   a build adds ``tb/reset_window_models.sv``.

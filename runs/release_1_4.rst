@@ -315,6 +315,9 @@ What was not run
   than two edges after a release (four would be exact), and the LAST_ERR
   probe after a core reset waits two core edges, not four. No test reads a
   register at E1 or E2 of a long hrst_n reset.
+  After the release, the bench holds the release 1.4 edges in both checks
+  and reads CTRL at E1 and E2 of a long hrst_n reset
+  (``after_release_1_4.rst``).
 * The mutant draws of release 1.4 ran on the bench before its last edit,
   which changes only where the fill check reads the late-resolution flags
   of the reset-window models; without the models the sign-off's runs behave

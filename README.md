@@ -37,7 +37,9 @@ Each release has a record in `runs/` (`release.rst`, `release_1_1.rst`,
 `release_1_2.rst`, `release_1_3.rst`, `release_1_4.rst`) with its checkout's
 runs, figures and what was left out. `runs/runs.rst` lists every layout run.
 On a replaced machine, `make signoff` at 328c812 rebuilt the four layouts
-byte for byte and gave the same verdicts and figures
+byte for byte and gave the same verdicts and figures. After the release, the
+bench holds the release 1.4 edges in its last checks that kept release 1.1's,
+and both release 1.4 levels pass `--release` on it
 (`runs/after_release_1_4.rst`).
 
 ## Targets and results
@@ -86,7 +88,7 @@ Open, each with the record that gives its case and reason:
 * The late-synchronizer and FIFO-split models of the whole bench run outside the sign-off, which refuses a bench that binds into the design (`runs/bench_1_4.rst`).
 * Other mutant survivors, each with its reason (`runs/bench_1_4.rst`, `runs/bench_1_3.rst`).
 * The reset view's asynchronous set reaches the PMT's request data, 15.3 ps from failing when that arc is timed; the two view flops stay off the chains; the reset-crossing check takes no input port as a source (design review RR-7 to RR-9).
-* A CTRL write that ends at the first hclk edge after hrst_n falls, and LAST_ERR read in the first four hclk cycles of a short core reset, behave as the interface now states; no bench run covers them (RR-3, RR-4).
+* A CTRL write that ends at the first hclk edge after hrst_n falls, and the ERROR answers up to about 16 ns after a core reset rises, behave as the interface states; no bench run covers them (RR-3, RR-4). After the release, the bench reads LAST_ERR at each hclk edge after a core reset falls (`runs/after_release_1_4.rst`).
 * The equivalence checker reads the routed netlist of the second ECO as inconclusive, since its registers keep the names of releases 1.0 and 1.1; the sign-off proves it equal to the synthesized netlist, which the checker proves equal to the RTL (`runs/release_1_4.rst`).
 * The protocol models count edges, not time: the flush model is cut down to one FIFO with two words, and the message model's timing facts are derived by hand (`doc/models.rst`).
 * The starting utilization of 54%, in every release (`runs/upright_placement.rst`).
