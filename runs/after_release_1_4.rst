@@ -17,7 +17,9 @@ CI
 
 A clean clone of 328c812 ran ``bash .ci/run`` with an empty HOME. All 41
 steps passed, with 0 failed, in 497 s (``real 8m17s``), while the rebuild
-below ran beside it.
+below ran beside it. After the bench changes below, a clean clone of
+9e40ebb passed all 41 steps again, in 542 s (``real 9m2s``), with the
+machine otherwise idle.
 
 The whole sign-off
 ------------------

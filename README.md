@@ -123,9 +123,9 @@ every level with coverage and mutants of release 1.0 and 1.1, synthesis, the
 ECO cones of both ECOs, placement of the base grade and of the 1.25 GHz
 grade with their equivalence, early sign-off, floorplan and scan checks, the
 reset-crossing checks, the FIFO unit bench and netlist simulations, each
-check beside its bad case. A clean clone of 328c812 with an empty HOME
-passed all 41 steps in 497 s on the current machine, beside a whole
-rebuild (`runs/after_release_1_4.rst`); one of 961fa73 took 1,872 s on the
+check beside its bad case. A clean clone of 9e40ebb with an empty HOME
+passed all 41 steps in 542 s on the current machine
+(`runs/after_release_1_4.rst`); one of 961fa73 took 1,872 s on the
 earlier machine. It
 leaves out routing, the whole sign-off,
 coverage and mutants of release 1.4, the SEC-DED unit bench, the protocol
