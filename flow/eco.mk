@@ -130,3 +130,18 @@ eco-cones-bad:
 	grep -qP '^registers and placed cells changed\t1$$' build/eco_cones_bad/cones.rpt
 	grep -qP '^changed\tr\$$_DFF_P_$$' build/eco_cones_bad/cones.rpt
 	@echo "eco_cones: the changed AND is found"
+
+# A change under a condition of 24 inputs, which random patterns miss and
+# the solver finds
+.PHONY: eco-cones-rare-bad
+eco-cones-rare-bad:
+	mkdir -p build/eco_cones_bad
+	$(PYTHON) scripts/eco_cones.py --old tests/cases/eco_cones_rare_old.v --new tests/cases/eco_cones_rare_new.v \
+	  --lef $(ECO_LEFS) --lib "$(ECO_LIBS)" --out build/eco_cones_bad/rare_random.tcl --report build/eco_cones_bad/rare_random.rpt
+	grep -qP '^registers and placed cells changed\t0$$' build/eco_cones_bad/rare_random.rpt
+	@echo "eco_cones: random patterns alone miss the rare change"
+	$(PYTHON) scripts/eco_cones.py --prove --old tests/cases/eco_cones_rare_old.v --new tests/cases/eco_cones_rare_new.v \
+	  --lef $(ECO_LEFS) --lib "$(ECO_LIBS)" --out build/eco_cones_bad/rare.tcl --report build/eco_cones_bad/rare.rpt
+	grep -qP '^registers and placed cells changed\t1$$' build/eco_cones_bad/rare.rpt
+	grep -qP '^changed\tr\$$_DFF_P_$$' build/eco_cones_bad/rare.rpt
+	@echo "eco_cones: the solver finds the rare change"

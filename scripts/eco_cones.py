@@ -10,12 +10,15 @@ names differ between the two netlists.
 """
 
 import argparse
+import ast
 import glob
 import gzip
 import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)\w*_ASAP7")
 
@@ -267,8 +270,91 @@ class Netlist:
             stack.pop()
         return memo[net]
 
+    def smt(self, net, functions, tag, lines, memo, leaves):
+        """Name of an SMT-LIB term for a net, defining the gates of its cone."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                symbol = smt_symbol("leaf", "/".join(str(part) for part in leaf))
+                if symbol not in leaves:
+                    leaves.add(symbol)
+                    lines.append(f"(declare-const {symbol} Bool)")
+                memo[current] = symbol
+                stack.pop()
+                continue
+            gate, pin = self.driver[current][1], self.driver[current][2]
+            master, connections = self.instances[gate]
+            inputs = {input_pin: input_net for input_pin, input_net in connections.items()
+                      if self.directions[master][input_pin] != "output"}
+            waiting = [input_net for input_net in inputs.values() if input_net not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            expression = functions.get(master, {}).get(pin)
+            if expression is None:
+                raise SystemExit(f"eco_cones: no Liberty function for {master}/{pin}")
+            term = smt_term(ast.parse(expression.strip(), mode="eval").body,
+                            {input_pin: memo[input_net] for input_pin, input_net in inputs.items()})
+            symbol = smt_symbol(tag, current)
+            lines.append(f"(define-fun {symbol} () Bool {term})")
+            memo[current] = symbol
+            stack.pop()
+        return memo[net]
+
     def registers(self):
         return {name for name in self.instances if self.kind(name) == "register"}
+
+
+def smt_symbol(tag, name):
+    return "|" + tag + ":" + name.replace("|", "/").replace("\\", "/") + "|"
+
+
+def smt_term(node, scope):
+    """SMT-LIB text of a Liberty function parsed as a Python expression."""
+    if isinstance(node, ast.Name):
+        return scope[node.id]
+    if isinstance(node, ast.Constant) and node.value in (0, 1):
+        return "true" if node.value else "false"
+    if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+        return f"(not {smt_term(node.operand, scope)})"
+    if isinstance(node, ast.BinOp):
+        operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}.get(type(node.op))
+        if operator:
+            return f"({operator} {smt_term(node.left, scope)} {smt_term(node.right, scope)})"
+    raise SystemExit(f"eco_cones: Liberty function not handled: {ast.dump(node)}")
+
+
+def prove_equal(old, new, pairs, functions, timeout_ms):
+    """For each pair of old and new nets, whether a solver proves them equal
+    for every value of their leaves. Any answer but unsat counts as unequal."""
+    lines = ["(set-logic QF_UF)", f"(set-option :timeout {timeout_ms})"]
+    leaves = set()
+    old_memo = {}
+    new_memo = {}
+    checks = []
+    for old_net, new_net in pairs:
+        old_term = old.smt(old_net, functions, "old", lines, old_memo, leaves)
+        new_term = new.smt(new_net, functions, "new", lines, new_memo, leaves)
+        checks.append(f"(push 1)(assert (distinct {old_term} {new_term}))(check-sat)(pop 1)")
+    if not checks:
+        return []
+    with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as handle:
+        handle.write("\n".join(lines + checks) + "\n")
+        path = handle.name
+    try:
+        result = subprocess.run(["z3", "-smt2", path], capture_output=True, text=True)
+    finally:
+        os.unlink(path)
+    answers = [line.strip() for line in result.stdout.splitlines() if line.strip()]
+    if len(answers) != len(checks) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
+        raise SystemExit(f"eco_cones: the solver gave {len(answers)} answers to {len(checks)} checks: "
+                         f"{(result.stdout + result.stderr)[-400:]}")
+    return [answer == "unsat" for answer in answers]
 
 
 def data_pins(netlist, name):
@@ -288,6 +374,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files or globs")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files or globs, for the cell functions")
     parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--prove", action="store_true",
+                        help="prove with a solver every register input that the random patterns find unchanged")
+    parser.add_argument("--prove-timeout-ms", type=int, default=20000)
     parser.add_argument("--prefix", default="eco", help="name prefix of the new gates and nets, unique to each ECO")
     parser.add_argument("--out", required=True, help="Tcl data file for the layout ECO")
     parser.add_argument("--report", required=True)
@@ -356,6 +445,7 @@ def main():
     # name, whose inputs the patch may move to other nets
     kept_cells = sorted(name for name in old_named & set(new.instances)
                         if old.kind(name) == "gate" and new.kind(name) == "gate")
+    unproven = []
     for name in sorted(old_registers - removed_set) + kept_cells:
         old_pins = data_pins(old, name)
         new_pins = data_pins(new, name)
@@ -364,11 +454,36 @@ def main():
         if set(old_pins) != set(new_pins):
             changed.append(name)
             continue
-        moved = [pin for pin in sorted(new_pins) if differs(old_pins[pin], new_pins[pin])]
+        moved = []
+        for pin in sorted(new_pins):
+            if differs(old_pins[pin], new_pins[pin]):
+                moved.append(pin)
+            elif args.prove:
+                unproven.append((name, pin))
         if moved:
             changed.append(name)
             if name in kept_cells:
                 changed_pins[name] = moved
+
+    # Random patterns miss a change under a rare condition (an address
+    # decode and a handshake state together), so a solver proves the rest.
+    if args.prove:
+        pairs = [(data_pins(old, name)[pin], data_pins(new, name)[pin]) for name, pin in unproven]
+        proven = prove_equal(old, new, pairs, functions, args.prove_timeout_ms)
+        found = 0
+        for (name, pin), equal in zip(unproven, proven):
+            if equal:
+                continue
+            found += 1
+            print(f"eco_cones: {name} input {pin} differs, which the random patterns missed")
+            if name not in changed:
+                changed.append(name)
+                if name in kept_cells:
+                    changed_pins[name] = []
+            if name in kept_cells:
+                changed_pins[name].append(pin)
+        changed.sort(key=lambda name: (name in kept_cells, name))
+        print(f"eco_cones: the solver proved {len(unproven) - found} of {len(unproven)} register inputs unchanged")
     print(f"eco_cones: {restructured} register inputs restructured by synthesis with the same function "
           f"on {args.patterns} random patterns")
     print(f"eco_cones: {len(added)} registers added, {len(removed)} removed, {len(changed)} registers and placed cells "

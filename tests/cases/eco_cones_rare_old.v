@@ -1,0 +1,34 @@
+// A register fed by an AND of two inputs, with 24 more inputs unread
+module top (clk, a, b, c0, c1, c2, c3, c4, c5, c6, c7, c8, c9, c10, c11, c12, c13, c14, c15, c16, c17, c18, c19, c20, c21, c22, c23, q);
+  input clk;
+  input a;
+  input b;
+  input c0;
+  input c1;
+  input c2;
+  input c3;
+  input c4;
+  input c5;
+  input c6;
+  input c7;
+  input c8;
+  input c9;
+  input c10;
+  input c11;
+  input c12;
+  input c13;
+  input c14;
+  input c15;
+  input c16;
+  input c17;
+  input c18;
+  input c19;
+  input c20;
+  input c21;
+  input c22;
+  input c23;
+  output q;
+  wire n1;
+  AND2x2_ASAP7_75t_R _1_ ( .A(a), .B(b), .Y(n1) );
+  DFFHQNx1_ASAP7_75t_R \r$_DFF_P_ ( .CLK(clk), .D(n1), .QN(q) );
+endmodule
