@@ -54,22 +54,19 @@ falls.
   only the capture valid flag, since the capture registers load at every
   edge with axi_rready high, so a beat is taken whole or not at all.
 * The register file takes hrst_n at its E3 in the same way. A transfer whose
-  address phase is at E1 or E2 is answered as if no reset had come, and a
-  waiting data phase that completes at E1 or E2 ends OKAY. A write whose
-  data phase ends at E1 or E2 commits the write data on ahb_hwdata at that
-  edge, so the AHB master must hold the data of a write in flight through
-  those edges. Otherwise CTRL can take the master's reset-time data (for
-  example 00, which stops the counters) until the register file's reset
-  sets it to 11 at E3.
+  data phase ends by E3 is answered as if no reset had come, and a data phase
+  that has not ended by E3 (a _LO read waiting for its snapshot, for example)
+  ends with the ERROR response. A write whose data phase ends at E1 or E2
+  commits the write data on ahb_hwdata at that edge, so the AHB master must
+  hold the data of a write in flight through those edges. Otherwise CTRL can
+  take the master's reset-time data (for example 00, which stops the
+  counters) until the register file's reset sets it to 11 at E3.
 * The register file sees core_rst_n through four hclk flops (its own
   synchronizer and the assertion stages). Its ERROR answers, STATUS.CORE_READY
-  and the clearing of LAST_ERR follow the core reset's assertion and release
-  by up to four hclk cycles: LAST_ERR reads 0 from the fourth hclk edge
-  after core_rst_n falls (the fifth where the fall lands in a setup window).
-  A read returns the value from before the edge of its address phase, so a
-  read with its address phase at that edge can still return the earlier
-  failure, and every later one returns 0. An address phase up to about 16 ns
-  after core_rst_n rises can still get ERROR. A core reset shorter than that is still seen, later.
+  and the clearing of LAST_ERR (*Registers*) follow the core reset's assertion
+  and release by up to four hclk cycles. An address phase up to about 16 ns
+  after core_rst_n rises can still get ERROR. A core reset shorter than that
+  is still seen, later.
 * A domain is in reset until the fourth rising edge of its clock after its
   port rises. The ports open at that edge, never earlier than the logic
   behind them.
@@ -97,7 +94,10 @@ fib_index        in   20     adjacency index, 0 to 1,048,575
 A descriptor is taken at every rising edge of core_clk with fib_valid and
 fib_ready both high. fib_ready is low while the core domain is in reset, during
 the tag sweep that follows (256 cycles), and whenever the block cannot accept.
-fib_ready does not depend on fib_valid in the same cycle.
+fib_ready rises 256 core_clk edges after the core domain leaves reset, so the
+first descriptor can be taken at the 257th. fib_ready does not depend on
+fib_valid in the same cycle. The FIB stage may change or withdraw a descriptor
+that has not been taken.
 
 Rewrite output (east, core_clk)
 -------------------------------
@@ -205,6 +205,12 @@ nothing, as are reads and writes of unmapped addresses (reads return 0). An
 ERROR response takes two cycles: ahb_hreadyout low with ahb_hresp high, then
 both high.
 
+Except for a _LO read, which returns the snapshot that it takes, a read returns
+the register's value from before the edge of its address phase. A write whose
+data phase ends at that same edge counts as done before the read, so a read of
+CTRL returns the written value and a read of STATUS after an INVAL write
+returns INVAL_BUSY as 1.
+
 Registers
 ~~~~~~~~~
 
@@ -216,7 +222,7 @@ INVAL        0x04    WO    0       bits 19:0 index to invalidate; reads 0
 STATUS       0x08    RO    --      bit 0 INVAL_BUSY, bit 1 CORE_READY,
                                    bit 2 MEM_READY
 HIT_LO       0x10    RO    0       hit counter bits 31:0, takes a snapshot
-HIT_HI       0x14    RO    0       bits 47:32 of the last snapshot, bits 31:16 read 0
+HIT_HI       0x14    RO    0       bits 47:32 of the last snapshot, in bits 15:0
 MISS_LO      0x18    RO    0       lookups that started a memory read
 MISS_HI      0x1C    RO    0
 COAL_LO      0x20    RO    0       lookups that joined a pending read
@@ -226,13 +232,18 @@ CORR_HI      0x2C    RO    0
 UNCORR_LO    0x30    RO    0       reads with a double-bit error or an error response
 UNCORR_HI    0x34    RO    0
 LAST_ERR     0x38    RO    0       bit 31 VALID, bits 19:0 INDEX of the last failed
-                                   read in the last snapshot; other bits read 0
-                                   (release 1.1 on; reads 0 before)
+                                   read in the last snapshot (release 1.1 on; reads 0
+                                   before)
 ===========  ======  ====  ======  ==================================================
 
+Bits that the table does not name read 0. A write to a read-only register is
+answered OKAY and changes nothing.
+
 CACHE_EN at 0 makes every lookup a miss and installs nothing; lookups already
-in the pipeline may still hit. COUNT_EN at 0 holds all five counters. The
-control bits reach the core within 4 core cycles of the write's data phase.
+in the pipeline may still hit. Lines cached before stay valid and hit again
+once CACHE_EN is 1, so invalidate every index whose memory changed meanwhile.
+COUNT_EN at 0 holds all five counters. The control bits reach the core within
+4 core cycles of the write's data phase.
 
 Every lookup adds one to exactly one of HIT, MISS and COAL, when it resolves.
 A read of any _LO register copies all five 48-bit counters into the snapshot
@@ -246,21 +257,24 @@ From release 1.1 on, the core domain also keeps the index of the most recent
 read that was delivered as all zero (uncorrectable data, SLVERR or DECERR). It
 takes the index at the core edge at which UNCORR counts the read, or would
 count it with COUNT_EN at 0, and sets VALID, whether or not COUNT_EN is set. A
-write to LAST_ERR is answered OKAY and changes nothing. A _LO read copies it together with the
-counters, and LAST_ERR returns that copy at once, as an _HI register does. A
-failure counted at the very edge at which the snapshot is taken is in neither
-the copied UNCORR nor the copied LAST_ERR, and the next snapshot holds both.
-While COUNT_EN stays 1, the LAST_ERR of a snapshot therefore names the last
-failure counted in the UNCORR of the same snapshot.
+_LO read copies it together with the counters, and LAST_ERR returns that copy
+at once, as an _HI register does. A failure counted at the very edge at which
+the snapshot is taken is in neither the copied UNCORR nor the copied LAST_ERR,
+and the next snapshot holds both. While COUNT_EN stays 1, the LAST_ERR of a
+snapshot therefore names the last failure counted in the UNCORR of the same
+snapshot.
 
-A core reset clears the live index, and LAST_ERR reads 0 from the second hclk
-cycle of the core reset on, through the first access after the core reset
-ends, until a _LO read takes a new snapshot. Unlike the _HI registers, which
-keep the last snapshot through a core reset, LAST_ERR does not keep a failure
-whose lookups the reset has lost. hrst_n clears the copy, and the next _LO
-read copies the live index again. A memory reset alone does not change
-LAST_ERR: a read that the drain drops is issued again and recorded only if it
-fails.
+A core reset clears the live index. The register file clears its copy at the
+second hclk edge after core_rst_n falls in releases 1.1 to 1.3 and at the
+fourth from release 1.4, or one edge later where the fall lands in a setup
+window. A read with its address phase at that edge can still return the
+earlier failure. LAST_ERR then reads 0, through the first access after the
+core reset ends, until a _LO read takes a new snapshot. Unlike the _HI
+registers, which keep the last snapshot through a core reset, LAST_ERR does not
+keep a failure whose lookups the reset has lost. hrst_n clears the copy, and
+the next _LO read copies the live index again. A memory reset alone does not
+change LAST_ERR: a read that the drain drops is issued again and recorded only
+if it fails.
 
 A write of INVAL removes the index from the cache. If a read for that index is
 pending, its waiting lookups still get the data of that read, but no later
@@ -275,7 +289,10 @@ when the INVAL write began.
 
 STATUS.CORE_READY is high when the core domain is out of reset and its tag
 sweep has ended. STATUS.MEM_READY is high when the memory domain is out of
-reset and the FIFOs have been flushed.
+reset and the FIFOs have been flushed. MEM_READY is also low while a core reset
+holds the FIFOs. After a reset of the register file alone, both bits read 0 in
+a read whose address phase is at the first or second hclk edge after that reset
+ends.
 
 In releases 1.0 and 1.1, do not assert the core or memory reset again until
 STATUS shows both CORE_READY and MEM_READY. The 1.25 GHz grade and release 1.4
@@ -287,17 +304,18 @@ that.
 Resets and the register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the register file is in reset, including its two release cycles, every
+While the register file is in reset, up to the last edge of its release, every
 transfer whose address phase falls then gets the two-cycle ERROR response, and
-a data phase that is waiting when the reset asserts ends with the ERROR
-response too. Writes done with ERROR have no effect. At all other times
-ahb_hreadyout is high except in the wait cycles named above.
+a data phase that is waiting when the register file takes the reset ends with
+the ERROR response too. Writes done with ERROR have no effect. At all other
+times ahb_hreadyout is high except in the wait cycles named above.
 
 While the core domain is in reset, an INVAL write and a _LO read are answered
-with ERROR. The register file sees the core reset through two hclk flops, so
-the ERROR answers and STATUS.CORE_READY follow the core reset's assertion and
-release by up to two hclk cycles: an address phase up to about 4 ns after
-core_rst_n rises can still get ERROR. An invalidate that is pending when the
+with ERROR. In releases 1.0 to 1.3 the register file sees the core reset
+through two hclk flops, so the ERROR answers and STATUS.CORE_READY follow the
+core reset's assertion and release by up to two hclk cycles. An address phase
+up to about 8 ns after core_rst_n rises can then still get ERROR. For release
+1.4 see *Reset edges from release 1.4*. An invalidate that is pending when the
 core reset asserts is reported done, because the tag sweep after the reset
 clears the whole cache.
 
@@ -370,7 +388,12 @@ Case                                             Outcome
 ===============================================  ============================================================
 A reset port low for less than two cycles of     The domain is in reset until the second rising edge of its
 its clock, even for less than one                clock after the port rises (the fourth from release 1.4),
-                                                 with the full effect of a reset
+                                                 with the full effect of a reset. From release 1.4, where
+                                                 hrst_n is low for less than one cycle, E1 and E2 of its fall
+                                                 can also be edges after its rise. A transfer at E1 or E2 is
+                                                 then still answered as if no reset had come where its data
+                                                 phase ends by E3, and an address phase from E3 to the fourth
+                                                 edge after the rise gets ERROR
 core_rst_n low for one capture pulse, with the   The core domain is reset in full: lookups in flight are lost
 synchronizers bypassed                           without a memory read, and the tag sweep runs
 scan_en high again before the capture pulses     A pulse whose PLL edge comes while scan_en is high does not
