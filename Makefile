@@ -32,11 +32,9 @@ include flow/eco.mk
 # Release 1.4 of the base grade, an ECO on release 1.1
 include flow/eco2.mk
 
-# Release 1.5 of the base grade, an ECO on release 1.4
-include flow/eco3.mk
-
-# The 1.25 GHz grade
+# The 1.25 GHz grade, and the base grade of release 1.5, which shares its sources
 include flow/grade.mk
+include flow/base.mk
 include tools/grade_eq.mk
 
 # Synchronizer lists for the scan swap and check, and the reset-crossing check

@@ -6,11 +6,11 @@ RDC_WATCH   = u_fill_fifo.storage u_fill_fifo.wr_bin_q u_fill_fifo.wr_gray_q
 RDC_CHECK   = $(PYTHON) scripts/check_rdc.py --reasons $(RDC_REASONS) --watch $(RDC_WATCH)
 RDC_SCRIPTS = scripts/check_rdc.py scripts/sync_stages.py $(RDC_REASONS)
 
-.PHONY: rdc-check-eco3 rdc-check-eco3-final rdc-check-eco2 rdc-check-grade rdc-check-release-1-1 rdc-check-bad rdc-check-eco2-final rdc-check-grade-final
+.PHONY: rdc-check-base rdc-check-base-final rdc-check-eco2 rdc-check-grade rdc-check-release-1-1 rdc-check-bad rdc-check-eco2-final rdc-check-grade-final
 
-# Release 1.5 of the base grade
-rdc-check-eco3: $(ECO3_NETLIST) $(RDC_SCRIPTS)
-	$(RDC_CHECK) --level eco3 --netlist $(ECO3_NETLIST) --rtl '$(ECO3_SRC)/rtl/*.v' --out $(RDC)/eco3
+# The base grade of release 1.5
+rdc-check-base: $(BASE_NETLIST) $(RDC_SCRIPTS)
+	$(RDC_CHECK) --level base --netlist $(BASE_NETLIST) --rtl '$(BASE_SRC)/rtl/*.v' --out $(RDC)/base
 
 # Release 1.4 of the base grade, which takes each reset at a local edge
 rdc-check-eco2: $(ECO2_NETLIST) $(RDC_SCRIPTS)
@@ -25,8 +25,8 @@ rdc-check-grade: $(GRADE_NETLIST) $(RDC_SCRIPTS)
 rdc-check-eco2-final: $(ECO2_FINAL) $(RDC_SCRIPTS)
 	$(RDC_CHECK) --level eco2 --netlist $(ECO2_WORK)/adj_resolver.v --rtl '$(ECO2_SRC)/rtl/*.v' --out $(RDC)/eco2-final
 
-rdc-check-eco3-final: $(ECO3_FINAL) $(RDC_SCRIPTS)
-	$(RDC_CHECK) --level eco3 --netlist $(ECO3_WORK)/adj_resolver.v --rtl '$(ECO3_SRC)/rtl/*.v' --out $(RDC)/eco3-final
+rdc-check-base-final: $(BASE_FINAL) $(RDC_SCRIPTS)
+	$(RDC_CHECK) --level base --netlist $(BASE_WORK)/adj_resolver.v --rtl '$(BASE_SRC)/rtl/*.v' --out $(RDC)/base-final
 
 rdc-check-grade-final: $(GRADE_FINAL) $(RDC_SCRIPTS)
 	$(RDC_CHECK) --level grade --netlist $(GRADE_WORK)/adj_resolver.v --rtl '$(GRADE_SRC)/rtl/*.v' --out $(RDC)/grade-final

@@ -27,6 +27,7 @@ check-scan-bad: export SCAN_SYNC_STAGES = $(CURDIR)/tests/cases/scan_mixed_domai
 
 ifeq ($(GRADE_INNER),)
 grade-check-scan grade-own-checks: export SCAN_SYNC_STAGES = $(abspath $(GRADE_WORK))/sync_stages.tsv
+base-check-scan base-own-checks: export SCAN_SYNC_STAGES = $(abspath $(BASE_WORK))/sync_stages.tsv
 eco-own-checks: export SCAN_SYNC_STAGES = $(abspath $(ECO))/sync_stages.tsv
 eco-own-checks: $(ECO)/sync_stages.tsv
 eco2-own-checks: export SCAN_SYNC_STAGES = $(abspath $(ECO2))/sync_stages.tsv

@@ -98,7 +98,7 @@ reason = "the invalidate index is held while the request is high and is taken af
 [[crossing]]
 scheme = "qualified"
 from = ["u_stats.snap_data", "u_stats.snap_last_err"]
-reason = "the counter snapshot and the last-failure copy are held while the acknowledge is high and are read after the synchronized acknowledge"
+reason = "the counter snapshot and the last-failure copy are held while the acknowledge is high and are read after the synchronized acknowledge. A core reset clears the acknowledge at once, while the register file can still take the copy at up to two hclk edges after that; the reset therefore clears the copy only while the synchronized request is low, and after a reset no new copy is taken until the request has been seen low, which the register file lowers only after it has taken the copy or seen the reset"
 
 [[crossing]]
 scheme = "static"

@@ -1,11 +1,17 @@
-# Release 1.5 of the base grade: release 1.4 with the invalidate and snapshot fixes, as an ECO
-include = ["signoff/adj_resolver.limits.toml", "signoff/adj_resolver_eco3.frozen.toml"]
-design = "build/eco3/design.json"
+# Base grade of release 1.5: the sources of both grades at a 0.889 ns core clock, laid out again
+include = "signoff/adj_resolver.limits.toml"
+design = "build/base/design.json"
 
 [files]
-synth = "build/eco3/synth/adj_resolver.v"
-def = "build/eco3/flow/adj_resolver.def"
-gds = "build/eco3/flow/adj_resolver.gds"
+synth = "build/base/synth/adj_resolver.v"
+def = "build/base/flow/adj_resolver.def"
+gds = "build/base/flow/adj_resolver.gds"
+
+# Drop-in for release 1.1: the same outline, ports, pins and pin order
+[frozen]
+start = "build/eco/flow/adj_resolver.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the level replaces release 1.1 in the same slice floorplan, so only what the slice sees is held; cells, macros and the grid below M8 may move"
 
 # Modes
 [[mode]]
@@ -105,24 +111,3 @@ from = ["u_occ_core.pll_enable_q", "u_occ_mem.pll_enable_q"]
 modes = ["shift"]
 reason = "each controller's PLL-side enable into the two-flop enable chain of its test side, which runs on scan_clk in shift"
 
-# Size of the change, set from the cone comparison before the layout run
-# (eco/README.rst, "Budget of the third ECO")
-[[goal]]
-figure = "cells_added"
-max = 1600
-
-[[goal]]
-figure = "cells_removed"
-max = 1600
-
-[[goal]]
-figure = "cells_resized"
-max = 300
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 5000
