@@ -12,3 +12,16 @@ eco2-eq-synth: eco2-synth
 
 eco2-eq-layout: eco2
 	$(MAKE) --no-print-directory -f tools/synth.mk -f tools/eqcheck.mk $@
+
+# Equivalence of the base grade of release 1.5 with its sources
+BASE_EQ_RTL = $(sort $(wildcard build/base/src/rtl/*.v))
+
+.PHONY: base-eq-synth base-eq-layout
+
+base-eq-synth:
+	@test -n "$(BASE_EQ_RTL)" || { echo "eqcheck: no sources in build/base/src"; exit 1; }
+	EQ_RTL="$(BASE_EQ_RTL)" tools/eqcheck.sh base_synth build/base/synth/adj_resolver.v plain build/base/synth/stages
+
+base-eq-layout:
+	@test -f build/base/flow/placed.v || { echo "eqcheck: no netlist at build/base/flow/placed.v"; exit 1; }
+	EQ_RTL="$(BASE_EQ_RTL)" tools/eqcheck.sh base_layout build/base/flow/placed.v scan build/base/synth/stages
