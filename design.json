@@ -50,13 +50,13 @@
     "plusargs": [
       "+test=workload",
       "+test=coalesce",
-      "+test=backpressure,rob_full,pmt_full",
-      "+test=ecc,miss_rate",
+      "+test=backpressure,rob_full,pmt_full,ecc,miss_rate",
       "+test=inval",
-      "+test=fill_race",
-      "+test=core_reset",
-      "+test=mem_reset",
-      "+test=hclk_reset",
+      "+test=inval_pairs",
+      "+test=inval_fill_sweep",
+      "+test=snap_core_reset",
+      "+test=fill_race,core_reset",
+      "+test=mem_reset,hclk_reset",
       "+test=regs,test_mode",
       "+test=hclk_inval",
       "+test=mem_reset_pairs"

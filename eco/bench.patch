@@ -1,14 +1,14 @@
 --- a/design.json
 +++ b/design.json
 @@ -56,10 +56,10 @@
-       "+test=fill_race",
-       "+test=core_reset",
-       "+test=mem_reset",
--      "+test=hclk_reset",
+       "+test=inval_fill_sweep",
+       "+test=snap_core_reset",
+       "+test=fill_race,core_reset",
+-      "+test=mem_reset,hclk_reset",
 -      "+test=regs,test_mode",
 -      "+test=hclk_inval",
 -      "+test=mem_reset_pairs"
-+      "+test=hclk_reset,hclk_inval",
++      "+test=mem_reset,hclk_reset,hclk_inval",
 +      "+test=regs,test_mode,last_err",
 +      "+test=mem_reset_pairs",
 +      "+test=reset_triples"
@@ -119,7 +119,7 @@
  
    // Ports
  
-@@ -3672,7 +3674,7 @@
+@@ -3977,7 +3979,7 @@
    task automatic test_regs();
      logic [19:0] warm[$];
      logic [31:0] rdata;
@@ -128,7 +128,7 @@
      longint held[5];
      bit error;
      int waits;
-@@ -3687,6 +3689,7 @@
+@@ -3992,6 +3994,7 @@
          fail($sformatf("%s %0d after reset", counter_name[k], counter_value[k]));
      foreach (unmapped[k])
        reg_expect(unmapped[k], 32'h0);
@@ -136,7 +136,7 @@
  
      $display("regs: CTRL writes, sizes, selects and address bits");
      reg_write(REG_CTRL, 32'h1);
-@@ -3754,6 +3757,410 @@
+@@ -4059,6 +4062,410 @@
      check_counters("regs");
    endtask
  
@@ -547,7 +547,7 @@
    // Test modes
  
    // Times of the test protocol, in cycles of the slower PLL clock: scan_en low
-@@ -4519,6 +4926,12 @@
+@@ -4842,6 +5249,12 @@
      test_done = 1;
    end
  
@@ -560,7 +560,7 @@
    // Run
  
    // Each test of a run gets its own time limit
-@@ -4585,6 +4998,7 @@
+@@ -4908,6 +5321,7 @@
          "core_reset": number = 9;
          "mem_reset": number = 10;
          "hclk_reset": number = 11;

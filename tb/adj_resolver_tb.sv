@@ -2095,6 +2095,311 @@ module adj_resolver_tb;
     check_counters("fill_race");
   endtask
 
+  // INVAL writes back to back
+
+  // Write INVAL once for each index as a pipelined master does, each address
+  // phase at the edge that ends the data phase before. Returns the wait
+  // cycles of each data phase and whether any ended with ERROR.
+  task automatic inval_burst(input logic [19:0] indices[$], output int waits[$], output bit error);
+    hclk_align();
+    ahb_hsel = 1;
+    ahb_haddr = REG_INVAL;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    waits.delete();
+    error = 0;
+    foreach (indices[k]) begin
+      ahb_hwdata = {12'h000, indices[k]};
+      ahb_data_phase = 1;
+      if (k == indices.size() - 1) begin
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 0;
+      end
+      waits.push_back(0);
+      forever begin
+        @(hclk_sample);
+        if (ahb_hreadyout === 1'b1)
+          break;
+        waits[k]++;
+        if (waits[k] > AHB_WAIT_LIMIT) begin
+          fail($sformatf("INVAL write %0d of %0d back to back still waiting after %0d cycles", k + 1,
+                         indices.size(), waits[k]));
+          break;
+        end
+      end
+      if (ahb_hresp === 1'b1)
+        error = 1;
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+    end
+    ahb_data_phase = 0;
+  endtask
+
+  // Two and three INVAL writes back to back, each of a cached index whose
+  // table entry has changed
+  task automatic test_inval_pairs();
+    logic [19:0] indices[$];
+    logic [63:0] handle;
+    int waits[$];
+    int earlier;
+    bit error;
+    string where;
+
+    set_round_trip(30, 90);
+    for (int trial = 0; trial < 8; trial++) begin
+      indices.delete();
+      repeat (2 + trial % 2)
+        indices.push_back(fresh_index());
+      where = $sformatf("inval_pairs: trial %0d, %0d INVAL writes back to back", trial, indices.size());
+      $display("%s", where);
+
+      // Cache each index, then change the table behind it
+      foreach (indices[k])
+        check_alone(indices[k], 0, where);
+      foreach (indices[k]) begin
+        model.memory_update(indices[k]);
+        model.inval_begin(indices[k]);
+      end
+
+      // Write, then wait for INVAL_BUSY to fall
+      inval_burst(indices, waits, error);
+      if (error)
+        fail($sformatf("%s: a write answered ERROR", where));
+      if (waits[0] != 0)
+        fail($sformatf("%s: the first write waited %0d cycles with no invalidate running", where,
+                       waits[0]));
+      for (int k = 1; k < indices.size(); k++)
+        if (waits[k] == 0)
+          fail($sformatf("%s: write %0d (index %h) ended with no wait state while the invalidate of %h ran",
+                         where, k + 1, indices[k], indices[k - 1]));
+      wait_inval_done(where);
+      foreach (indices[k])
+        model.inval_done(indices[k]);
+
+      // Look up each index, which must miss and read the new data
+      foreach (indices[k]) begin
+        earlier = reads_of(indices[k]);
+        handle = lookup(indices[k]);
+        wait_idle(where, 2000);
+        if (reads_of(indices[k]) == earlier)
+          fail($sformatf("%s: index %h of write %0d hit after INVAL_BUSY read 0, adjacency %h", where,
+                         indices[k], k + 1, model.delivered[handle]));
+        else if (!model.got_version(handle, indices[k], model.version_of(indices[k])))
+          fail($sformatf("%s: index %h of write %0d missed but returned %h, not the new adjacency",
+                         where, indices[k], k + 1, model.delivered[handle]));
+      end
+    end
+    check_counters("inval_pairs");
+  endtask
+
+  // Invalidate against a fill with waiters
+
+  // The read's data is released from 5 to 25 ns after the INVAL write's
+  // address phase, so that the fill reaches the PMT at every edge of the
+  // invalidate's resolution. With one or two waiters the walk ends before
+  // the install and drops it, so the read has four.
+  localparam int FILL_SWEEP_STEPS = 101;
+  localparam real FILL_SWEEP_FIRST_NS = 5.0;
+  localparam real FILL_SWEEP_STEP_NS = 0.2;
+  localparam int FILL_SWEEP_WAITERS = 4;
+
+  // Time from the last hclk edge to the first core edge at or after it
+  function automatic real core_phase_after_hclk();
+    return (core_edge_at >= hclk_edge_at) ? core_edge_at - hclk_edge_at :
+                                            core_edge_at + core_period - hclk_edge_at;
+  endfunction
+
+  task automatic test_inval_fill_sweep();
+    logic [19:0] index;
+    logic [63:0] waiters[$];
+    logic [63:0] handle;
+    logic [31:0] rdata;
+    real delay;
+    bit error;
+    int waits;
+    int version;
+    int earlier;
+    string where;
+
+    set_round_trip(30, 30);
+    $display("inval_fill_sweep: %0d lookups of one index wait for its read, whose data comes %0.1f to %0.1f ns after the INVAL address phase",
+             FILL_SWEEP_WAITERS, FILL_SWEEP_FIRST_NS,
+             FILL_SWEEP_FIRST_NS + FILL_SWEEP_STEP_NS * (FILL_SWEEP_STEPS - 1));
+    for (int step = 0; step < FILL_SWEEP_STEPS; step++) begin
+      delay = FILL_SWEEP_FIRST_NS + FILL_SWEEP_STEP_NS * step;
+      where = $sformatf("inval_fill_sweep: step %0d, read data %0.1f ns after the INVAL address phase", step,
+                        delay);
+      if (step % 20 == 0)
+        $display("%s", where);
+
+      // Hold the read with its waiters, then change the table behind it
+      index = fresh_index();
+      hold_index[int'(index)] = 1;
+      waiters.delete();
+      repeat (FILL_SWEEP_WAITERS)
+        waiters.push_back(lookup(index));
+      wait_reads(index, 1, 500);
+      while (fib_queue.size() > 0 || fib_valid)
+        @(core_sample);
+      wait_core_cycles(10);
+      version = model.version_of(index);
+      model.memory_update(index);
+      model.inval_begin(index);
+
+      // Write INVAL and release the data
+      // The write starts at an hclk edge whose next core edge lies in the
+      // first or the second half of a core cycle, in turn. The hub presents
+      // data at memory edges only and some core cycles hold none, so at one
+      // phase of core_clk against hclk no delay may reach the resolving edge.
+      hclk_align();
+      if ((core_phase_after_hclk() < core_period / 2) != (step % 2 == 0))
+        hclk_align();
+      fork
+        begin
+          #(HCLK_PERIOD - DRIVE_DELAY + delay);
+          mem_release(index);
+        end
+        begin
+          ahb_access(REG_INVAL, 1, {12'h000, index}, 3'd2, 2'b10, 1, rdata, error, waits);
+          if (error || waits != 0)
+            fail($sformatf("%s: INVAL write not posted (%0d wait cycles, error %b)", where, waits, error));
+          wait_inval_done(where);
+        end
+      join
+      wait_idle(where, 3000);
+      foreach (waiters[k])
+        if (!model.got_version(waiters[k], index, version))
+          fail($sformatf("%s: waiter %0d of the read got %h, not the read's data", where, k,
+                         model.delivered[waiters[k]]));
+
+      // Look up the index again, which must read memory
+      // The reference model learns of the invalidate only after this check,
+      // so that a stale line fails here by name first.
+      earlier = reads_of(index);
+      handle = lookup(index);
+      wait_idle(where, 2000);
+      if (reads_of(index) == earlier)
+        fail($sformatf("%s: index %h hit after INVAL_BUSY read 0, adjacency %h", where, index,
+                       model.delivered[handle]));
+      else if (!model.got_version(handle, index, version + 1))
+        fail($sformatf("%s: index %h missed but returned %h, not the new adjacency", where, index,
+                       model.delivered[handle]));
+      model.inval_done(index);
+    end
+    check_counters("inval_fill_sweep");
+  endtask
+
+  // Core reset around a counter snapshot
+
+  // The fall of core_rst_n sweeps from 4 ns before the HIT_LO address phase
+  // to 20 ns after it. The odd 13 ps keep it off the clock edges and the
+  // agents' sample points, which at 800 ps lie on a 20 ps grid from the hclk
+  // edges.
+  localparam int SNAP_SWEEP_STEPS = 81;
+  localparam real SNAP_SWEEP_FIRST_NS = -3.987;
+  localparam real SNAP_SWEEP_STEP_NS = 0.3;
+
+  task automatic test_snap_core_reset();
+    real widths[2];
+    logic [19:0] index;
+    logic [31:0] before_low;
+    logic [31:0] before_high;
+    logic [31:0] value;
+    logic [31:0] high;
+    logic [31:0] status;
+    real offset;
+    bit error;
+    int waits;
+    int cycles;
+    int polls;
+    int okay;
+    string where;
+
+    widths[0] = 0.5 * core_period;
+    widths[1] = 20.0 * core_period;
+    set_round_trip(30, 30);
+    foreach (widths[w]) begin
+      $display("snap_core_reset: core_rst_n low for %0.3f ns, falling %0.3f to %0.3f ns after the HIT_LO address phase",
+               widths[w], SNAP_SWEEP_FIRST_NS,
+               SNAP_SWEEP_FIRST_NS + SNAP_SWEEP_STEP_NS * (SNAP_SWEEP_STEPS - 1));
+      okay = 0;
+      for (int step = 0; step < SNAP_SWEEP_STEPS; step++) begin
+        offset = SNAP_SWEEP_FIRST_NS + SNAP_SWEEP_STEP_NS * step;
+        where = $sformatf("snap_core_reset: step %0d, core_rst_n low for %0.3f ns from %0.3f ns after the HIT_LO address phase",
+                          step, widths[w], offset);
+        if (step % 10 == 0)
+          $display("%s", where);
+
+        // Make the counters non-zero, then let them stand
+        index = fresh_index();
+        void'(lookup(index));
+        wait_idle(where, 2000);
+        repeat (2)
+          void'(lookup(index));
+        wait_idle(where, 2000);
+        reg_read(REG_HIT_LO, before_low, waits);
+        reg_read(REG_HIT_LO + 12'h4, before_high, waits);
+        if (before_low == 0)
+          fail($sformatf("%s: HIT_LO reads 0 before the reset", where));
+
+        // Read HIT_LO at the second edge from here, with the reset pulse beside it
+        hclk_align();
+        fork
+          begin
+            #(2.0 * HCLK_PERIOD - DRIVE_DELAY + offset);
+            core_rst_n = 0;
+            core_reset_seen = 1;
+            model.core_reset();
+            #(widths[w]);
+            core_rst_n = 1;
+          end
+          begin
+            #(HCLK_PERIOD);
+            ahb_access(REG_HIT_LO, 0, '0, 3'd2, 2'b10, 1, value, error, waits);
+          end
+        join
+        if (!error) begin
+          okay++;
+          if (value !== before_low)
+            fail($sformatf("%s: HIT_LO answered OKAY with %0d, the counters held %0d before the reset",
+                           where, value, before_low));
+          reg_read(REG_HIT_LO + 12'h4, high, waits);
+          if (high !== before_high)
+            fail($sformatf("%s: HIT_HI reads %h after that HIT_LO read, its snapshot held %h", where,
+                           high, before_high));
+        end
+
+        // Wait for the tag sweep and both ready flags
+        cycles = 0;
+        while (fib_ready !== 1'b1 && cycles < 4 * SWEEP_CYCLES) begin
+          @(core_sample);
+          cycles++;
+        end
+        if (fib_ready !== 1'b1)
+          fail($sformatf("%s: fib_ready does not rise after the reset", where));
+        polls = 0;
+        do begin
+          reg_read(REG_STATUS, status, waits);
+          polls++;
+        end while (status[2:0] !== 3'b110 && polls < 50);
+        if (status[2:0] !== 3'b110)
+          fail($sformatf("%s: STATUS %h after the reset, expected CORE_READY and MEM_READY", where, status));
+
+        // Take a new snapshot, which holds the counters after the reset
+        reg_read(REG_HIT_LO, value, waits);
+        if (value !== 0)
+          fail($sformatf("%s: HIT_LO reads %0d after the reset, expected 0", where, value));
+      end
+      $display("snap_core_reset: %0d of %0d HIT_LO reads beside a %0.3f ns reset answered OKAY", okay,
+               SNAP_SWEEP_STEPS, widths[w]);
+    end
+    check_counters("snap_core_reset");
+  endtask
+
   // Read STATUS through the tag sweep after a core reset, from the first hclk
   // cycle after the release. The reads run in a process of their own, because
   // the simulator splits the long test into functions and a fork inside it
@@ -4465,6 +4770,24 @@ module adj_resolver_tb;
     test_done = 1;
   end
 
+  initial begin : run_inval_pairs
+    wait (test_number == 19);
+    test_inval_pairs();
+    test_done = 1;
+  end
+
+  initial begin : run_inval_fill_sweep
+    wait (test_number == 20);
+    test_inval_fill_sweep();
+    test_done = 1;
+  end
+
+  initial begin : run_snap_core_reset
+    wait (test_number == 21);
+    test_snap_core_reset();
+    test_done = 1;
+  end
+
   initial begin : run_core_reset
     wait (test_number == 9);
     test_core_reset();
@@ -4591,6 +4914,9 @@ module adj_resolver_tb;
         "hclk_inval": number = 15;
         "mem_reset_pairs": number = 16;
         "reset_triples": number = 18;
+        "inval_pairs": number = 19;
+        "inval_fill_sweep": number = 20;
+        "snap_core_reset": number = 21;
         default: number = 0;
       endcase
       if (number == 0) begin
