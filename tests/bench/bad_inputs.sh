@@ -13,8 +13,10 @@ cd "$root"
 # An optional sixth field names bench defines. A case with defines and no
 # script builds release 1.1 unchanged under them, so that the bench's rules
 # of a later release meet the reset edges of release 1.1. An optional
-# seventh field, eco2, takes the sources of release 1.4 instead (whose bench
-# runs with RESET_EDGES_1_4, which the sixth field then names).
+# seventh field, eco2, takes the sources of release 1.4 instead, and grade
+# those of release 1.5 (the 1.25 GHz grade's copy, which the base grade of
+# release 1.5 shares). Both benches run with RESET_EDGES_1_4, which the sixth
+# field then names.
 cases=(
 "occ_pulse_early|rtl/occ.v|occ_pulse_early.sed|0.889:test_mode,core_reset 0.8:test_mode|\
 controller A, scan_en low 2.50 cycles from 0.20 of a cycle, a pulse reached the domain;\
@@ -63,10 +65,23 @@ test mode: fib_ready after 256 captures, expected 254|RESET_EDGES_1_4"
 axi_arvalid or axi_rready high while the memory domain is in reset|RESET_EDGES_1_4|eco2"
 "last_err_clear_late|rtl/ahb_regs.v|last_err_clear_late.sed|0.889:last_err|\
 LAST_ERR read at hclk edge 5 after core_rst_n fell|RESET_EDGES_1_4|eco2"
+"inval_write_behind_commit|rtl/ahb_regs.v|inval_write_behind_commit.sed|0.889:inval_pairs 0.8:inval_pairs|\
+inval_pairs: trial 0, 2 INVAL writes back to back: write 2 (index 80001) ended with no wait state while the invalidate of 80000 ran;\
+inval_pairs: trial 0, 2 INVAL writes back to back: index 80000 of write 1 hit after INVAL_BUSY read 0;\
+inval_pairs: trial 1, 3 INVAL writes back to back: write 2 (index 80003) ended with no wait state while the invalidate of 80002 ran;\
+inval_pairs: trial 1, 3 INVAL writes back to back: index 80002 of write 1 hit after INVAL_BUSY read 0|RESET_EDGES_1_4|grade"
+"pmt_take_beside_inval|rtl/pmt.v|pmt_take_beside_inval.sed|0.889:inval_fill_sweep 0.8:inval_fill_sweep|\
+inval_fill_sweep: step 9, read data 6.8 ns after the INVAL address phase: index 80009 hit after INVAL_BUSY read 0;\
+inval_fill_sweep: step 13, read data 7.6 ns after the INVAL address phase: index 8000d hit after INVAL_BUSY read 0|RESET_EDGES_1_4|grade"
+"snap_reset_clears_copy|rtl/stat_counters.v|snap_reset_clears_copy.sed|0.889:snap_core_reset 0.8:snap_core_reset|\
+snap_core_reset: step 40, core_rst_n low for 0.445 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset;\
+snap_core_reset: step 40, core_rst_n low for 17.780 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset;\
+snap_core_reset: step 40, core_rst_n low for 0.400 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset;\
+snap_core_reset: step 40, core_rst_n low for 16.000 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset|RESET_EDGES_1_4|grade"
 )
 
-echo "building the sources of release 1.1 and release 1.4"
-make --no-print-directory eco-src eco2-src > /dev/null || { echo "make eco-src eco2-src failed"; exit 1; }
+echo "building the sources of releases 1.1, 1.4 and 1.5"
+make --no-print-directory eco-src eco2-src grade-src > /dev/null || { echo "make eco-src eco2-src grade-src failed"; exit 1; }
 
 missed=0
 for entry in "${cases[@]}"; do
