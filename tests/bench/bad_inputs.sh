@@ -78,6 +78,14 @@ snap_core_reset: step 40, core_rst_n low for 0.445 ns from 8.013 ns after the HI
 snap_core_reset: step 40, core_rst_n low for 17.780 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset;\
 snap_core_reset: step 40, core_rst_n low for 0.400 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset;\
 snap_core_reset: step 40, core_rst_n low for 16.000 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset|RESET_EDGES_1_4|grade"
+"snap_reset_clears_held_copy|rtl/stat_counters.v|snap_reset_clears_held_copy.sed|0.889:snap_core_reset 0.8:snap_core_reset|\
+snap_core_reset: step 40, core_rst_n low for 0.445 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset;\
+snap_core_reset: step 40, core_rst_n low for 17.780 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset;\
+snap_core_reset: step 40, core_rst_n low for 16.000 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset;\
+snap_core_reset: step 40, core_rst_n low for 0.400 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset|RESET_EDGES_1_4|grade"
+"snap_no_rearm|rtl/stat_counters.v|snap_no_rearm.sed|0.889:snap_core_reset 0.8:snap_core_reset|\
+snap_core_reset: step 40, core_rst_n low for 0.445 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset;\
+snap_core_reset: step 40, core_rst_n low for 0.400 ns from 8.013 ns after the HIT_LO address phase: HIT_LO answered OKAY with 0, the counters held 2 before the reset|RESET_EDGES_1_4|grade"
 )
 
 echo "building the sources of releases 1.1, 1.4 and 1.5"
