@@ -233,18 +233,21 @@ clock-report-bad: $(WORK)/adj_resolver.def
 	  run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report_bad.log
 	grep -q "^Clock report failed" $(REPORTS)/clock_report_bad.log
 
-# Sign-off of every level, each followed by its own checks: release 1.4 of
-# both grades, then release 1.0 and release 1.1. Each level of release 1.4
-# writes its record in a run of its own and then signs off as a release,
-# since the sign-off refuses both in one call.
-signoff: $(WORK)/adj_resolver.gds $(WORK)/adj_resolver.def
-	$(MAKE) eco2-signoff ECO2_SIGNOFF_FLAGS=--record
-	signoff run signoff/adj_resolver_eco2.toml -j $(NUM_CORES) --release --out build/signoff/eco2_release
+# Sign-off of both grades of release 1.5, each followed by its own checks.
+# Each writes its record in a run of its own and then signs off as a
+# release, since the sign-off refuses both in one call. Releases 1.0 to 1.4
+# are no longer offered; their sign-off stays in eco-signoff, eco2-signoff
+# and signoff-release-1-0.
+signoff:
+	$(MAKE) base-signoff BASE_SIGNOFF_FLAGS=--record
+	signoff run signoff/adj_resolver_1g125.toml -j $(NUM_CORES) --release --out build/signoff/base_release
 	$(MAKE) grade-signoff GRADE_SIGNOFF_FLAGS=--record
 	signoff run signoff/adj_resolver_1g25.toml -j $(NUM_CORES) --release --out build/signoff/grade_release
+
+.PHONY: signoff-release-1-0
+signoff-release-1-0: $(WORK)/adj_resolver.gds $(WORK)/adj_resolver.def
 	signoff run signoff/adj_resolver.toml -j $(NUM_CORES) --out build/signoff/full
 	$(MAKE) own-checks
-	$(MAKE) eco-signoff
 
 # The project's own checks on the final layout, for the targets that sign-off
 # does not measure
