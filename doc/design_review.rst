@@ -582,3 +582,40 @@ RR-10  A resized released cell could move in the ECO's     note      The routed 
        routed repair without failing the frozen table                through its legalization too, and the frozen        ``--hold-resized``
                                                                      table fails on any released cell that moved
 =====  ==================================================  ========  ==================================================  =========================================
+
+Faults of release 1.4
+---------------------
+
+Three faults of the RTL were found in release 1.4 by working cases edge by
+edge through its sources, and a fourth while the third was mended. The first
+two deliver a stale adjacency after software has been told that its
+invalidate is done, and are in every release from 1.0. Release 1.5 mends all
+four in both grades; releases 1.0 to 1.4 are no longer offered.
+
+=====  ==================================================  ========  ==================================================  =========================================
+Id     Failing case                                        Severity  Fix                                                 Covered by
+=====  ==================================================  ========  ==================================================  =========================================
+RF-1   A second INVAL write whose address phase is at      serious   An INVAL write that ends its data phase at the      bench ``inval_pairs``; the bad input
+       the edge that ends the first one's data phase                 edge of the next one's address phase counts as      ``inval_write_behind_commit``
+       sees the register file idle, ends without a wait              running, so the next one waits
+       state and overwrites the first index before its
+       request rises. The first line stays valid after
+       INVAL_BUSY reads 0
+RF-2   An invalidate that resolves at the edge at which    serious   The fill's install condition leaves out an entry    bench ``inval_fill_sweep``; the bad input
+       the fill of its entry is taken: the fill counts               that an invalidate clears at that edge              ``pmt_take_beside_inval``
+       as installable from the match bit before the
+       edge, and with three or more waiters the install
+       writes the old line after the invalidate's tag
+       write
+RF-3   A core reset clears the counter snapshot while      serious   The reset clears the acknowledge at once but the    bench ``snap_core_reset`` (a _LO read
+       the register file, which still sees the old         (rare)    copy only while no request is seen, so a copy       answered OKAY returns the snapshot from
+       acknowledge for two hclk edges, takes it: a _LO               that the register file takes is whole               before the reset); the bad input
+       read ends OKAY with zeros or, with the reset in                                                                   ``snap_reset_clears_held_copy``; the
+       the setup window, with a torn copy that the _HI                                                                   snapshot crossing's written reason
+       words and LAST_ERR keep
+RF-4   After a core reset shorter than a few core cycles,  serious   After a reset no copy is taken until the request    bench ``snap_core_reset`` with short
+       the core sees the register file's old request       (rare)    has been seen low, which the register file lowers   pulses; the bad input
+       again and takes a new snapshot while the register             only after it has taken the copy or seen the        ``snap_no_rearm``
+       file can still be copying the old one                         reset. The request's synchronizer is no longer
+                                                                     reset, so that it shows the request as it stands
+=====  ==================================================  ========  ==================================================  =========================================

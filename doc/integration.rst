@@ -7,29 +7,21 @@ the counters block to the north, with the FIB stage to the west and the rewrite
 stage to the east. Its signals are routed on M1 to M7 and its supply grid runs
 up to M9, so nothing of the chip may be routed over it.
 
-``make handoff`` writes the views of release 1.0 into ``build/handoff/``
-from the routed database and ends with the block's own hand-off check, and
-``make eco-handoff`` writes those of release 1.1, from the layout of its ECO,
-into ``build/eco/handoff/``. ``make grade-handoff`` writes those of the
-1.25 GHz grade into ``build/grade/handoff/``. Nothing there is committed.
-Release 1.1 keeps the outline, pins, pin order, macros and supply grid of
-release 1.0, and the grade keeps the outline, pins, pin order and the M8 and
-M9 straps of release 1.1, so this note holds for all three; where a figure
-differs, the figure of release 1.1 or of the grade is given beside it.
-
-The grade is a drop-in replacement for release 1.1. Its core_clk is 0.800
-ns, and its FIB and rewrite budgets are 320 ps (40% of the period), so its
-constraints and timing models are those of a faster chip clock; every other
-clock, budget and port is unchanged. Its cells, macros and grid below M8 are
-its own, so its GDS, netlist, parasitics and timing models replace those of
-release 1.1 as a set. From release 1.3 on, the grade takes a reset of the
-core or memory domain at any time, in any sequence, and so does release 1.4
-of the base grade (``adj_resolver_eco2``), where releases 1.0 and 1.1 need
-STATUS to show CORE_READY and MEM_READY before either reset asserts again
-(*Interface*). Release 1.4 of the base grade keeps the outline, pins, pin
-order, macros, grid and the placement of every cell of release 1.1 that its
-ECO keeps; ``make eco2-handoff`` writes its views into
-``build/eco2/handoff/``.
+Release 1.5 is handed off in two grades, each as a full layout that drops
+into release 1.1's place in the slice floorplan. The base grade
+(``adj_resolver_1g125``) runs core_clk at 0.889 ns, and ``make
+base-handoff`` writes its views into ``build/base/handoff/``. The 1.25 GHz
+grade (``adj_resolver_1g25``) runs core_clk at 0.800 ns with FIB and rewrite
+budgets of 320 ps (40% of the period), so its constraints and timing models
+are those of a faster chip clock, and ``make grade-handoff`` writes its views
+into ``build/grade/handoff/``. Every other clock, budget and port is the same
+in both. Nothing there is committed. Both grades hold the same RTL and keep
+the outline, pins, pin order and the M8 and M9 straps of release 1.1. Their
+cells, macros and grid below M8 are their own, so the GDS, netlist,
+parasitics and timing models of a grade replace those of an earlier release
+as a set. Either grade takes a reset of the core or memory domain at any
+time, in any sequence (*Interface*). Where a figure differs between the
+grades, both are given.
 
 ===============================  ==============================================================
 File                             Contents
@@ -113,10 +105,10 @@ at one point, because M9 is thin.
 The block takes 3% of the supply on each rail (21 mV of 0.7 V at the typical
 corner of the static drop check), measured from its M9 pins to the cells.
 Drops in a hierarchy add, so the chip's grid, bumps and package must hold the
-drop up to the M9 pins within the rest of the chip's budget. The release
-sign-off read 1.37% on VDD and 1.45% on VSS (9.6 and 10.1 mV), at a clock
-buffer on the top row, with ideal sources on the M9 pins. That figure is an
-estimate, since the macros' power is their typical Liberty power plus an
+drop up to the M9 pins within the rest of the chip's budget. The sign-off of
+release 1.5 read 1.30% on VDD and 1.43% on VSS (9.1 and 10.0 mV) in the base
+grade and 1.30% and 1.23% in the 1.25 GHz grade, at clock buffers of the
+macros, with ideal sources on the M9 pins. These figures are estimates, since the macros' power is their typical Liberty power plus an
 assumed 6, 2 and 3 mW for the 256x256, 256x32 and 128x64 views.
 
 Clocks
@@ -125,29 +117,25 @@ Clocks
 Each clock enters on the south edge. core_clk and mem_clk pass through their
 clock controllers (see *Clock controllers*) and hclk through the hclk test
 mux, and each tree starts at the output of that cell. In test mode scan_clk
-enters all three. The figures below come from the clock report
-(``make clock-report``) of the release run, with the wires extracted and one
-corner loaded at a time. Insertion counts from the root, and skew is the
-spread over every sink of the tree, macros included. The trees below the
-roots are the same in every mode, and the report gives the same figures in
-func, shift and capture to within 0.2 ps.
+enters all three. The figures below come from the clock report of each
+release 1.5 layout (``make base-own-checks``, ``make grade-own-checks``),
+with the wires extracted and one corner loaded at a time. Insertion counts
+from the root, and skew is the spread over every sink of the tree, macros
+included. The trees below the roots are the same in every mode, and the
+report gives the same figures in func, shift and capture to within 0.2 ps.
 
-========  ================================  =====  ==============  =====  ==============  =====
-Clock     Root                              Sinks  Insertion, SS   Skew   Insertion, FF   Skew
-========  ================================  =====  ==============  =====  ==============  =====
-core_clk  ``u_occ_core.u_out_mux.u_cell``   4795   187.3 to 231.2  43.9   113.6 to 151.1  37.5
-mem_clk   ``u_occ_mem.u_out_mux.u_cell``    911    217.4 to 224.0  6.6    125.4 to 131.6  6.2
-hclk      ``u_hclk_mux.u_cell``             158    263.9 to 265.6  1.6    153.5 to 155.8  2.3
-========  ================================  =====  ==============  =====  ==============  =====
+========  ================================  =====  ===========  ==============  =====  ==============  =====
+Clock     Root                              Sinks  Grade        Insertion, SS   Skew   Insertion, FF   Skew
+========  ================================  =====  ===========  ==============  =====  ==============  =====
+core_clk  ``u_occ_core.u_out_mux.u_cell``   4852   base         185.3 to 226.0  40.8   110.2 to 144.7  34.5
+                                                   1.25 GHz     210.8 to 245.2  34.5   127.7 to 155.4  27.7
+mem_clk   ``u_occ_mem.u_out_mux.u_cell``    904    base         206.9 to 218.3  11.4   119.0 to 130.5  11.5
+                                                   1.25 GHz     224.4 to 240.2  15.8   127.5 to 144.3  16.7
+hclk      ``u_hclk_mux.u_cell``             184    base         253.5 to 257.4  3.9    149.2 to 153.9  4.7
+                                                   1.25 GHz     279.4 to 282.7  3.4    159.8 to 165.2  5.4
+========  ================================  =====  ===========  ==============  =====  ==============  =====
 
-All figures are in ps (func mode). In release 1.1 (run 13) core_clk has
-4864 sinks, 187.5 to 231.3 ps at SS with 43.8 ps of skew, mem_clk 917 sinks
-with the figures above, and hclk 180 sinks, 265.3 to 274.4 ps at SS with 9.1
-ps of skew (6.4 ps at FF). In the 1.25 GHz grade (run G10, release 1.3) core_clk
-has 4849 sinks, 209.4 to 244.6 ps at SS with 35.2 ps of skew (127.7 to 155.2
-ps and 27.5 ps at FF), mem_clk 902 sinks, 244.4 to 259.2 ps with 14.7 ps
-(135.6 to 151.7 ps and 16.2 ps at FF), and hclk 180 sinks, 273.0 to 278.2 ps
-with 5.2 ps (162.0 to 166.4 ps and 4.4 ps at FF). The memory and hclk roots are delayed so
+All figures are in ps (func mode). The memory and hclk roots are delayed so
 that, at FF, their trees reach their registers within 5 ps of the core tree
 on average, which scan shift needs. The timing models carry the latency from
 each clock pin to its sinks as ``max_clock_tree_path``, which a clock tree
@@ -180,28 +168,28 @@ clock's edge at its port, so they differ between corners:
 ===============  ==========  ==================  ===================  ==================  ===================
 Interface        Budget      Input, SS           Output, SS           Input, FF           Output, FF
 ===============  ==========  ==================  ===================  ==================  ===================
-FIB, rewrite     355 / 0     720.2 / 310.6       44.4 / -365.2        570.8 / 185.1       169.9 / -215.8
-AXI read         500 / 0     875.2 / 320.9       179.1 / -375.2       715.7 / 186.2       313.8 / -215.7
-AHB-Lite         2000 / 0    2316.5 / 273.3      1726.7 / -316.5      2183.9 / 160.2      1839.8 / -183.9
+FIB, rewrite     355 / 0     712.4 / 304.3       50.7 / -357.4        565.1 / 180.8       174.2 / -210.1
+AXI read         500 / 0     871.1 / 315.5       184.5 / -371.1       714.3 / 183.9       316.1 / -214.3
+AHB-Lite         2000 / 0    2306.7 / 264.7      1735.3 / -306.7      2180.9 / 157.1      1842.9 / -180.9
 ===============  ==========  ==================  ===================  ==================  ===================
 
 Each entry gives the maximum and minimum delay in ps, in the functional SDC of
-the release run. In the 1.25 GHz grade the FIB and rewrite budget is 320 / 0
+the base grade of release 1.5. In the 1.25 GHz grade the FIB and rewrite budget is 320 / 0
 ps, and its hand-off SDCs resolve the delays from its own trees. An input times exactly as under the committed
 constraints. An output loses the common-path credit that the committed
 constraints give between the launching register and the reference register,
-so its slack in the hand-off SDC reads up to 49 ps worse at SS and 31 ps worse
-at FF. The exception reasons of the committed constraints stand in the SDCs as
+so its slack in the hand-off SDC reads up to 52 ps worse at SS and 32 ps worse
+at FF in the base grade (60 and 34 ps in the 1.25 GHz grade). The exception reasons of the committed constraints stand in the SDCs as
 comments.
 
 The models differ from flat timing in three ways that you must allow for:
 
 * The model holds each input's wire inside the block as a lumped pin
   capacitance. Your driver then sees the whole wire at once and reads slower
-  than into the real wire, so setup at the FIB inputs reads up to 13 ps worse
-  than flat timing (fib_handle[63], at SS with the BUFx4 driver of the
-  budgets, in the release run's hand-off check, and 13.1 ps at fib_handle[60]
-  in the grade's), and hold better by about as
+  than into the real wire, so setup at the FIB inputs reads up to 14 ps worse
+  than flat timing (13.7 ps at fib_handle[60], at SS with the BUFx4 driver of
+  the budgets, in the base grade's hand-off check, and 11.9 ps in the
+  grade's), and hold better by about as
   much (12 ps in the check's first trial, on an earlier layout). Keep 15 ps of hold margin at the FIB inputs, or
   time those paths flat with the netlist and SPEF.
 * The setup tables leave out the delay of the input's own wire, up to 4 ps on
@@ -221,25 +209,21 @@ unused. The check holds every model to exactly this list.
 Resets
 ------
 
-Each domain has its own reset port, which asserts asynchronously and is
-released through two flops of the domain's clock. You can reset any one domain
-alone, in mid-traffic, and the other two keep running.
+Each domain has its own reset port. The ports of the domain stop as it
+falls, the logic takes the reset at the third edge of the domain's clock, and
+the domain leaves reset at the fourth edge after the port rises (*Interface*,
+"Reset edges from release 1.4"). You can reset any one domain alone, in
+mid-traffic, and the other two keep running.
 
 * mem_rst_n is also ARESETn of the AXI link. Drive the hub's reset of that
   link from the same signal, so that both ends abandon outstanding reads
   together.
-* In releases 1.0 and 1.1, do not assert core_rst_n or mem_rst_n again
-  until STATUS shows CORE_READY and MEM_READY high, because the FIFOs between
-  the two domains are still flushing until then. Release 1.4 and the grade
-  have no such rule.
 * Hold each reset low for at least two cycles of its own clock while that
   clock runs.
 * In scan shift and capture the reset synchronizers are bypassed, so hold
   every reset port high throughout a test.
 
-From release 1.4 the ports stop as a reset port falls, and the logic behind
-them takes the reset at the third edge of its own clock (*Interface*, "Reset
-edges from release 1.4"). A handshake in between can be taken on one side
+Because the ports stop at once and the logic takes the reset later, a handshake in between can be taken on one side
 and refused on the other, and a port that falls within a neighbour's setup
 window can leave that neighbour's flops split. Each neighbour must therefore
 clear, asynchronously and from the same reset, every flop that reads one of
@@ -269,13 +253,15 @@ Test protocol
 
 The block has 24 scan chains, each in one clock domain, with scan_in[n] and
 scan_out[n] on the south edge. scan_out is held low while test_mode is 0.
+Both grades of release 1.5 have the same chains by domain and length,
+though the flops on each are stitched by location in each layout:
 
 ======  ======  ===========  ===================
 Domain  Chains  Length       Flops
 ======  ======  ===========  ===================
-core    19      249 to 250   4,745
+core    19      253 to 254   4,809
 mem     4       221 to 222   885
-hclk    1       146          146
+hclk    1       168          168
 ======  ======  ===========  ===================
 
 Every scan flop (SDFHx1) has an inverting output, so a chain of odd length

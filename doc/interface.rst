@@ -352,6 +352,8 @@ Two reads of one set returning together          Both lines are installed, one a
 Two indices of one set, set full                 The way not filled most recently is replaced
 INVAL of an index that is being installed        The line is not valid once INVAL_BUSY has fallen
 INVAL of an index not in the cache               No effect on the cache; a pending read is detached
+Two INVAL writes back to back                    The second waits until the first invalidate has finished,
+                                                 and both indices are removed
 Lookup and INVAL of one index in one cycle       The order is free: the lookup may hit the old line
 INVAL while the core is in reset                 ERROR response, no effect
 Register access while hclk domain is in reset    ERROR response, no effect (from release 1.4, from the
@@ -361,6 +363,8 @@ A read returns SLVERR, DECERR or two bit errors  Every lookup that joined it get
 A failed read and a snapshot at one core edge    From release 1.1: the snapshot holds neither the failure's
                                                  count nor its index; the next snapshot holds both
 Two failed reads before a snapshot               From release 1.1: LAST_ERR names the later one
+A _LO read in flight when core_rst_n falls       OKAY with the whole snapshot taken before the reset, or
+                                                 ERROR
 Core reset with reads outstanding                Lookups in flight are lost; responses of reads issued before
                                                  the reset are dropped
 Memory reset with reads outstanding              Each pending read is issued again after the reset

@@ -271,3 +271,34 @@ nets rerouted            16,000  8,834 nets of the copied cones and about
                                  5,800 of removed cells, clock leaves, scan
                                  enables and the chains' links
 =======================  ======  ============================================
+
+Release 1.5
+-----------
+
+Release 1.5 adds ``fix_races.patch`` to the end of the list, for both grades.
+It changes three registers' next state and adds one flop:
+
+* ``u_regs.hreadyout_q`` and ``u_regs.wait_inval_q``: an INVAL write whose
+  address phase is at the edge that ends an earlier INVAL write's data phase
+  counts that write as running, so it waits (design review RF-1).
+* ``u_pmt.install_req`` and ``u_pmt.install_live``: a fill taken at the edge
+  at which an invalidate of its entry resolves is not installable
+  (RF-2).
+* ``u_stats.snap_ack``, ``snap_data`` and ``snap_last_err``, and the new
+  ``u_stats.snap_armed``: the core reset clears the acknowledge at once but
+  the copy only while no request is seen, and after a reset no copy is taken
+  until the request has been seen low. The request's synchronizer
+  ``u_stats.u_sync_snap_req`` is no longer reset, so that it shows the
+  request as it stands through the reset (RF-3, RF-4).
+
+The cone comparison finds the first pair only with ``--prove``, which hands
+every register input that 4,096 random patterns find unchanged to a solver:
+the change needs an INVAL address decode and a handshake state together,
+which no random pattern hits. A third ECO on release 1.4's layout copied
+1,357 gates for 268 changed registers, and its routed repair left functional
+setup 74.7 ps short at SS: the copied cones of ``install_req`` and
+``install_live`` read the PMT's one-hot engine entry again, so each of its
+flops drove 13 loads where release 1.4's drove 4. Both grades of release 1.5
+are therefore laid out in full, in release 1.1's outline and pins
+(``make base``, ``make grade``), and the second ECO's scripts stay in the tree
+for release 1.4.

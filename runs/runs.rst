@@ -41,6 +41,9 @@ G10  views       routing    +40.5      --         0           +10.4  --        0
 16   1.4 ECO     routing    +11.0      --         0           +10.1  --        0    51.0%  --           release_1_4.rst
 G11  1.4         placement  --         --         --          --     --        --   --     --           release_1_4.rst
 G12  1.4         routing    +48.5      --         0           +6.5   --        0    --     --           release_1_4.rst
+17   1.5 ECO     routing    -74.7      --         -7,126      +6.2   --        0    --     --           release_1_5.rst
+B1   1.5         routing    +64.2      --         0           +6.9   --        0    50.9%  --           release_1_5.rst
+G13  1.5         routing    +48.6      --         0           +4.5   --        0    50.9%  --           release_1_5.rst
 ===  ==========  =========  =========  =========  ==========  =====  ========  ===  =====  ===========  =====================
 
 Overflow is that of a trial global route after placement, or of the global
@@ -122,3 +125,9 @@ After release 1.4, ``make signoff`` rebuilt runs 16 and G12 and both earlier
 releases from an empty build folder on a replaced machine at commit 328c812,
 byte for byte and to the same sign-off figures (``after_release_1_4.rst``).
 
+Run 17 is a third ECO on run 16's layout for release 1.5. Its WNS, TNS and
+hold are those of its own mode stage after the routed repair, which could
+not close setup; it was not signed off (commit d3c2081). B1 is the base grade
+of release 1.5 laid out in full in release 1.1's outline and pins, and G13
+the 1.25 GHz grade with the same RTL; their WNS and hold are the sign-off's
+worst functional setup at SS and worst hold at FF (``release_1_5.rst``).
