@@ -23,16 +23,17 @@ mem_rst_n      in     memory domain reset and AXI ARESETn, shared with the hub
 hrst_n         in     register file reset, active low
 =============  =====  ==========================================================
 
-Each reset is asserted asynchronously and released through two flops of its
-own clock. In releases 1.0 to 1.3 a domain is *in reset* from the falling edge
-of its reset port until the second rising edge of its clock after the port
-rises; release 1.4 adds two edges at each end (below). Hold each reset low
+Each reset port is synchronized to its own clock. In releases 1.0 to 1.3 a
+domain's logic takes the reset asynchronously and is *in reset* from the
+falling edge of its reset port until the second rising edge of its clock
+after the port rises. From release 1.4 the logic takes it at the third edge
+and leaves it at the fourth after the rise (below). Hold each reset low
 for at least two cycles of its own clock while that clock runs.
 
 Reset edges from release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.4 (``adj_resolver_eco2`` and the 1.25 GHz grade) the logic of
+From release 1.4 (both grades of releases 1.4 and 1.5) the logic of
 each domain takes its reset only at an edge of its own clock. Call E1, E2 and
 E3 the first three rising edges of the domain's clock after the reset port
 falls.
@@ -56,11 +57,14 @@ falls.
 * The register file takes hrst_n at its E3 in the same way. A transfer whose
   data phase ends by E3 is answered as if no reset had come, and a data phase
   that has not ended by E3 (a _LO read waiting for its snapshot, for example)
-  ends with the ERROR response. A write whose data phase ends at E1 or E2
-  commits the write data on ahb_hwdata at that edge, so the AHB master must
-  hold the data of a write in flight through those edges. Otherwise CTRL can
-  take the master's reset-time data (for example 00, which stops the
-  counters) until the register file's reset sets it to 11 at E3.
+  ends with the ERROR response. A write whose data phase ends at E1, E2 or
+  E3 commits the write data on ahb_hwdata at that edge, so the AHB master
+  must hold the data of a write in flight through those edges. Otherwise
+  CTRL can take the master's reset-time data (for example 00, which stops
+  the counters) until the register file's reset sets it to 11 at E3, and an
+  INVAL write can invalidate the wrong index. A CTRL write that ends at E3 is
+  answered OKAY but changes nothing, since the reset sets CTRL to 11 at that
+  edge.
 * The register file sees core_rst_n through four hclk flops (its own
   synchronizer and the assertion stages). Its ERROR answers, STATUS.CORE_READY
   and the clearing of LAST_ERR (*Registers*) follow the core reset's assertion
@@ -70,8 +74,8 @@ falls.
 * A domain is in reset until the fourth rising edge of its clock after its
   port rises. The ports open at that edge, never earlier than the logic
   behind them.
-* Release 1.4 of the base grade has the FIFO reset of the 1.25 GHz grade, so
-  either reset may assert again at any time, as in the grade.
+* From release 1.4 the base grade has the FIFO reset of the 1.25 GHz grade,
+  so either reset may assert again at any time, as in the grade.
 
 Between the fall of a port and E3, the ports and the logic behind them
 disagree: the block can take a descriptor, a beat or a result handshake that
@@ -295,8 +299,9 @@ a read whose address phase is at the first or second hclk edge after that reset
 ends.
 
 In releases 1.0 and 1.1, do not assert the core or memory reset again until
-STATUS shows both CORE_READY and MEM_READY. The 1.25 GHz grade and release 1.4
-of the base grade have no such rule: either reset may assert at any time, in any sequence, with the outcomes
+STATUS shows both CORE_READY and MEM_READY. The 1.25 GHz grade and the base
+grade from release 1.4 have no such rule: either reset may assert at any time,
+in any sequence, with the outcomes
 of *Where requests meet*. In the grade the FIFOs run again 24 edges of the
 reset domain's clock after its reset releases, and MEM_READY rises after
 that.
