@@ -17,24 +17,42 @@ adj_resolver,setup_slack_ns,0.069602
 adj_resolver,synth_cells,24656
 adj_resolver,timed_endpoints,40121
 adj_resolver,wire_length_um,381642
+adj_resolver_1g125,bench_hit_latency_cycles,8
+adj_resolver_1g125,bench_hit_window_cycles,2000
+adj_resolver_1g125,bench_hit_window_lookups,2000
+adj_resolver_1g125,bench_miss_rate_mps,114
+adj_resolver_1g125,cell_area_um2,4586.5
+adj_resolver_1g125,core_area_um2,36209.7
+adj_resolver_1g125,die_area_um2,37324.8
+adj_resolver_1g125,excepted_endpoints,2928
+adj_resolver_1g125,exceptions,58
+adj_resolver_1g125,hit_lookups_per_cycle,1
+adj_resolver_1g125,hold_slack_ns,0.006942
+adj_resolver_1g125,max_delays_ns,0.889
+adj_resolver_1g125,period_ns,0.889
+adj_resolver_1g125,power_mw,107.341
+adj_resolver_1g125,setup_slack_ns,0.064172
+adj_resolver_1g125,synth_cells,25244
+adj_resolver_1g125,timed_endpoints,40617
+adj_resolver_1g125,wire_length_um,363182
 adj_resolver_1g25,bench_hit_latency_cycles,8
 adj_resolver_1g25,bench_hit_window_cycles,2000
 adj_resolver_1g25,bench_hit_window_lookups,2000
 adj_resolver_1g25,bench_miss_rate_mps,114
-adj_resolver_1g25,cell_area_um2,4619.56
+adj_resolver_1g25,cell_area_um2,4599.9
 adj_resolver_1g25,core_area_um2,36209.7
 adj_resolver_1g25,die_area_um2,37324.8
-adj_resolver_1g25,excepted_endpoints,2928
+adj_resolver_1g25,excepted_endpoints,3096
 adj_resolver_1g25,exceptions,58
 adj_resolver_1g25,hit_lookups_per_cycle,1
-adj_resolver_1g25,hold_slack_ns,0.006514
+adj_resolver_1g25,hold_slack_ns,0.004495
 adj_resolver_1g25,max_delays_ns,0.8
 adj_resolver_1g25,period_ns,0.8
-adj_resolver_1g25,power_mw,114.138
-adj_resolver_1g25,setup_slack_ns,0.048475
-adj_resolver_1g25,synth_cells,25230
-adj_resolver_1g25,timed_endpoints,40611
-adj_resolver_1g25,wire_length_um,376099
+adj_resolver_1g25,power_mw,114.171
+adj_resolver_1g25,setup_slack_ns,0.048564
+adj_resolver_1g25,synth_cells,25874
+adj_resolver_1g25,timed_endpoints,40617
+adj_resolver_1g25,wire_length_um,367637
 adj_resolver_eco,bench_hit_latency_cycles,8
 adj_resolver_eco,bench_hit_window_cycles,2000
 adj_resolver_eco,bench_hit_window_lookups,2000
