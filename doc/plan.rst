@@ -195,7 +195,8 @@ fill for an entry that is not busy and issued is dropped. On taking fill e:
   UNCORRECTABLE or ERROR; CORRECTED and UNCORRECTABLE counters count it
   (ERROR counts as UNCORRECTABLE);
 * the fill is *installable* if its status is OK or CORRECTED, match(e) is set
-  and CACHE_EN is 1. If it is not installable, match(e) is cleared at once, so
+  and not cleared by an invalidate at that same edge, and CACHE_EN is 1
+  (RF-2). If it is not installable, match(e) is cleared at once, so
   that later lookups of the index allocate a new entry and read again;
 * if it is installable, the engine asks the sequencer for a fill install
   operation and sets the entry's install flag. The operation writes the row at
@@ -345,7 +346,9 @@ CTRL bits                      hclk, core  two-flop synchronizer, static between
 invalidate request and index   hclk, core  four-phase request and acknowledge; index
                                            held while the request is high
 counter snapshot               both ways   four-phase request and acknowledge; snapshot
-                                           held while the acknowledge is high
+                                           held while the acknowledge is high, and
+                                           from release 1.5 through a core reset
+                                           while the request is seen (RF-3, RF-4)
 core and mem ready for STATUS  to hclk     two-flop synchronizer
 =============================  ==========  =========================================
 
