@@ -181,6 +181,10 @@ sign-off at a time:
     PASS  record       20 of 20 items passed
     SIGNOFF PASS adj_resolver_1g125: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+* ``signoff run signoff/adj_resolver_1g25.toml --release`` then passed the
+  same checks and ended ``SIGNOFF PASS adj_resolver_1g25: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults``.
+
 The own checks of both levels printed::
 
     Clock report passed at slow: insertion at most 350 ps, skew at most 80 ps   (each mode)
@@ -224,3 +228,39 @@ gate of the row write, the other settled count and the drain start). Control
 What was not run: the protocol models, the SEC-DED unit bench and the seed-13
 mutant draws. The reset-crossing check takes no input port as a source, and
 no ATPG was run.
+
+The release checkout
+--------------------
+
+Release 1.5 is commit c56946a. A clean clone of it, with an empty build
+folder, ran ``make signoff`` with ``NUM_CORES`` at 8 and ended with exit 0
+after 5,513 s. It rebuilt releases 1.0 and 1.1 and both grades, each DEF byte
+for byte as the development run's:
+
+====================  ================================================================
+Layout                DEF sha256 (first 16 digits)
+====================  ================================================================
+release 1.0           251a1efe1a287d95
+release 1.1           af8a07c12fcebafd
+adj_resolver_1g125    36e02c8544c1ff68
+1.25 GHz grade        95968db2073f303a
+====================  ================================================================
+
+Its verdicts, in order::
+
+    SIGNOFF PASS adj_resolver_1g125: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS adj_resolver_1g125: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS adj_resolver_1g25: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS adj_resolver_1g25: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The clone stood outside the project's usual folder, where the sign-off finds
+no locked limits to compare, so its lock check had nothing to judge; the
+development runs above passed it (30 checks). The record runs left
+``runs/signoff.csv`` unchanged, and every own check of both levels passed
+(``check_scan``, ``scan_sim``, ``xprop``, ``occ_netlist``, ``check_targets``,
+``check_rdc`` on both netlists).
+
+Beside it, a second clean clone of c56946a ran ``bash .ci/run`` with an empty
+HOME: 48 passed, 0 failed, 686 s. Releases 1.0 and 1.1 end open there on
+their listed runs, as ``signoff/pending`` gives.
+

@@ -33,7 +33,7 @@ offered.
 
 | Release | Commit | What it is | Verdict |
 |---|---|---|---|
-| 1.5 | the commit named in `runs/release_1_5.rst` | both grades with the invalidate and snapshot fixes, each laid out in full: the base grade (`adj_resolver_1g125`) and the 1.25 GHz grade | each SIGNOFF PASS under `--release` (30 checks) |
+| 1.5 | c56946a | both grades with the invalidate and snapshot fixes, each laid out in full: the base grade (`adj_resolver_1g125`) and the 1.25 GHz grade | each SIGNOFF PASS under `--release` (30 checks) |
 | 1.4 | 961fa73 | resets at local edges; the base grade as a second ECO on release 1.1 (`adj_resolver_eco2`) | not offered: fails the bench runs `inval_pairs`, `inval_fill_sweep` and `snap_core_reset`, listed in `signoff/pending` |
 | 1.3 | ca18531 | the 1.25 GHz grade with counted reset views | not offered (holds RF-1 and RF-2) |
 | 1.2 | 35ed41f | release 1.1 and the first 1.25 GHz grade | not offered (holds RF-1 and RF-2) |
@@ -53,8 +53,9 @@ full layout (commit d3c2081, `runs/release_1_5.rst`).
 
 ## Targets and results
 
-Figures of release 1.5 from the sign-off runs and own checks of both levels
-(runs B1 and G13, `runs/release_1_5.rst`). Figures that rest on the macros'
+Figures of release 1.5 (commit c56946a) from the sign-off runs and own checks
+of both levels (runs B1 and G13, `runs/release_1_5.rst`); a clean checkout of
+that commit rebuilt both layouts byte for byte and signed both off again. Figures that rest on the macros'
 timing, power or IR are estimates, since the macros have only a typical view.
 
 | Target | Limit | Base grade, 889 ps (`adj_resolver_1g125`) | 1.25 GHz grade, 800 ps | Source |
@@ -130,7 +131,9 @@ synthesis and the first ECO's cones, the cone comparison's bad cases, and
 for both grades of release 1.5 the sign-off's lock, design and bench,
 synthesis, placement and their equivalence, early sign-off, floorplan and
 scan checks, and the reset-crossing check; with the FIFO unit bench and the
-netlist simulations, each check beside its bad case. It leaves out
+netlist simulations, each check beside its bad case. A clean clone of the
+release commit with an empty HOME passed all 48 steps in 686 s, while a
+release checkout ran beside it (`runs/release_1_5.rst`). It leaves out
 routing, the whole sign-off, coverage and mutants of release 1.5, the
 SEC-DED unit bench, the protocol models and the bench's bad inputs, which
 `make signoff`, `make model` and the scripts above run.
