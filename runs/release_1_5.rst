@@ -264,3 +264,24 @@ Beside it, a second clean clone of c56946a ran ``bash .ci/run`` with an empty
 HOME: 48 passed, 0 failed, 686 s. Releases 1.0 and 1.1 end open there on
 their listed runs, as ``signoff/pending`` gives.
 
+
+On a replaced machine
+---------------------
+
+The machine was replaced after the release checkout. On the new one, at
+commit eab2f08 (the release's sources, with records only added), ``make
+signoff`` ran in the project's folder from an empty build folder with
+``NUM_CORES`` at 8 and ended with exit 0 after 4,565 s. It rebuilt the four
+layouts byte for byte (DEF sha256 ``251a1efe1a287d95``,
+``af8a07c12fcebafd``, ``36e02c8544c1ff68``, ``95968db2073f303a``, as in the
+table above), and its verdicts were::
+
+    SIGNOFF PASS adj_resolver_1g125: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS adj_resolver_1g125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS adj_resolver_1g25: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS adj_resolver_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Here the lock check found the locked limits and passed. The record runs left
+``runs/signoff.csv`` unchanged, and every own check of both levels passed as
+listed above. A clean clone of eab2f08 ran ``bash .ci/run`` with an empty
+HOME before it: 48 passed, 0 failed, 351 s.

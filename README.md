@@ -55,7 +55,8 @@ full layout (commit d3c2081, `runs/release_1_5.rst`).
 
 Figures of release 1.5 (commit c56946a) from the sign-off runs and own checks
 of both levels (runs B1 and G13, `runs/release_1_5.rst`); a clean checkout of
-that commit rebuilt both layouts byte for byte and signed both off again. Figures that rest on the macros'
+that commit rebuilt both layouts byte for byte and signed both off again, and
+so did `make signoff` on a replaced machine (same record). Figures that rest on the macros'
 timing, power or IR are estimates, since the macros have only a typical view.
 
 | Target | Limit | Base grade, 889 ps (`adj_resolver_1g125`) | 1.25 GHz grade, 800 ps | Source |
